@@ -1,0 +1,166 @@
+Tunja-RTR interface
+===================
+
+This document lists what you see at the router's ports and registers, and the
+outcome wherever two requests meet on one address or resource. The function
+behind it is in the specification (*Tunja-RTR specification*). All signals are
+sampled at the rising edge of their clock. Cycle *n* is the period after edge
+*n*.
+
+Ports of ``tunja_rtr``
+----------------------
+
+=============================== ===== ====== =========================================
+port                            dir   width  description
+=============================== ===== ====== =========================================
+``clk``                         in    1      core clock, 1.0 GHz
+``rst_n``                       in    1      core reset, active low, asynchronous
+``mesh_D_rx_flit``              in    144    flit from the mesh partner on side D
+``mesh_D_rx_valid``             in    1      flit valid
+``mesh_D_rx_credit``            out   6      credit return to the partner, one pulse a flit
+``mesh_D_tx_flit``              out   144    flit to the partner
+``mesh_D_tx_valid``             out   1      flit valid
+``mesh_D_tx_credit``            in    6      credit return from the partner
+``express_D_...``               ...   ...    the same six ports for the express link
+``local_in_flit``               in    144    flit from the compute cluster
+``local_in_valid``              in    1      flit valid
+``local_in_ready``              out   1      the router takes the flit at this edge
+``local_out_flit``              out   144    flit to the compute cluster
+``local_out_valid``             out   1      flit valid
+``local_out_ready``             in    1      the cluster takes the flit at this edge
+``pclk``                        in    1      APB clock, 100 MHz, asynchronous
+``presetn``                     in    1      APB reset, active low, asynchronous
+``apb_psel``                    in    1      APB3
+``apb_penable``                 in    1      APB3
+``apb_pwrite``                  in    1      APB3
+``apb_paddr``                   in    12     byte address, bits 1:0 ignored
+``apb_pwdata``                  in    32     APB3
+``apb_prdata``                  out   32     APB3
+``apb_pready``                  out   1      APB3
+``apb_pslverr``                 out   1      APB3
+``scan_en``                     in    1      scan shift enable
+``test_mode``                   in    1      test mode
+``scan_in``                     in    37     scan chain inputs
+``scan_out``                    out   37     scan chain outputs, 0 until scan is inserted
+=============================== ===== ====== =========================================
+
+D is one of ``n``, ``e``, ``s`` and ``w``. Transfers follow the rules of the
+specification's sections on flits and links. A ``local_in`` transfer takes
+place at an edge where ``local_in_valid`` and ``local_in_ready`` are both high,
+and a ``local_out`` transfer likewise. ``local_out_valid`` stays high and
+``local_out_flit`` stable until the transfer. ``local_in_ready`` may fall
+without a transfer.
+
+Input timing: a flit driven on a mesh link's ``rx`` must be valid 350 ps after
+the clock (express 500 ps, local 400 ps), and outputs are valid that late
+before the next edge. APB signals have 4.5 ns against ``pclk``.
+
+Ports of ``port_tile``
+----------------------
+
+The tile's ports join it to the top. The link ports take the names of the
+die's link, without the prefix.
+
+======================= ===== ====== ===============================================
+port                    dir   width  description
+======================= ===== ====== ===============================================
+``clk``                 in    1      core clock
+``rst_n``               in    1      synchronous reset from the top, registered again on entry
+``scan_en``             in    1      scan shift enable
+``test_mode``           in    1      test mode
+``scan_in``             in    4      scan chain inputs
+``scan_out``            out   4      scan chain outputs
+``rx_flit``             in    144    link input
+``rx_valid``            in    1      link input valid
+``rx_credit``           out   6      credit pulse for a flit that left its VC buffer
+``tx_flit``             out   144    link output (output register)
+``tx_valid``            out   1      link output valid
+``tx_credit``           in    6      credit pulse from the partner
+``cfg_coord_x``         in    7      router x (register ``COORD``)
+``cfg_coord_y``         in    7      router y
+``cfg_express_span``    in    4      express span (register ``EXPRESS_SPAN``)
+``cfg_link_disable``    in    8      link disable mask, bit *i* for port *i* + 1
+``req_valid``           out   6      VC *v* has a flit at its front
+``req_head``            out   6      that flit is a head (or single)
+``req_tail``            out   6      that flit is a tail (or single)
+``req_more``            out   6      more than one flit is buffered
+``req_second_tail``     out   6      the second flit is a tail (or single)
+``req_probe``           out   6      the front flit is a probe or a reply
+``req_port``            out   6x4    class output of the front head
+``req_escape_port``     out   6x4    escape output of the front head
+``grant_valid``         in    1      pop a flit into the switch register at the next edge
+``grant_vc``            in    3      input VC to pop
+``grant_out_vc``        in    3      output VC, written into the flit's ``vc`` field
+``grant_escape``        in    1      the head took its escape output
+``switch_flit``         out   144    switch register, to the crossbar
+``xbar_flit``           in    144    crossbar output for this port
+``xbar_valid``          in    1      load the output register at the next edge
+``credit_pulse``        out   6      registered ``tx_credit``
+``cg_root_en``          in    2      root gate enables: bit 0 source grant, bit 1 destination
+======================= ===== ====== ===============================================
+
+The request register is loaded at every edge with the state after that edge's
+write and pop. ``grant_*`` are the top's grant registers, so a grant
+registered at edge *n* pops its flit at edge *n*\ +1, and the flit is in the
+destination's output register at edge *n*\ +2 (``xbar_valid`` high in cycle
+*n*\ +1). The detour flag of a head is set when the head's stored class output
+is a detour hop and ``grant_escape`` is low.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. Fields not listed read as 0 and
+ignore writes. RW registers are reset by ``rst_n`` only. A write to a
+read-only register is ignored. An access to an address not listed completes
+with ``apb_pslverr`` set, reads 0 and changes nothing.
+
+========== ===================== ==== ======== ==========================================
+address    name                  type reset    fields
+========== ===================== ==== ======== ==========================================
+0x000      ``ID``                RO   0x54520001 constant
+0x004      ``COORD``             RW   0        6:0 x, 14:8 y
+0x008      ``EXPRESS_SPAN``      RW   4        3:0 span (2 to 15)
+0x00C      ``PROBE_INTERVAL``    RW   1024     15:0 cycles between probes of a class, 0 stops probes
+0x010      ``CLASS_ENABLE``      RW   0xF      3:0 class *c* enabled
+0x014      ``LINK_DISABLE``      RW   0        7:0 link of port *i* + 1 closed to class hops
+0x018      ``STATUS``            RO   0        0 initialization done
+0x01C      ``PROBE_DROPS``       RO   0        15:0 probes dropped at a full turnaround, saturating
+0x040+4p   ``FLITS_OUT[p]``      RO   0        31:0 flits sent on output port *p* (0 to 8), wrapping
+0x100+4g   ``PROBE_TARGET[g]``   RW   0        6:0 x, 14:8 y of the probe target of group *g*
+0x200+8g   ``ESTIMATE[g]``       RO   2048     11:0 class 0, 27:16 class 1 (at +0); class 2 and 3 (at +4)
+0x600+8g   ``WEIGHT[g]``         RO   2048     15:0 class 0, 31:16 class 1 (at +0); class 2 and 3 (at +4)
+========== ===================== ==== ======== ==========================================
+
+``FLITS_OUT`` counts every flit that leaves an output, probes and replies
+included, and for port 0 also those taken by the turnaround and the load
+balancer. ``ESTIMATE`` and ``WEIGHT`` read the macros, so they show the reset
+values only after initialization. A read of them during initialization
+returns the word as it then stands.
+
+Where requests meet
+-------------------
+
+=============================================== ==============================================
+case                                            outcome
+=============================================== ==============================================
+APB read of ``ESTIMATE`` and the update         the update pipeline reads first; the APB read
+pipeline on the estimate macro                  waits for a cycle with no reply in the pipeline
+APB read of ``WEIGHT`` and an injection         injection reads first; the APB read waits for a
+weight read                                     cycle with no weight read
+APB read of a word that an update writes        free: the old or the new word
+in the same cycle
+two replies for one group, back to back         both are applied, in order of arrival; the
+                                                second sees the first's estimate
+reply, probe and data flit for port 0 in one    the output stage grants one of them a cycle,
+cycle                                           round robin over the input ports
+probe at a full turnaround                      dropped and counted in ``PROBE_DROPS``
+reply during initialization or reset            dropped
+``local_out_ready`` low                         flits wait in the ejection buffer; when it is
+                                                full, no data flit is granted to port 0, and
+                                                probes and replies still are
+full injection lane                             ``local_in_ready`` low until it has room
+write to a register while traffic flows         takes effect at once; set ``COORD``,
+                                                ``EXPRESS_SPAN`` and ``LINK_DISABLE`` only while
+                                                the router is idle
+APB access during the ``clk`` reset             completes at once with ``apb_pslverr``
+=============================================== ==============================================

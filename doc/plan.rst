@@ -1,0 +1,563 @@
+Tunja-RTR specification
+=======================
+
+Tunja-RTR is one router of a wafer-scale 2D fabric. Each wafer carries 84 dies of
+64 routers. The router has eight network ports, a mesh link and an express link
+on each side, and a local port to its compute cluster. Links carry 144-bit flits
+on six virtual channels (VCs) with credit-based flow control. The local port is
+valid/ready. A load balancer measures the round trip of four path classes with
+timestamped probes and steers each new local packet to a class by weights drawn
+from the measurements.
+
+The design is built in ASAP7 at 1.0 GHz as two levels. The port tile
+(``port_tile``) is a hard block placed eight times. The top (``tunja_rtr``)
+holds the crossbar, the allocator, the injection and ejection port, the load
+balancer and the APB registers. Ports and registers are listed in the interface
+document (*Tunja-RTR interface*). This document gives the function, the
+pipeline, the clocks and the floorplan.
+
+Ports and coordinates
+---------------------
+
+Ports are numbered for the allocator and the crossbar.
+
+===== ===================== ====================== ==========
+index port                  tile instance          die edge
+===== ===================== ====================== ==========
+0     local                 none (top)             south, west half
+1     mesh north            ``u_tile_mesh_n``      north
+2     mesh east             ``u_tile_mesh_e``      east
+3     mesh south            ``u_tile_mesh_s``      south
+4     mesh west             ``u_tile_mesh_w``      west
+5     express north         ``u_tile_express_n``   north
+6     express east          ``u_tile_express_e``   east
+7     express south         ``u_tile_express_s``   south
+8     express west          ``u_tile_express_w``   west
+===== ===================== ====================== ==========
+
+A router has coordinates (x, y) of 7 bits each, set by software in the
+``COORD`` register. X grows to the east and Y to the north. A mesh link joins
+neighbours one step apart. An express link joins routers ``EXPRESS_SPAN`` steps
+apart in the same row or column (4 after reset).
+
+Flits
+-----
+
+A flit has 128 bits of payload and 16 bits of sideband.
+
+=========== =============== ==========================================
+bits        field           meaning
+=========== =============== ==========================================
+129:128     type            0 body, 1 head, 2 tail, 3 single (head and tail)
+132:130     vc              VC on the link that carries the flit (0 to 5)
+134:133     class           path class (0 minimal mesh, 1 minimal express, 2 detour A, 3 detour B)
+135         probe           the flit is a probe or a probe reply
+136         reply           with probe set, the flit is a reply
+137         detoured        the packet has taken its non-minimal hop
+143:138     reserved        carried unchanged
+=========== =============== ==========================================
+
+The payload of a head (or single) flit starts with the destination.
+
+=========== =============== ==========================================
+bits        field           meaning
+=========== =============== ==========================================
+6:0         dest_x          destination router, x
+13:7        dest_y          destination router, y
+19:14       group           destination group (0 to 63)
+127:20      data            carried unchanged (probe fields below)
+=========== =============== ==========================================
+
+Packets are 1 to 8 flits long. A packet is a head, up to six body flits and a
+tail, or one single flit. All flits of a packet travel on one VC of each link,
+and flits of one VC are never reordered. Flits of different packets may
+interleave on a link when they are on different VCs. The router rewrites the
+``vc`` field of every flit it forwards, sets ``detoured`` on the non-minimal hop
+of a detour, and leaves every other bit unchanged. The local port rewrites the
+``class`` of each head it injects.
+
+Links and credits
+-----------------
+
+A link carries a flit and a valid bit in one direction and six credit bits in
+the other. A sender holds one credit for each free buffer entry of each VC of its
+partner, which is ``VC_DEPTH`` (5) per VC after reset. It sends a flit on a VC
+only while it holds a credit for that VC, and the receiver pulses the VC's
+credit bit for one cycle when the flit leaves its buffer. The core reset is
+applied to a router and its link partners together, so no credit state
+survives on one side only.
+
+Timing at the pins (cycle *n* is the clock period after edge *n*):
+
+* A flit driven on ``rx`` in cycle *n* is taken at edge *n*\ +1.
+* The credit of that flit is returned on ``rx_credit`` no earlier than cycle
+  *n*\ +4 (zero load, granted at once).
+* A credit pulse on ``tx_credit`` in cycle *m* can be used by a grant at edge
+  *m*\ +2, so its VC can be used again on ``tx`` in cycle *m*\ +3.
+
+A credit therefore comes back 8 cycles after the grant that used it (grant,
+switch register, output register, the partner's input register, buffer write,
+grant, switch register with ``rx_credit``, our credit register). One VC streams
+at most 5 flits in 8 cycles. A port reaches one flit per cycle when two or more
+packets to its output are in flight on different VCs. The allocator interleaves
+flits of different output VCs, and a head may take any free VC, so that
+happens whenever traffic allows.
+
+Routing
+-------
+
+Route compute runs on every head in the input register of its port. It gives
+two outputs: the class output and the escape output.
+
+The escape output follows dimension order (XY) over mesh links only. When
+``dest_x`` differs from x, it is mesh east or mesh west. Otherwise, when
+``dest_y`` differs from y, it is mesh north or mesh south. At the destination
+it is port 0. The escape output ignores the link disable mask, because the
+escape VC needs every XY hop. A failed mesh link must be replaced by its spare
+link (from the fuse map) before traffic starts.
+
+The class output depends on the head's class, its ``detoured`` bit and the
+``LINK_DISABLE`` mask. Let *dx* = ``dest_x`` - x and *dy* = ``dest_y`` - y.
+
+============ =============================================================
+class        class output
+============ =============================================================
+mesh (0)     the escape output
+express (1)  express east or west when \|dx\| >= span and that link is enabled;
+             else express north or south when dx = 0, \|dy\| >= span and that
+             link is enabled; else the escape output
+detour A (2) with ``detoured`` clear and the router not the destination: the
+             mesh link to the left of the escape output's direction, when it
+             is enabled; else the escape output
+detour B (3) the same, to the right
+============ =============================================================
+
+Left and right are taken facing along the escape output: left of east is
+north, left of north is west, left of west is south and left of south is east.
+The hop to the left or right is the detour's non-minimal hop. When a head is
+granted that hop, ``detoured`` is set in its flit, and from then on it is routed
+as class mesh by every router. A detour packet therefore takes exactly one
+non-minimal hop and then the XY path, and cannot circulate.
+
+Express links jump over ``span`` routers, so the express class moves a packet
+by whole spans first and finishes on the mesh. Note that the express class may
+still take an express hop when \|dx\| or \|dy\| exceeds ``span``; it never
+overshoots the destination.
+
+The escape VC
+~~~~~~~~~~~~~
+
+VC 0 is the escape VC. A head on VC 0 is routed only to its escape output and
+only on VC 0 there, so a packet never leaves the escape VC once it is on it. A
+head on VC 1 to 5 may take any free VC 1 to 5 with a credit at its class output,
+or VC 0 at its escape output when that is free and has a credit. It prefers the
+class output. Because VC 0 uses dimension order on mesh links only, it is free
+of cycles, and every packet can always reach it, which makes the router free of
+deadlock.
+
+Pipeline
+--------
+
+Port tile
+~~~~~~~~~
+
+A tile holds, in order:
+
+1. The link input register (flit and valid), loaded from ``rx``. Its data has a
+   clock gate enabled by ``rx_valid``.
+2. Route compute on the head in the input register.
+3. Six VC buffers of ``VC_DEPTH`` flit entries in flip-flops. Each entry stores
+   the flit and, for a head, its class output, escape output and whether the
+   class output is a detour hop. A buffer can hold the tail of one packet and
+   the head of the next, so the route is stored with each head.
+4. The request register, which reports each VC to the allocator.
+5. The switch register, loaded from the VC that the allocator granted. The
+   ``vc`` field is rewritten with the allocated output VC here, and
+   ``detoured`` is set for a detour hop.
+6. The output register, loaded from the crossbar, which drives ``tx``.
+7. Credit logic. ``rx_credit`` pulses for the VC that the switch register
+   loaded from, at the same edge. ``tx_credit`` is registered and forwarded to
+   the top as pulses.
+
+The request register reports, for each VC, the state after the writes and
+pops of its own edge: whether a flit is at the front, whether it is a head and
+whether it is a tail, its class and escape outputs, whether more than one flit
+is buffered, and whether the second flit is a tail. A pop at an edge is made by
+the grant registered at the edge before, so the report never shows the flit of
+that grant. It does show the flit of the grant registered at the same edge,
+which pops one edge later: the report is one cycle old for the allocator.
+
+Every valid, credit and VC-state flip-flop of the tile (input valid, credit
+input, buffer pointers and counts, ``tx_valid``, ``rx_credit``) is clocked on
+the ungated branch with a synchronous reset. Only flit data is behind clock
+gates.
+
+Allocator
+~~~~~~~~~
+
+The allocator in the top grants one input VC per input port and one input port
+per output port in each cycle. It is separable: an input stage picks one
+eligible VC at each input port, round robin, and an output stage picks one
+input at each output port, round robin. Grants are registered.
+
+The allocator holds the credit count of every output VC (6 at each of ports 1
+to 8) and the owner of each output VC (input port and VC). Port 0's output has
+a single channel, described below. A credit pulse from a tile is added to the
+count in the cycle it arrives. A VC at an input is eligible when:
+
+* its report shows a flit, and
+* for a head, a free VC 1 to 5 with a credit exists at its class output, or VC
+  0 is free and has a credit at its escape output (a head on VC 0: only the
+  latter), and
+* for any other flit, the output VC that its packet owns has a credit.
+
+The report is one cycle old, so a VC that was granted at the last edge is
+judged as follows. If the granted flit was a tail, the VC is not eligible in
+this cycle. Otherwise it is eligible only when more than one flit was buffered,
+and the flit it now offers is the second, whose tail flag the report carries.
+That flit belongs to the same packet, so its route is the owned output VC.
+
+A granted head takes the free VC with a credit of the lowest number at its
+class output, or VC 0 at its escape output. The output VC is owned until the
+packet's tail is granted. The grant to a tile names the input VC and the
+allocated output VC. The crossbar select and the destination valid are the
+grants delayed by one cycle.
+
+Port 0 as an input has four requesters in place of VCs: injection lanes A and
+B, the probe generator and the probe turnaround. They report to the allocator
+with the same rules as a tile's VCs.
+
+Port 0 as an output has one channel, the ejection buffer (8 entries). Its
+count of free entries stands in for credits, and its owner holds it from head
+to tail, so packets leave ``local_out`` whole and in order. Probes and replies
+for port 0 need no ejection credit and do not take the channel: the turnaround
+takes probes and the load balancer takes replies, so ejection never waits for
+injection.
+
+Crossbar
+~~~~~~~~
+
+The crossbar is a 9-input, 9-output multiplexer of 144 bits with one-hot
+selects from the registered grants. It takes exactly one cycle, from the switch
+register in the source tile, through the top, into the output register of the
+destination tile. Port 0's source is the injection port's switch register, and
+its destination the ejection register.
+
+Injection
+~~~~~~~~~
+
+Local flits enter through ``local_in`` into the local input register, and from
+there into the injection queue. The queue holds 128 flits in three
+``fakeregfile_128x64`` macros, 144 flit bits and 48 bits of metadata an entry.
+It is kept as two halves of 64 flits, lanes A and B, and consecutive packets go
+to alternate lanes (the first packet after reset to lane A). Each lane has a
+three-entry prefetch register behind the macros, and reports its front flit to
+the allocator. Two local packets can thus be in flight on two output VCs, which
+the allocator interleaves. With one lane, a packet longer than 5 flits would
+wait for its first credit and the port would fall below one flit per cycle.
+
+The single read port serves both lanes. A lane asks for a read when its held
+entries plus its reads in flight are fewer than three, and on a tie the lane
+that is not the one last served wins. When a lane's half and its prefetch are
+empty, a flit from the local input register goes straight into its prefetch.
+
+The metadata of an entry holds the output ports that route compute gives for
+each class and for the escape output, computed when the flit enters the queue,
+and the group.
+
+===== ================================================
+bits  field
+===== ================================================
+3:0   escape output
+7:4   class output for mesh
+11:8  class output for express
+15:12 class output for detour A
+19:16 class output for detour B
+21:20 detour hop flags for detour A and B
+27:22 group
+47:28 zero
+===== ================================================
+
+The path class of each new packet is drawn when its head reaches the front of
+a lane, from the weights of its group (see the load balancer). The class is
+written into the head's sideband.
+
+``local_in_ready`` is low while the core reset is asserted, during the
+initialization that follows it, and when the lane that the next flit joins has
+no free entry.
+
+A head from the local port with an empty queue is registered at these edges.
+
+==== ======================================================================
+edge stage
+==== ======================================================================
+1    local input register; weight read addressed from its group
+2    lane prefetch, weights out of the macro
+3    class drawn, request register
+4    grant register
+5    injection switch register
+6    output register of the destination tile, drives ``tx``
+==== ======================================================================
+
+Ejection
+~~~~~~~~
+
+Flits for port 0 that are not probes or replies enter the ejection buffer (8
+entries) and leave through ``local_out``, valid/ready. A stalled
+``local_out_ready`` never drops a flit, because the allocator counts the free
+entries. A flit whose grant is registered at edge *n* appears on ``local_out``
+after edge *n*\ +2 when the buffer is empty.
+
+Load balancer
+~~~~~~~~~~~~~
+
+**Probes.** For each enabled class, the probe generator sends one probe every
+``PROBE_INTERVAL`` cycles. All four classes probe the same group at each
+interval, and the group steps from 0 to 63 and round again. A probe goes to the
+router named by the group's ``PROBE_TARGET`` register. It is a single flit with
+``probe`` set, ``reply`` clear, its class in the sideband, and these payload
+fields beside ``dest_x``, ``dest_y`` and ``group``:
+
+======= ======== ===================================
+bits    field    meaning
+======= ======== ===================================
+35:20   stamp    timestamp counter at the probe's grant
+42:36   src_x    x of the sending router
+49:43   src_y    y of the sending router
+======= ======== ===================================
+
+A probe that is still waiting when its class is due again is kept, and the new
+one is skipped. ``PROBE_INTERVAL`` of 0 stops the generator.
+
+**Turnaround.** A probe that reaches its destination is turned round there as a
+reply: destination and source are swapped, ``reply`` is set, and class, group
+and stamp are kept. The turnaround holds one reply. A probe that arrives while
+it is full is dropped and counted in ``PROBE_DROPS``.
+
+**Estimates.** The load balancer takes every reply in the cycle it is ejected.
+The round trip is the timestamp counter in that cycle minus the reply's stamp,
+modulo 2^16, limited to 4,095. The group's estimate *e* for the reply's class
+is updated to *e* + floor((*r* - *e*) / 8), where *r* is the round trip. The
+result stays within 0 to 4,095. The timestamp counter is 16 bits, cleared by the
+core reset and counting every cycle.
+
+**Weights.** After each estimate update, the group's four weights are
+recomputed from its four estimates: *w*\ :sub:`c` = 4,096 - *e*\ :sub:`c` for an
+enabled class and 0 for a disabled one (``CLASS_ENABLE``). Disabling a class
+takes effect at the next update of each group.
+
+**Draw.** A 16-bit Galois LFSR with taps 0xB400 and seed 0xACE1 advances every
+cycle. A head of lane A draws with *r* = bits 13:0 and a head of lane B with
+bits 15:2. The class is the first *c* in 0, 1, 2, 3 for which *r* <
+*w*\ :sub:`0` + ... + *w*\ :sub:`c`; when there is none, it is the class with the
+largest weight (the lowest number on a tie). When all weights are 0 the class
+is mesh.
+
+**Memories.** Estimates and weights live in two ``fakeregfile_64x64`` macros, a
+word per group, four 16-bit fields a word (class *c* in bits 16\ *c*\ +15 to
+16\ *c*). Estimates use the low 12 bits of their field. The estimate macro is
+read one cycle before it is written, so the update pipeline forwards its own
+pending writes, and replies for one group can arrive in every cycle.
+
+**Update latency.** A reply registered at the ejection stage at edge 5 after
+its head reached the ``rx`` pins writes the new weights no later than edge 11.
+A head whose weight read is addressed in the following cycle uses them, which
+is within the limit of 12 cycles from pin to weight.
+
+**Initialization.** After the core reset ends, the load balancer writes all 64
+words of both macros in 64 cycles: estimates of 2,048 and weights of 2,048 in
+every field. Until then ``local_in_ready`` is low, the probe generator is
+stopped and replies are dropped.
+
+APB registers
+~~~~~~~~~~~~~
+
+An APB3 slave in the ``pclk`` domain passes each access to the register file
+in the ``clk`` domain through a toggle handshake with two-flop synchronizers.
+An access takes a few cycles of each clock, during which ``apb_pready`` is low.
+Estimate and weight read-back waits for a free cycle of its macro's read port.
+The registers are listed in the interface document.
+
+Latency
+-------
+
+A head flit with no contention is registered at these edges after it reaches
+the ``rx`` pins.
+
+==== ===================================== ====================
+edge stage                                 where
+==== ===================================== ====================
+1    input register, route compute         source tile
+2    VC buffer write, request register     source tile
+3    grant register                        top
+4    switch register                       source tile
+5    output register, drives ``tx``        destination tile
+==== ===================================== ====================
+
+That is 5 cycles from pin to pin. A head for the local port reaches
+``local_out`` after edge 5, and a head from the local port takes 6 (see
+injection). The limit is 6.
+
+Clocks, modes and resets
+------------------------
+
+======== ======== =================================== ===========
+clock    port     func                                shift
+======== ======== =================================== ===========
+``clk``  ``clk``  1.0 ns                              10.0 ns
+``pclk`` ``pclk`` 10.0 ns, asynchronous to ``clk``    10.0 ns
+======== ======== =================================== ===========
+
+There are two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0. In
+``shift``, both are 1 and both clocks run at 100 MHz. Setup uncertainty is 30
+ps and hold uncertainty 10 ps in both modes, with 5% OCV.
+
+Each domain has its own reset, ``rst_n`` for ``clk`` and ``presetn`` for
+``pclk``. Each is synchronized by two flip-flops in its own domain and then
+applied synchronously, and each is also synchronized into the other domain.
+Only control flip-flops are reset. Each tile registers its reset once more on
+entry, on its ungated clock.
+
+* The ``clk`` logic leaves reset at the third rising edge of ``clk`` after
+  ``rst_n`` rises. The timestamp counter is 0 in the cycle after that edge,
+  and the 64 cycles of initialization start then.
+* ``rst_n`` alone resets the whole router and its registers. Flits in the
+  router are lost, credits return to ``VC_DEPTH``, and ``tx_valid``,
+  ``rx_credit``, ``local_out_valid`` and ``local_in_ready`` are low until it
+  ends. An APB access while the ``clk`` logic is in reset completes at once with
+  ``apb_pslverr`` set and changes nothing.
+* ``presetn`` alone resets the APB slave and both ends of the handshake. Traffic
+  and the register file are not affected. An access in progress is abandoned.
+* Both ends of the handshake are held in reset while either reset is asserted,
+  so neither side keeps a stale toggle.
+* Each reset must be held for at least 4 ``pclk`` cycles (40 ns), so that both
+  domains and the handshake see it.
+
+The only clock-domain crossings are the APB handshake (request and
+acknowledge toggles, with the address, data and direction held stable while
+the toggle crosses) and the reset synchronizers.
+
+Clock gating
+------------
+
+Every VC buffer entry, pipeline register and macro is behind a clock gate
+(``ICGx1`` with its SE pin on ``scan_en``). Synthesis infers the fine gates
+from the register enables (Yosys ``clockgate``). At least 92% of flip-flops
+must be behind a gate.
+
+Each tile has a root clock gate at its clock pin, which gates its datapath
+tree. Its enable for each edge is combinational from state registered one
+edge earlier: the input register's valid (for the buffer write), the top's
+registered copy of this tile's grant as source (for the switch register), and
+the same copy as destination, delayed by one cycle (for the output register).
+The top keeps this copy, ``cg_root_en``, in registers beside the tile. The
+reset is ORed into every gate enable. Each macro's clocks are gated by their
+own clock gate and enabled only on an access, so the queue macros are idle
+when the queue is empty.
+
+Scan
+----
+
+Scan is full. Chains are stitched by location after global placement and never
+mix clocks: 4 chains in each tile (about 1,300 flip-flops each), and in the top
+4 for ``clk`` and 1 for ``pclk``, so the top has 37 scan inputs and outputs.
+The scan ports stand in the RTL, with outputs tied low until scan is inserted.
+At 100 MHz a chain of 1,300 shifts in 13 us. In shift every gate is open, so
+shift power is about 60% of full-load power, inside the IR budget.
+
+Memories
+--------
+
+================================= ====================== ========= ==============================
+instance                          macro                  words x bits use
+================================= ====================== ========= ==============================
+``u_lb/u_estimate_ram``           ``fakeregfile_64x64``  64 x 64   four 12-bit estimates a group
+``u_lb/u_weight_ram``             ``fakeregfile_64x64``  64 x 64   four 16-bit weights a group
+``u_inject/u_queue_ram_0`` to 2   ``fakeregfile_128x64`` 128 x 192 injection queue, flit and metadata
+================================= ====================== ========= ==============================
+
+All are 1R1W with a registered read: the address is taken at a rising edge and
+the data follows in the next cycle. A read and a write of the same word at one
+edge return the old word. Each sits behind the wrapper ``rtr_ram_1r1w``, with a
+behavioural model of the project's own, because the kit's model has a single
+port. The macros have a typical timing view only and carry a 10% derate.
+Their arcs are budgeted at 1.5 times the typical figures (about 330 ps from
+clock to read data), because the kit's slow corner is that much slower than its
+typical one and the derate does not cover it.
+
+Floorplan
+---------
+
+The die is about 410 x 206 um. Tiles stand in two rows of four, the north row
+in R0 and the south row mirrored about the x axis (MX). A tile is never
+rotated. Tiles are about 88 x 69 um, which gives 58% utilization for about
+3,500 um2 of cells. Channels between tiles in a row are 10 um.
+
+========== =========== =========== =========== ===========
+row        column 0    column 1    column 2    column 3
+========== =========== =========== =========== ===========
+north (R0) mesh W      mesh N      mesh S      mesh E
+south (MX) express W   express N   express S   express E
+========== =========== =========== =========== ===========
+
+A band of about 60 um between the rows holds the top's logic. The crossbar and
+the allocator are at the centre of the band. The injection port with its three
+macros, the load balancer with its two macros, and the APB block are in the
+west half, near the local port.
+
+All signal pins of a tile are on its inner edge, which faces the band (the
+south edge in R0). The north links enter over column 1 and the south links over
+column 2, on M7, and cross the band vertically to their tiles. The west and
+east links enter on their edges at the band's height. The local port and APB
+pins occupy the west half of the south edge, the south links the east half up
+to column 2's east side. The clock pin is on the south edge at the centre line,
+and its trunk rises through the channel between columns 1 and 2 to the band.
+
+A 20 x 20 um keep-out at the south-east corner holds the fuse bank: no cells and
+no routing on M1 to M7. A 24 um column east of the tiles keeps every tile clear
+of it, and the east links cross that column in the band.
+
+Band height
+~~~~~~~~~~~
+
+The cut just west of the crossbar carries the flits of five ports each way
+(5 x 2 x 144 = 1,440 wires) and about 340 allocator wires (requests, grants,
+credits and gate enables of five ports), about 1,780 in all. M2, M4 and M6 give
+about 30 usable horizontal tracks per um, so the band needs about 60 um.
+
+Power
+-----
+
+Tiles route on M1 to M6. Their grid has M1 and M2 rails and M5 and M6 straps,
+with the M6 straps as the tile's supply pins. The top routes signals on M1 to
+M7, adds M7 straps over the whole die, and carries power on M8 and M9 from
+bumps at a 50 um pitch, alternating VDD and VSS. The fuse corner's bump is not
+connected. The IR limit of 3% at 1.25 times full-load power is 2.4% at the
+full-load power that sign-off simulates, split as 1.9% for the top and 0.5% for
+the tile. The express east tile (south row, column 3) is nearest the lost bump,
+so its flip-flop arrays see the worst drop, and the tile's power and IR are
+judged on ``u_tile_express_e``.
+
+Timing budgets
+--------------
+
+================================================== ============
+path                                               budget at SS
+================================================== ============
+crossbar, switch register to tile pin              120 ps
+crossbar, tile pin through the top to tile pin     450 ps
+crossbar, tile pin to output register with setup   100 ps
+clock uncertainty, skew and OCV                    180 ps
+margin                                             150 ps
+================================================== ============
+
+Tile budgets count from the mean clock arrival at the tile's registers. The
+tile's ``rx`` inputs arrive at 700 ps, and its ``tx`` outputs must reach the
+tile pin by 300 ps. For express links that leaves the top 200 ps each way for
+about 160 um of M7 and band wire (about 110 ps at the slow corner with OCV),
+so one tile design serves both link types. Insertion delay is planned at 500 ps
+from ``clk`` to every flip-flop (about 250 ps in the top and 250 ps in the
+tile), against a limit of 595 ps, and skew at 60 ps against 100 ps. The top's
+own flip-flops are balanced to the tiles' internal latency. The root gate's
+enable path loses the difference between the top's and the tile pin's clock
+arrival (about 250 ps), so its register stands next to the tile.
