@@ -100,7 +100,9 @@ port                    dir   width  description
 ======================= ===== ====== ===============================================
 
 The request register is loaded at every edge with the state after that edge's
-write and pop. ``grant_*`` are the top's grant registers, so a grant
+write and pop. ``req_head``, ``req_tail``, ``req_probe``, ``req_port`` and
+``req_escape_port`` are 0 while ``req_valid`` is low, and ``req_second_tail`` is
+0 while ``req_more`` is low. ``grant_*`` are the top's grant registers, so a grant
 registered at edge *n* pops its flit at edge *n*\ +1, and the flit is in the
 destination's output register at edge *n*\ +2 (``xbar_valid`` high in cycle
 *n*\ +1). The detour flag of a head is set when the head's stored class output

@@ -85,7 +85,8 @@ partner, which is ``VC_DEPTH`` (5) per VC after reset. It sends a flit on a VC
 only while it holds a credit for that VC, and the receiver pulses the VC's
 credit bit for one cycle when the flit leaves its buffer. The core reset is
 applied to a router and its link partners together, so no credit state
-survives on one side only.
+survives on one side only. A flit whose ``vc`` field is 6 or 7 is dropped by the
+receiving tile and returns no credit.
 
 Timing at the pins (cycle *n* is the clock period after edge *n*):
 
@@ -123,9 +124,10 @@ The class output depends on the head's class, its ``detoured`` bit and the
 class        class output
 ============ =============================================================
 mesh (0)     the escape output
-express (1)  express east or west when \|dx\| >= span and that link is enabled;
-             else express north or south when dx = 0, \|dy\| >= span and that
-             link is enabled; else the escape output
+express (1)  express east or west when dx is not 0, \|dx\| >= span and that
+             link is enabled; else express north or south when dx = 0, dy is
+             not 0, \|dy\| >= span and that link is enabled; else the escape
+             output
 detour A (2) with ``detoured`` clear and the router not the destination: the
              mesh link to the left of the escape output's direction, when it
              is enabled; else the escape output
@@ -138,6 +140,9 @@ The hop to the left or right is the detour's non-minimal hop. When a head is
 granted that hop, ``detoured`` is set in its flit, and from then on it is routed
 as class mesh by every router. A detour packet therefore takes exactly one
 non-minimal hop and then the XY path, and cannot circulate.
+
+Software must set ``LINK_DISABLE`` for every link that has no partner at the
+edge of the fabric, so that the express and detour classes never choose it.
 
 Express links jump over ``span`` routers, so the express class moves a packet
 by whole spans first and finishes on the mesh. Note that the express class may
