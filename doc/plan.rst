@@ -262,9 +262,16 @@ the allocator interleaves. With one lane, a packet longer than 5 flits would
 wait for its first credit and the port would fall below one flit per cycle.
 
 The single read port serves both lanes. A lane asks for a read when its held
-entries plus its reads in flight are fewer than three, and on a tie the lane
-that is not the one last served wins. When a lane's half and its prefetch are
-empty, a flit from the local input register goes straight into its prefetch.
+entries plus its reads in flight are fewer than three, counting as held the
+entries that remain after the pop of the same edge, and on a tie the lane that
+is not the one last served wins. A flit from the local input register goes
+straight into its lane's prefetch when that lane's half is empty, no read of
+the lane is in flight, and the prefetch has room after the pop of that edge.
+Each lane therefore holds 67 flits, 64 in its half and 3 in its prefetch.
+
+The local port clears ``probe`` and ``reply`` on every flit it takes, so the
+cluster cannot send a probe. A head that arrives with ``detoured`` set is routed
+as class mesh.
 
 The metadata of an entry holds the output ports that route compute gives for
 each class and for the escape output, computed when the flit enters the queue,
@@ -283,9 +290,15 @@ bits  field
 47:28 zero
 ===== ================================================
 
-The path class of each new packet is drawn when its head reaches the front of
-a lane, from the weights of its group (see the load balancer). The class is
-written into the head's sideband.
+The path class of each new packet is drawn while its head is in its lane's
+prefetch, from the weights of its group (see the load balancer), and written
+into the head's sideband. The weights are registered before the draw, so the
+draw and the port select have a whole cycle. A head that bypasses the queue has
+its weight read addressed from ``local_in_flit`` at the edge that loads the
+local input register. Any other head is read while it waits in the prefetch,
+the oldest head without a class first. When both lanes need a weight read in
+one cycle, the lane not served last is served, and a lane's request waits until
+its front head has a class.
 
 ``local_in_ready`` is low while the core reset is asserted, during the
 initialization that follows it, and when the lane that the next flit joins has
@@ -296,8 +309,8 @@ A head from the local port with an empty queue is registered at these edges.
 ==== ======================================================================
 edge stage
 ==== ======================================================================
-1    local input register; weight read addressed from its group
-2    lane prefetch, weights out of the macro
+1    local input register; weight read addressed from ``local_in_flit``
+2    lane prefetch, weights registered
 3    class drawn, request register
 4    grant register
 5    injection switch register
@@ -311,7 +324,8 @@ Flits for port 0 that are not probes or replies enter the ejection buffer (8
 entries) and leave through ``local_out``, valid/ready. A stalled
 ``local_out_ready`` never drops a flit, because the allocator counts the free
 entries. A flit whose grant is registered at edge *n* appears on ``local_out``
-after edge *n*\ +2 when the buffer is empty.
+after edge *n*\ +2 when the buffer is empty. ``eject_free`` pulses in the cycle
+after each ``local_out`` transfer.
 
 Load balancer
 ~~~~~~~~~~~~~
@@ -356,7 +370,8 @@ cycle. A head of lane A draws with *r* = bits 13:0 and a head of lane B with
 bits 15:2. The class is the first *c* in 0, 1, 2, 3 for which *r* <
 *w*\ :sub:`0` + ... + *w*\ :sub:`c`; when there is none, it is the class with the
 largest weight (the lowest number on a tie). When all weights are 0 the class
-is mesh.
+is mesh. A head draws in the cycle after its weights are registered,
+with the LFSR value of that cycle.
 
 **Memories.** Estimates and weights live in two ``fakeregfile_64x64`` macros, a
 word per group, four 16-bit fields a word (class *c* in bits 16\ *c*\ +15 to
