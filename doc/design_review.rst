@@ -10,43 +10,80 @@ run list.
 First review
 ------------
 
-===== ============================================================ ======== ============================================================ ==========================
-id    failing case                                                 severity fix                                                          covered by
-===== ============================================================ ======== ============================================================ ==========================
-DR-1  A credit returns 8 cycles after its grant, so 5 credits on    high     Classes travel in the sideband, a head takes any free VC 1   ``permutation``,
-      one VC give 5/8 flit per cycle, and VCs tied to classes               to 5, the allocator interleaves output VCs, and a credit     ``single_vc``
-      could not reach 1.0.                                                  pulse counts in the cycle it arrives. Link partners in the
-                                                                            testbench return credits with a router's latency.
-DR-2  A two-entry injection prefetch refills 3 cycles after a pop   high     Three prefetch entries, with a read whenever held entries    ``permutation``
-      (2 flits in 3 cycles).                                                plus reads in flight are fewer than three.
-DR-3  A local head went through a macro write and read before its   high     Bypass from the local input register into an empty           ``zero_load``
-      request, 7 to 8 edges to the output register.                         prefetch, with the weight read addressed from that
-                                                                            register: 6 edges.
-DR-4  Probes and replies used ejection credits that never return,   high     Probes and replies need no ejection credit. The load         ``idle``
-      so port 0 stopped after a few hundred idle cycles.                    balancer takes every reply, and the turnaround drops a
-                                                                            probe when full.
-DR-5  The root clock gate opened one edge late for the buffer write high     Each edge's enable is combinational from state registered    ``zero_load``
-      and the switch register.                                              one edge earlier (input valid, grant copies beside the tile).
-DR-6  Valid and credit flip-flops behind gates enabled by their own high     Valid, credit and VC-state flip-flops are on the ungated     ``single_vc``,
-      input never cleared, and a reset under a closed root gate             clock with a synchronous reset, and the reset is ORed into   ``reset_core``
-      never reached the tile.                                               every gate enable.
-DR-7  After one reset alone, the APB toggle handshake skipped or    high     Each reset is synchronized into the other domain, both ends  ``reset_core``,
-      repeated an access.                                                   are held in reset while either is asserted, an access during ``reset_apb``
-                                                                            a core reset ends with ``apb_pslverr``, and each reset lasts
-                                                                            at least 4 ``pclk`` cycles.
-DR-8  The estimate and weight macros have no reset, so the first    high     The load balancer writes all 64 words of both macros in 64   ``reset_core``,
-      weights were unknown and an unknown estimate never cleared.           cycles after reset, with ``local_in_ready`` low until then.  ``reset_both``
-DR-9  A mesh link along the band across the centre line put about   high     Mesh tiles in the north row and express tiles in the south   top global route
-      2,080 wires through 1,500 tracks.                                     row, so north and south links cross the band vertically.
-DR-10 Express link budgets counted from the tile clock pin did not  high     Tile budgets count from the mean register clock arrival,     top timing, flat timing
-      close.                                                                ``rx`` at 700 ps and ``tx`` at 300 ps.
-DR-11 The IR check named the express south tile, which is not the   medium   Tile power and IR are judged on ``u_tile_express_e``.        top IR run
-      one nearest the lost bump.
-DR-12 Macro arcs budgeted at typical plus 10% miss the slow corner, medium   Macro arcs budgeted at 1.5 times their typical figures.      placed timing of the
-      which is about 1.45 times typical.                                                                                                 macro read paths
-DR-13 Shift power was put at a tenth of functional, but every gate  medium   Estimate corrected to about 60% of full load, inside the IR  shift power and IR run
-      is open in shift.                                                     budget.
-===== ============================================================ ======== ============================================================ ==========================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 40 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A credit returns 8 cycles after its grant, so 5 credits on one VC give 5/8 flit per cycle, and VCs tied to classes could not reach 1.0.
+     - high
+     - Classes travel in the sideband, a head takes any free VC 1 to 5, the allocator interleaves output VCs, and a credit pulse counts in the cycle it arrives. Link partners in the testbench return credits with a router's latency.
+     - ``permutation``, ``single_vc``
+   * - DR-2
+     - A two-entry injection prefetch refills 3 cycles after a pop (2 flits in 3 cycles).
+     - high
+     - Three prefetch entries, with a read whenever held entries plus reads in flight are fewer than three.
+     - ``permutation``
+   * - DR-3
+     - A local head went through a macro write and read before its request, 7 to 8 edges to the output register.
+     - high
+     - Bypass from the local input register into an empty prefetch, with the weight read addressed from that register: 6 edges.
+     - ``zero_load``
+   * - DR-4
+     - Probes and replies used ejection credits that never return, so port 0 stopped after a few hundred idle cycles.
+     - high
+     - Probes and replies need no ejection credit. The load balancer takes every reply, and the turnaround drops a probe when full.
+     - ``idle``
+   * - DR-5
+     - The root clock gate opened one edge late for the buffer write and the switch register.
+     - high
+     - Each edge's enable is combinational from state registered one edge earlier (input valid, grant copies beside the tile).
+     - ``zero_load``
+   * - DR-6
+     - Valid and credit flip-flops behind gates enabled by their own input never cleared, and a reset under a closed root gate never reached the tile.
+     - high
+     - Valid, credit and VC-state flip-flops are on the ungated clock with a synchronous reset, and the reset is ORed into every gate enable.
+     - ``single_vc``, ``reset_core``
+   * - DR-7
+     - After one reset alone, the APB toggle handshake skipped or repeated an access.
+     - high
+     - Each reset is synchronized into the other domain, both ends are held in reset while either is asserted, an access during a core reset ends with ``apb_pslverr``, and each reset lasts at least 4 ``pclk`` cycles.
+     - ``reset_core``, ``reset_apb``
+   * - DR-8
+     - The estimate and weight macros have no reset, so the first weights were unknown and an unknown estimate never cleared.
+     - high
+     - The load balancer writes all 64 words of both macros in 64 cycles after reset, with ``local_in_ready`` low until then.
+     - ``reset_core``, ``reset_both``
+   * - DR-9
+     - A mesh link along the band across the centre line put about 2,080 wires through 1,500 tracks.
+     - high
+     - Mesh tiles in the north row and express tiles in the south row, so north and south links cross the band vertically.
+     - top global route
+   * - DR-10
+     - Express link budgets counted from the tile clock pin did not close.
+     - high
+     - Tile budgets count from the mean register clock arrival, ``rx`` at 700 ps and ``tx`` at 300 ps.
+     - top timing, flat timing
+   * - DR-11
+     - The IR check named the express south tile, which is not the one nearest the lost bump.
+     - medium
+     - Tile power and IR are judged on ``u_tile_express_e``.
+     - top IR run
+   * - DR-12
+     - Macro arcs budgeted at typical plus 10% miss the slow corner, which is about 1.45 times typical.
+     - medium
+     - Macro arcs budgeted at 1.5 times their typical figures.
+     - placed timing of the macro read paths
+   * - DR-13
+     - Shift power was put at a tenth of functional, but every gate is open in shift.
+     - medium
+     - Estimate corrected to about 60% of full load, inside the IR budget.
+     - shift power and IR run
 
 Second review
 -------------
@@ -54,20 +91,32 @@ Second review
 A second reading of the plan and the requirements found four more cases. Each
 held for the plan, and each is fixed in the specification.
 
-===== ============================================================ ======== ============================================================ ==========================
-id    failing case                                                 severity fix                                                          covered by
-===== ============================================================ ======== ============================================================ ==========================
-DR-14 A VC holding two single-flit packets for different outputs   high     The request reports whether the second flit is a tail, and a ``single_vc``
-      was granted twice from a one-cycle-old report, so the second          VC is not granted in the cycle after its tail's grant. A
-      packet left by the first one's port, and a body then tail             granted non-tail offers the second flit of the same packet
-      never freed its output VC.                                            on the owned output VC.
-DR-15 With one injection queue, back-to-back 6-flit local packets   high     The queue is kept as two lanes of 64 flits, consecutive      ``permutation``
-      reached only 6 flits in 9 cycles, because one output VC of            packets alternate between them, and each lane requests its
-      depth 5 waited for its first credit.                                  own output VC, so two local packets interleave.
-DR-16 Disabling a mesh link stopped the escape VC, which needs      high     The link disable mask closes links to class hops only. XY    ``routing``
-      every XY hop, and the router deadlocked.                              and escape hops ignore it, and a failed mesh link is
-                                                                            replaced by its spare before traffic starts.
-DR-17 Detour packets carried no record of their detour and could    high     Both detours are defined hop by hop, and the sideband's      ``routing``
-      circulate.                                                            ``detoured`` bit is set on the non-minimal hop, after which
-                                                                            every router routes the packet as class mesh.
-===== ============================================================ ======== ============================================================ ==========================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 40 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-14
+     - A VC holding two single-flit packets for different outputs was granted twice from a one-cycle-old report, so the second packet left by the first one's port, and a body then tail never freed its output VC.
+     - high
+     - The request reports whether the second flit is a tail, and a VC is not granted in the cycle after its tail's grant. A granted non-tail offers the second flit of the same packet on the owned output VC.
+     - ``single_vc``
+   * - DR-15
+     - With one injection queue, back-to-back 6-flit local packets reached only 6 flits in 9 cycles, because one output VC of depth 5 waited for its first credit.
+     - high
+     - The queue is kept as two lanes of 64 flits, consecutive packets alternate between them, and each lane requests its own output VC, so two local packets interleave.
+     - ``permutation``
+   * - DR-16
+     - Disabling a mesh link stopped the escape VC, which needs every XY hop, and the router deadlocked.
+     - high
+     - The link disable mask closes links to class hops only. XY and escape hops ignore it, and a failed mesh link is replaced by its spare before traffic starts.
+     - ``routing``
+   * - DR-17
+     - Detour packets carried no record of their detour and could circulate.
+     - high
+     - Both detours are defined hop by hop, and the sideband's ``detoured`` bit is set on the non-minimal hop, after which every router routes the packet as class mesh.
+     - ``routing``

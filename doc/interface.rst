@@ -51,6 +51,13 @@ and a ``local_out`` transfer likewise. ``local_out_valid`` stays high and
 ``local_out_flit`` stable until the transfer. ``local_in_ready`` may fall
 without a transfer.
 
+A register access completes in its fourth access cycle (three wait states).
+A read of ``ESTIMATE`` or ``WEIGHT`` adds about one access cycle for every 10
+``clk`` cycles that its macro port is busy. ``apb_pready`` is low and
+``apb_prdata`` is 0 outside the completing cycle. An access to an address not
+listed takes the same time. Bits 15:12 and 31:28 of ``ESTIMATE`` read as 0.
+``EXPRESS_SPAN`` values 0 and 1 are stored but must not be used.
+
 Input timing: a flit driven on a mesh link's ``rx`` must be valid 350 ps after
 the clock (express 500 ps, local 400 ps), and outputs are valid that late
 before the next edge. APB signals have 4.5 ns against ``pclk``.
@@ -116,22 +123,22 @@ ignore writes. RW registers are reset by ``rst_n`` only. A write to a
 read-only register is ignored. An access to an address not listed completes
 with ``apb_pslverr`` set, reads 0 and changes nothing.
 
-========== ===================== ==== ======== ==========================================
-address    name                  type reset    fields
-========== ===================== ==== ======== ==========================================
+========== ===================== ==== ========== ==========================================
+address    name                  type reset      fields
+========== ===================== ==== ========== ==========================================
 0x000      ``ID``                RO   0x54520001 constant
-0x004      ``COORD``             RW   0        6:0 x, 14:8 y
-0x008      ``EXPRESS_SPAN``      RW   4        3:0 span (2 to 15)
-0x00C      ``PROBE_INTERVAL``    RW   1024     15:0 cycles between probes of a class, 0 stops probes
-0x010      ``CLASS_ENABLE``      RW   0xF      3:0 class *c* enabled
-0x014      ``LINK_DISABLE``      RW   0        7:0 link of port *i* + 1 closed to class hops
-0x018      ``STATUS``            RO   0        0 initialization done
-0x01C      ``PROBE_DROPS``       RO   0        15:0 probes dropped at a full turnaround, saturating
-0x040+4p   ``FLITS_OUT[p]``      RO   0        31:0 flits sent on output port *p* (0 to 8), wrapping
-0x100+4g   ``PROBE_TARGET[g]``   RW   0        6:0 x, 14:8 y of the probe target of group *g*
-0x200+8g   ``ESTIMATE[g]``       RO   2048     11:0 class 0, 27:16 class 1 (at +0); class 2 and 3 (at +4)
-0x600+8g   ``WEIGHT[g]``         RO   2048     15:0 class 0, 31:16 class 1 (at +0); class 2 and 3 (at +4)
-========== ===================== ==== ======== ==========================================
+0x004      ``COORD``             RW   0          6:0 x, 14:8 y
+0x008      ``EXPRESS_SPAN``      RW   4          3:0 span (2 to 15)
+0x00C      ``PROBE_INTERVAL``    RW   1024       15:0 cycles between probes of a class, 0 stops probes
+0x010      ``CLASS_ENABLE``      RW   0xF        3:0 class *c* enabled
+0x014      ``LINK_DISABLE``      RW   0          7:0 link of port *i* + 1 closed to class hops
+0x018      ``STATUS``            RO   0          0 initialization done
+0x01C      ``PROBE_DROPS``       RO   0          15:0 probes dropped at a full turnaround, saturating
+0x040+4p   ``FLITS_OUT[p]``      RO   0          31:0 flits sent on output port *p* (0 to 8), wrapping
+0x100+4g   ``PROBE_TARGET[g]``   RW   0          6:0 x, 14:8 y of the probe target of group *g*
+0x200+8g   ``ESTIMATE[g]``       RO   0x08000800 11:0 class 0, 27:16 class 1 (at +0); class 2 and 3 (at +4)
+0x600+8g   ``WEIGHT[g]``         RO   0x08000800 15:0 class 0, 31:16 class 1 (at +0); class 2 and 3 (at +4)
+========== ===================== ==== ========== ==========================================
 
 ``FLITS_OUT`` counts every flit that leaves an output, probes and replies
 included, and for port 0 also those taken by the turnaround and the load
@@ -165,4 +172,10 @@ write to a register while traffic flows         takes effect at once; set ``COOR
                                                 ``EXPRESS_SPAN`` and ``LINK_DISABLE`` only while
                                                 the router is idle
 APB access during the ``clk`` reset             completes at once with ``apb_pslverr``
+APB access in the first ``pclk`` cycles after   completes with ``apb_pslverr`` until the
+``rst_n`` ends                                  ``pclk`` side has seen the end of the reset,
+                                                2 to 3 ``pclk`` cycles after the ``clk``
+                                                logic leaves it
+``presetn`` during a write                      the write takes effect when its request has
+                                                already crossed, and not otherwise
 =============================================== ==============================================

@@ -38,7 +38,11 @@ index port                  tile instance          die edge
 A router has coordinates (x, y) of 7 bits each, set by software in the
 ``COORD`` register. X grows to the east and Y to the north. A mesh link joins
 neighbours one step apart. An express link joins routers ``EXPRESS_SPAN`` steps
-apart in the same row or column (4 after reset).
+apart in the same row or column (4 after reset). Software must set
+``EXPRESS_SPAN`` to the span that the links are wired for, because a smaller
+value can send an express packet back and forth past its destination. A router
+whose mesh tile is marked bad in the fuse map is left out of the fabric, because
+its escape VC cannot be replaced.
 
 Flits
 -----
@@ -84,8 +88,8 @@ the other. A sender holds one credit for each free buffer entry of each VC of it
 partner, which is ``VC_DEPTH`` (5) per VC after reset. It sends a flit on a VC
 only while it holds a credit for that VC, and the receiver pulses the VC's
 credit bit for one cycle when the flit leaves its buffer. The core reset is
-applied to a router and its link partners together, so no credit state
-survives on one side only. A flit whose ``vc`` field is 6 or 7 is dropped by the
+applied to every router of the fabric at once, so no credit state or cut packet
+survives on one side of a link. A flit whose ``vc`` field is 6 or 7 is dropped by the
 receiving tile and returns no credit.
 
 Timing at the pins (cycle *n* is the clock period after edge *n*):
@@ -94,7 +98,7 @@ Timing at the pins (cycle *n* is the clock period after edge *n*):
 * The credit of that flit is returned on ``rx_credit`` no earlier than cycle
   *n*\ +4 (zero load, granted at once).
 * A credit pulse on ``tx_credit`` in cycle *m* can be used by a grant at edge
-  *m*\ +2, so its VC can be used again on ``tx`` in cycle *m*\ +3.
+  *m*\ +2, so its VC can be used again on ``tx`` in cycle *m*\ +4.
 
 A credit therefore comes back 8 cycles after the grant that used it (grant,
 switch register, output register, the partner's input register, buffer write,
@@ -168,8 +172,9 @@ Port tile
 
 A tile holds, in order:
 
-1. The link input register (flit and valid), loaded from ``rx``. Its data has a
-   clock gate enabled by ``rx_valid``.
+1. The link input register (flit and valid), loaded from ``rx``. Its data is
+   clocked from the ungated branch through its own clock gate enabled by
+   ``rx_valid``, so it is not below the root gate.
 2. Route compute on the head in the input register.
 3. Six VC buffers of ``VC_DEPTH`` flit entries in flip-flops. Each entry stores
    the flit and, for a head, its class output, escape output and whether the
@@ -438,16 +443,26 @@ applied synchronously, and each is also synchronized into the other domain.
 Only control flip-flops are reset. Each tile registers its reset once more on
 entry, on its ungated clock.
 
-* The ``clk`` logic leaves reset at the third rising edge of ``clk`` after
-  ``rst_n`` rises. The timestamp counter is 0 in the cycle after that edge,
-  and the 64 cycles of initialization start then.
+* The top's ``clk`` logic is held in reset at the first and second rising
+  edges of ``clk`` after ``rst_n`` rises and runs from the third. Each tile,
+  which registers the reset once more, runs from the fourth. The timestamp
+  counter is held at 0 during the reset and is 1 in the cycle after the third
+  edge, and the 64 cycles of initialization start at that edge.
 * ``rst_n`` alone resets the whole router and its registers. Flits in the
   router are lost, credits return to ``VC_DEPTH``, and ``tx_valid``,
   ``rx_credit``, ``local_out_valid`` and ``local_in_ready`` are low until it
   ends. An APB access while the ``clk`` logic is in reset completes at once with
-  ``apb_pslverr`` set and changes nothing.
+  ``apb_pslverr`` set and changes nothing. An access whose setup phase is
+  sampled at the first or second rising edge of ``pclk`` after ``rst_n`` rises
+  completes at once with ``apb_pslverr``. From the fourth edge on it completes
+  normally, and at the third either may happen. An access in progress when
+  ``rst_n`` falls completes with ``apb_pslverr``.
 * ``presetn`` alone resets the APB slave and both ends of the handshake. Traffic
   and the register file are not affected. An access in progress is abandoned.
+  A write abandoned so may or may not take effect, and a read-back abandoned so
+  is completed and discarded before the next access starts. An access that
+  starts within two ``pclk`` cycles after ``presetn`` rises is taken at the
+  third rising edge of ``pclk`` and completes normally.
 * Both ends of the handshake are held in reset while either reset is asserted,
   so neither side keeps a stale toggle.
 * Each reset must be held for at least 4 ``pclk`` cycles (40 ns), so that both
@@ -488,13 +503,13 @@ shift power is about 60% of full-load power, inside the IR budget.
 Memories
 --------
 
-================================= ====================== ========= ==============================
-instance                          macro                  words x bits use
-================================= ====================== ========= ==============================
-``u_lb/u_estimate_ram``           ``fakeregfile_64x64``  64 x 64   four 12-bit estimates a group
-``u_lb/u_weight_ram``             ``fakeregfile_64x64``  64 x 64   four 16-bit weights a group
-``u_inject/u_queue_ram_0`` to 2   ``fakeregfile_128x64`` 128 x 192 injection queue, flit and metadata
-================================= ====================== ========= ==============================
+=============================== ====================== ============ =================================
+instance                        macro                  words x bits use
+=============================== ====================== ============ =================================
+``u_lb/u_estimate_ram``         ``fakeregfile_64x64``  64 x 64      four 12-bit estimates a group
+``u_lb/u_weight_ram``           ``fakeregfile_64x64``  64 x 64      four 16-bit weights a group
+``u_inject/u_queue_ram_0`` to 2 ``fakeregfile_128x64`` 128 x 192    injection queue, flit and metadata
+=============================== ====================== ============ =================================
 
 All are 1R1W with a registered read: the address is taken at a rising edge and
 the data follows in the next cycle. A read and a write of the same word at one
