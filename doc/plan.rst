@@ -345,17 +345,23 @@ fields beside ``dest_x``, ``dest_y`` and ``group``:
 ======= ======== ===================================
 bits    field    meaning
 ======= ======== ===================================
-35:20   stamp    timestamp counter at the probe's grant
+35:20   stamp    timestamp counter when the probe's grant is registered
 42:36   src_x    x of the sending router
 49:43   src_y    y of the sending router
 ======= ======== ===================================
 
 A probe that is still waiting when its class is due again is kept, and the new
-one is skipped. ``PROBE_INTERVAL`` of 0 stops the generator.
+one is skipped. ``PROBE_INTERVAL`` of 0 stops the generator, though probes
+already due are still sent. The first probes are due in the first cycle after
+initialization, and a new ``PROBE_INTERVAL`` takes effect one cycle after it is
+written. Classes that are due together are sent round robin.
 
 **Turnaround.** A probe that reaches its destination is turned round there as a
 reply: destination and source are swapped, ``reply`` is set, and class, group
-and stamp are kept. The turnaround holds one reply. A probe that arrives while
+and stamp are kept. ``detoured`` is cleared, so that the reply makes its own
+detour, and payload bits 127:50 and the reserved bits are 0. The turnaround
+holds one reply, and a probe that arrives in the cycle in which the held reply
+is granted replaces it and is not counted. A probe that arrives while
 it is full is dropped and counted in ``PROBE_DROPS``.
 
 **Estimates.** The load balancer takes every reply in the cycle it is ejected.
@@ -384,8 +390,9 @@ word per group, four 16-bit fields a word (class *c* in bits 16\ *c*\ +15 to
 read one cycle before it is written, so the update pipeline forwards its own
 pending writes, and replies for one group can arrive in every cycle.
 
-**Update latency.** A reply registered at the ejection stage at edge 5 after
-its head reached the ``rx`` pins writes the new weights no later than edge 11.
+**Update latency.** A reply in the ejection register in cycle *n* writes both
+macros at edge *n*\ +5. A reply that reached the ``rx`` pins before edge 1 is in
+the ejection register after edge 5 and writes its weights at edge 10.
 A head whose weight read is addressed in the following cycle uses them, which
 is within the limit of 12 cycles from pin to weight.
 

@@ -1,0 +1,215 @@
+// Estimate and weight update
+module rtr_estimate_update
+  import rtr_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         init_done,
+  input  logic [3:0]   cfg_class_enable,
+  input  logic [15:0]  timestamp,
+  input  logic [143:0] eject_flit,
+  input  logic         eject_valid,
+  output logic         lookup_valid,
+  output logic [5:0]   lookup_group,
+  input  logic [63:0]  estimate_read_data,
+  output logic         update_write_en,
+  output logic [5:0]   update_write_group,
+  output logic [63:0]  estimate_write_data,
+  output logic [63:0]  weight_write_data
+);
+
+  localparam int WORD_W = NUM_CLASS * EST_W;
+  localparam logic [EST_W-1:0] TRIP_LIMIT = 12'd4095;
+  localparam logic [WEIGHT_W-1:0] WEIGHT_FULL = 16'd4096;
+
+  logic                     reply_in;
+  logic [STAMP_W-1:0]       trip_raw;
+  logic [EST_W-1:0]         trip_limited;
+
+  logic                     fetch_valid;
+  logic [5:0]               fetch_group;
+  logic [1:0]               fetch_class;
+  logic [EST_W-1:0]         fetch_trip;
+  logic [1:0]               lookup_class;
+  logic [STAMP_W-1:0]       lookup_trip;
+  logic [WORD_W-1:0]        fetch_word;
+  logic [WORD_W-1:0]        macro_word;
+
+  logic                     update_valid;
+  logic [5:0]               update_group;
+  logic [EST_W-1:0]         update_trip;
+  logic [WORD_W-1:0]        update_word;
+  logic                     next_bypass;
+  logic                     update_bypass;
+  logic [3:0]               update_select [NUM_CLASS];
+  logic [WORD_W-1:0]        base_word;
+  logic [WORD_W-1:0]        result_word;
+
+  logic                     write_valid;
+  logic [5:0]               write_group;
+  logic [WORD_W-1:0]        write_word;
+  logic                     written_valid;
+  logic [5:0]               written_group;
+  logic [WORD_W-1:0]        written_word;
+
+  // take replies once the macros are initialized
+  assign reply_in = eject_valid && eject_flit[SB_PROBE_BIT] && eject_flit[SB_REPLY_BIT] && init_done;
+
+  // measure the round trip
+  // The subtraction and the limit to 12 bits take one stage each, so the path from the
+  // ejection register holds only the 16-bit subtraction.
+  assign trip_raw = timestamp - eject_flit[PR_STAMP_LSB +: STAMP_W];
+  assign trip_limited = (lookup_trip > STAMP_W'(TRIP_LIMIT)) ? TRIP_LIMIT : lookup_trip[EST_W-1:0];
+
+  // stage valid bits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_valid <= 1'b0;
+      fetch_valid <= 1'b0;
+      update_valid <= 1'b0;
+      write_valid <= 1'b0;
+      written_valid <= 1'b0;
+    end else begin
+      lookup_valid <= reply_in;
+      fetch_valid <= lookup_valid;
+      update_valid <= fetch_valid;
+      write_valid <= update_valid;
+      written_valid <= write_valid;
+    end
+  end
+
+  // lookup stage, addresses the estimate macro
+  always_ff @(posedge clk) begin
+    if (reply_in) begin
+      lookup_group <= eject_flit[HD_GROUP_LSB +: GROUP_W];
+      lookup_class <= eject_flit[SB_CLASS_LSB +: 2];
+      lookup_trip <= trip_raw;
+    end
+  end
+
+  // fetch stage, the macro word arrives
+  always_ff @(posedge clk) begin
+    if (lookup_valid) begin
+      fetch_group <= lookup_group;
+      fetch_class <= lookup_class;
+      fetch_trip <= trip_limited;
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < NUM_CLASS; c++) begin
+      macro_word[c*EST_W +: EST_W] = estimate_read_data[c*16 +: EST_W];
+    end
+  end
+
+  // forward writes that the macro read did not see
+  // The write stage is newer than the written stage and takes priority.
+  always_comb begin
+    fetch_word = macro_word;
+    if (written_valid && written_group == fetch_group) begin
+      fetch_word = written_word;
+    end
+    if (write_valid && write_group == fetch_group) begin
+      fetch_word = write_word;
+    end
+  end
+
+  // The reply now in the update stage will be in the write stage next cycle, so its
+  // group is compared here and the selects of the update stage leave registers.
+  assign next_bypass = update_valid && update_group == fetch_group;
+
+  // Select bits from bit 0 up: keep the held field, keep the bypassed field, smooth the held
+  // field, smooth the bypassed field. Exactly one is set for each class.
+  always_ff @(posedge clk) begin
+    if (fetch_valid) begin
+      for (int c = 0; c < NUM_CLASS; c++) begin
+        update_select[c] <= {next_bypass && fetch_class == 2'(c),
+                             !next_bypass && fetch_class == 2'(c),
+                             next_bypass && fetch_class != 2'(c),
+                             !next_bypass && fetch_class != 2'(c)};
+      end
+      update_group <= fetch_group;
+      update_trip <= fetch_trip;
+      update_word <= fetch_word;
+    end
+  end
+
+  // update stage
+  // The word that the update starts from is kept for the forwarding checks below.
+  assign update_bypass = update_select[0][1] || update_select[0][3];
+
+  always_comb begin
+    for (int c = 0; c < NUM_CLASS; c++) begin
+      base_word[c*EST_W +: EST_W] = update_bypass ? write_word[c*EST_W +: EST_W] : update_word[c*EST_W +: EST_W];
+    end
+  end
+
+  // smooth by 1/8 as floor((7e + r) / 8), equal to e + floor((r - e) / 8)
+  // Both candidate words are smoothed for every class, and a one-hot select picks the
+  // result. This leaves one adder and one AND-OR level in the loop between back-to-back replies.
+  for (genvar c = 0; c < NUM_CLASS; c++) begin : g_class
+    logic [EST_W-1:0] held;
+    logic [EST_W-1:0] bypass;
+    logic [EST_W+2:0] smoothed_held;
+    logic [EST_W+2:0] smoothed_bypass;
+
+    assign held = update_word[c*EST_W +: EST_W];
+    assign bypass = write_word[c*EST_W +: EST_W];
+    assign smoothed_held = {held, 3'b000} - {3'b000, held} + {3'b000, update_trip};
+    assign smoothed_bypass = {bypass, 3'b000} - {3'b000, bypass} + {3'b000, update_trip};
+
+    assign result_word[c*EST_W +: EST_W] = ({EST_W{update_select[c][0]}} & held)
+                                         | ({EST_W{update_select[c][1]}} & bypass)
+                                         | ({EST_W{update_select[c][2]}} & smoothed_held[EST_W+2:3])
+                                         | ({EST_W{update_select[c][3]}} & smoothed_bypass[EST_W+2:3]);
+  end
+
+  // write stage, both macros are written at the next edge
+  always_ff @(posedge clk) begin
+    if (update_valid) begin
+      write_group <= update_group;
+      write_word <= result_word;
+    end
+  end
+
+  // written stage, kept for one read that overlaps the write
+  always_ff @(posedge clk) begin
+    if (write_valid) begin
+      written_group <= write_group;
+      written_word <= write_word;
+    end
+  end
+
+  // widen the estimates and derive the weights
+  always_comb begin
+    for (int c = 0; c < NUM_CLASS; c++) begin
+      estimate_write_data[c*16 +: 16] = {4'b0000, write_word[c*EST_W +: EST_W]};
+      if (cfg_class_enable[c]) begin
+        weight_write_data[c*16 +: 16] = WEIGHT_FULL - {4'b0000, write_word[c*EST_W +: EST_W]};
+      end else begin
+        weight_write_data[c*16 +: 16] = '0;
+      end
+    end
+  end
+
+  assign update_write_en = write_valid;
+  assign update_write_group = write_group;
+
+  // check the forwarding against the last three writes
+  // The macro returns the old word when it is read at the edge of a write, so a write
+  // up to two edges older than the update reaches it only through the forwarding path.
+  forward_newest : assert property (@(posedge clk) disable iff (!rst_n)
+    !(update_valid && write_valid && write_group == update_group)
+    || base_word == write_word);
+
+  forward_second : assert property (@(posedge clk) disable iff (!rst_n)
+    !(update_valid && !(write_valid && write_group == update_group) && $past(write_valid, 1) && $past(write_group, 1) == update_group)
+    || base_word == $past(write_word, 1));
+
+  forward_third : assert property (@(posedge clk) disable iff (!rst_n)
+    !(update_valid && !(write_valid && write_group == update_group)
+      && !($past(write_valid, 1) && $past(write_group, 1) == update_group)
+      && $past(write_valid, 2) && $past(write_group, 2) == update_group)
+    || base_word == $past(write_word, 2));
+
+endmodule

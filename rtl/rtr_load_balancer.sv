@@ -1,0 +1,238 @@
+// Load balancer
+module rtr_load_balancer
+  import rtr_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic [6:0]        cfg_coord_x,
+  input  logic [6:0]        cfg_coord_y,
+  input  logic [3:0]        cfg_express_span,
+  input  logic [7:0]        cfg_link_disable,
+  input  logic [15:0]       cfg_probe_interval,
+  input  logic [3:0]        cfg_class_enable,
+  output logic [5:0]        probe_group,
+  input  logic [6:0]        probe_target_x,
+  input  logic [6:0]        probe_target_y,
+  input  logic [143:0]      eject_flit,
+  input  logic              eject_valid,
+  output logic [1:0]        lb_req_valid,
+  output logic [1:0][3:0]   lb_req_port,
+  output logic [1:0][3:0]   lb_req_escape_port,
+  output logic [143:0]      probe_flit,
+  output logic              probe_detour_hop,
+  output logic [143:0]      reply_flit,
+  output logic              reply_detour_hop,
+  input  logic              grant_valid,
+  input  logic [2:0]        grant_vc,
+  input  logic              weight_read_en,
+  input  logic [5:0]        weight_read_group,
+  output logic [63:0]       weight_read_data,
+  input  logic              readback_req,
+  input  logic              readback_weight,
+  input  logic [5:0]        readback_group,
+  input  logic              readback_upper,
+  output logic              readback_ack,
+  output logic [31:0]       readback_data,
+  output logic              init_done,
+  output logic [15:0]       probe_drops
+);
+
+  localparam logic [63:0] INIT_WORD = {4{16'd2048}};
+
+  logic [15:0] timestamp;
+
+  logic        init_write_en;
+  logic [5:0]  init_write_group;
+
+  logic        lookup_valid;
+  logic [5:0]  lookup_group;
+  logic        update_write_en;
+  logic [5:0]  update_write_group;
+  logic [63:0] estimate_write_data;
+  logic [63:0] weight_write_data;
+
+  logic        estimate_read_en;
+  logic [5:0]  estimate_read_addr;
+  logic [63:0] estimate_read_data;
+  logic        estimate_write_en;
+  logic [5:0]  estimate_write_addr;
+  logic [63:0] estimate_write_word;
+
+  logic        weight_ram_read_en;
+  logic [5:0]  weight_ram_read_addr;
+  logic        weight_write_en;
+  logic [5:0]  weight_write_addr;
+  logic [63:0] weight_write_word;
+
+  logic        readback_ready;
+  logic        readback_estimate_go;
+  logic        readback_weight_go;
+  logic        readback_pending;
+  logic        readback_from_weight;
+  logic [63:0] readback_word;
+
+  // timestamp counter
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      timestamp <= '0;
+    end else begin
+      timestamp <= timestamp + 16'd1;
+    end
+  end
+
+  // initialization
+  rtr_lb_init u_init (
+    .clk(clk),
+    .rst_n(rst_n),
+    .init_write_en(init_write_en),
+    .init_write_group(init_write_group),
+    .init_done(init_done)
+  );
+
+  // probe generator
+  rtr_probe_gen u_probe_gen (
+    .clk(clk),
+    .rst_n(rst_n),
+    .init_done(init_done),
+    .cfg_coord_x(cfg_coord_x),
+    .cfg_coord_y(cfg_coord_y),
+    .cfg_express_span(cfg_express_span),
+    .cfg_link_disable(cfg_link_disable),
+    .cfg_probe_interval(cfg_probe_interval),
+    .cfg_class_enable(cfg_class_enable),
+    .timestamp(timestamp),
+    .probe_group(probe_group),
+    .probe_target_x(probe_target_x),
+    .probe_target_y(probe_target_y),
+    .grant_valid(grant_valid),
+    .grant_vc(grant_vc),
+    .probe_req_valid(lb_req_valid[0]),
+    .probe_req_port(lb_req_port[0]),
+    .probe_req_escape_port(lb_req_escape_port[0]),
+    .probe_flit(probe_flit),
+    .probe_detour_hop(probe_detour_hop)
+  );
+
+  // turnaround
+  rtr_turnaround u_turnaround (
+    .clk(clk),
+    .rst_n(rst_n),
+    .cfg_coord_x(cfg_coord_x),
+    .cfg_coord_y(cfg_coord_y),
+    .cfg_express_span(cfg_express_span),
+    .cfg_link_disable(cfg_link_disable),
+    .eject_flit(eject_flit),
+    .eject_valid(eject_valid),
+    .grant_valid(grant_valid),
+    .grant_vc(grant_vc),
+    .reply_req_valid(lb_req_valid[1]),
+    .reply_req_port(lb_req_port[1]),
+    .reply_req_escape_port(lb_req_escape_port[1]),
+    .reply_flit(reply_flit),
+    .reply_detour_hop(reply_detour_hop),
+    .probe_drops(probe_drops)
+  );
+
+  // update pipeline
+  rtr_estimate_update u_update (
+    .clk(clk),
+    .rst_n(rst_n),
+    .init_done(init_done),
+    .cfg_class_enable(cfg_class_enable),
+    .timestamp(timestamp),
+    .eject_flit(eject_flit),
+    .eject_valid(eject_valid),
+    .lookup_valid(lookup_valid),
+    .lookup_group(lookup_group),
+    .estimate_read_data(estimate_read_data),
+    .update_write_en(update_write_en),
+    .update_write_group(update_write_group),
+    .estimate_write_data(estimate_write_data),
+    .weight_write_data(weight_write_data)
+  );
+
+  // read-back arbitration
+  // A new request is held off in the acknowledge cycle because the register file drops it one edge later.
+  assign readback_ready = readback_req && !readback_pending && !readback_ack;
+  assign readback_estimate_go = readback_ready && !readback_weight && !lookup_valid;
+  assign readback_weight_go = readback_ready && readback_weight && !weight_read_en;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      readback_pending <= 1'b0;
+      readback_ack <= 1'b0;
+    end else begin
+      readback_pending <= readback_estimate_go || readback_weight_go;
+      readback_ack <= readback_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (readback_estimate_go || readback_weight_go) begin
+      readback_from_weight <= readback_weight;
+    end
+  end
+
+  assign readback_word = readback_from_weight ? weight_read_data : estimate_read_data;
+
+  always_ff @(posedge clk) begin
+    if (readback_pending) begin
+      readback_data <= readback_upper ? readback_word[63:32] : readback_word[31:0];
+    end
+  end
+
+  // estimate macro ports
+  assign estimate_read_en = lookup_valid || readback_estimate_go;
+  assign estimate_read_addr = lookup_valid ? lookup_group : readback_group;
+  assign estimate_write_en = init_write_en || update_write_en;
+  assign estimate_write_addr = init_done ? update_write_group : init_write_group;
+  assign estimate_write_word = init_done ? estimate_write_data : INIT_WORD;
+
+  rtr_ram_1r1w #(
+    .DEPTH(64),
+    .WIDTH(64)
+  ) u_estimate_ram (
+    .clk(clk),
+    .scan_en(scan_en),
+    .read_en(estimate_read_en),
+    .read_addr(estimate_read_addr),
+    .read_data(estimate_read_data),
+    .write_en(estimate_write_en),
+    .write_addr(estimate_write_addr),
+    .write_data(estimate_write_word)
+  );
+
+  // weight macro ports, injection reads first
+  assign weight_ram_read_en = weight_read_en || readback_weight_go;
+  assign weight_ram_read_addr = weight_read_en ? weight_read_group : readback_group;
+  assign weight_write_en = init_write_en || update_write_en;
+  assign weight_write_addr = init_done ? update_write_group : init_write_group;
+  assign weight_write_word = init_done ? weight_write_data : INIT_WORD;
+
+  rtr_ram_1r1w #(
+    .DEPTH(64),
+    .WIDTH(64)
+  ) u_weight_ram (
+    .clk(clk),
+    .scan_en(scan_en),
+    .read_en(weight_ram_read_en),
+    .read_addr(weight_ram_read_addr),
+    .read_data(weight_read_data),
+    .write_en(weight_write_en),
+    .write_addr(weight_write_addr),
+    .write_data(weight_write_word)
+  );
+
+  // one access per macro port and edge
+  // Both macros share the two writers, so one check covers their write ports.
+  single_write : assert property (@(posedge clk) disable iff (!rst_n)
+    !(init_write_en && update_write_en));
+
+  single_estimate_read : assert property (@(posedge clk) disable iff (!rst_n)
+    !(lookup_valid && readback_estimate_go));
+
+  single_weight_read : assert property (@(posedge clk) disable iff (!rst_n)
+    !(weight_read_en && readback_weight_go));
+
+endmodule

@@ -1,0 +1,276 @@
+// Probe generator
+module rtr_probe_gen
+  import rtr_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         init_done,
+  input  logic [6:0]   cfg_coord_x,
+  input  logic [6:0]   cfg_coord_y,
+  input  logic [3:0]   cfg_express_span,
+  input  logic [7:0]   cfg_link_disable,
+  input  logic [15:0]  cfg_probe_interval,
+  input  logic [3:0]   cfg_class_enable,
+  input  logic [15:0]  timestamp,
+  output logic [5:0]   probe_group,
+  input  logic [6:0]   probe_target_x,
+  input  logic [6:0]   probe_target_y,
+  input  logic         grant_valid,
+  input  logic [2:0]   grant_vc,
+  output logic         probe_req_valid,
+  output logic [3:0]   probe_req_port,
+  output logic [3:0]   probe_req_escape_port,
+  output logic [143:0] probe_flit,
+  output logic         probe_detour_hop
+);
+
+  localparam logic [2:0] PROBE_VC = 3'd2;
+
+  logic        running;
+  logic        interval_due;
+  logic [15:0] interval_count;
+  logic [15:0] interval_last;
+  logic        interval_enabled;
+  logic [5:0]  sweep_group;
+
+  logic [3:0]  queued;
+  logic [5:0]  queued_group [4];
+  logic [3:0]  busy;
+  logic [3:0]  enqueue;
+  logic        pick;
+  logic [1:0]  pick_class;
+  logic        pick_found;
+  logic [1:0]  last_class;
+
+  logic        lookup_valid;
+  logic [1:0]  lookup_class;
+  logic [5:0]  lookup_group;
+  logic        lookup_advance;
+
+  logic        route_valid;
+  logic [1:0]  route_class;
+  logic [5:0]  route_group;
+  logic [6:0]  route_dest_x;
+  logic [6:0]  route_dest_y;
+  logic        route_advance;
+
+  logic        request_valid;
+  logic [1:0]  request_class;
+  logic [5:0]  request_group;
+  logic [6:0]  request_dest_x;
+  logic [6:0]  request_dest_y;
+  logic [3:0]  request_port;
+  logic [3:0]  request_escape_port;
+  logic        request_hop;
+  logic        request_pop;
+  logic        request_free;
+
+  logic [3:0]  escape_port;
+  logic [3:0]  express_port;
+  logic [3:0]  detour_a_port;
+  logic        detour_a_hop;
+  logic [3:0]  detour_b_port;
+  logic        detour_b_hop;
+  logic [3:0]  class_port;
+  logic        class_hop;
+
+  // interval timer
+  // The first probes are due in the first cycle after initialization. The interval is
+  // registered as N - 1 with its nonzero flag to keep both out of the counter loop, so a
+  // new PROBE_INTERVAL applies one cycle after it is written.
+  always_ff @(posedge clk) begin
+    interval_last <= cfg_probe_interval - 16'd1;
+    interval_enabled <= cfg_probe_interval != 16'd0;
+  end
+
+  assign running = init_done && interval_enabled;
+  assign interval_due = running && interval_count == 16'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      interval_count <= '0;
+    end else if (!running || interval_count >= interval_last) begin
+      interval_count <= '0;
+    end else begin
+      interval_count <= interval_count + 16'd1;
+    end
+  end
+
+  // step the group at every interval
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_group <= '0;
+    end else if (interval_due) begin
+      sweep_group <= sweep_group + 6'd1;
+    end
+  end
+
+  // request pipeline handshakes
+  assign request_pop = grant_valid && grant_vc == PROBE_VC;
+  assign request_free = !request_valid || request_pop;
+  assign route_advance = route_valid && request_free;
+  assign lookup_advance = lookup_valid && (!route_valid || route_advance);
+  assign pick = pick_found && (!lookup_valid || lookup_advance);
+
+  // A class with a probe anywhere between its queue bit and its grant is busy, so its new probe is skipped.
+  always_comb begin
+    for (int c = 0; c < NUM_CLASS; c++) begin
+      busy[c] = queued[c]
+             || (lookup_valid && lookup_class == 2'(c))
+             || (route_valid && route_class == 2'(c))
+             || (request_valid && request_class == 2'(c) && !request_pop);
+      enqueue[c] = interval_due && cfg_class_enable[c] && !busy[c];
+    end
+  end
+
+  // choose the next queued class, round robin after the last one
+  always_comb begin
+    pick_found = 1'b0;
+    pick_class = last_class;
+    for (int step = 1; step <= NUM_CLASS; step++) begin
+      if (!pick_found && queued[2'(last_class + 2'(step))]) begin
+        pick_found = 1'b1;
+        pick_class = 2'(last_class + 2'(step));
+      end
+    end
+  end
+
+  // queue due probes per class
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queued <= '0;
+      last_class <= 2'd3;
+    end else begin
+      for (int c = 0; c < NUM_CLASS; c++) begin
+        queued[c] <= enqueue[c] || (queued[c] && !(pick && pick_class == 2'(c)));
+      end
+      if (pick) begin
+        last_class <= pick_class;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NUM_CLASS; c++) begin
+      if (enqueue[c]) begin
+        queued_group[c] <= sweep_group;
+      end
+    end
+  end
+
+  // look up the target in the register file
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_valid <= 1'b0;
+    end else begin
+      lookup_valid <= pick || (lookup_valid && !lookup_advance);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick) begin
+      lookup_class <= pick_class;
+      lookup_group <= queued_group[pick_class];
+    end
+  end
+
+  assign probe_group = lookup_group;
+
+  // register the target before route compute
+  // The target comes through the register file's 64-way select, which leaves no room for route compute in the same cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      route_valid <= 1'b0;
+    end else begin
+      route_valid <= lookup_advance || (route_valid && !route_advance);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_advance) begin
+      route_class <= lookup_class;
+      route_group <= lookup_group;
+      route_dest_x <= probe_target_x;
+      route_dest_y <= probe_target_y;
+    end
+  end
+
+  // route to the target
+  rtr_route_compute u_route (
+    .coord_x(cfg_coord_x),
+    .coord_y(cfg_coord_y),
+    .express_span(cfg_express_span),
+    .link_disable(cfg_link_disable),
+    .dest_x(route_dest_x),
+    .dest_y(route_dest_y),
+    .escape_port(escape_port),
+    .express_port(express_port),
+    .detour_a_port(detour_a_port),
+    .detour_a_hop(detour_a_hop),
+    .detour_b_port(detour_b_port),
+    .detour_b_hop(detour_b_hop)
+  );
+
+  always_comb begin
+    case (route_class)
+      CLASS_EXPRESS: begin
+        class_port = express_port;
+        class_hop = 1'b0;
+      end
+      CLASS_DETOUR_A: begin
+        class_port = detour_a_port;
+        class_hop = detour_a_hop;
+      end
+      CLASS_DETOUR_B: begin
+        class_port = detour_b_port;
+        class_hop = detour_b_hop;
+      end
+      default: begin
+        class_port = escape_port;
+        class_hop = 1'b0;
+      end
+    endcase
+  end
+
+  // request register, popped by its grant
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= route_advance || (request_valid && !request_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (route_advance) begin
+      request_class <= route_class;
+      request_group <= route_group;
+      request_dest_x <= route_dest_x;
+      request_dest_y <= route_dest_y;
+      request_port <= class_port;
+      request_escape_port <= escape_port;
+      request_hop <= class_hop;
+    end
+  end
+
+  // build the probe flit
+  // The stamp follows the counter, so the switch register takes the value of the grant cycle.
+  always_comb begin
+    probe_flit = '0;
+    probe_flit[HD_DEST_X_LSB +: COORD_W] = request_dest_x;
+    probe_flit[HD_DEST_Y_LSB +: COORD_W] = request_dest_y;
+    probe_flit[HD_GROUP_LSB +: GROUP_W] = request_group;
+    probe_flit[PR_STAMP_LSB +: STAMP_W] = timestamp;
+    probe_flit[PR_SRC_X_LSB +: COORD_W] = cfg_coord_x;
+    probe_flit[PR_SRC_Y_LSB +: COORD_W] = cfg_coord_y;
+    probe_flit[SB_TYPE_LSB +: 2] = FLIT_SINGLE;
+    probe_flit[SB_CLASS_LSB +: 2] = request_class;
+    probe_flit[SB_PROBE_BIT] = 1'b1;
+  end
+
+  assign probe_req_valid = request_valid;
+  assign probe_req_port = request_port;
+  assign probe_req_escape_port = request_escape_port;
+  assign probe_detour_hop = request_hop;
+
+endmodule
