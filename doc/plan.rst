@@ -235,7 +235,10 @@ grants delayed by one cycle.
 
 Port 0 as an input has four requesters in place of VCs: injection lanes A and
 B, the probe generator and the probe turnaround. They report to the allocator
-with the same rules as a tile's VCs.
+with the same rules as a tile's VCs. Their heads are treated as heads on VC 1 to 5, so they
+may take a free VC 1 to 5 at the class output or VC 0 at the escape output.
+Each stage's round-robin pointer moves to the requester after the one granted,
+and only when a grant is registered.
 
 Port 0 as an output has one channel, the ejection buffer (8 entries). Its
 count of free entries stands in for credits, and its owner holds it from head
