@@ -304,9 +304,12 @@ into the head's sideband. The weights are registered before the draw, so the
 draw and the port select have a whole cycle. A head that bypasses the queue has
 its weight read addressed from ``local_in_flit`` at the edge that loads the
 local input register. Any other head is read while it waits in the prefetch,
-the oldest head without a class first. When both lanes need a weight read in
-one cycle, the lane not served last is served, and a lane's request waits until
-its front head has a class.
+the oldest head without a class first. A head at ``local_in`` is read from the pins only when its lane's
+half is empty, no read of the half is in flight, the local input register does
+not go to the half, the prefetch will hold at most two flits, and no older head
+of the lane waits for weights. Otherwise it is read from the prefetch. The two
+lanes take turns at the read port, and a lane reports its front head to the
+allocator only after its class is drawn.
 
 ``local_in_ready`` is low while the core reset is asserted, during the
 initialization that follows it, and when the lane that the next flit joins has
@@ -589,6 +592,7 @@ Timing budgets
 ================================================== ============
 path                                               budget at SS
 ================================================== ============
+``local_in`` pins to weight macro address          400 ps in, 400 ps injection, 100 ps load balancer and wire, 50 ps setup
 crossbar, switch register to tile pin              120 ps
 crossbar, tile pin through the top to tile pin     450 ps
 crossbar, tile pin to output register with setup   100 ps

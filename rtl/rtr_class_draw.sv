@@ -4,19 +4,27 @@ module rtr_class_draw
 (
   input  logic                          clk,
   input  logic                          rst_n,
-  input  logic                          lane_b,
-  input  logic [NUM_CLASS*WEIGHT_W-1:0] weights,
+  input  logic                          weight_load,
+  input  logic                          weight_lane_b,
+  input  logic [NUM_CLASS*WEIGHT_W-1:0] weight_read_data,
   output logic [1:0]                    drawn_class,
   output logic [NUM_CLASS-1:0]          drawn_select
 );
 
-  logic [15:0]         lfsr;
-  logic [13:0]         draw_value;
-  logic [WEIGHT_W-1:0] weight [NUM_CLASS];
-  logic [WEIGHT_W+1:0] draw_complement;
-  logic [WEIGHT_W+2:0] running_sum [NUM_CLASS];
+  localparam int SUM_W = WEIGHT_W + 3;
+
+  logic [15:0]          lfsr;
+  logic                 lane_b;
+  logic [WEIGHT_W-1:0]  weight [NUM_CLASS];
+  logic [13:0]          draw_value;
+  logic [SUM_W-1:0]     draw_complement;
+  logic [SUM_W-1:0]     save_sum [NUM_CLASS];
+  logic [SUM_W-1:0]     save_carry [NUM_CLASS];
+  logic [SUM_W-1:0]     total [NUM_CLASS];
   logic [NUM_CLASS-1:0] below;
-  logic [1:0]          largest;
+  logic [1:0]           largest;
+  logic [NUM_CLASS-1:0] largest_select;
+  logic                 none_below;
 
   // step the Galois LFSR every cycle
   always_ff @(posedge clk) begin
@@ -26,25 +34,37 @@ module rtr_class_draw
       lfsr <= {1'b0, lfsr[15:1]} ^ (lfsr[0] ? LFSR_TAPS : 16'h0000);
   end
 
-  assign draw_value = lane_b ? lfsr[15:2] : lfsr[13:0];
-
-  // split the weight word
-  for (genvar c = 0; c < NUM_CLASS; c++) begin : g_weight
-    assign weight[c] = weights[c*WEIGHT_W +: WEIGHT_W];
+  // register the weights and their lane
+  always_ff @(posedge clk) begin
+    if (weight_load) begin
+      lane_b <= weight_lane_b;
+      for (int c = 0; c < NUM_CLASS; c++)
+        weight[c] <= weight_read_data[c*WEIGHT_W +: WEIGHT_W];
+    end
   end
 
+  assign draw_value = lane_b ? lfsr[15:2] : lfsr[13:0];
+
   // compare the draw with each running sum
-  // Add the complement of the draw into each sum, so that bit 18 alone says the sum exceeds it. This keeps
-  // one carry chain behind an adder tree, which the weights from the macro must cross in the same cycle.
-  assign draw_complement = ~{4'b0000, draw_value};
-  assign running_sum[0] = {3'b000, weight[0]} + {1'b0, draw_complement};
-  assign running_sum[1] = {3'b000, weight[0]} + {3'b000, weight[1]} + {1'b0, draw_complement};
-  assign running_sum[2] = {3'b000, weight[0]} + {3'b000, weight[1]} + {3'b000, weight[2]} + {1'b0, draw_complement};
-  assign running_sum[3] = {3'b000, weight[0]} + {3'b000, weight[1]} + {3'b000, weight[2]} + {3'b000, weight[3]}
-                          + {1'b0, draw_complement};
+  // The weights up to class c exceed the draw exactly when their sum plus the 18-bit complement of the draw
+  // reaches bit 18. Keep the sums in carry-save form so that each class adds one full-adder row and one carry
+  // tree. Carries out of bit 18 are dropped, which is safe because only bit 18 of each total is used.
+  assign draw_complement = {1'b0, ~{4'b0000, draw_value}};
+  assign save_sum[0] = draw_complement;
+  assign save_carry[0] = {3'b000, weight[0]};
+
+  for (genvar c = 1; c < NUM_CLASS; c++) begin : g_row
+    logic [SUM_W-1:0] addend;
+    assign addend = {3'b000, weight[c]};
+    assign save_sum[c] = save_sum[c-1] ^ save_carry[c-1] ^ addend;
+    assign save_carry[c] = {(save_sum[c-1][SUM_W-2:0] & save_carry[c-1][SUM_W-2:0])
+                            | (save_sum[c-1][SUM_W-2:0] & addend[SUM_W-2:0])
+                            | (save_carry[c-1][SUM_W-2:0] & addend[SUM_W-2:0]), 1'b0};
+  end
 
   for (genvar c = 0; c < NUM_CLASS; c++) begin : g_below
-    assign below[c] = running_sum[c][WEIGHT_W+2];
+    assign total[c] = save_sum[c] + save_carry[c];
+    assign below[c] = total[c][SUM_W-1];
   end
 
   // find the largest weight, lowest class on a tie
@@ -59,26 +79,20 @@ module rtr_class_draw
       largest = CLASS_DETOUR_B;
   end
 
-  // take the first class whose sum exceeds the draw
-  // The sums never fall from one class to the next, so the first one is where below turns on. All-zero
-  // weights leave every below clear and fall through to the largest weight, which is class mesh.
-  always_comb begin
-    if (below[0])
-      drawn_class = CLASS_MESH;
-    else if (below[1])
-      drawn_class = CLASS_EXPRESS;
-    else if (below[2])
-      drawn_class = CLASS_DETOUR_A;
-    else if (below[3])
-      drawn_class = CLASS_DETOUR_B;
-    else
-      drawn_class = largest;
+  for (genvar c = 0; c < NUM_CLASS; c++) begin : g_largest
+    assign largest_select[c] = (largest == 2'(c));
   end
 
-  // one-hot copy for the port select behind the draw
-  assign drawn_select[0] = below[0] || (!below[3] && largest == CLASS_MESH);
-  assign drawn_select[1] = (below[1] && !below[0]) || (!below[3] && largest == CLASS_EXPRESS);
-  assign drawn_select[2] = (below[2] && !below[1]) || (!below[3] && largest == CLASS_DETOUR_A);
-  assign drawn_select[3] = (below[3] && !below[2]) || (!below[3] && largest == CLASS_DETOUR_B);
+  // take the first class whose sum exceeds the draw
+  // The running sums never fall, so below is a thermometer code. With all weights 0 it stays clear and the
+  // largest weight gives class mesh.
+  assign none_below = !below[NUM_CLASS-1];
+  assign drawn_select[0] = below[0] || (none_below && largest_select[0]);
+  assign drawn_select[1] = (below[1] && !below[0]) || (none_below && largest_select[1]);
+  assign drawn_select[2] = (below[2] && !below[1]) || (none_below && largest_select[2]);
+  assign drawn_select[3] = (below[3] && !below[2]) || (none_below && largest_select[3]);
+
+  // encode the class for the sideband
+  assign drawn_class = {drawn_select[3] || drawn_select[2], drawn_select[3] || drawn_select[1]};
 
 endmodule

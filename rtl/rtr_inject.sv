@@ -74,9 +74,11 @@ module rtr_inject
   logic [1:0]          lane_read_request;
   logic [1:0]          lane_read_grant;
   logic [5:0]          lane_read_addr [2];
-  logic [1:0]          lane_weight_request;
+  logic [1:0]          lane_prefetch_request;
   logic [GROUP_W-1:0]  lane_weight_group [2];
   logic [1:0]          lane_weight_grant;
+  logic [1:0]          lane_bypass_open;
+  logic [1:0]          lane_pin_grant;
   logic [1:0]          lane_pop;
   logic [FLIT_W-1:0]   lane_front_flit [2];
   logic [1:0]          lane_front_detour_hop;
@@ -95,9 +97,16 @@ module rtr_inject
   logic [FLIT_W-1:0]   switch_next;
 
   // weight read and draw
+  logic                prefetch_lane;
+  logic [GROUP_W-1:0]  prefetch_group;
+  logic                pin_open;
+  logic                pin_wins;
+  logic                pin_head;
+  logic                pin_read;
   logic                weight_last_lane;
   logic                weight_lane;
-  logic                draw_lane;
+  logic                weight_pending;
+  logic                weight_pending_lane;
   logic [1:0]          drawn_class;
   logic [NUM_CLASS-1:0] drawn_select;
 
@@ -239,36 +248,54 @@ module rtr_inject
     .write_data(input_entry[191:128])
   );
 
-  // arbitrate the weight read port
+  // arbitrate the weight read port among the prefetches
   always_comb begin
-    if (lane_weight_request == 2'b11)
-      weight_lane = !weight_last_lane;
+    if (lane_prefetch_request == 2'b11)
+      prefetch_lane = !weight_last_lane;
     else
-      weight_lane = lane_weight_request[LANE_B];
+      prefetch_lane = lane_prefetch_request[LANE_B];
   end
 
-  assign weight_read_en = |lane_weight_request;
-  assign weight_read_group = weight_read_en ? lane_weight_group[weight_lane] : '0;
-  assign lane_weight_grant[LANE_A] = weight_read_en && weight_lane == LANE_A;
-  assign lane_weight_grant[LANE_B] = weight_read_en && weight_lane == LANE_B;
+  assign prefetch_group = lane_prefetch_request == 2'b00 ? '0 : lane_weight_group[prefetch_lane];
+
+  // let a head at the pins take the read
+  // Its lane must be open to a bypass and have no older head waiting, and it wins against the other prefetch on
+  // the usual turn. Everything but local_in_valid and the type bit is settled early, so those two only steer the
+  // last mux in front of the macro.
+  assign pin_open = local_in_ready && lane_bypass_open[next_lane] && !lane_prefetch_request[next_lane];
+  assign pin_wins = pin_open && (!lane_prefetch_request[!next_lane] || weight_last_lane != next_lane);
+  assign pin_head = local_in_valid && local_in_flit[SB_TYPE_LSB];
+  assign pin_read = pin_head && pin_wins;
+
+  assign weight_read_en = pin_read || |lane_prefetch_request;
+  assign weight_read_group = pin_read ? local_in_flit[HD_GROUP_LSB +: GROUP_W] : prefetch_group;
+  assign weight_lane = pin_read ? next_lane : prefetch_lane;
+
+  assign lane_weight_grant[LANE_A] = lane_prefetch_request[LANE_A] && !pin_read && prefetch_lane == LANE_A;
+  assign lane_weight_grant[LANE_B] = lane_prefetch_request[LANE_B] && !pin_read && prefetch_lane == LANE_B;
+  assign lane_pin_grant[LANE_A] = pin_read && next_lane == LANE_A;
+  assign lane_pin_grant[LANE_B] = pin_read && next_lane == LANE_B;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       weight_last_lane <= LANE_B;
-      draw_lane <= LANE_A;
+      weight_pending <= 1'b0;
+      weight_pending_lane <= LANE_A;
     end else begin
       if (weight_read_en)
         weight_last_lane <= weight_lane;
-      draw_lane <= weight_lane;
+      weight_pending <= weight_read_en;
+      weight_pending_lane <= weight_lane;
     end
   end
 
-  // draw the class from the weights
+  // register the weights and draw the class
   rtr_class_draw u_draw (
     .clk(clk),
     .rst_n(rst_n),
-    .lane_b(draw_lane),
-    .weights(weight_read_data),
+    .weight_load(weight_pending),
+    .weight_lane_b(weight_pending_lane),
+    .weight_read_data(weight_read_data),
     .drawn_class(drawn_class),
     .drawn_select(drawn_select)
   );
@@ -292,9 +319,11 @@ module rtr_inject
       .read_grant(lane_read_grant[l]),
       .read_addr(lane_read_addr[l]),
       .read_data(queue_read_data),
-      .weight_request(lane_weight_request[l]),
+      .weight_request(lane_prefetch_request[l]),
       .weight_group(lane_weight_group[l]),
       .weight_grant(lane_weight_grant[l]),
+      .bypass_open(lane_bypass_open[l]),
+      .pin_grant(lane_pin_grant[l]),
       .drawn_class(drawn_class),
       .drawn_select(drawn_select),
       .req_valid(lane_req_valid[l]),

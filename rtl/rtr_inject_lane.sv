@@ -24,6 +24,8 @@ module rtr_inject_lane
   output logic                weight_request,
   output logic [GROUP_W-1:0]  weight_group,
   input  logic                weight_grant,
+  output logic                bypass_open,
+  input  logic                pin_grant,
   input  logic [1:0]          drawn_class,
   input  logic [NUM_CLASS-1:0] drawn_select,
 
@@ -41,7 +43,8 @@ module rtr_inject_lane
 );
 
   localparam int ROUTE_W = 18;
-  localparam int HALF_PTR_W = $clog2(QUEUE_HALF_DEPTH) + 1;
+  localparam int HALF_ADDR_W = $clog2(QUEUE_HALF_DEPTH);
+  localparam int COUNT_W = HALF_ADDR_W + 1;
 
   // route fields kept in the prefetch
   localparam int RT_ESCAPE = 0;
@@ -53,10 +56,14 @@ module rtr_inject_lane
 
   typedef logic [1:0] index_t;
 
-  // queue half pointers, one wrap bit above the address
-  logic [HALF_PTR_W-1:0] write_ptr;
-  logic [HALF_PTR_W-1:0] read_ptr;
-  logic [HALF_PTR_W-1:0] half_count;
+  // queue half pointers and count
+  logic [HALF_ADDR_W-1:0] write_ptr;
+  logic [HALF_ADDR_W-1:0] read_ptr;
+  logic [COUNT_W-1:0]     half_count;
+  logic [COUNT_W-1:0]     count_kept;
+  logic [COUNT_W-1:0]     count_read;
+  logic [COUNT_W-1:0]     count_next;
+  logic [COUNT_W:0]       count_early;
   logic                  half_empty;
   logic                  read_inflight;
 
@@ -66,6 +73,7 @@ module rtr_inject_lane
   logic [1:0]         entry_class [PREFETCH_DEPTH];
   logic [PREFETCH_DEPTH-1:0] entry_drawn;
   index_t             head_ptr;
+  logic [PREFETCH_DEPTH-1:0] front_select;
   index_t             tail_ptr;
   logic [1:0]         held;
   logic [1:0]         held_after_pop;
@@ -77,6 +85,10 @@ module rtr_inject_lane
   logic               fill_head;
 
   // draw bookkeeping
+  logic               full_next;
+  logic               weight_pending;
+  index_t             weight_entry;
+  logic               pin_pending;
   logic               draw_pending;
   index_t             draw_entry;
   logic [PORT_W-1:0]  drawn_port;
@@ -122,7 +134,8 @@ module rtr_inject_lane
   endfunction
 
   // count the half and the prefetch
-  assign half_count = write_ptr - read_ptr;
+  // Keep the count in its own register rather than subtracting the pointers, because the empty flag starts the
+  // read request, the read arbitration and the macro address, all in one cycle.
   assign half_empty = (half_count == '0);
   assign held_after_pop = held - {1'b0, pop};
 
@@ -130,19 +143,26 @@ module rtr_inject_lane
   // A flit may pass the macro only when nothing of this lane is in the half or in flight, so order holds.
   assign bypass = input_valid && half_empty && !read_inflight && (held_after_pop != 2'd3);
   assign write_en = input_valid && !bypass;
-  assign write_addr = write_ptr[5:0];
+  assign write_addr = write_ptr;
 
   // ask for a read of the half
   assign read_request = !half_empty && ({1'b0, held_after_pop} + {2'b00, read_inflight} < 3'd3);
-  assign read_addr = read_ptr[5:0];
+  assign read_addr = read_ptr;
 
   // advance the half pointers
+  // Select between two early sums, because the read grant comes from the arbitration late in the cycle.
+  assign count_kept = half_count + COUNT_W'(write_en);
+  assign count_read = count_kept - 1'b1;
+  assign count_next = read_grant ? count_read : count_kept;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= '0;
       read_ptr <= '0;
+      half_count <= '0;
       read_inflight <= 1'b0;
     end else begin
+      half_count <= count_next;
       if (write_en)
         write_ptr <= write_ptr + 1'b1;
       if (read_grant)
@@ -152,12 +172,11 @@ module rtr_inject_lane
   end
 
   // report room for the flit after the next one
-  // The input register is counted as if it went to the half, so a full half is never written.
-  always_comb begin
-    logic [HALF_PTR_W-1:0] count_next;
-    count_next = half_count + {{(HALF_PTR_W-1){1'b0}}, write_en} - {{(HALF_PTR_W-1){1'b0}}, read_grant};
-    room_next = ({1'b0, count_next} + {{HALF_PTR_W{1'b0}}, input_load}) < (HALF_PTR_W+1)'(QUEUE_HALF_DEPTH);
-  end
+  // The input register is counted as if it went to the half, so a full half is never written. The read grant
+  // settles late, so it is applied only at the final compare.
+  assign count_early = (COUNT_W+1)'(half_count) + (COUNT_W+1)'(write_en) + (COUNT_W+1)'(input_load);
+  assign room_next = (count_early < (COUNT_W+1)'(QUEUE_HALF_DEPTH))
+                     || (read_grant && count_early == (COUNT_W+1)'(QUEUE_HALF_DEPTH));
 
   // select the prefetch fill
   assign fill = bypass || read_inflight;
@@ -181,12 +200,15 @@ module rtr_inject_lane
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_ptr <= '0;
+      front_select <= PREFETCH_DEPTH'(1);
       tail_ptr <= '0;
       held <= '0;
       entry_drawn <= '0;
     end else begin
       if (pop)
         head_ptr <= step(head_ptr);
+      if (pop)
+        front_select <= {front_select[PREFETCH_DEPTH-2:0], front_select[PREFETCH_DEPTH-1]};
       if (fill)
         tail_ptr <= step(tail_ptr);
       held <= held_after_pop + {1'b0, fill};
@@ -207,7 +229,7 @@ module rtr_inject_lane
     position = head_ptr;
     for (int i = 0; i < PREFETCH_DEPTH; i++) begin
       if (!candidate_found && 2'(i) < held && is_head(entry_flit[position]) && !entry_drawn[position]
-          && !(draw_pending && draw_entry == position)) begin
+          && !(weight_pending && weight_entry == position) && !(draw_pending && draw_entry == position)) begin
         candidate_found = 1'b1;
         candidate_entry = position;
       end
@@ -215,23 +237,36 @@ module rtr_inject_lane
     end
   end
 
-  // request a weight read, from the prefetch or from a bypassing head
-  assign weight_request = candidate_found || (bypass && is_head(input_entry[FLIT_W-1:0]));
-  assign weight_group = candidate_found ? entry_flit[candidate_entry][HD_GROUP_LSB +: GROUP_W]
-                                        : input_entry[HD_GROUP_LSB +: GROUP_W];
+  // request a weight read for the oldest waiting head
+  assign weight_request = candidate_found;
+  assign weight_group = entry_flit[candidate_entry][HD_GROUP_LSB +: GROUP_W];
 
+  // allow a read from the pins for a flit that will bypass
+  // A flit taken now bypasses at the next edge when this holds, whatever that edge pops. A read of the half in
+  // flight also closes it, because that flit may be an older head, and heads of one lane draw in order.
+  assign full_next = ({1'b0, held_after_pop} + {2'b00, fill}) == 3'd3;
+  assign bypass_open = half_empty && !read_inflight && !write_en && !full_next;
+
+  // follow each read to its draw
+  // Weights read from the pins belong to the head in the input register, which fills the tail entry now.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      weight_pending <= 1'b0;
+      weight_entry <= '0;
+      pin_pending <= 1'b0;
       draw_pending <= 1'b0;
       draw_entry <= '0;
     end else begin
-      draw_pending <= weight_grant;
-      draw_entry <= candidate_found ? candidate_entry : tail_ptr;
+      weight_pending <= weight_grant;
+      weight_entry <= candidate_entry;
+      pin_pending <= pin_grant;
+      draw_pending <= weight_pending || pin_pending;
+      draw_entry <= weight_pending ? weight_entry : tail_ptr;
     end
   end
 
   // select the port of the head being drawn
-  // Use the one-hot draw result and a flat AND-OR, because the weights reach this point late in the cycle.
+  // Use the one-hot draw result and a flat AND-OR, because the draw settles late in the cycle.
   always_comb begin
     logic [RT_HOP_A-1:0] route;
     route = entry_route[draw_entry][RT_HOP_A-1:0];
@@ -298,16 +333,27 @@ module rtr_inject_lane
   end
 
   // present the front flit with its class
+  // A one-hot copy of the head pointer selects the 144-bit front flit, so the binary pointer stays off that load
+  // and keeps its time for the weight read and request logic.
   always_comb begin
-    front_flit = entry_flit[head_ptr];
+    logic [1:0]         front_class;
+    logic [ROUTE_W-1:0] front_route;
+    front_flit = '0;
+    front_class = '0;
+    front_route = '0;
+    for (int i = 0; i < PREFETCH_DEPTH; i++) begin
+      front_flit |= {FLIT_W{front_select[i]}} & entry_flit[i];
+      front_class |= {2{front_select[i]}} & entry_class[i];
+      front_route |= {ROUTE_W{front_select[i]}} & entry_route[i];
+    end
     if (is_head(front_flit))
-      front_flit[SB_CLASS_LSB +: 2] = entry_class[head_ptr];
-    front_detour_hop = class_hop(entry_route[head_ptr], entry_class[head_ptr]);
+      front_flit[SB_CLASS_LSB +: 2] = front_class;
+    front_detour_hop = class_hop(front_route, front_class);
   end
 
   // queue and prefetch checks
   half_not_overwritten: assert property (@(posedge clk) disable iff (!rst_n)
-    !write_en || half_count < HALF_PTR_W'(QUEUE_HALF_DEPTH));
+    !write_en || half_count < COUNT_W'(QUEUE_HALF_DEPTH));
 
   half_not_overread: assert property (@(posedge clk) disable iff (!rst_n)
     !read_grant || !half_empty);
@@ -317,5 +363,11 @@ module rtr_inject_lane
 
   pop_only_offered: assert property (@(posedge clk) disable iff (!rst_n)
     !pop || (held != 2'd0 && entry_drawn[head_ptr]));
+
+  front_select_follows: assert property (@(posedge clk) disable iff (!rst_n)
+    front_select == PREFETCH_DEPTH'(1) << head_ptr);
+
+  pin_read_bypasses: assert property (@(posedge clk) disable iff (!rst_n)
+    !pin_pending || (bypass && is_head(input_entry[FLIT_W-1:0]) && !weight_pending));
 
 endmodule
