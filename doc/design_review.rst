@@ -20,7 +20,7 @@ First review
      - fix
      - covered by
    * - DR-1
-     - A credit returns 8 cycles after its grant, so 5 credits on one VC give 5/8 flit per cycle, and VCs tied to classes could not reach 1.0.
+     - A credit returns 8 cycles after its grant, so the credits of one VC give at most VC_DEPTH/8 flit per cycle, and VCs tied to classes could not reach 1.0.
      - high
      - Classes travel in the sideband, a head takes any free VC 1 to 5, the allocator interleaves output VCs, and a credit pulse counts in the cycle it arrives. Link partners in the testbench return credits with a router's latency.
      - ``permutation``, ``single_vc``
@@ -120,3 +120,105 @@ held for the plan, and each is fixed in the specification.
      - high
      - Both detours are defined hop by hop, and the sideband's ``detoured`` bit is set on the non-minimal hop, after which every router routes the packet as class mesh.
      - ``routing``
+
+Review of the changed plan
+--------------------------
+
+The plan was reviewed again after the changes above, from the requirements and
+the specification alone. The rows below are the faults shown then. The fix
+column says what the specification now does, or why nothing was changed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 40 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-18
+     - A 3-flit packet entering an empty lane two cycles apart could bypass its third flit past the second, which was still being read from the macro.
+     - high
+     - A flit bypasses only when its lane's half is empty, no read of the lane is in flight and the prefetch has room.
+     - ``permutation``
+   * - DR-19
+     - Strict lane alternation with packets of 6, 1, 6, 1 flits gives the local port 0.70 flit per cycle.
+     - high
+     - PENDING
+     - ``permutation``
+   * - DR-20
+     - Drawing the class only at the lane front makes single-flit local packets at one per cycle reach 0.5 flit per cycle.
+     - high
+     - Heads are drawn anywhere in the prefetch, oldest first, with registered weights.
+     - ``permutation``
+   * - DR-21
+     - One ejection channel held from head to tail by a packet whose later flits wait for upstream credits caps the local output near 0.8 flit per cycle for long packets.
+     - high
+     - PENDING
+     - ``permutation``
+   * - DR-22
+     - Weights of 4,096 minus the estimate hardly steer (estimates of 100, 60, 120 and 120 give shares of 24 to 27%), and the fallback of the draw gives the largest weight the whole remainder.
+     - medium
+     - PENDING
+     - ``probe``
+   * - DR-23
+     - APB reads of ``WEIGHT`` and ``ESTIMATE`` can wait without bound under full local load or a short probe interval.
+     - medium
+     - PENDING
+     - ``apb``
+   * - DR-24
+     - A detour to a destination in the same column steps sideways and straight back, so it gives no new path.
+     - medium
+     - PENDING
+     - ``routing``
+   * - DR-25
+     - A reset of one router and its partners left cut packets and stale credits one link further out.
+     - high
+     - The core reset is applied to every router of the fabric at once.
+     - ``reset_core``
+   * - DR-26
+     - The root gate's enables did not cover the link input register.
+     - medium
+     - The input register is clocked from the ungated branch through its own gate enabled by ``rx_valid``.
+     - ``zero_load``
+   * - DR-27
+     - Probes start after reset with every target at (0,0), before software has configured the fabric.
+     - medium
+     - PENDING
+     - ``idle``
+   * - DR-28
+     - ``CLASS_ENABLE`` takes effect only at a group's next update.
+     - low
+     - PENDING
+     - ``probe``
+   * - DR-29
+     - A reply kept its probe's ``detoured`` bit, so a detour's round trip counted only one detour.
+     - low
+     - PENDING
+     - ``probe``
+   * - DR-30
+     - An ``EXPRESS_SPAN`` smaller than the wired span sends express packets back and forth.
+     - low
+     - Software must set the wired span, as the specification now says.
+     - none (software rule)
+   * - DR-31
+     - A bad mesh tile stops the escape VC through its router.
+     - medium
+     - A router whose mesh tile is bad is left out of the fabric.
+     - none (fabric rule)
+   * - DR-32
+     - The pin-level credit rule allowed reuse one cycle too early.
+     - low
+     - Corrected to cycle *m* + 4.
+     - ``single_vc``
+   * - DR-33
+     - Outcomes of APB accesses just after each reset, and of a write cut by ``presetn``, were not stated, and the reset column of ``ESTIMATE`` was wrong.
+     - low
+     - Stated in the specification and the interface.
+     - ``reset_core``, ``reset_apb``
+   * - DR-34
+     - VC 0 buffers of the express tiles can never hold a flit, because the escape VC uses mesh links only.
+     - low
+     - No change. One tile design serves both link types, so the buffers stay.
+     - none

@@ -85,7 +85,7 @@ Links and credits
 
 A link carries a flit and a valid bit in one direction and six credit bits in
 the other. A sender holds one credit for each free buffer entry of each VC of its
-partner, which is ``VC_DEPTH`` (5) per VC after reset. It sends a flit on a VC
+partner, which is ``VC_DEPTH`` (6) per VC after reset. It sends a flit on a VC
 only while it holds a credit for that VC, and the receiver pulses the VC's
 credit bit for one cycle when the flit leaves its buffer. The core reset is
 applied to every router of the fabric at once, so no credit state or cut packet
@@ -103,7 +103,7 @@ Timing at the pins (cycle *n* is the clock period after edge *n*):
 A credit therefore comes back 8 cycles after the grant that used it (grant,
 switch register, output register, the partner's input register, buffer write,
 grant, switch register with ``rx_credit``, our credit register). One VC streams
-at most 5 flits in 8 cycles. A port reaches one flit per cycle when two or more
+at most 6 flits in 8 cycles. A port reaches one flit per cycle when two or more
 packets to its output are in flight on different VCs. The allocator interleaves
 flits of different output VCs, and a head may take any free VC, so that
 happens whenever traffic allows.
@@ -266,7 +266,7 @@ It is kept as two halves of 64 flits, lanes A and B, and consecutive packets go
 to alternate lanes (the first packet after reset to lane A). Each lane has a
 three-entry prefetch register behind the macros, and reports its front flit to
 the allocator. Two local packets can thus be in flight on two output VCs, which
-the allocator interleaves. With one lane, a packet longer than 5 flits would
+the allocator interleaves. With one lane, a packet longer than 6 flits would
 wait for its first credit and the port would fall below one flit per cycle.
 
 The single read port serves both lanes. A lane asks for a read when its held

@@ -6,7 +6,7 @@ package rtr_pkg;
   localparam int PAYLOAD_W = 128;
   localparam int NUM_VC = 6;
   localparam int VC_W = 3;
-  localparam int VC_DEPTH = 5;
+  localparam int VC_DEPTH = 6;
   localparam int CREDIT_W = 3;
   localparam int NUM_PORT = 9;
   localparam int PORT_W = 4;
