@@ -20,7 +20,7 @@ First review
      - fix
      - covered by
    * - DR-1
-     - A credit returns 8 cycles after its grant, so the credits of one VC give at most VC_DEPTH/8 flit per cycle, and VCs tied to classes could not reach 1.0.
+     - A credit returns 8 cycles after its grant, so 5 credits on one VC give 5/8 flit per cycle, and VCs tied to classes could not reach 1.0.
      - high
      - Classes travel in the sideband, a head takes any free VC 1 to 5, the allocator interleaves output VCs, and a credit pulse counts in the cycle it arrives. Link partners in the testbench return credits with a router's latency.
      - ``permutation``, ``single_vc``
