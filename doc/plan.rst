@@ -213,7 +213,8 @@ input at each output port, round robin. Grants are registered.
 The allocator holds the credit count of every output VC (6 at each of ports 1
 to 8) and the owner of each output VC (input port and VC). Port 0's output has
 a single channel, described below. A credit pulse from a tile is added to the
-count in the cycle it arrives. A VC at an input is eligible when:
+count in the cycle it arrives, and a freed ejection entry at the edge that ends
+its cycle. A VC at an input is eligible when:
 
 * its report shows a flit, and
 * for a head, a free VC 1 to 5 with a credit exists at its class output, or VC
@@ -240,12 +241,15 @@ may take a free VC 1 to 5 at the class output or VC 0 at the escape output.
 Each stage's round-robin pointer moves to the requester after the one granted,
 and only when a grant is registered.
 
-Port 0 as an output has one channel, the ejection buffer (8 entries). Its
-count of free entries stands in for credits, and its owner holds it from head
-to tail, so packets leave ``local_out`` whole and in order. Probes and replies
-for port 0 need no ejection credit and do not take the channel: the turnaround
-takes probes and the load balancer takes replies, so ejection never waits for
-injection.
+Port 0 as an output has two channels, each an ejection buffer of 8 entries.
+A channel's count of free entries stands in for credits, and its owner holds it
+from head to tail, so two packets can arrive interleaved while each leaves
+``local_out`` whole. With one channel, a packet longer than ``VC_DEPTH`` flits
+from one input VC would hold port 0 while its last flits wait for upstream
+credits, and no other packet could use the port. Probes and replies for port 0
+need no ejection credit and do not take a channel, and they are granted even
+while data packets own both channels. The turnaround takes probes and the load
+balancer takes replies, so ejection never waits for injection.
 
 Crossbar
 ~~~~~~~~
@@ -262,8 +266,9 @@ Injection
 Local flits enter through ``local_in`` into the local input register, and from
 there into the injection queue. The queue holds 128 flits in three
 ``fakeregfile_128x64`` macros, 144 flit bits and 48 bits of metadata an entry.
-It is kept as two halves of 64 flits, lanes A and B, and consecutive packets go
-to alternate lanes (the first packet after reset to lane A). Each lane has a
+It is kept as two halves of 64 flits, lanes A and B. Each new packet goes to
+the lane that holds fewer flits, lane A on a tie, so that a run of long packets
+does not fill one lane while the other stands empty. Each lane has a
 three-entry prefetch register behind the macros, and reports its front flit to
 the allocator. Two local packets can thus be in flight on two output VCs, which
 the allocator interleaves. With one lane, a packet longer than 6 flits would
@@ -331,8 +336,11 @@ edge stage
 Ejection
 ~~~~~~~~
 
-Flits for port 0 that are not probes or replies enter the ejection buffer (8
-entries) and leave through ``local_out``, valid/ready. A stalled
+Flits for port 0 that are not probes or replies enter the ejection buffer of
+their channel (the ``vc`` field, 0 or 1, carries the channel through the
+crossbar) and leave through ``local_out``, valid/ready. ``local_out`` sends one
+packet whole, then the packet whose head arrived next, and clears the ``vc``
+field. A stalled
 ``local_out_ready`` never drops a flit, because the allocator counts the free
 entries. A flit whose grant is registered at edge *n* appears on ``local_out``
 after edge *n*\ +2 when the buffer is empty. ``eject_free`` pulses in the cycle

@@ -1,0 +1,243 @@
+// Allocator input stage
+module rtr_alloc_input
+  import rtr_pkg::*;
+#(
+  parameter bit LOCAL = 1'b0
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic [NUM_VC-1:0]        req_valid,
+  input  logic [NUM_VC-1:0]        req_head,
+  input  logic [NUM_VC-1:0]        req_tail,
+  input  logic [NUM_VC-1:0]        req_more,
+  input  logic [NUM_VC-1:0]        req_second_tail,
+  input  logic [NUM_VC-1:0]        req_probe,
+  input  logic [NUM_VC-1:0][3:0]   req_port,
+  input  logic [NUM_VC-1:0][3:0]   req_escape_port,
+  input  logic [NUM_PORT-1:0]      class_free,
+  input  logic [NUM_PORT-1:0]      escape_free,
+  input  logic [NUM_VC-1:0]        credit_ready [NUM_PORT],
+  input  logic [VC_W-1:0]          lowest_vc [NUM_PORT],
+  input  logic                     granted,
+  output logic [NUM_PORT-1:0]      out_request,
+  output logic [VC_W-1:0]          win_vc,
+  output logic [VC_W-1:0]          win_out_vc,
+  output logic                     win_class,
+  output logic [NUM_VC-1:0]        win_fixed_vc,
+  output logic [PORT_W-1:0]        win_port,
+  output logic                     win_escape,
+  output logic                     win_head,
+  output logic                     win_tail,
+  output logic                     win_probe
+);
+
+  // The local port has four requesters: lanes A and B, the probe generator and the turnaround.
+  localparam int NUM_REQ = LOCAL ? 4 : NUM_VC;
+
+  logic [NUM_VC-1:0]   just_granted;
+  logic [NUM_VC-1:0]   just_granted_body;
+  logic [NUM_VC-1:0]   offer_valid;
+  logic [NUM_VC-1:0]   offer_head;
+  logic [NUM_VC-1:0]   offer_tail;
+  logic [NUM_PORT-1:0] class_onehot [NUM_VC];
+  logic [NUM_PORT-1:0] escape_onehot [NUM_VC];
+  logic [NUM_PORT-1:0] local_open [NUM_VC];
+  logic [NUM_VC-1:0]   class_ok;
+  logic [NUM_VC-1:0]   escape_ok;
+  logic [PORT_W-1:0]   route_port [NUM_VC];
+  logic [VC_W-1:0]     route_vc [NUM_VC];
+  logic [NUM_PORT-1:0] route_port_onehot [NUM_VC];
+  logic [NUM_VC-1:0]   route_vc_onehot [NUM_VC];
+  logic [NUM_VC-1:0]   route_credit [NUM_VC];
+  logic [NUM_VC-1:0]   owned_ok;
+  logic [NUM_VC-1:0]   eligible;
+  logic [NUM_PORT-1:0] target [NUM_VC];
+  logic [PORT_W-1:0]   target_port [NUM_VC];
+  logic [NUM_VC-1:0]   choice;
+  logic [PORT_W-1:0]   win_class_port;
+  logic [VC_W-1:0]     win_route_vc;
+
+  // decode the stored routes
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      route_port_onehot[v] = NUM_PORT'(1) << route_port[v];
+      route_vc_onehot[v] = NUM_VC'(1) << route_vc[v];
+    end
+  end
+
+  // apply the one-cycle-old report rule
+  // A VC granted at the last edge still shows the granted flit. It may offer its second
+  // flit, which belongs to the same packet and so is never a head.
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      if (just_granted[v]) begin
+        offer_valid[v] = just_granted_body[v] && req_more[v];
+        offer_tail[v] = req_second_tail[v];
+      end else begin
+        offer_valid[v] = req_valid[v];
+        offer_tail[v] = req_tail[v];
+      end
+      offer_head[v] = !just_granted[v] && req_head[v];
+      if (v >= NUM_REQ)
+        offer_valid[v] = 1'b0;
+    end
+  end
+
+  // remember the VC granted at this edge
+  // These one-hot copies of the grant register spare the report rule a decode of grant_vc.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      just_granted <= '0;
+      just_granted_body <= '0;
+    end else begin
+      just_granted <= choice & {NUM_VC{granted}};
+      just_granted_body <= choice & {NUM_VC{granted && !win_tail}};
+    end
+  end
+
+  // check the outputs of a head
+  // A probe or reply for the local port needs neither the ejection channel nor a count.
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      class_onehot[v] = NUM_PORT'(1) << req_port[v];
+      escape_onehot[v] = NUM_PORT'(1) << req_escape_port[v];
+      local_open[v] = NUM_PORT'(req_probe[v]);
+      class_ok[v] = |(class_onehot[v] & (class_free | local_open[v]));
+      escape_ok[v] = |(escape_onehot[v] & (escape_free | local_open[v]));
+    end
+
+    // keep the escape VC on its escape output
+    // Index 0 of the local port is injection lane A, not an escape VC, so it keeps its
+    // class output.
+    if (!LOCAL)
+      class_ok[0] = 1'b0;
+  end
+
+  // check the credit of an owned output VC
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      route_credit[v] = '0;
+      for (int o = 0; o < NUM_PORT; o++) begin
+        if (route_port_onehot[v][o])
+          route_credit[v] = route_credit[v] | credit_ready[o];
+      end
+      owned_ok[v] = |(route_credit[v] & route_vc_onehot[v]);
+    end
+  end
+
+  // find eligible VCs and their targets
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      if (offer_head[v])
+        eligible[v] = offer_valid[v] && (class_ok[v] || escape_ok[v]);
+      else
+        eligible[v] = offer_valid[v] && owned_ok[v];
+
+      if (!offer_head[v]) begin
+        target[v] = route_port_onehot[v];
+        target_port[v] = route_port[v];
+      end else if (class_ok[v]) begin
+        target[v] = class_onehot[v];
+        target_port[v] = req_port[v];
+      end else begin
+        target[v] = escape_onehot[v];
+        target_port[v] = req_escape_port[v];
+      end
+    end
+  end
+
+  // pick one VC
+  if (LOCAL) begin : g_local
+    rtr_alloc_arbiter #(
+      .N(NUM_REQ)
+    ) u_arbiter (
+      .clk(clk),
+      .rst_n(rst_n),
+      .request(eligible[NUM_REQ-1:0]),
+      .advance(granted),
+      .grant(choice[NUM_REQ-1:0])
+    );
+
+    assign choice[NUM_VC-1:NUM_REQ] = '0;
+  end else begin : g_link
+    rtr_alloc_arbiter #(
+      .N(NUM_VC)
+    ) u_arbiter (
+      .clk(clk),
+      .rst_n(rst_n),
+      .request(eligible),
+      .advance(granted),
+      .grant(choice)
+    );
+  end
+
+  // select the request of the chosen VC
+  always_comb begin
+    out_request = '0;
+    win_vc = '0;
+    win_port = '0;
+    win_escape = 1'b0;
+    win_head = 1'b0;
+    win_tail = 1'b0;
+    win_probe = 1'b0;
+    win_class = 1'b0;
+    win_class_port = '0;
+    win_route_vc = '0;
+    win_fixed_vc = '0;
+    for (int v = 0; v < NUM_VC; v++) begin
+      if (choice[v]) begin
+        out_request = out_request | target[v];
+        win_vc = win_vc | VC_W'(v);
+        win_port = win_port | target_port[v];
+        win_head = win_head | offer_head[v];
+        win_tail = win_tail | offer_tail[v];
+        win_probe = win_probe | (offer_head[v] && req_probe[v]);
+        win_escape = win_escape | (offer_head[v] && !class_ok[v]);
+        win_class = win_class | (offer_head[v] && class_ok[v]);
+        win_class_port = win_class_port | req_port[v];
+        win_route_vc = win_route_vc | route_vc[v];
+        if (!offer_head[v])
+          win_fixed_vc = win_fixed_vc | route_vc_onehot[v];
+        else if (!class_ok[v])
+          win_fixed_vc = win_fixed_vc | NUM_VC'(1);
+      end
+    end
+  end
+
+  // choose the output VC
+  // A head on its class output takes the lowest open class VC, and a head on its escape
+  // output takes VC 0. Any other flit stays on the VC that its packet owns. The output
+  // stage looks the class VC up itself, so win_fixed_vc is zero for a class head.
+  always_comb begin
+    if (win_class)
+      win_out_vc = lowest_vc[win_class_port];
+    else if (win_escape)
+      win_out_vc = '0;
+    else
+      win_out_vc = win_route_vc;
+  end
+
+  // record the route of a head
+  // The route is written whenever a head is chosen. A head that loses at the output stage
+  // is chosen again later and overwrites it, and no packet of that VC is in flight meanwhile.
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      if (choice[v] && offer_head[v]) begin
+        route_port[v] <= win_port;
+        route_vc[v] <= win_out_vc;
+      end
+    end
+  end
+
+  // check the chosen VC
+  if (!LOCAL) begin : g_check_escape
+    a_escape_stays: assert property (@(posedge clk) disable iff (!rst_n)
+      !choice[0] || win_out_vc == '0);
+  end
+
+  a_one_choice: assert property (@(posedge clk) disable iff (!rst_n)
+    (choice & (choice - NUM_VC'(1))) == '0);
+  a_choice_eligible: assert property (@(posedge clk) disable iff (!rst_n)
+    (choice & ~eligible) == '0);
+
+endmodule

@@ -1,0 +1,301 @@
+// VC and switch allocator
+module rtr_allocator
+  import rtr_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [5:0]       req_valid [9],
+  input  logic [5:0]       req_head [9],
+  input  logic [5:0]       req_tail [9],
+  input  logic [5:0]       req_more [9],
+  input  logic [5:0]       req_second_tail [9],
+  input  logic [5:0]       req_probe [9],
+  input  logic [5:0][3:0]  req_port [9],
+  input  logic [5:0][3:0]  req_escape_port [9],
+  input  logic [5:0]       credit_pulse [9],
+  input  logic             eject_free,
+  output logic             grant_valid [9],
+  output logic [2:0]       grant_vc [9],
+  output logic [2:0]       grant_out_vc [9],
+  output logic             grant_escape [9],
+  output logic [3:0]       grant_port [9],
+  output logic [8:0]       xbar_select [9],
+  output logic             xbar_valid [9],
+  output logic [1:0]       cg_root_en [9]
+);
+
+  logic [NUM_PORT-1:0]    class_free;
+  logic [NUM_PORT-1:0]    escape_free;
+  logic [NUM_VC-1:0]      credit_ready [NUM_PORT];
+  logic [VC_W-1:0]        lowest_vc [NUM_PORT];
+  logic [NUM_VC-1:0]      lowest_vc_onehot [NUM_PORT];
+  logic [NUM_PORT-1:0]    out_request [NUM_PORT];
+  logic [VC_W-1:0]        win_vc [NUM_PORT];
+  logic [VC_W-1:0]        win_out_vc [NUM_PORT];
+  logic [NUM_PORT-1:0]    win_class;
+  logic [NUM_VC-1:0]      win_fixed_vc [NUM_PORT];
+  logic [PORT_W-1:0]      win_port [NUM_PORT];
+  logic [NUM_PORT-1:0]    win_escape;
+  logic [NUM_PORT-1:0]    win_head;
+  logic [NUM_PORT-1:0]    win_tail;
+  logic [NUM_PORT-1:0]    win_probe;
+  logic [NUM_PORT-1:0]    port_request [NUM_PORT];
+  logic [NUM_PORT-1:0]    port_grant [NUM_PORT];
+  logic [NUM_PORT-1:0]    port_busy;
+  logic [NUM_PORT-1:0]    granted;
+  logic [NUM_VC-1:0]      take [NUM_PORT];
+  logic [NUM_PORT-1:0]    take_tail;
+  logic [EJECT_DEPTH-1:0] eject_count;
+  logic                   eject_owned;
+  logic                   eject_taken;
+  logic                   eject_taken_tail;
+  logic [EJECT_DEPTH-1:0] eject_count_now;
+  logic                   eject_owned_now;
+  logic                   eject_ready;
+  logic                   eject_take;
+  logic [NUM_PORT-1:0]    select_next [NUM_PORT];
+
+  // ejection channel
+  // Port 0 has one channel, kept like a link VC with its update one edge late. A freed
+  // entry is counted at the edge that ends its cycle, because eject_free may follow
+  // local_out_ready.
+  assign eject_count_now = eject_count >> eject_taken;
+  assign eject_owned_now = eject_taken ? !eject_taken_tail : eject_owned;
+  assign eject_ready = eject_count_now[0];
+  assign class_free[0] = eject_ready && !eject_owned_now;
+  assign escape_free[0] = eject_ready && !eject_owned_now;
+  assign credit_ready[0] = {{(NUM_VC - 1){1'b0}}, eject_ready};
+  assign lowest_vc[0] = '0;
+  assign lowest_vc_onehot[0] = NUM_VC'(1);
+
+  // probes and replies take neither a count nor the channel
+  always_comb begin
+    eject_take = 1'b0;
+    for (int i = 0; i < NUM_PORT; i++)
+      eject_take = eject_take | (port_grant[0][i] && !win_probe[i]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eject_count <= '1;
+      eject_owned <= 1'b0;
+      eject_taken <= 1'b0;
+      eject_taken_tail <= 1'b0;
+    end else begin
+      eject_count <= eject_free ? {eject_count_now[EJECT_DEPTH-2:0], 1'b1} : eject_count_now;
+      eject_owned <= eject_owned_now;
+      eject_taken <= eject_take;
+      eject_taken_tail <= take_tail[0];
+    end
+  end
+
+  // link output VCs
+  for (genvar o = 1; o < NUM_PORT; o++) begin : g_output
+    rtr_alloc_output u_output (
+      .clk(clk),
+      .rst_n(rst_n),
+      .credit_pulse(credit_pulse[o]),
+      .take(take[o]),
+      .take_tail(take_tail[o]),
+      .class_free(class_free[o]),
+      .escape_free(escape_free[o]),
+      .credit_ready(credit_ready[o]),
+      .lowest_vc(lowest_vc[o]),
+      .lowest_vc_onehot(lowest_vc_onehot[o])
+    );
+  end
+
+  // input stage
+  for (genvar i = 0; i < NUM_PORT; i++) begin : g_input
+    rtr_alloc_input #(
+      .LOCAL(i == 0)
+    ) u_input (
+      .clk(clk),
+      .rst_n(rst_n),
+      .req_valid(req_valid[i]),
+      .req_head(req_head[i]),
+      .req_tail(req_tail[i]),
+      .req_more(req_more[i]),
+      .req_second_tail(req_second_tail[i]),
+      .req_probe(req_probe[i]),
+      .req_port(req_port[i]),
+      .req_escape_port(req_escape_port[i]),
+      .class_free(class_free),
+      .escape_free(escape_free),
+      .credit_ready(credit_ready),
+      .lowest_vc(lowest_vc),
+      .granted(granted[i]),
+      .out_request(out_request[i]),
+      .win_vc(win_vc[i]),
+      .win_out_vc(win_out_vc[i]),
+      .win_class(win_class[i]),
+      .win_fixed_vc(win_fixed_vc[i]),
+      .win_port(win_port[i]),
+      .win_escape(win_escape[i]),
+      .win_head(win_head[i]),
+      .win_tail(win_tail[i]),
+      .win_probe(win_probe[i])
+    );
+  end
+
+  // output stage
+  always_comb begin
+    for (int o = 0; o < NUM_PORT; o++) begin
+      for (int i = 0; i < NUM_PORT; i++)
+        port_request[o][i] = out_request[i][o];
+    end
+  end
+
+  for (genvar o = 0; o < NUM_PORT; o++) begin : g_switch
+    assign port_busy[o] = |port_grant[o];
+
+    rtr_alloc_arbiter #(
+      .N(NUM_PORT)
+    ) u_arbiter (
+      .clk(clk),
+      .rst_n(rst_n),
+      .request(port_request[o]),
+      .advance(port_busy[o]),
+      .grant(port_grant[o])
+    );
+  end
+
+  // collect the grants of each input
+  always_comb begin
+    for (int i = 0; i < NUM_PORT; i++) begin
+      granted[i] = 1'b0;
+      for (int o = 0; o < NUM_PORT; o++)
+        granted[i] = granted[i] | port_grant[o][i];
+    end
+  end
+
+  // collect the VC taken at each output
+  always_comb begin
+    for (int o = 0; o < NUM_PORT; o++) begin
+      take[o] = '0;
+      take_tail[o] = 1'b0;
+      for (int i = 0; i < NUM_PORT; i++) begin
+        if (port_grant[o][i]) begin
+          take[o] = take[o] | win_fixed_vc[i];
+          take_tail[o] = take_tail[o] | win_tail[i];
+          if (win_class[i])
+            take[o] = take[o] | lowest_vc_onehot[o];
+        end
+      end
+    end
+  end
+
+  // grant registers
+  // Everything but grant_valid is loaded in every cycle, so no enable sits on the
+  // critical path. The tiles read the other fields only with grant_valid.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < NUM_PORT; i++) begin
+      if (!rst_n) begin
+        grant_valid[i] <= 1'b0;
+        grant_vc[i] <= '0;
+        grant_out_vc[i] <= '0;
+        grant_escape[i] <= 1'b0;
+        grant_port[i] <= '0;
+      end else begin
+        grant_valid[i] <= granted[i];
+        grant_vc[i] <= win_vc[i];
+        grant_out_vc[i] <= win_out_vc[i];
+        grant_escape[i] <= win_escape[i];
+        grant_port[i] <= win_port[i];
+      end
+    end
+  end
+
+  // crossbar selects one cycle after the grants
+  always_comb begin
+    for (int o = 0; o < NUM_PORT; o++) begin
+      for (int i = 0; i < NUM_PORT; i++)
+        select_next[o][i] = grant_valid[i] && grant_port[i] == PORT_W'(o);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int o = 0; o < NUM_PORT; o++) begin
+      if (!rst_n) begin
+        xbar_select[o] <= '0;
+        xbar_valid[o] <= 1'b0;
+      end else begin
+        xbar_select[o] <= select_next[o];
+        xbar_valid[o] <= |select_next[o];
+      end
+    end
+  end
+
+  // root gate enables
+  // These copy grant_valid and xbar_valid, and each is placed beside its tile. They are
+  // set during reset, which opens the root gates for the reset and also keeps synthesis
+  // from merging them with the originals.
+  for (genvar p = 0; p < NUM_PORT; p++) begin : g_root_enable
+    logic source_enable;
+    logic destination_enable;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        source_enable <= 1'b1;
+        destination_enable <= 1'b1;
+      end else begin
+        source_enable <= granted[p];
+        destination_enable <= |select_next[p];
+      end
+    end
+
+    assign cg_root_en[p] = {destination_enable, source_enable};
+  end
+
+  // owner record for the checks
+  // Only the assertions read this table. Synthesis drops it when the sources are read
+  // with assertions ignored, and keeps it otherwise.
+  logic [PORT_W-1:0] owner_port [NUM_PORT][NUM_VC];
+  logic [VC_W-1:0]   owner_vc [NUM_PORT][NUM_VC];
+  logic [NUM_VC-1:0] owner_valid [NUM_PORT];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int o = 0; o < NUM_PORT; o++)
+        owner_valid[o] <= '0;
+    end else begin
+      for (int i = 0; i < NUM_PORT; i++) begin
+        if (granted[i] && !(win_port[i] == PORT_LOCAL && win_probe[i])) begin
+          owner_valid[win_port[i]][win_out_vc[i]] <= !win_tail[i];
+          owner_port[win_port[i]][win_out_vc[i]] <= PORT_W'(i);
+          owner_vc[win_port[i]][win_out_vc[i]] <= win_vc[i];
+        end
+      end
+    end
+  end
+
+  // check grants against credits and owners
+  for (genvar i = 0; i < NUM_PORT; i++) begin : g_check_input
+    a_head_free: assert property (@(posedge clk) disable iff (!rst_n)
+      !granted[i] || !win_head[i] || (win_port[i] == PORT_LOCAL && win_probe[i])
+      || !owner_valid[win_port[i]][win_out_vc[i]]);
+    a_owner_only: assert property (@(posedge clk) disable iff (!rst_n)
+      !granted[i] || win_head[i] || (owner_valid[win_port[i]][win_out_vc[i]]
+      && owner_port[win_port[i]][win_out_vc[i]] == PORT_W'(i)
+      && owner_vc[win_port[i]][win_out_vc[i]] == win_vc[i]));
+    a_local_channel: assert property (@(posedge clk) disable iff (!rst_n)
+      !granted[i] || win_port[i] != PORT_LOCAL || win_out_vc[i] == '0);
+  end
+
+  for (genvar o = 0; o < NUM_PORT; o++) begin : g_check_output
+    a_one_input: assert property (@(posedge clk) disable iff (!rst_n)
+      (port_grant[o] & (port_grant[o] - NUM_PORT'(1))) == '0);
+    a_one_select: assert property (@(posedge clk) disable iff (!rst_n)
+      (xbar_select[o] & (xbar_select[o] - NUM_PORT'(1))) == '0);
+  end
+
+  a_eject_code: assert property (@(posedge clk) disable iff (!rst_n)
+    (eject_count & (eject_count + EJECT_DEPTH'(1))) == '0);
+  a_eject_below_depth: assert property (@(posedge clk) disable iff (!rst_n)
+    !eject_free || !eject_count_now[EJECT_DEPTH-1]);
+  a_eject_above_zero: assert property (@(posedge clk) disable iff (!rst_n)
+    !eject_taken || eject_count[0]);
+  a_eject_credit: assert property (@(posedge clk) disable iff (!rst_n)
+    !eject_take || eject_ready);
+
+endmodule
