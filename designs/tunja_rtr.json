@@ -1,0 +1,108 @@
+{
+ "top": "tunja_rtr",
+ "files": [
+  "rtl/rtr_pkg.sv",
+  "rtl/port_tile.sv",
+  "rtl/rtr_alloc_arbiter.sv",
+  "rtl/rtr_alloc_input.sv",
+  "rtl/rtr_alloc_output.sv",
+  "rtl/rtr_allocator.sv",
+  "rtl/rtr_apb_slave.sv",
+  "rtl/rtr_class_draw.sv",
+  "rtl/rtr_clock_gate.sv",
+  "rtl/rtr_crossbar.sv",
+  "rtl/rtr_eject.sv",
+  "rtl/rtr_estimate_update.sv",
+  "rtl/rtr_inject.sv",
+  "rtl/rtr_inject_lane.sv",
+  "rtl/rtr_input_stage.sv",
+  "rtl/rtr_lb_init.sv",
+  "rtl/rtr_load_balancer.sv",
+  "rtl/rtr_probe_gen.sv",
+  "rtl/rtr_ram_1r1w.sv",
+  "rtl/rtr_regfile.sv",
+  "rtl/rtr_route_compute.sv",
+  "rtl/rtr_sync.sv",
+  "rtl/rtr_turnaround.sv",
+  "rtl/rtr_vc_buffer.sv",
+  "rtl/tunja_rtr.sv"
+ ],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 1.0,
+   "target_ns": 1.0
+  },
+  {
+   "port": "pclk",
+   "period_ns": 10.0,
+   "target_ns": 10.0
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "presetn",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "tunja_rtr_tb",
+  "files": [
+   "tb/tunja_tb_pkg.sv",
+   "tb/tunja_rtr_tb.sv",
+   "tb/tunja_tb_apb.sv",
+   "tb/tunja_tb_link.sv",
+   "tb/tunja_tb_local.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases/route_cases.hex",
+   "tests/cases/estimate_cases.hex"
+  ],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=permutation",
+   "+test=zero_load",
+   "+test=probe",
+   "+test=partial",
+   "+test=idle",
+   "+test=reset_core",
+   "+test=reset_apb",
+   "+test=reset_both",
+   "+test=apb",
+   "+test=single_vc",
+   "+test=routing"
+  ]
+ },
+ "macros": [
+  "fakeregfile_64x64",
+  "fakeregfile_128x64",
+  "port_tile"
+ ],
+ "flow": {
+  "config": "flow/tunja_rtr/config.mk",
+  "sdc": [
+   "constraints/tunja_rtr.func.sdc",
+   "constraints/tunja_rtr.shift.sdc"
+  ]
+ },
+ "inc": [],
+ "spec": "doc/plan.rst",
+ "model": "model/tunja_model.py",
+ "platform": "asap7",
+ "goal": {
+  "figure": null,
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

@@ -1,0 +1,36 @@
+include = "signoff/tunja_rtr.limits.toml"
+design = "designs/tunja_rtr.json"
+patience = 4
+
+[files]
+synth = "build/flow/tunja_rtr/synth.v"
+odb = "build/flow/tunja_rtr/final.odb"
+gds = "build/flow/tunja_rtr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tunja_rtr.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tunja_rtr.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "port_tile"
+lef = "build/flow/port_tile/port_tile.lef"
+gds = "build/flow/port_tile/final.gds"
+lib = { slow = "build/flow/port_tile/port_tile_slow.lib", fast = "build/flow/port_tile/port_tile_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"

@@ -1,0 +1,1489 @@
+// Tunja-RTR top-level testbench
+module tunja_rtr_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import tunja_tb_pkg::*;
+
+  // register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_COORD = 12'h004;
+  localparam logic [11:0] REG_EXPRESS_SPAN = 12'h008;
+  localparam logic [11:0] REG_PROBE_INTERVAL = 12'h00c;
+  localparam logic [11:0] REG_CLASS_ENABLE = 12'h010;
+  localparam logic [11:0] REG_LINK_DISABLE = 12'h014;
+  localparam logic [11:0] REG_STATUS = 12'h018;
+  localparam logic [11:0] REG_PROBE_DROPS = 12'h01c;
+  localparam logic [11:0] REG_FLITS_OUT = 12'h040;
+  localparam logic [11:0] REG_PROBE_TARGET = 12'h100;
+  localparam logic [11:0] REG_ESTIMATE = 12'h200;
+  localparam logic [11:0] REG_WEIGHT = 12'h600;
+  localparam logic [31:0] ID_VALUE = 32'h5452_0001;
+  localparam logic [31:0] PAIR_2048 = 32'h0800_0800;
+  localparam logic [11:0] UNLISTED [8] = '{12'h020, 12'h03c, 12'h064, 12'h0fc, 12'h400, 12'h5fc, 12'h800, 12'hffc};
+
+  // groups whose weights are pinned to one class
+  localparam int PIN_MESH = 1;
+  localparam int PIN_EXPRESS = 2;
+  localparam int PIN_DETOUR_A = 3;
+  localparam int PIN_DETOUR_B = 4;
+
+  real period_ns;
+  real pclk_ns;
+  realtime fall_time;
+  int release_edge;
+  real pclk_phase;
+  string test_name;
+  int seed;
+
+  logic clk;
+  logic pclk;
+  logic rst_n;
+  logic presetn;
+  logic drive_tick;
+  logic sample_tick;
+
+  // link signals by port number (1 to 8)
+  logic [143:0] rx_flit [NUM_PORT];
+  logic         rx_valid [NUM_PORT];
+  logic [5:0]   rx_credit [NUM_PORT];
+  logic [143:0] tx_flit [NUM_PORT];
+  logic         tx_valid [NUM_PORT];
+  logic [5:0]   tx_credit [NUM_PORT];
+
+  logic [143:0] local_in_flit;
+  logic         local_in_valid;
+  logic         local_in_ready;
+  logic [143:0] local_out_flit;
+  logic         local_out_valid;
+  logic         local_out_ready;
+
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+
+  logic         scan_en;
+  logic         test_mode;
+  logic [36:0]  scan_in;
+  logic [36:0]  scan_out;
+
+  tunja_rtr dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .mesh_n_rx_flit(rx_flit[1]),
+    .mesh_n_rx_valid(rx_valid[1]),
+    .mesh_n_rx_credit(rx_credit[1]),
+    .mesh_n_tx_flit(tx_flit[1]),
+    .mesh_n_tx_valid(tx_valid[1]),
+    .mesh_n_tx_credit(tx_credit[1]),
+    .mesh_e_rx_flit(rx_flit[2]),
+    .mesh_e_rx_valid(rx_valid[2]),
+    .mesh_e_rx_credit(rx_credit[2]),
+    .mesh_e_tx_flit(tx_flit[2]),
+    .mesh_e_tx_valid(tx_valid[2]),
+    .mesh_e_tx_credit(tx_credit[2]),
+    .mesh_s_rx_flit(rx_flit[3]),
+    .mesh_s_rx_valid(rx_valid[3]),
+    .mesh_s_rx_credit(rx_credit[3]),
+    .mesh_s_tx_flit(tx_flit[3]),
+    .mesh_s_tx_valid(tx_valid[3]),
+    .mesh_s_tx_credit(tx_credit[3]),
+    .mesh_w_rx_flit(rx_flit[4]),
+    .mesh_w_rx_valid(rx_valid[4]),
+    .mesh_w_rx_credit(rx_credit[4]),
+    .mesh_w_tx_flit(tx_flit[4]),
+    .mesh_w_tx_valid(tx_valid[4]),
+    .mesh_w_tx_credit(tx_credit[4]),
+    .express_n_rx_flit(rx_flit[5]),
+    .express_n_rx_valid(rx_valid[5]),
+    .express_n_rx_credit(rx_credit[5]),
+    .express_n_tx_flit(tx_flit[5]),
+    .express_n_tx_valid(tx_valid[5]),
+    .express_n_tx_credit(tx_credit[5]),
+    .express_e_rx_flit(rx_flit[6]),
+    .express_e_rx_valid(rx_valid[6]),
+    .express_e_rx_credit(rx_credit[6]),
+    .express_e_tx_flit(tx_flit[6]),
+    .express_e_tx_valid(tx_valid[6]),
+    .express_e_tx_credit(tx_credit[6]),
+    .express_s_rx_flit(rx_flit[7]),
+    .express_s_rx_valid(rx_valid[7]),
+    .express_s_rx_credit(rx_credit[7]),
+    .express_s_tx_flit(tx_flit[7]),
+    .express_s_tx_valid(tx_valid[7]),
+    .express_s_tx_credit(tx_credit[7]),
+    .express_w_rx_flit(rx_flit[8]),
+    .express_w_rx_valid(rx_valid[8]),
+    .express_w_rx_credit(rx_credit[8]),
+    .express_w_tx_flit(tx_flit[8]),
+    .express_w_tx_valid(tx_valid[8]),
+    .express_w_tx_credit(tx_credit[8]),
+    .local_in_flit(local_in_flit),
+    .local_in_valid(local_in_valid),
+    .local_in_ready(local_in_ready),
+    .local_out_flit(local_out_flit),
+    .local_out_valid(local_out_valid),
+    .local_out_ready(local_out_ready),
+    .pclk(pclk),
+    .presetn(presetn),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  for (genvar p = 1; p < NUM_PORT; p++) begin : g_link
+    tunja_tb_link u_link (
+      .port(p),
+      .drive_tick(drive_tick),
+      .sample_tick(sample_tick),
+      .rx_flit(rx_flit[p]),
+      .rx_valid(rx_valid[p]),
+      .rx_credit(rx_credit[p]),
+      .tx_flit(tx_flit[p]),
+      .tx_valid(tx_valid[p]),
+      .tx_credit(tx_credit[p])
+    );
+  end
+
+  tunja_tb_local u_local (
+    .drive_tick(drive_tick),
+    .sample_tick(sample_tick),
+    .in_flit(local_in_flit),
+    .in_valid(local_in_valid),
+    .in_ready(local_in_ready),
+    .out_flit(local_out_flit),
+    .out_valid(local_out_valid),
+    .out_ready(local_out_ready)
+  );
+
+  tunja_tb_apb u_apb (
+    .pclk(pclk),
+    .presetn(presetn),
+    .psel(apb_psel),
+    .penable(apb_penable),
+    .pwrite(apb_pwrite),
+    .paddr(apb_paddr),
+    .pwdata(apb_pwdata),
+    .prdata(apb_prdata),
+    .pready(apb_pready),
+    .pslverr(apb_pslverr)
+  );
+
+  // helpers
+
+  task automatic wait_cycles(int count);
+    repeat (count) begin
+      @(drive_tick);
+    end
+  endtask
+
+  task automatic wait_until(int target);
+    while (board.cycle < target) begin
+      @(drive_tick);
+    end
+  endtask
+
+  task automatic finish_run();
+    if (board.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", board.errors, test_name);
+    end
+    $finish;
+  endtask
+
+  // Put a reset edge at a random point of a clk cycle, clear of the rising edge
+  task automatic mid_cycle();
+    @(posedge clk);
+    #(period_ns * (0.2 + 0.006 * real'($urandom % 100)));
+  endtask
+
+  // Assert the chosen resets for a length, then let the clk logic leave reset
+  task automatic pulse_reset(bit core, bit apb, real length_ns);
+    int release_cycle;
+    mid_cycle();
+    if (core) begin
+      rst_n = 1'b0;
+      board.reset_fall = board.cycle;
+      board.t0 = NO_CYCLE;
+    end
+    if (apb) begin
+      presetn = 1'b0;
+    end
+    fall_time = $realtime;
+    #(length_ns);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    release_edge = u_apb.edges;
+    if (core) begin
+      release_cycle = board.cycle;
+      board.t0 = release_cycle + 3;
+      fork
+        begin
+          wait_until(board.t0 - 1);
+          @(sample_tick);
+          board.clear_state();
+        end
+      join_none
+    end
+  endtask
+
+  task automatic wait_init();
+    wait_until(board.t0 + 66);
+  endtask
+
+  // Register access with the bench's copy of the registers kept up to date
+  function automatic void shadow_write(logic [11:0] address, logic [31:0] data);
+    int group;
+    case (address & 12'hffc)
+      REG_COORD: begin
+        board.coord_x = int'(data[6:0]);
+        board.coord_y = int'(data[14:8]);
+      end
+      REG_EXPRESS_SPAN: board.span = int'(data[3:0]);
+      REG_CLASS_ENABLE: board.class_enable = data[3:0];
+      REG_LINK_DISABLE: board.link_disable = data[7:0];
+      default: begin
+        if ((address & 12'hf00) == REG_PROBE_TARGET) begin
+          group = int'(address[7:2]);
+          board.probe_target_x[group] = int'(data[6:0]);
+          board.probe_target_y[group] = int'(data[14:8]);
+        end
+      end
+    endcase
+  endfunction
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    int status;
+    u_apb.access(1, address, data, unused, status);
+    if (status != 0) begin
+      board.fail($sformatf("APB write of %h to %h ended with status %0d", data, address, status));
+    end else begin
+      shadow_write(address, data);
+    end
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data);
+    int status;
+    u_apb.access(0, address, '0, data, status);
+    if (status != 0) begin
+      board.fail($sformatf("APB read of %h ended with status %0d", address, status));
+    end
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] expected);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== expected) begin
+      board.fail($sformatf("register %h reads %h, expected %h", address, data, expected));
+    end
+  endtask
+
+  task automatic reg_expect_error(bit write, logic [11:0] address);
+    logic [31:0] data;
+    int status;
+    u_apb.access(write, address, 32'hffff_ffff, data, status);
+    if (status != 1) begin
+      board.fail($sformatf("APB %s of unlisted address %h ended with status %0d, error expected",
+                           write ? "write" : "read", address, status));
+    end else if (!write && data !== 32'h0) begin
+      board.fail($sformatf("unlisted address %h reads %h", address, data));
+    end
+  endtask
+
+  task automatic setup_router(int x, int y, int span, logic [7:0] mask, int interval);
+    reg_write(REG_COORD, 32'(x) | (32'(y) << 8));
+    reg_write(REG_EXPRESS_SPAN, 32'(span));
+    reg_write(REG_LINK_DISABLE, 32'(mask));
+    reg_write(REG_PROBE_INTERVAL, 32'(interval));
+  endtask
+
+  function automatic void quiet_traffic();
+    board.stop_traffic();
+    for (int p = 0; p < NUM_PORT; p++) begin
+      board.gen_target[p] = -1;
+      board.gen_group[p] = -1;
+      board.gen_min_len[p] = 1;
+      board.gen_max_len[p] = 8;
+      board.vc0_percent[p] = 0;
+      board.probe_percent[p] = 0;
+      board.max_active[p] = 2;
+      board.hold_credits[p] = 0;
+    end
+    board.reuse_min = 4;
+    board.reuse_max = 4;
+    board.credit_extra_percent = 0;
+    board.credit_extra_max = 0;
+    board.out_ready_percent = 100;
+    board.auto_reply_percent = 0;
+  endfunction
+
+  function automatic void uniform_traffic(int rate);
+    for (int p = 0; p < NUM_PORT; p++) begin
+      board.gen_rate[p] = rate;
+      board.gen_target[p] = -1;
+      board.vc0_percent[p] = p == 0 ? 0 : 10;
+      board.probe_percent[p] = p == 0 ? 0 : 3;
+      board.max_active[p] = 2 + int'($urandom % 2);
+    end
+  endfunction
+
+  // Wait until every sent flit has left and every credit is home
+  task automatic drain(int limit);
+    int start;
+    int calm;
+    board.stop_traffic();
+    start = board.cycle;
+    calm = 0;
+    while (calm < 20 && board.cycle < start + limit) begin
+      wait_cycles(1);
+      calm = board.idle() ? calm + 1 : 0;
+    end
+    wait_cycles(20);
+    if (!board.idle()) begin
+      board.fail($sformatf("traffic did not drain in %0d cycles", limit));
+    end
+    board.report_leftovers();
+    for (int p = 1; p < NUM_PORT; p++) begin
+      if (board.link_credit_level[p] != NUM_VC * VC_DEPTH) begin
+        board.fail($sformatf("%s holds %0d of %0d credits after the drain", port_name[p],
+                             board.link_credit_level[p], NUM_VC * VC_DEPTH));
+      end
+    end
+  endtask
+
+  // Send a reply for a group and let the load balancer apply it
+  task automatic send_reply(int port, int group, int path_class, int trip, int at_cycle);
+    Packet reply;
+    reply = board.make_reply_here(port, path_class, group, board.timestamp(at_cycle + 5) - trip);
+    reply.force_vc = 1;
+    board.queue_packet(port, reply, at_cycle);
+  endtask
+
+  // Leave only one class with a nonzero weight in a group
+  task automatic pin_group(int group, int path_class);
+    reg_write(REG_CLASS_ENABLE, 32'(1) << path_class);
+    send_reply(1, group, path_class, 100, board.cycle + 2);
+    wait_cycles(30);
+  endtask
+
+  task automatic pin_all();
+    pin_group(PIN_MESH, 0);
+    pin_group(PIN_EXPRESS, 1);
+    pin_group(PIN_DETOUR_A, 2);
+    pin_group(PIN_DETOUR_B, 3);
+    reg_write(REG_CLASS_ENABLE, 32'hf);
+  endtask
+
+  task automatic check_field(string what, int group, int path_class, int value, int low, int high);
+    if (value < low || value > high) begin
+      board.fail($sformatf("%s of group %0d class %0d is %0d, model gives %0d to %0d",
+                           what, group, path_class, value, low, high));
+    end
+  endtask
+
+  // Read back a group's estimates and weights against the model
+  task automatic check_group(int group);
+    logic [31:0] word [4];
+    logic [11:0] base;
+    if (!board.est_known[group]) begin
+      return;
+    end
+    base = REG_ESTIMATE + 12'(8 * group);
+    reg_read(base, word[0]);
+    reg_read(base + 12'd4, word[1]);
+    base = REG_WEIGHT + 12'(8 * group);
+    reg_read(base, word[2]);
+    reg_read(base + 12'd4, word[3]);
+    for (int c = 0; c < NUM_CLASS; c++) begin
+      check_field("estimate", group, c, int'(word[c / 2][16 * (c % 2) +: 12]),
+                  board.est_low[group][c], board.est_high[group][c]);
+      check_field("weight", group, c, int'(word[2 + c / 2][16 * (c % 2) +: 16]),
+                  board.weight_low[group][c], board.weight_high[group][c]);
+    end
+    if ((word[0] & 32'hf000_f000) != 0 || (word[1] & 32'hf000_f000) != 0) begin
+      board.fail($sformatf("ESTIMATE of group %0d has bits set outside its fields", group));
+    end
+  endtask
+
+  // Compare FLITS_OUT and PROBE_DROPS with what the bench saw. Rounds that the generator
+  // sends to the router itself are not seen at the pins, and each adds its probes and
+  // their replies to FLITS_OUT[0], less the probes that the turnaround dropped.
+  task automatic check_counters(int self_rounds);
+    logic [31:0] data;
+    int drops;
+    int self_drops;
+    int self_flits;
+    for (int p = 1; p < NUM_PORT; p++) begin
+      reg_expect(REG_FLITS_OUT + 12'(4 * p), 32'(board.flits_out[p]));
+    end
+    reg_read(REG_PROBE_DROPS, data);
+    drops = board.probes_here_sent - board.turned_seen;
+    self_drops = int'(data) - drops;
+    if (self_drops < 0 || self_drops > 3 * self_rounds) begin
+      board.fail($sformatf("PROBE_DROPS reads %0d, bench counts %0d probes without a reply", data, drops));
+    end
+    reg_read(REG_FLITS_OUT, data);
+    self_flits = int'(data) - (board.flits_out[0] + board.replies_here_sent + board.probes_here_sent);
+    if (self_flits + self_drops != 8 * self_rounds) begin
+      board.fail($sformatf("FLITS_OUT[0] reads %0d, bench counts %0d and %0d rounds of own probes",
+                           data, board.flits_out[0] + board.replies_here_sent + board.probes_here_sent,
+                           self_rounds));
+    end
+    $display("counters: local_out %0d, replies %0d, probes turned %0d, dropped %0d, own probes dropped %0d",
+             board.flits_out[0], board.replies_here_sent, board.turned_seen, drops, self_drops);
+  endtask
+
+  task automatic wait_done(Packet p, int limit);
+    int start;
+    start = board.cycle;
+    while (!p.done() && board.cycle < start + limit) begin
+      wait_cycles(1);
+    end
+    if (!p.done()) begin
+      board.fail($sformatf("packet %0d from %s did not arrive in %0d cycles (%0d of %0d flits sent, %0d out)",
+                           p.id, port_name[p.src_port], limit, p.sent, p.flits.size(), p.delivered));
+    end
+  endtask
+
+  function automatic Packet aimed_packet(int src, int target, int length);
+    int dest_x;
+    int dest_y;
+    int path_class;
+    flit_t head;
+    board.aim(target, dest_x, dest_y, path_class);
+    head = board.make_head(dest_x, dest_y, path_class == 1 ? PIN_EXPRESS : PIN_MESH, path_class, 0, 0);
+    return board.make_packet(src, head, length);
+  endfunction
+
+  // runs
+
+  task automatic test_workload();
+    int start;
+    logic [31:0] data;
+    setup_router(64, 64, 4, 8'h00, 1024);
+    for (int g = 0; g < 8; g++) begin
+      reg_write(REG_PROBE_TARGET + 12'(4 * g), 32'(64 + 5 * (g % 3) - 5) | (32'(64 + 9 * (g % 2) - 4) << 8));
+    end
+    uniform_traffic(100);
+    board.reuse_min = 1;
+    board.reuse_max = 4;
+    board.credit_extra_percent = 20;
+    board.credit_extra_max = 6;
+    board.out_ready_percent = 90;
+    board.auto_reply_percent = 50;
+    start = board.cycle;
+    board.note("full load on all nine inputs");
+    fork
+      begin
+        for (int k = 0; k < 6; k++) begin
+          wait_cycles(400);
+          reg_read(REG_WEIGHT + 12'(8 * (k * 9 % 64)), data);
+          reg_read(REG_ESTIMATE + 12'(8 * (k * 7 % 64) + 4), data);
+        end
+      end
+    join_none
+    for (int k = 0; k < 8; k++) begin
+      wait_cycles(500);
+      board.note($sformatf("%0d flits in, %0d out, %0d errors", sum_in(), sum_out(), board.errors));
+    end
+    reg_write(REG_PROBE_INTERVAL, 0);
+    drain(4000);
+    $display("FIGURE cycles %0d", board.cycle - start);
+    wait_cycles(40);
+    check_counters(1);
+  endtask
+
+  function automatic int sum_in();
+    int total;
+    total = 0;
+    for (int p = 0; p < NUM_PORT; p++) begin
+      total += board.flits_in[p];
+    end
+    return total;
+  endfunction
+
+  function automatic int sum_out();
+    int total;
+    total = 0;
+    for (int p = 0; p < NUM_PORT; p++) begin
+      total += board.flits_out[p];
+    end
+    return total;
+  endfunction
+
+  task automatic test_partial();
+    setup_router(64, 64, 4, 8'h00, 1024);
+    uniform_traffic(25);
+    board.credit_extra_percent = 10;
+    board.credit_extra_max = 4;
+    board.auto_reply_percent = 50;
+    board.note("25% injection on all nine inputs");
+    for (int k = 0; k < 6; k++) begin
+      wait_cycles(500);
+      board.note($sformatf("%0d flits in, %0d out, %0d errors", sum_in(), sum_out(), board.errors));
+    end
+    reg_write(REG_PROBE_INTERVAL, 0);
+    drain(3000);
+    wait_cycles(40);
+    check_counters(1);
+  endtask
+
+  task automatic test_permutation();
+    int target [NUM_PORT] = '{2, 0, 4, 1, 3, 6, 8, 5, 7};
+    int out_start [NUM_PORT];
+    int in_start [NUM_PORT];
+    int stall_start;
+    int window;
+    real rate;
+    real lowest;
+    real lowest_link;
+    setup_router(64, 64, 4, 8'h00, 0);
+    pin_all();
+    for (int p = 0; p < NUM_PORT; p++) begin
+      board.gen_rate[p] = 100;
+      board.gen_target[p] = target[p];
+      board.max_active[p] = 2;
+    end
+    board.gen_group[0] = PIN_MESH;
+    board.note("permutation at full rate, local port to mesh_e");
+    wait_cycles(300);
+    for (int p = 0; p < NUM_PORT; p++) begin
+      out_start[p] = board.flits_out[p];
+      in_start[p] = board.flits_in[p];
+    end
+    stall_start = board.local_stalls;
+    window = 2000;
+    wait_cycles(window);
+    lowest = 10.0;
+    lowest_link = 10.0;
+    for (int p = 0; p < NUM_PORT; p++) begin
+      rate = real'(board.flits_out[p] - out_start[p]) / real'(window);
+      $display("input %-9s %0.4f, output %-9s %0.4f flits per cycle", port_name[p],
+               real'(board.flits_in[p] - in_start[p]) / real'(window), port_name[p], rate);
+      if (rate < lowest) begin
+        lowest = rate;
+      end
+      if (p != 0 && rate < lowest_link) begin
+        lowest_link = rate;
+      end
+    end
+    $display("local_in held off in %0d of %0d cycles, lowest link output %0.4f",
+             board.local_stalls - stall_start, window, lowest_link);
+    drain(2000);
+    $display("FIGURE port_flits_per_cycle %0.4f", lowest);
+  endtask
+
+  task automatic test_zero_load();
+    Packet p;
+    int latency [NUM_PORT][NUM_PORT];
+    int worst;
+    string line;
+    setup_router(40, 40, 4, 8'h00, 0);
+    pin_all();
+    worst = 0;
+    board.note("lone heads for every port pair");
+    for (int src = 0; src < NUM_PORT; src++) begin
+      for (int dst = 0; dst < NUM_PORT; dst++) begin
+        p = aimed_packet(src, dst, 2);
+        p.expect_port = dst;
+        p.expect_vc = dst == 0 ? -1 : 1;
+        p.force_vc = src == 0 ? -1 : 1;
+        board.queue_packet(src, p, board.cycle + 2);
+        wait_done(p, 60);
+        latency[src][dst] = p.head_out_cycle - p.head_sent_cycle;
+        if (latency[src][dst] > worst) begin
+          worst = latency[src][dst];
+        end
+        wait_cycles(4);
+      end
+    end
+    $display("head latency in cycles, rows are sources, columns outputs 0 to 8");
+    for (int src = 0; src < NUM_PORT; src++) begin
+      line = $sformatf("%-9s", port_name[src]);
+      for (int dst = 0; dst < NUM_PORT; dst++) begin
+        line = {line, $sformatf(" %2d", latency[src][dst])};
+      end
+      $display("%s", line);
+    end
+
+    // give idle tiles a head with body flits right behind it
+    board.note("head and body flits into idle tiles");
+    for (int src = 0; src < NUM_PORT; src++) begin
+      wait_cycles(40);
+      p = aimed_packet(src, (src + 3) % NUM_PORT, 4);
+      p.force_vc = src == 0 ? -1 : 2;
+      board.queue_packet(src, p, board.cycle + 2);
+      wait_done(p, 60);
+      if (p.head_out_cycle - p.head_sent_cycle > worst) begin
+        worst = p.head_out_cycle - p.head_sent_cycle;
+      end
+    end
+    drain(200);
+    $display("FIGURE head_latency_cycles %0d", worst);
+  endtask
+
+  // Check the bench's estimate arithmetic against the reference model's cases
+  logic [15:0] estimate_words [6000];
+
+  task automatic check_estimate_cases();
+    int estimate [NUM_GROUP][NUM_CLASS];
+    int base;
+    int count;
+    int group;
+    int path_class;
+    int trip;
+    int weight;
+    for (int i = 0; i < 6000; i++) begin
+      estimate_words[i] = 16'heeee;
+    end
+    $readmemh("tests/cases/estimate_cases.hex", estimate_words);
+    if (estimate_words[0] == 16'heeee) begin
+      board.fail("tests/cases/estimate_cases.hex could not be read");
+      return;
+    end
+    for (int g = 0; g < NUM_GROUP; g++) begin
+      for (int c = 0; c < NUM_CLASS; c++) begin
+        estimate[g][c] = 2048;
+      end
+    end
+    base = 0;
+    count = 0;
+    while (base + 14 <= 6000 && estimate_words[base] != 16'hffff) begin
+      group = int'(estimate_words[base]);
+      path_class = int'(estimate_words[base + 1]);
+      trip = limit_round_trip(int'(estimate_words[base + 3]), int'(estimate_words[base + 2]));
+      if (trip != int'(estimate_words[base + 5])) begin
+        board.fail($sformatf("estimate case %0d: round trip %0d, case file %0d", count, trip, estimate_words[base + 5]));
+      end
+      estimate[group][path_class] = next_estimate(estimate[group][path_class], trip);
+      for (int c = 0; c < NUM_CLASS; c++) begin
+        weight = estimate_words[base + 4][c] ? 4096 - estimate[group][c] : 0;
+        if (estimate[group][c] != int'(estimate_words[base + 6 + c]) || weight != int'(estimate_words[base + 10 + c])) begin
+          board.fail($sformatf("estimate case %0d class %0d: bench gives %0d/%0d, case file %0d/%0d", count, c,
+                               estimate[group][c], weight, estimate_words[base + 6 + c], estimate_words[base + 10 + c]));
+        end
+      end
+      count++;
+      base += 14;
+    end
+    $display("estimate arithmetic: %0d cases from the case file agree", count);
+  endtask
+
+  task automatic test_probe();
+    Packet head;
+    Packet reply;
+    Packet probe [3];
+    flit_t head_flit;
+    int first_new;
+    int figure;
+    int at;
+    logic [31:0] data;
+
+    // send a reply during initialization, which must be dropped
+    send_reply(1, 30, 2, 200, board.t0 + 10);
+    check_estimate_cases();
+    wait_init();
+    setup_router(20, 20, 4, 8'h00, 0);
+    board.reply_slack = 2;
+
+    // check single updates against the arithmetic
+    board.note("single replies");
+    at = board.cycle + 4;
+    send_reply(1, 10, 0, 300, at);
+    send_reply(2, 11, 1, 5000, at + 2);
+    send_reply(3, 12, 2, -10, at + 4);
+    send_reply(4, 13, 3, 2051, at + 6);
+    send_reply(5, 14, 0, 2040, at + 8);
+    send_reply(6, 15, 1, 0, at + 10);
+    wait_cycles(50);
+
+    // Send back-to-back replies for one group on one link and from two links at once.
+    // The replies of one group carry one round trip, because the order in which two VCs
+    // of a link reach the load balancer is the allocator's choice.
+    board.note("back-to-back replies");
+    board.reply_slack = 12;
+    at = board.cycle + 4;
+    for (int k = 0; k < 8; k++) begin
+      reply = board.make_reply_here(1, 1, 20, board.timestamp(at + k + 5) - 3000);
+      reply.force_vc = 1 + k % 2;
+      board.queue_packet(1, reply, at + k);
+    end
+    send_reply(2, 21, 2, 900, at);
+    send_reply(8, 21, 2, 900, at);
+    for (int c = 0; c < NUM_CLASS; c++) begin
+      reply = board.make_reply_here(7, c, 22, board.timestamp(at + c + 5) - (100 + 1000 * c));
+      board.queue_packet(7, reply, at + c);
+    end
+    wait_cycles(60);
+    for (int p = 0; p < NUM_PORT; p++) begin
+      if (board.send_queue[p].size() != 0) begin
+        board.fail("replies were not sent");
+      end
+    end
+    for (int g = 10; g <= 15; g++) begin
+      check_group(g);
+    end
+    check_group(20);
+    check_group(21);
+    check_group(22);
+    check_group(30);
+    check_group(31);
+    board.reply_slack = 2;
+
+    // fill every VC of mesh_e so that the turnaround cannot send its reply
+    board.note("probes at a full turnaround");
+    reg_read(REG_PROBE_DROPS, data);
+    board.hold_credits[2] = 1;
+    for (int v = 0; v < NUM_VC; v++) begin
+      head = aimed_packet(4, 2, VC_DEPTH);
+      head.force_vc = v;
+      board.queue_packet(4, head, board.cycle + 1);
+    end
+    wait_cycles(60);
+    at = board.cycle + 2;
+    for (int k = 0; k < 3; k++) begin
+      probe[k] = board.make_probe_here(1, 0, 40 + k, 1000 + k);
+      head_flit = probe[k].flits[0];
+      head_flit[42:36] = 7'(board.coord_x + 3);
+      head_flit[49:43] = 7'(board.coord_y);
+      probe[k].flits[0] = head_flit;
+      board.queue_packet(1, probe[k], at + k);
+    end
+    wait_cycles(40);
+    reg_expect(REG_PROBE_DROPS, data + 32'd2);
+    board.hold_credits[2] = 0;
+    drain(300);
+    if (board.turned_seen != 1) begin
+      board.fail($sformatf("%0d replies left the turnaround, 1 expected", board.turned_seen));
+    end
+
+    // pin the trial groups to mesh, then let one reply each switch them to express
+    board.note("update latency trials");
+    reg_write(REG_CLASS_ENABLE, 32'h1);
+    for (int k = 4; k <= 16; k++) begin
+      send_reply(1, 40 + k, 0, 100, board.cycle + 2);
+      wait_cycles(3);
+    end
+    wait_cycles(30);
+    reg_write(REG_CLASS_ENABLE, 32'h2);
+    first_new = -1;
+    figure = -1;
+    for (int k = 4; k <= 16; k++) begin
+      at = board.cycle + 6;
+      reply = board.make_reply_here(1, 1, 40 + k, board.timestamp(at + 5) - 100);
+      reply.force_vc = 1;
+      board.queue_packet(1, reply, at);
+      head = board.make_packet(0, board.make_head(board.coord_x + board.span, board.coord_y, 40 + k, 0, 0, 1), 1);
+      board.queue_packet(0, head, at + k);
+      wait_done(head, 60);
+      if (reply.head_sent_cycle != at || head.head_sent_cycle != at + k) begin
+        board.fail($sformatf("trial %0d: reply sent at %0d and head at %0d, planned %0d and %0d", k,
+                             reply.head_sent_cycle, head.head_sent_cycle, at, at + k));
+      end
+      $display("trial: head %0d cycles after the reply takes %s", k, port_name[head.out_port]);
+      if (head.out_port == 6) begin
+        if (first_new < 0) begin
+          first_new = k;
+          figure = head.head_sent_cycle - reply.head_sent_cycle + 2;
+        end
+      end else if (head.out_port == 2) begin
+        if (first_new >= 0) begin
+          board.fail($sformatf("trial %0d drew from the old weights after trial %0d drew the new", k, first_new));
+        end
+      end else begin
+        board.fail($sformatf("trial %0d head left on %s", k, port_name[head.out_port]));
+      end
+      wait_cycles(20);
+    end
+    reg_write(REG_CLASS_ENABLE, 32'hf);
+    if (figure < 0) begin
+      board.fail("no trial saw the new weights");
+      figure = 99;
+    end
+    check_group(44);
+    check_group(56);
+    drain(200);
+    $display("FIGURE probe_update_cycles %0d", figure);
+  endtask
+
+  task automatic test_idle();
+    int window_start;
+    int last_cycle [NUM_CLASS];
+    int last_group [NUM_CLASS];
+    int count [NUM_CLASS];
+    int expected;
+    int gap;
+    Packet p;
+    setup_router(30, 30, 4, 8'h00, 1024);
+    window_start = board.t0 + 64;
+    for (int g = 1; g < 24; g++) begin
+      reg_write(REG_PROBE_TARGET + 12'(4 * g),
+                32'(30 + 7 * ((g % 3) - 1)) | (32'(30 + 5 * ((g % 5) - 2) + (g % 3 == 1 ? 1 : 0)) << 8));
+    end
+    board.auto_reply_percent = 100;
+    board.auto_reply_delay = 40;
+    board.reply_slack = 3;
+    board.note("idle with probes only");
+    while (board.cycle < window_start + 20000) begin
+      wait_cycles(2000);
+      board.note($sformatf("%0d probes seen", board.probe_log_cycle.size()));
+    end
+
+    // check probe rate and group order per class
+    for (int c = 0; c < NUM_CLASS; c++) begin
+      last_cycle[c] = -1;
+      last_group[c] = -1;
+      count[c] = 0;
+    end
+    for (int i = 0; i < board.probe_log_cycle.size(); i++) begin
+      int c;
+      c = board.probe_log_class[i];
+      count[c]++;
+      if (last_cycle[c] >= 0) begin
+        gap = board.probe_log_cycle[i] - last_cycle[c];
+        if (gap < 1016 || gap > 1032) begin
+          board.fail($sformatf("class %0d probes %0d cycles apart", c, gap));
+        end
+        if (board.probe_log_group[i] != (last_group[c] + 1) % NUM_GROUP) begin
+          board.fail($sformatf("class %0d probed group %0d after group %0d", c,
+                               board.probe_log_group[i], last_group[c]));
+        end
+      end else if (board.probe_log_group[i] > 1) begin
+        board.fail($sformatf("first probe of class %0d is for group %0d", c, board.probe_log_group[i]));
+      end
+      if (i > 0 && board.probe_log_cycle[i] - board.probe_log_cycle[i - 1] < 16 &&
+          board.probe_log_group[i] != board.probe_log_group[i - 1]) begin
+        board.fail("classes of one interval probed different groups");
+      end
+      last_cycle[c] = board.probe_log_cycle[i];
+      last_group[c] = board.probe_log_group[i];
+    end
+    expected = (board.cycle - window_start) / 1024;
+    for (int c = 0; c < NUM_CLASS; c++) begin
+      $display("class %0d: %0d probes in %0d cycles", c, count[c], board.cycle - window_start);
+      if (count[c] < expected - 1 || count[c] > expected + 1) begin
+        board.fail($sformatf("class %0d sent %0d probes, about %0d expected", c, count[c], expected));
+      end
+    end
+
+    // send data to local_out after the idle period
+    board.note("data to local_out after the idle period");
+    reg_write(REG_PROBE_INTERVAL, 0);
+    wait_cycles(100);
+    for (int src = 0; src < NUM_PORT; src++) begin
+      for (int k = 0; k < 2; k++) begin
+        p = aimed_packet(src, 0, 1 + 3 * k);
+        board.queue_packet(src, p, board.cycle + 1);
+      end
+    end
+    drain(400);
+    for (int g = 0; g < 20; g++) begin
+      check_group(g);
+    end
+    check_counters(1);
+  endtask
+
+  task automatic test_apb();
+    logic [31:0] data;
+    logic [31:0] value;
+    int status;
+
+    // read STATUS during initialization
+    u_apb.access(0, REG_STATUS, '0, data, status);
+    if (status == 0 && data[0] && board.cycle < board.t0 + 64) begin
+      board.fail("STATUS shows initialization done before 64 cycles");
+    end
+    wait_init();
+    board.note("reset values");
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_COORD, 32'h0);
+    reg_expect(REG_EXPRESS_SPAN, 32'd4);
+    reg_expect(REG_PROBE_INTERVAL, 32'd1024);
+    reg_expect(REG_CLASS_ENABLE, 32'hf);
+    reg_expect(REG_LINK_DISABLE, 32'h0);
+    reg_expect(REG_STATUS, 32'h1);
+    reg_write(REG_PROBE_INTERVAL, 0);
+    for (int p = 1; p < NUM_PORT; p++) begin
+      reg_expect(REG_FLITS_OUT + 12'(4 * p), 32'(board.flits_out[p]));
+    end
+    check_counters(1);
+    for (int g = 0; g < NUM_GROUP; g++) begin
+      reg_expect(REG_PROBE_TARGET + 12'(4 * g), 32'h0);
+      if (g == 0) begin
+        check_group(0);
+        continue;
+      end
+      reg_expect(REG_ESTIMATE + 12'(8 * g), PAIR_2048);
+      reg_expect(REG_ESTIMATE + 12'(8 * g + 4), PAIR_2048);
+      reg_expect(REG_WEIGHT + 12'(8 * g), PAIR_2048);
+      reg_expect(REG_WEIGHT + 12'(8 * g + 4), PAIR_2048);
+    end
+
+    board.note("read-write registers");
+    reg_write(REG_COORD, 32'hffff_ffff);
+    reg_expect(REG_COORD, 32'h0000_7f7f);
+    reg_write(REG_COORD, 32'h1234_5a2b);
+    reg_expect(REG_COORD, 32'h0000_5a2b);
+    reg_write(REG_EXPRESS_SPAN, 32'hffff_ffff);
+    reg_expect(REG_EXPRESS_SPAN, 32'h0000_000f);
+    reg_write(REG_EXPRESS_SPAN, 32'h7);
+    reg_expect(REG_EXPRESS_SPAN, 32'h7);
+    reg_write(REG_PROBE_INTERVAL, 32'hffff_ffff);
+    reg_expect(REG_PROBE_INTERVAL, 32'h0000_ffff);
+    reg_write(REG_PROBE_INTERVAL, 32'h0);
+    reg_expect(REG_PROBE_INTERVAL, 32'h0);
+    reg_write(REG_CLASS_ENABLE, 32'hffff_fff5);
+    reg_expect(REG_CLASS_ENABLE, 32'h5);
+    reg_write(REG_CLASS_ENABLE, 32'hf);
+    reg_write(REG_LINK_DISABLE, 32'hffff_ffff);
+    reg_expect(REG_LINK_DISABLE, 32'hff);
+    reg_write(REG_LINK_DISABLE, 32'h0);
+    reg_expect(REG_LINK_DISABLE, 32'h0);
+    for (int g = 0; g < NUM_GROUP; g++) begin
+      reg_write(REG_PROBE_TARGET + 12'(4 * g), 32'hffff_0000 | 32'((g * 16'h0305) ^ 16'h2a55));
+    end
+    for (int g = 0; g < NUM_GROUP; g++) begin
+      value = 32'((g * 16'h0305) ^ 16'h2a55) & 32'h7f7f;
+      reg_expect(REG_PROBE_TARGET + 12'(4 * g), value);
+    end
+
+    board.note("address bits 1:0 and read-only registers");
+    reg_expect(REG_ID | 12'h3, ID_VALUE);
+    reg_write(REG_COORD | 12'h2, 32'h0000_0102);
+    reg_expect(REG_COORD | 12'h1, 32'h0000_0102);
+    reg_read(REG_PROBE_DROPS, value);
+    reg_write(REG_ID, 32'hffff_ffff);
+    reg_write(REG_STATUS, 32'hffff_ffff);
+    reg_write(REG_PROBE_DROPS, 32'hffff_ffff);
+    reg_write(REG_FLITS_OUT + 12'd12, 32'hffff_ffff);
+    reg_write(REG_ESTIMATE + 12'd40, 32'hffff_ffff);
+    reg_write(REG_WEIGHT + 12'd44, 32'hffff_ffff);
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_STATUS, 32'h1);
+    reg_expect(REG_PROBE_DROPS, value);
+    reg_expect(REG_FLITS_OUT + 12'd12, 32'(board.flits_out[3]));
+    reg_expect(REG_ESTIMATE + 12'd40, PAIR_2048);
+    reg_expect(REG_WEIGHT + 12'd44, PAIR_2048);
+
+    reg_expect(REG_ID, ID_VALUE);
+    if (u_apb.last_cycles != 5) begin
+      board.fail($sformatf("a register read took %0d pclk cycles, 5 expected", u_apb.last_cycles));
+    end
+
+    board.note("unlisted addresses");
+    foreach (UNLISTED[i]) begin
+      reg_expect_error(0, UNLISTED[i]);
+      if (u_apb.last_cycles != 5) begin
+        board.fail($sformatf("access to unlisted address %h took %0d pclk cycles, 5 expected", UNLISTED[i],
+                             u_apb.last_cycles));
+      end
+      reg_expect_error(1, UNLISTED[i]);
+    end
+    reg_expect(REG_COORD, 32'h0000_0102);
+    reg_expect(REG_EXPRESS_SPAN, 32'h7);
+
+    // read the macros while injection and replies use them
+    board.note("macro read-back under traffic");
+    setup_router(64, 64, 4, 8'h00, 0);
+    board.gen_rate[0] = 100;
+    board.gen_min_len[0] = 2;
+    board.gen_max_len[0] = 4;
+    for (int k = 0; k < 6; k++) begin
+      reg_expect(REG_WEIGHT + 12'(8 * (50 + k)), PAIR_2048);
+    end
+    board.gen_rate[0] = 0;
+    for (int k = 0; k < 16; k++) begin
+      send_reply(1 + k % 8, 9, k % 4, 700, board.cycle + 3 + k);
+    end
+    wait_cycles(3);
+    reg_expect(REG_ESTIMATE + 12'(8 * 60), PAIR_2048);
+    reg_expect(REG_ESTIMATE + 12'(8 * 60 + 4), PAIR_2048);
+    drain(600);
+    wait_cycles(20);
+    check_group(9);
+  endtask
+
+  task automatic test_single_vc();
+    Packet p;
+    Packet stream_packets [$];
+    int out_start;
+    int count;
+    int first_cycle;
+    int targets [6] = '{2, 1, 3, 6, 0, 5};
+    int tx_before;
+    int credit_before;
+    setup_router(40, 40, 4, 8'h00, 0);
+
+    // stream one VC alone from mesh_n to mesh_s
+    board.note("one VC streaming");
+    board.max_active[1] = 1;
+    for (int k = 0; k < 40; k++) begin
+      p = aimed_packet(1, 3, 8);
+      p.force_vc = 1;
+      board.queue_packet(1, p, board.cycle + 2);
+      stream_packets.push_back(p);
+    end
+    wait_done(stream_packets[0], 100);
+    first_cycle = board.cycle;
+    wait_cycles(40);
+    out_start = board.flits_out[3];
+    wait_cycles(400);
+    count = board.flits_out[3] - out_start;
+    $display("one VC: %0d flits in 400 cycles (%0.4f per cycle)", count, real'(count) / 400.0);
+    // A tail makes its VC wait a cycle, so packet boundaries cost up to a cycle each. The
+    // check asks for more than a 9-cycle credit loop would allow.
+    if (count <= VC_DEPTH * 400 / 9 || count > VC_DEPTH * 50) begin
+      board.fail($sformatf("one VC moved %0d flits in 400 cycles, %0d in 8 gives %0d", count, VC_DEPTH,
+                           VC_DEPTH * 50));
+    end
+    drain(600);
+    board.max_active[1] = 2;
+
+    // send back-to-back single flits on one VC, then a packet with a body flit
+    board.note("single flits back to back on one VC");
+    for (int round = 0; round < 2; round++) begin
+      int src;
+      src = round == 0 ? 4 : 7;
+      board.max_active[src] = 1;
+      stream_packets.delete();
+      for (int k = 0; k < 6; k++) begin
+        p = aimed_packet(src, targets[k], k == 5 ? 3 : 1);
+        p.force_vc = round == 0 ? 2 : 3;
+        p.expect_port = targets[k];
+        p.expect_vc = targets[k] == 0 ? -1 : 1;
+        board.queue_packet(src, p, board.cycle + 2);
+        stream_packets.push_back(p);
+      end
+      foreach (stream_packets[k]) begin
+        wait_done(stream_packets[k], 100);
+      end
+      wait_cycles(20);
+      board.max_active[src] = 2;
+    end
+    drain(200);
+
+    // count tx_valid cycles and credit pulses of a lone flit
+    board.note("lone single flit");
+    wait_cycles(20);
+    tx_before = board.link_tx_cycles[2];
+    credit_before = board.link_credit_pulses[7];
+    p = aimed_packet(7, 2, 1);
+    board.queue_packet(7, p, board.cycle + 2);
+    wait_done(p, 40);
+    wait_cycles(20);
+    if (board.link_tx_cycles[2] - tx_before != 1) begin
+      board.fail($sformatf("mesh_e tx_valid was high for %0d cycles for one flit",
+                           board.link_tx_cycles[2] - tx_before));
+    end
+    if (board.link_credit_pulses[7] - credit_before != 1) begin
+      board.fail($sformatf("express_s rx_credit pulsed %0d times for one flit",
+                           board.link_credit_pulses[7] - credit_before));
+    end
+    drain(100);
+
+    // send flits with vc 6 and 7, which the tile drops without a credit
+    board.note("flits with an invalid vc field");
+    tx_before = sum_out();
+    credit_before = board.link_credit_pulses[5];
+    for (int k = 0; k < 2; k++) begin
+      p = aimed_packet(5, 3, 1);
+      p.force_vc = 6 + k;
+      board.queue_packet(5, p, board.cycle + 2 + 3 * k);
+    end
+    wait_cycles(40);
+    if (sum_out() != tx_before || board.link_credit_pulses[5] != credit_before) begin
+      board.fail("a flit with vc 6 or 7 was forwarded or returned a credit");
+    end
+    p = aimed_packet(5, 3, 2);
+    board.queue_packet(5, p, board.cycle + 2);
+    wait_done(p, 40);
+    drain(100);
+  endtask
+
+  // Offsets that straddle the span, and a far one
+  function automatic int route_offset(int span);
+    int choice [7];
+    choice = '{0, 1, span - 1, span, span + 1, 2 * span + 3, 0};
+    return chance(50) ? choice[random_range(0, 6)] : -choice[random_range(0, 6)];
+  endfunction
+
+  // Route cases written from the reference model, 11 bytes a case
+  logic [7:0] route_bytes [6000];
+
+  task automatic run_route_cases();
+    int count;
+    int base;
+    int x;
+    int y;
+    int span;
+    int mask;
+    int dest_x;
+    int dest_y;
+    int path_class;
+    int class_out;
+    int escape;
+    int mine;
+    bit detoured;
+    bit hop;
+    bit my_hop;
+    Packet p;
+    flit_t head;
+    for (int i = 0; i < 6000; i++) begin
+      route_bytes[i] = 8'hee;
+    end
+    $readmemh("tests/cases/route_cases.hex", route_bytes);
+    if (route_bytes[0] == 8'hee) begin
+      board.fail("tests/cases/route_cases.hex could not be read");
+      return;
+    end
+    count = 0;
+    base = 0;
+    while (base + 11 <= 6000 && route_bytes[base] != 8'hff) begin
+      x = int'(route_bytes[base]);
+      y = int'(route_bytes[base + 1]);
+      span = int'(route_bytes[base + 2]);
+      mask = int'(route_bytes[base + 3]);
+      dest_x = int'(route_bytes[base + 4]);
+      dest_y = int'(route_bytes[base + 5]);
+      path_class = int'(route_bytes[base + 6]);
+      detoured = route_bytes[base + 7][0];
+      class_out = int'(route_bytes[base + 8]);
+      escape = int'(route_bytes[base + 9]);
+      hop = route_bytes[base + 10][0];
+      if (x != board.coord_x || y != board.coord_y || span != board.span || mask != int'(board.link_disable)) begin
+        drain(300);
+        setup_router(x, y, span, 8'(mask), 0);
+      end
+
+      // compare the bench's routing reference with the case
+      mine = board.class_port(path_class, detoured, dest_x, dest_y, my_hop);
+      if (mine != class_out || my_hop != hop || board.escape_port(dest_x, dest_y) != escape) begin
+        board.fail($sformatf("route case %0d: bench reference gives %0d/%0d/%0d, case file %0d/%0d/%0d",
+                             count, mine, board.escape_port(dest_x, dest_y), my_hop, class_out, escape, hop));
+      end
+
+      // send the case on a class VC, on the escape VC and from the local port
+      for (int copy = 0; copy < 2; copy++) begin
+        head = board.make_head(dest_x, dest_y, PIN_MESH + path_class, path_class, detoured, 0);
+        p = board.make_packet(random_range(1, 8), head, 1);
+        p.force_vc = copy == 0 ? random_range(1, 5) : 0;
+        p.expect_port = copy == 0 ? class_out : escape;
+        board.queue_packet(p.src_port, p, board.cycle + 1);
+        wait_cycles(2);
+      end
+      if (!detoured) begin
+        p = board.make_packet(0, board.make_head(dest_x, dest_y, PIN_MESH + path_class, path_class, 0, 1), 1);
+        p.expect_port = class_out;
+        board.queue_packet(0, p, board.cycle + 1);
+        wait_cycles(2);
+      end
+      count++;
+      base += 11;
+    end
+    drain(300);
+    $display("routing: %0d cases from the case file", count);
+    if (count == 0) begin
+      board.fail("the route case file holds no cases");
+    end
+  endtask
+
+  task automatic test_routing();
+    int coord_x [5] = '{40, 40, 10, 64, 100};
+    int coord_y [5] = '{40, 40, 100, 64, 5};
+    int span [5] = '{4, 2, 7, 15, 3};
+    logic [7:0] mask [5] = '{8'h00, 8'h21, 8'hcc, 8'hff, 8'h5a};
+    Packet p;
+    flit_t head;
+    int src;
+    int path_class;
+    int out_start;
+    bit detoured;
+    setup_router(coord_x[0], coord_y[0], span[0], mask[0], 0);
+    pin_all();
+    board.strict_route = 1;
+    for (int c = 0; c < 5; c++) begin
+      if (c > 0) begin
+        setup_router(coord_x[c], coord_y[c], span[c], mask[c], 0);
+      end
+      out_start = board.route_cases;
+      for (int k = 0; k < 150; k++) begin
+        src = random_range(0, 8);
+        path_class = random_range(0, 3);
+        detoured = src != 0 && chance(30);
+        head = board.make_head(clamp_coord(coord_x[c] + route_offset(span[c])),
+                               clamp_coord(coord_y[c] + route_offset(span[c])),
+                               PIN_MESH + path_class, path_class, detoured, 0);
+        p = board.make_packet(src, head, random_range(1, 2));
+        if (src != 0) begin
+          p.force_vc = chance(20) ? 0 : random_range(1, 5);
+        end
+        board.queue_packet(src, p, board.cycle + 1);
+        wait_cycles(3);
+      end
+      drain(300);
+      $display("routing: coord (%0d,%0d) span %0d mask %h: %0d heads checked", coord_x[c], coord_y[c],
+               span[c], mask[c], board.route_cases - out_start);
+    end
+    run_route_cases();
+    board.strict_route = 0;
+    $display("routing: %0d detour hops, %0d detoured heads routed minimally, %0d escape hops on disabled mesh links, %0d express heads with their link disabled",
+             board.hop_cases, board.detoured_in_cases, board.disabled_mesh_cases, board.disabled_express_cases);
+    if (board.hop_cases == 0 || board.detoured_in_cases == 0 || board.disabled_mesh_cases == 0 ||
+        board.disabled_express_cases == 0) begin
+      board.fail("a routing case was never reached");
+    end
+  endtask
+
+  // Resets in mid-traffic and in each cycle of an APB transfer
+  task automatic test_reset(bit core, bit apb);
+    logic [31:0] data;
+    logic [31:0] first_value;
+    logic [31:0] second_value;
+    logic [31:0] old_value;
+    logic [31:0] expect_first;
+    logic [31:0] expect_second;
+    int first_status;
+    int second_status;
+    int length;
+    realtime first_end;
+    realtime release_time;
+    int setup_edge;
+    logic [11:0] first_address;
+    logic [11:0] second_address;
+
+    if (!core) begin
+      setup_router(64, 64, 4, 8'h00, 1024);
+    end
+    reg_write(REG_PROBE_TARGET + 12'(4 * 39), 32'h0000_3939);
+    u_apb.access(1, REG_PROBE_TARGET + 12'(4 * 38), 32'h0000_1111, data, first_status);
+    length = u_apb.last_cycles;
+    $display("an APB write takes %0d pclk cycles", length);
+    uniform_traffic(50);
+    board.out_ready_percent = 90;
+
+    for (int offset = 0; offset <= length + 1; offset++) begin
+      wait_cycles(random_range(20, 300));
+      first_address = REG_PROBE_TARGET + 12'(4 * (40 + offset % 10));
+      second_address = REG_PROBE_TARGET + 12'(4 * (50 + offset % 10));
+      first_value = 32'h0000_0101 * 32'(offset + 1) & 32'h7f7f;
+      second_value = first_value ^ 32'h0000_2a2a;
+      reg_read(first_address, old_value);
+      board.note($sformatf("reset %0d pclk cycles into an APB write", offset));
+      fork
+        begin
+          u_apb.access(1, first_address, first_value, data, first_status);
+          first_end = u_apb.last_end;
+        end
+        begin
+          @(posedge pclk);
+          repeat (offset) begin
+            @(posedge pclk);
+          end
+          #(1.0 + 0.07 * real'($urandom % 100));
+          pulse_reset(core, apb, 40.0);
+          release_time = $realtime;
+        end
+      join
+      u_apb.access(1, second_address, second_value, data, second_status);
+      setup_edge = u_apb.start_edge + 1 - release_edge;
+
+      $display("  write across the reset ended with status %0d, write after it (setup at pclk edge %0d) with status %0d, %0d flits delivered so far",
+               first_status, setup_edge, second_status, sum_out());
+
+      // check the outcomes that the reset rules fix
+      // The pclk side learns of rst_n through its synchronizer, so a write that completes
+      // within 3 pclk cycles of the fall may still complete normally.
+      if (core && !apb && first_status == 0 && first_end - 1.0 > fall_time + 3.0 * pclk_ns) begin
+        board.fail($sformatf("APB write in progress when rst_n fell completed without apb_pslverr %0.1f ns later",
+                             first_end - 1.0 - fall_time));
+      end
+      if (core && !apb && setup_edge <= 2 && second_status != 1) begin
+        board.fail($sformatf("APB write sampled at pclk edge %0d after rst_n ended with status %0d, error expected",
+                             setup_edge, second_status));
+      end
+      if (core && !apb && setup_edge >= 4 && second_status != 0) begin
+        board.fail($sformatf("APB write sampled at pclk edge %0d after rst_n ended with status %0d",
+                             setup_edge, second_status));
+      end
+      if (!core && second_status != 0) begin
+        board.fail($sformatf("APB write just after presetn ended with status %0d", second_status));
+      end
+
+      // work out what each write may have left behind
+      if (core) begin
+        expect_first = (first_status == 0 && first_end > release_time) ? first_value : 32'h0;
+      end else if (first_status == 0) begin
+        expect_first = first_value;
+      end else begin
+        expect_first = 32'hffff_ffff;
+        if (first_status == 1) begin
+          board.fail("APB write got an error during an APB reset alone");
+        end
+      end
+      if (second_status == 0) begin
+        expect_second = second_value;
+      end else begin
+        expect_second = core ? 32'h0 : 32'hffff_ffff;
+      end
+      if (second_status >= 2) begin
+        board.fail($sformatf("APB write in the first cycle after reset ended with status %0d", second_status));
+      end
+      if (core) begin
+        wait_init();
+      end
+      reg_expect(REG_ID, ID_VALUE);
+      reg_read(first_address, data);
+      if (expect_first == 32'hffff_ffff ? (data != old_value && data != first_value) : data != expect_first) begin
+        board.fail($sformatf("after reset, register %h reads %h (write of %h ended with status %0d)",
+                             first_address, data, first_value, first_status));
+      end
+      reg_read(second_address, data);
+      if (expect_second != 32'hffff_ffff && data != expect_second) begin
+        board.fail($sformatf("after reset, register %h reads %h (write of %h ended with status %0d)",
+                             second_address, data, second_value, second_status));
+      end
+      reg_expect(REG_PROBE_TARGET + 12'(4 * 39), core ? 32'h0 : 32'h0000_3939);
+      if (core) begin
+        reg_write(REG_PROBE_TARGET + 12'(4 * 39), 32'h0000_3939);
+      end
+      reg_write(second_address, 32'h0);
+    end
+
+    // access the registers in the middle of a long core reset
+    if (core && !apb) begin
+      board.note("APB access during a long core reset");
+      fork
+        pulse_reset(1, 0, 400.0);
+        begin
+          #(100.0);
+          u_apb.access(1, REG_PROBE_TARGET + 12'(4 * 37), 32'h0000_7777, data, first_status);
+          if (first_status != 1) begin
+            board.fail($sformatf("APB write during the core reset ended with status %0d", first_status));
+          end
+          u_apb.access(0, REG_ID, '0, data, first_status);
+          if (first_status != 1) begin
+            board.fail($sformatf("APB read during the core reset ended with status %0d", first_status));
+          end
+        end
+      join
+      wait_init();
+      reg_expect(REG_PROBE_TARGET + 12'(4 * 37), 32'h0);
+    end
+
+    wait_cycles(200);
+    drain(3000);
+  endtask
+
+  // main sequence
+
+  initial begin
+    clk = 1'b0;
+    pclk = 1'b0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    drive_tick = 1'b0;
+    sample_tick = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    for (int p = 0; p < NUM_PORT; p++) begin
+      rx_flit[p] = '0;
+      rx_valid[p] = 1'b0;
+      tx_credit[p] = '0;
+    end
+    period_ns = 1.0;
+    pclk_ns = 10.0;
+    seed = 1;
+    test_name = "workload";
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("test=%s", test_name));
+    void'($urandom(seed));
+    pclk_phase = 0.3 + 0.047 * real'($urandom % 100);
+    u_apb.period_ns = pclk_ns;
+    $display("test %s, seed %0d, clk %0.3f ns, pclk %0.1f ns", test_name, seed, period_ns, pclk_ns);
+
+    fork
+      forever begin
+        #(period_ns / 2.0);
+        clk = ~clk;
+      end
+      begin
+        #(pclk_phase);
+        forever begin
+          #(pclk_ns / 2.0);
+          pclk = ~pclk;
+        end
+      end
+      forever begin
+        @(posedge clk);
+        board.cycle++;
+        #(period_ns * 0.1);
+        drive_tick = ~drive_tick;
+        #(period_ns * 0.85);
+        sample_tick = ~sample_tick;
+      end
+    join_none
+
+    // apply the power-on reset of both domains
+    board.reset_fall = 0;
+    #(50.0);
+    mid_cycle();
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    board.t0 = board.cycle + 3;
+    wait_until(board.t0 + 1);
+    @(sample_tick);
+    if ($isunknown({rx_credit[1], rx_credit[2], rx_credit[3], rx_credit[4], rx_credit[5], rx_credit[6],
+                    rx_credit[7], rx_credit[8], tx_valid[1], tx_valid[2], tx_valid[3], tx_valid[4],
+                    tx_valid[5], tx_valid[6], tx_valid[7], tx_valid[8], tx_flit[1], tx_flit[2],
+                    tx_flit[3], tx_flit[4], tx_flit[5], tx_flit[6], tx_flit[7], tx_flit[8],
+                    local_in_ready, local_out_valid, local_out_flit, apb_prdata, apb_pready,
+                    apb_pslverr, scan_out})) begin
+      board.fail("an output is unknown after reset");
+    end
+    if (test_name != "apb" && test_name != "probe") begin
+      wait_init();
+    end
+
+    case (test_name)
+      "workload": test_workload();
+      "partial": test_partial();
+      "permutation": test_permutation();
+      "zero_load": test_zero_load();
+      "probe": test_probe();
+      "idle": test_idle();
+      "reset_core": test_reset(1, 0);
+      "reset_apb": test_reset(0, 1);
+      "reset_both": test_reset(1, 1);
+      "apb": test_apb();
+      "single_vc": test_single_vc();
+      "routing": test_routing();
+      default: board.fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // watchdog
+  initial begin
+    #(400_000.0);
+    board.fail("watchdog: the run did not finish");
+    finish_run();
+  end
+
+endmodule

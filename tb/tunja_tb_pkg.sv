@@ -1,0 +1,1155 @@
+// Testbench scoreboard and reference model
+package tunja_tb_pkg;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  typedef logic [143:0] flit_t;
+
+  localparam int NUM_PORT = 9;
+  localparam int NUM_VC = 6;
+  localparam int VC_DEPTH = rtr_pkg::VC_DEPTH;
+  localparam int NUM_GROUP = 64;
+  localparam int NUM_CLASS = 4;
+  localparam int NO_CYCLE = 32'h7fff_ffff;
+
+  // packet kinds
+  localparam int KIND_DATA = 0;
+  localparam int KIND_PROBE = 1;
+  localparam int KIND_PROBE_HERE = 2;
+  localparam int KIND_REPLY_HERE = 3;
+  localparam int KIND_TURNED = 4;
+
+  // flit types
+  localparam logic [1:0] TYPE_BODY = 2'd0;
+  localparam logic [1:0] TYPE_HEAD = 2'd1;
+  localparam logic [1:0] TYPE_TAIL = 2'd2;
+  localparam logic [1:0] TYPE_SINGLE = 2'd3;
+
+  // sideband bits that the router may rewrite
+  localparam flit_t VC_MASK = flit_t'(7) << 130;
+  localparam flit_t CLASS_MASK = flit_t'(3) << 133;
+  localparam flit_t DETOUR_MASK = flit_t'(1) << 137;
+
+  string port_name [NUM_PORT] = '{"local", "mesh_n", "mesh_e", "mesh_s", "mesh_w",
+                                  "express_n", "express_e", "express_s", "express_w"};
+
+  // flit fields
+  function automatic bit is_head(flit_t f);
+    return f[128];
+  endfunction
+
+  function automatic bit is_tail(flit_t f);
+    return f[129];
+  endfunction
+
+  function automatic int vc_of(flit_t f);
+    return int'(f[132:130]);
+  endfunction
+
+  function automatic int class_of(flit_t f);
+    return int'(f[134:133]);
+  endfunction
+
+  function automatic bit probe_of(flit_t f);
+    return f[135];
+  endfunction
+
+  function automatic bit reply_of(flit_t f);
+    return f[136];
+  endfunction
+
+  function automatic bit detoured_of(flit_t f);
+    return f[137];
+  endfunction
+
+  function automatic int dest_x_of(flit_t f);
+    return int'(f[6:0]);
+  endfunction
+
+  function automatic int dest_y_of(flit_t f);
+    return int'(f[13:7]);
+  endfunction
+
+  function automatic int group_of(flit_t f);
+    return int'(f[19:14]);
+  endfunction
+
+  function automatic int stamp_of(flit_t f);
+    return int'(f[35:20]);
+  endfunction
+
+  function automatic int src_x_of(flit_t f);
+    return int'(f[42:36]);
+  endfunction
+
+  function automatic int src_y_of(flit_t f);
+    return int'(f[49:43]);
+  endfunction
+
+  function automatic flit_t random_flit();
+    flit_t f;
+    for (int i = 0; i < 144; i += 32) begin
+      f[i +: 16] = 16'($urandom);
+      f[i + 16 +: 16] = 16'($urandom);
+    end
+    return f;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    if (high <= low) begin
+      return low;
+    end
+    return low + int'($urandom % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'($urandom % 100) < percent;
+  endfunction
+
+  function automatic int abs_int(int value);
+    return value < 0 ? -value : value;
+  endfunction
+
+  function automatic int clamp_coord(int value);
+    if (value < 0) begin
+      return 0;
+    end
+    if (value > 127) begin
+      return 127;
+    end
+    return value;
+  endfunction
+
+  // Estimate update: e + floor((r - e) / 8), with an arithmetic shift for the floor
+  function automatic int next_estimate(int estimate, int round_trip);
+    int difference;
+    difference = round_trip - estimate;
+    return estimate + (difference >>> 3);
+  endfunction
+
+  function automatic int limit_round_trip(int timestamp, int stamp);
+    int trip;
+    trip = (timestamp - stamp) & 16'hffff;
+    return trip > 4095 ? 4095 : trip;
+  endfunction
+
+  class Packet;
+    int id;
+    int kind;
+    int src_port;
+    int src_vc;
+    int force_vc;
+    int not_before;
+    flit_t flits [$];
+    int sent;
+    int delivered;
+    int head_sent_cycle;
+    int head_out_cycle;
+    int out_port;
+    int out_vc;
+    bit detour_hop;
+    bit optional;
+    int expect_port;
+    int expect_vc;
+
+    function new();
+      id = 0;
+      kind = KIND_DATA;
+      src_port = 0;
+      src_vc = 0;
+      force_vc = -1;
+      not_before = 0;
+      sent = 0;
+      delivered = 0;
+      head_sent_cycle = -1;
+      head_out_cycle = -1;
+      out_port = -1;
+      out_vc = -1;
+      detour_hop = 0;
+      optional = 0;
+      expect_port = -1;
+      expect_vc = -1;
+    endfunction
+
+    function automatic bit done();
+      return delivered == flits.size();
+    endfunction
+  endclass
+
+  // Queues of packets and of cycle numbers. Arrays of queues are kept as objects because
+  // the simulator (5.046) empties a queue in an array of queues when an element is popped.
+  class PacketFifo;
+    Packet items [$];
+
+    function int size();
+      return items.size();
+    endfunction
+
+    function Packet front();
+      return items.size() > 0 ? items[0] : null;
+    endfunction
+
+    function void push(Packet p);
+      items.push_back(p);
+    endfunction
+
+    function Packet pop();
+      Packet p;
+      p = null;
+      if (items.size() > 0) begin
+        p = items.pop_front();
+      end
+      return p;
+    endfunction
+
+    function void remove(Packet p);
+      for (int i = 0; i < items.size(); i++) begin
+        if (items[i] == p) begin
+          items.delete(i);
+          return;
+        end
+      end
+    endfunction
+
+    function void clear();
+      items.delete();
+    endfunction
+  endclass
+
+  class CycleFifo;
+    int items [$];
+
+    function int size();
+      return items.size();
+    endfunction
+
+    function int front();
+      return items.size() > 0 ? items[0] : NO_CYCLE;
+    endfunction
+
+    function void push(int value);
+      items.push_back(value);
+    endfunction
+
+    function int pop();
+      int value;
+      value = NO_CYCLE;
+      if (items.size() > 0) begin
+        value = items.pop_front();
+      end
+      return value;
+    endfunction
+
+    function void clear();
+      items.delete();
+    endfunction
+  endclass
+
+  class Scoreboard;
+    // run state
+    int cycle;
+    int errors;
+    int error_prints;
+    int next_id;
+
+    // reset timing in cycles of clk
+    int reset_fall;
+    int t0;
+
+    // register copies
+    int coord_x;
+    int coord_y;
+    int span;
+    logic [7:0] link_disable;
+    logic [3:0] class_enable;
+    int probe_target_x [NUM_GROUP];
+    int probe_target_y [NUM_GROUP];
+
+    // traffic settings per port
+    int gen_rate [NUM_PORT];
+    int gen_target [NUM_PORT];
+    int gen_min_len [NUM_PORT];
+    int gen_max_len [NUM_PORT];
+    int gen_group [NUM_PORT];
+    int vc0_percent [NUM_PORT];
+    int probe_percent [NUM_PORT];
+    int max_active [NUM_PORT];
+    int reuse_min;
+    int reuse_max;
+    int credit_extra_percent;
+    int credit_extra_max;
+    bit hold_credits [NUM_PORT];
+    int out_ready_percent;
+    int auto_reply_percent;
+    int auto_reply_delay;
+    int reply_slack;
+    bit strict_route;
+
+    // explicit packets waiting to be sent, per source port
+    PacketFifo send_queue [NUM_PORT];
+
+    // expectations
+    Packet waiting [logic [127:0]];
+    Packet stream [NUM_PORT][NUM_VC];
+    PacketFifo net_order [80];
+    PacketFifo local_order [80];
+    Packet last_net [80];
+    int outstanding;
+    int local_open;
+
+    // counters since the last core reset
+    int flits_out [NUM_PORT];
+    int flits_in [NUM_PORT];
+    int probes_here_sent;
+    int turned_seen;
+    int replies_here_sent;
+    int router_probes [NUM_CLASS];
+    int probe_log_cycle [$];
+    int probe_log_class [$];
+    int probe_log_group [$];
+    int link_tx_cycles [NUM_PORT];
+    int local_stalls;
+    int link_credit_pulses [NUM_PORT];
+    int link_credit_level [NUM_PORT];
+    int route_cases;
+    int hop_cases;
+    int detoured_in_cases;
+    int disabled_mesh_cases;
+    int disabled_express_cases;
+
+    // load balancer model, as intervals because the round trip can move by a cycle
+    int est_low [NUM_GROUP][NUM_CLASS];
+    int est_high [NUM_GROUP][NUM_CLASS];
+    int weight_low [NUM_GROUP][NUM_CLASS];
+    int weight_high [NUM_GROUP][NUM_CLASS];
+    bit est_known [NUM_GROUP];
+    logic [3:0] draw_mask [NUM_GROUP];
+    logic [3:0] old_draw_mask [NUM_GROUP];
+    int mask_changed [NUM_GROUP];
+
+    function new();
+      cycle = 0;
+      errors = 0;
+      error_prints = 0;
+      next_id = 1;
+      reset_fall = NO_CYCLE;
+      t0 = NO_CYCLE;
+      reuse_min = 4;
+      reuse_max = 4;
+      credit_extra_percent = 0;
+      credit_extra_max = 0;
+      out_ready_percent = 100;
+      auto_reply_percent = 0;
+      auto_reply_delay = 40;
+      reply_slack = 1;
+      strict_route = 0;
+      for (int p = 0; p < NUM_PORT; p++) begin
+        send_queue[p] = new();
+      end
+      for (int k = 0; k < 80; k++) begin
+        net_order[k] = new();
+        local_order[k] = new();
+      end
+      for (int p = 0; p < NUM_PORT; p++) begin
+        gen_rate[p] = 0;
+        gen_target[p] = -1;
+        gen_min_len[p] = 1;
+        gen_max_len[p] = 8;
+        gen_group[p] = -1;
+        vc0_percent[p] = 0;
+        probe_percent[p] = 0;
+        max_active[p] = 2;
+        hold_credits[p] = 0;
+      end
+      clear_state();
+    endfunction
+
+    function automatic void fail(string message);
+      errors++;
+      if (error_prints < 40) begin
+        $display("ERROR cycle %0d: %s", cycle, message);
+        error_prints++;
+      end
+    endfunction
+
+    function automatic void note(string message);
+      $display("cycle %0d: %s", cycle, message);
+    endfunction
+
+    // Clear everything that a core reset clears, in the router and in its partners
+    function automatic void clear_state();
+      Packet none;
+      none = null;
+      coord_x = 0;
+      coord_y = 0;
+      span = 4;
+      link_disable = 8'h00;
+      class_enable = 4'hf;
+      for (int g = 0; g < NUM_GROUP; g++) begin
+        probe_target_x[g] = 0;
+        probe_target_y[g] = 0;
+        est_known[g] = g != 0;
+        draw_mask[g] = 4'hf;
+        old_draw_mask[g] = 4'hf;
+        mask_changed[g] = -1000;
+        for (int c = 0; c < NUM_CLASS; c++) begin
+          est_low[g][c] = 2048;
+          est_high[g][c] = 2048;
+          weight_low[g][c] = 2048;
+          weight_high[g][c] = 2048;
+        end
+      end
+      // Group 0 is probed when initialization ends, and its target is then the router
+      // itself, so its replies are not seen at the pins.
+      waiting.delete();
+      for (int p = 0; p < NUM_PORT; p++) begin
+        for (int v = 0; v < NUM_VC; v++) begin
+          stream[p][v] = none;
+        end
+        flits_out[p] = 0;
+        flits_in[p] = 0;
+        send_queue[p].clear();
+      end
+      for (int k = 0; k < 80; k++) begin
+        net_order[k].clear();
+        local_order[k].clear();
+        last_net[k] = none;
+      end
+      outstanding = 0;
+      local_open = 0;
+      probes_here_sent = 0;
+      turned_seen = 0;
+      replies_here_sent = 0;
+      for (int c = 0; c < NUM_CLASS; c++) begin
+        router_probes[c] = 0;
+      end
+      probe_log_cycle.delete();
+      probe_log_class.delete();
+      probe_log_group.delete();
+    endfunction
+
+    // Reset windows
+    function automatic bit in_link_reset(int now);
+      return now >= reset_fall && now < t0;
+    endfunction
+
+    function automatic bit outputs_quiet(int now);
+      return now >= reset_fall + 6 && now <= t0;
+    endfunction
+
+    function automatic bit ready_quiet(int now);
+      return now >= reset_fall + 6 && now < t0 + 64;
+    endfunction
+
+    // The counter is 1 in the first cycle after the clk logic leaves reset
+    function automatic int timestamp(int now);
+      return (now - t0 + 1) & 16'hffff;
+    endfunction
+
+    // Routing reference
+    function automatic bit link_open(int port);
+      return !link_disable[port - 1];
+    endfunction
+
+    function automatic int escape_port(int dest_x, int dest_y);
+      if (dest_x > coord_x) begin
+        return 2;
+      end
+      if (dest_x < coord_x) begin
+        return 4;
+      end
+      if (dest_y > coord_y) begin
+        return 1;
+      end
+      if (dest_y < coord_y) begin
+        return 3;
+      end
+      return 0;
+    endfunction
+
+    function automatic int left_of(int port);
+      case (port)
+        1: return 4;
+        2: return 1;
+        3: return 2;
+        default: return 3;
+      endcase
+    endfunction
+
+    function automatic int right_of(int port);
+      case (port)
+        1: return 2;
+        2: return 3;
+        3: return 4;
+        default: return 1;
+      endcase
+    endfunction
+
+    // The express hop that the span allows is closed by the mask
+    function automatic bit express_closed(int dest_x, int dest_y);
+      int dx;
+      int dy;
+      dx = dest_x - coord_x;
+      dy = dest_y - coord_y;
+      if (abs_int(dx) >= span) begin
+        return !link_open(dx > 0 ? 6 : 8);
+      end
+      if (dx == 0 && abs_int(dy) >= span) begin
+        return !link_open(dy > 0 ? 5 : 7);
+      end
+      return 0;
+    endfunction
+
+    function automatic int class_port(int path_class, bit detoured, int dest_x, int dest_y,
+                                      output bit hop);
+      int escape;
+      int dx;
+      int dy;
+      int side;
+      escape = escape_port(dest_x, dest_y);
+      dx = dest_x - coord_x;
+      dy = dest_y - coord_y;
+      hop = 0;
+      if (detoured) begin
+        return escape;
+      end
+      case (path_class)
+        1: begin
+          if (abs_int(dx) >= span && link_open(dx > 0 ? 6 : 8)) begin
+            return dx > 0 ? 6 : 8;
+          end
+          if (dx == 0 && abs_int(dy) >= span && link_open(dy > 0 ? 5 : 7)) begin
+            return dy > 0 ? 5 : 7;
+          end
+          return escape;
+        end
+        2, 3: begin
+          if (escape == 0) begin
+            return escape;
+          end
+          side = path_class == 2 ? left_of(escape) : right_of(escape);
+          if (link_open(side)) begin
+            hop = 1;
+            return side;
+          end
+          return escape;
+        end
+        default: return escape;
+      endcase
+    endfunction
+
+    // Traffic generation
+    function automatic int axis_offset();
+      int size;
+      if (chance(30)) begin
+        return 0;
+      end
+      size = random_range(1, 2 * span + 2);
+      return chance(50) ? size : -size;
+    endfunction
+
+    function automatic flit_t make_head(int dest_x, int dest_y, int group, int path_class,
+                                        bit detoured, bit single);
+      flit_t f;
+      f = random_flit();
+      f[6:0] = 7'(dest_x);
+      f[13:7] = 7'(dest_y);
+      f[19:14] = 6'(group);
+      f[129:128] = single ? TYPE_SINGLE : TYPE_HEAD;
+      f[134:133] = 2'(path_class);
+      f[135] = 1'b0;
+      f[136] = 1'b0;
+      f[137] = detoured;
+      return f;
+    endfunction
+
+    // Keep head payloads unique, since they are the lookup key
+    function automatic flit_t unique_head(flit_t f);
+      while (waiting.exists(f[127:0])) begin
+        f[127:64] = {$urandom, $urandom};
+      end
+      return f;
+    endfunction
+
+    function automatic Packet make_packet(int src, flit_t head, int length);
+      Packet p;
+      flit_t f;
+      p = new();
+      p.id = next_id++;
+      p.src_port = src;
+      head[129:128] = length == 1 ? TYPE_SINGLE : TYPE_HEAD;
+      p.flits.push_back(unique_head(head));
+      for (int i = 1; i < length; i++) begin
+        f = random_flit();
+        f[129:128] = i == length - 1 ? TYPE_TAIL : TYPE_BODY;
+        f[134:133] = head[134:133];
+        f[135] = 1'b0;
+        f[136] = 1'b0;
+        f[137] = head[137];
+        p.flits.push_back(f);
+      end
+      return p;
+    endfunction
+
+    // Destination and class that take a head to one output port
+    function automatic void aim(int target, output int dest_x, output int dest_y,
+                                output int path_class);
+      int reach;
+      reach = random_range(span, span + 3);
+      dest_x = coord_x;
+      dest_y = coord_y;
+      path_class = 0;
+      case (target)
+        0: path_class = random_range(0, 3);
+        1: dest_y = coord_y + random_range(1, 3);
+        2: begin
+          dest_x = coord_x + random_range(1, 3);
+          dest_y = clamp_coord(coord_y + random_range(-3, 3));
+        end
+        3: dest_y = coord_y - random_range(1, 3);
+        4: begin
+          dest_x = coord_x - random_range(1, 3);
+          dest_y = clamp_coord(coord_y + random_range(-3, 3));
+        end
+        5: begin
+          dest_y = coord_y + reach;
+          path_class = 1;
+        end
+        6: begin
+          dest_x = coord_x + reach;
+          dest_y = clamp_coord(coord_y + random_range(-3, 3));
+          path_class = 1;
+        end
+        7: begin
+          dest_y = coord_y - reach;
+          path_class = 1;
+        end
+        default: begin
+          dest_x = coord_x - reach;
+          dest_y = clamp_coord(coord_y + random_range(-3, 3));
+          path_class = 1;
+        end
+      endcase
+      dest_x = clamp_coord(dest_x);
+      dest_y = clamp_coord(dest_y);
+    endfunction
+
+    function automatic int packet_length(int src);
+      int length;
+      length = random_range(gen_min_len[src], gen_max_len[src]);
+      if (gen_max_len[src] == 8 && gen_min_len[src] == 1 && chance(25)) begin
+        length = chance(50) ? 6 : 8;
+      end
+      return length;
+    endfunction
+
+    function automatic Packet make_data(int src);
+      int dest_x;
+      int dest_y;
+      int path_class;
+      int group;
+      bit detoured;
+      flit_t head;
+      if (gen_target[src] >= 0) begin
+        aim(gen_target[src], dest_x, dest_y, path_class);
+      end else begin
+        dest_x = clamp_coord(coord_x + axis_offset());
+        dest_y = clamp_coord(coord_y + axis_offset());
+        path_class = random_range(0, 3);
+      end
+      group = gen_group[src] >= 0 ? gen_group[src] : random_range(0, NUM_GROUP - 1);
+      detoured = src != 0 && gen_target[src] < 0 && chance(10);
+      head = make_head(dest_x, dest_y, group, path_class, detoured, 0);
+      return make_packet(src, head, packet_length(src));
+    endfunction
+
+    function automatic Packet make_probe_here(int src, int path_class, int group, int stamp);
+      flit_t f;
+      flit_t upper;
+      Packet p;
+      f = '0;
+      f[6:0] = 7'(coord_x);
+      f[13:7] = 7'(coord_y);
+      f[19:14] = 6'(group);
+      f[35:20] = 16'(stamp);
+      f[42:36] = 7'(random_range(0, 127));
+      f[49:43] = 7'(random_range(0, 127));
+      if (f[42:36] == 7'(coord_x)) begin
+        f[42:36] = f[42:36] + 7'd1;
+      end
+      upper = random_flit();
+      f[127:50] = upper[127:50];
+      f[143:138] = 6'($urandom);
+      f[137] = chance(50);
+      f[129:128] = TYPE_SINGLE;
+      f[134:133] = 2'(path_class);
+      f[135] = 1'b1;
+      p = make_packet(src, f, 1);
+      p.kind = KIND_PROBE_HERE;
+      return p;
+    endfunction
+
+    function automatic Packet make_reply_here(int src, int path_class, int group, int stamp);
+      flit_t f;
+      Packet p;
+      f = '0;
+      f[6:0] = 7'(coord_x);
+      f[13:7] = 7'(coord_y);
+      f[19:14] = 6'(group);
+      f[35:20] = 16'(stamp);
+      f[42:36] = 7'(random_range(0, 127));
+      f[49:43] = 7'(random_range(0, 127));
+      f[129:128] = TYPE_SINGLE;
+      f[134:133] = 2'(path_class);
+      f[135] = 1'b1;
+      f[136] = 1'b1;
+      p = make_packet(src, f, 1);
+      p.kind = KIND_REPLY_HERE;
+      return p;
+    endfunction
+
+    function automatic Packet make_probe_through(int src);
+      flit_t f;
+      Packet p;
+      f = make_head(clamp_coord(coord_x + axis_offset()), clamp_coord(coord_y + axis_offset()),
+                    random_range(0, NUM_GROUP - 1), random_range(0, 3), 0, 1);
+      if (f[6:0] == 7'(coord_x) && f[13:7] == 7'(coord_y)) begin
+        f[6:0] = coord_x == 127 ? 7'd126 : 7'(coord_x + 1);
+      end
+      f[135] = 1'b1;
+      f[136] = chance(50);
+      p = make_packet(src, f, 1);
+      p.kind = KIND_PROBE;
+      return p;
+    endfunction
+
+    // Next packet for a sender: explicit packets first, then generated ones
+    function automatic Packet next_packet(int src, int now);
+      Packet p;
+      int pick;
+      if (send_queue[src].size() > 0) begin
+        if (send_queue[src].front().not_before <= now) begin
+          return send_queue[src].pop();
+        end
+        return null;
+      end
+      if (gen_rate[src] == 0) begin
+        return null;
+      end
+      if (src != 0 && chance(probe_percent[src])) begin
+        pick = random_range(0, 2);
+        if (pick == 0) begin
+          return make_probe_through(src);
+        end
+        if (pick == 1) begin
+          return make_probe_here(src, random_range(0, 3), random_range(0, NUM_GROUP - 1),
+                                 next_id & 16'hffff);
+        end
+        return make_reply_here(src, random_range(0, 3), random_range(0, NUM_GROUP - 1),
+                               timestamp(now) - random_range(10, 3000));
+      end
+      return make_data(src);
+    endfunction
+
+    function automatic void queue_packet(int src, Packet p, int not_before);
+      p.not_before = not_before;
+      send_queue[src].push(p);
+    endfunction
+
+    function automatic int reuse_delay();
+      return random_range(reuse_min, reuse_max);
+    endfunction
+
+    function automatic int credit_extra();
+      if (credit_extra_max > 0 && chance(credit_extra_percent)) begin
+        return random_range(1, credit_extra_max);
+      end
+      return 0;
+    endfunction
+
+    // A flit enters the router
+    function automatic void note_sent(Packet p, int port, int vc, int now);
+      int order_key;
+      if (p.sent == 0) begin
+        p.src_port = port;
+        p.src_vc = port == 0 ? 0 : vc;
+        p.head_sent_cycle = now;
+        order_key = port * 8 + p.src_vc;
+        case (p.kind)
+          KIND_PROBE_HERE: expect_turned(p);
+          KIND_REPLY_HERE: model_reply(p.flits[0], now);
+          default: begin
+            waiting[p.flits[0][127:0]] = p;
+            outstanding++;
+            if (port == 0) begin
+              // The lane of a local packet depends on the lanes' fill, so no order is kept
+            end else if (dest_x_of(p.flits[0]) == coord_x && dest_y_of(p.flits[0]) == coord_y) begin
+              local_order[order_key].push(p);
+            end else begin
+              net_order[order_key].push(p);
+            end
+          end
+        endcase
+      end
+      p.sent++;
+      flits_in[port]++;
+    endfunction
+
+    // The turnaround swaps source and destination and keeps class, group and stamp
+    function automatic void expect_turned(Packet probe);
+      Packet reply;
+      flit_t f;
+      f = probe.flits[0];
+      f[6:0] = probe.flits[0][42:36];
+      f[13:7] = probe.flits[0][49:43];
+      f[42:36] = probe.flits[0][6:0];
+      f[49:43] = probe.flits[0][13:7];
+      f[127:50] = '0;
+      f[143:137] = '0;
+      f[136] = 1'b1;
+      reply = new();
+      reply.id = next_id++;
+      reply.kind = KIND_TURNED;
+      reply.src_port = 0;
+      reply.src_vc = 2;
+      reply.optional = 1;
+      reply.flits.push_back(f);
+      reply.sent = 1;
+      reply.head_sent_cycle = probe.head_sent_cycle;
+      waiting[f[127:0]] = reply;
+      probes_here_sent++;
+    endfunction
+
+    // Load balancer model
+    function automatic void model_reply(flit_t f, int now);
+      int group;
+      int path_class;
+      int trip_a;
+      int trip_b;
+      int trip_low;
+      int trip_high;
+      int eject;
+      group = group_of(f);
+      path_class = class_of(f);
+      replies_here_sent++;
+      eject = now + 5;
+      if (eject < t0 + 60) begin
+        return;
+      end
+      if (eject < t0 + 70) begin
+        est_known[group] = 0;
+        return;
+      end
+      trip_a = limit_round_trip(timestamp(now + 4), stamp_of(f));
+      trip_b = limit_round_trip(timestamp(now + 5 + reply_slack), stamp_of(f));
+      trip_low = trip_a < trip_b ? trip_a : trip_b;
+      trip_high = trip_a < trip_b ? trip_b : trip_a;
+      est_low[group][path_class] = next_estimate(est_low[group][path_class], trip_low);
+      est_high[group][path_class] = next_estimate(est_high[group][path_class], trip_high);
+      for (int c = 0; c < NUM_CLASS; c++) begin
+        weight_low[group][c] = class_enable[c] ? 4096 - est_high[group][c] : 0;
+        weight_high[group][c] = class_enable[c] ? 4096 - est_low[group][c] : 0;
+      end
+      old_draw_mask[group] = draw_mask[group];
+      draw_mask[group] = class_enable == 4'h0 ? 4'h1 : class_enable;
+      mask_changed[group] = now + 11;
+    endfunction
+
+    function automatic logic [3:0] draw_classes(int group, int now);
+      if (now < mask_changed[group] + 16 && now > mask_changed[group] - 24) begin
+        return draw_mask[group] | old_draw_mask[group];
+      end
+      return draw_mask[group];
+    endfunction
+
+    // A flit leaves the router on an output port (0 is local_out)
+    function automatic void observe(int port, flit_t f, int now);
+      int vc;
+      Packet p;
+      logic [127:0] key;
+      vc = port == 0 ? 0 : vc_of(f);
+      flits_out[port]++;
+      if (vc >= NUM_VC) begin
+        fail($sformatf("%s sent a flit on VC %0d", port_name[port], vc));
+        return;
+      end
+      if (is_head(f)) begin
+        if (stream[port][vc] != null) begin
+          fail($sformatf("%s VC %0d: head of a new packet before the tail of packet %0d",
+                         port_name[port], vc, stream[port][vc].id));
+          stream[port][vc] = null;
+        end
+        key = f[127:0];
+        if (!waiting.exists(key)) begin
+          if (probe_of(f) && !reply_of(f)) begin
+            check_router_probe(port, vc, f, now);
+          end else begin
+            fail($sformatf("%s VC %0d: unexpected head %h", port_name[port], vc, f));
+          end
+          return;
+        end
+        p = waiting[key];
+        waiting.delete(key);
+        check_head(p, port, vc, f, now);
+        if (!is_tail(f)) begin
+          stream[port][vc] = p;
+        end
+      end else begin
+        p = stream[port][vc];
+        if (p == null) begin
+          fail($sformatf("%s VC %0d: body or tail flit with no open packet", port_name[port], vc));
+          return;
+        end
+        check_body(p, port, f);
+        if (is_tail(f)) begin
+          stream[port][vc] = null;
+        end
+      end
+    endfunction
+
+    function automatic void check_head(Packet p, int port, int vc, flit_t f, int now);
+      flit_t sent;
+      flit_t mask;
+      int path_class;
+      int class_out;
+      int escape;
+      bit hop;
+      bit expect_detoured;
+      bit allowed;
+      bit on_escape_vc;
+      int order_key;
+      Packet previous;
+      logic [3:0] classes;
+      sent = p.flits[0];
+      mask = VC_MASK | DETOUR_MASK;
+      if (p.src_port == 0 && p.kind == KIND_DATA) begin
+        mask = mask | CLASS_MASK;
+      end
+      p.out_port = port;
+      p.out_vc = vc;
+      p.head_out_cycle = now;
+      p.delivered = 1;
+      if (p.kind == KIND_TURNED) begin
+        turned_seen++;
+      end else begin
+        outstanding--;
+      end
+      if ((f & ~mask) != (sent & ~mask)) begin
+        fail($sformatf("packet %0d from %s: head changed on %s, sent %h seen %h",
+                       p.id, port_name[p.src_port], port_name[port], sent, f));
+      end
+      path_class = class_of(mask[133] ? f : sent);
+      escape = escape_port(dest_x_of(sent), dest_y_of(sent));
+      class_out = class_port(path_class, detoured_of(sent), dest_x_of(sent), dest_y_of(sent), hop);
+      on_escape_vc = p.src_port != 0 && p.src_vc == 0;
+      if (on_escape_vc) begin
+        allowed = port == escape && vc == 0;
+      end else if (port == 0) begin
+        allowed = escape == 0;
+      end else begin
+        allowed = (port == class_out && vc != 0) || (port == escape && vc == 0);
+      end
+      if (strict_route) begin
+        route_cases++;
+        if (!on_escape_vc && port != class_out) begin
+          allowed = 0;
+        end
+      end
+      if (!allowed) begin
+        fail($sformatf("packet %0d from %s VC %0d class %0d to (%0d,%0d) left on %s VC %0d, class output %s, escape %s",
+                       p.id, port_name[p.src_port], p.src_vc, path_class, dest_x_of(sent), dest_y_of(sent),
+                       port_name[port], vc, port_name[class_out], port_name[escape]));
+      end
+      if (p.expect_port >= 0 && (port != p.expect_port || (p.expect_vc >= 0 && vc != p.expect_vc))) begin
+        fail($sformatf("packet %0d from %s: expected on %s VC %0d, seen on %s VC %0d",
+                       p.id, port_name[p.src_port], port_name[p.expect_port], p.expect_vc,
+                       port_name[port], vc));
+      end
+      p.detour_hop = hop && port == class_out && vc != 0 && port != 0;
+      expect_detoured = detoured_of(sent) | p.detour_hop;
+      if (port != 0 && detoured_of(f) != expect_detoured) begin
+        fail($sformatf("packet %0d from %s: detoured bit %0d on %s, expected %0d",
+                       p.id, port_name[p.src_port], detoured_of(f), port_name[port], expect_detoured));
+      end
+      if (p.detour_hop) begin
+        hop_cases++;
+      end
+      if (detoured_of(sent) && class_of(sent) != 0 && escape != 0 && p.src_port != 0) begin
+        detoured_in_cases++;
+      end
+      if (port == escape && escape != 0 && link_disable[escape - 1]) begin
+        disabled_mesh_cases++;
+      end
+      if (path_class == 1 && port == escape && express_closed(dest_x_of(sent), dest_y_of(sent))) begin
+        disabled_express_cases++;
+      end
+      if (p.src_port == 0 && p.kind == KIND_DATA) begin
+        classes = draw_classes(group_of(sent), p.head_sent_cycle);
+        if (!classes[path_class]) begin
+          fail($sformatf("packet %0d from local drew class %0d for group %0d, weights allow %b",
+                         p.id, path_class, group_of(sent), classes));
+        end
+      end
+      if (p.src_port == 0 && port != 0 && !is_tail(f)) begin
+        local_open++;
+        if (local_open > 2) begin
+          fail($sformatf("packet %0d is the third local packet in flight on the links, with two lanes", p.id));
+        end
+      end
+      if (port == 0 && vc_of(f) != 0) begin
+        fail($sformatf("packet %0d left local_out with vc field %0d", p.id, vc_of(f)));
+      end
+      if ((p.kind == KIND_DATA || p.kind == KIND_PROBE) && p.src_port != 0) begin
+        order_key = p.src_port * 8 + p.src_vc;
+        if (port == 0) begin
+          if (local_order[order_key].front() != p) begin
+            fail($sformatf("packet %0d from %s VC %0d left for local out of order",
+                           p.id, port_name[p.src_port], p.src_vc));
+          end
+          local_order[order_key].remove(p);
+        end else begin
+          if (net_order[order_key].front() != p) begin
+            fail($sformatf("packet %0d from %s VC %0d overtook an earlier packet of its VC",
+                           p.id, port_name[p.src_port], p.src_vc));
+          end
+          previous = last_net[order_key];
+          if (previous != null) begin
+            if (!previous.done()) begin
+              fail($sformatf("packet %0d from %s VC %0d started before packet %0d ended",
+                             p.id, port_name[p.src_port], p.src_vc, previous.id));
+            end
+          end
+          net_order[order_key].remove(p);
+          last_net[order_key] = p;
+        end
+      end
+    endfunction
+
+    function automatic void check_body(Packet p, int port, flit_t f);
+      flit_t sent;
+      flit_t mask;
+      int index;
+      index = p.delivered;
+      if (index >= p.sent) begin
+        fail($sformatf("packet %0d: flit %0d left %s before it was sent", p.id, index, port_name[port]));
+        return;
+      end
+      sent = p.flits[index];
+      mask = VC_MASK;
+      if (p.detour_hop) begin
+        mask = mask | DETOUR_MASK;
+      end
+      if ((f & ~mask) != (sent & ~mask) || (!p.detour_hop && port != 0 && f[137] != sent[137])) begin
+        fail($sformatf("packet %0d flit %0d changed on %s, sent %h seen %h",
+                       p.id, index, port_name[port], sent, f));
+      end
+      if (port == 0 && vc_of(f) != 0) begin
+        fail($sformatf("packet %0d flit %0d left local_out with vc field %0d", p.id, index, vc_of(f)));
+      end
+      if (p.src_port == 0 && port != 0 && is_tail(f)) begin
+        local_open--;
+      end
+      p.delivered++;
+    endfunction
+
+    // Probes of the router's own generator
+    function automatic void check_router_probe(int port, int vc, flit_t f, int now);
+      int group;
+      int path_class;
+      int class_out;
+      int escape;
+      int age;
+      bit hop;
+      Packet reply;
+      int reply_port;
+      group = group_of(f);
+      path_class = class_of(f);
+      router_probes[path_class]++;
+      probe_log_cycle.push_back(now);
+      probe_log_class.push_back(path_class);
+      probe_log_group.push_back(group);
+      if (port == 0) begin
+        fail("a probe of this router left on local_out");
+        return;
+      end
+      if (!is_head(f) || !is_tail(f)) begin
+        fail($sformatf("probe on %s is not a single flit", port_name[port]));
+      end
+      if (src_x_of(f) != coord_x || src_y_of(f) != coord_y) begin
+        fail($sformatf("probe on %s has source (%0d,%0d), router is at (%0d,%0d)",
+                       port_name[port], src_x_of(f), src_y_of(f), coord_x, coord_y));
+      end
+      if (dest_x_of(f) != probe_target_x[group] || dest_y_of(f) != probe_target_y[group]) begin
+        fail($sformatf("probe of group %0d goes to (%0d,%0d), target is (%0d,%0d)", group,
+                       dest_x_of(f), dest_y_of(f), probe_target_x[group], probe_target_y[group]));
+      end
+      if (!class_enable[path_class]) begin
+        fail($sformatf("probe of disabled class %0d", path_class));
+      end
+      escape = escape_port(dest_x_of(f), dest_y_of(f));
+      class_out = class_port(path_class, 0, dest_x_of(f), dest_y_of(f), hop);
+      if (!((port == class_out && vc != 0) || (port == escape && vc == 0))) begin
+        fail($sformatf("probe class %0d to (%0d,%0d) left on %s VC %0d", path_class,
+                       dest_x_of(f), dest_y_of(f), port_name[port], vc));
+      end
+      if (detoured_of(f) != (hop && port == class_out && vc != 0)) begin
+        fail($sformatf("probe on %s has detoured bit %0d", port_name[port], detoured_of(f)));
+      end
+      age = (timestamp(now) - stamp_of(f)) & 16'hffff;
+      if (age < 1 || age > 8) begin
+        fail($sformatf("probe on %s carries stamp %0d, counter is %0d", port_name[port],
+                       stamp_of(f), timestamp(now)));
+      end
+      if (auto_reply_percent > 0 && chance(auto_reply_percent)) begin
+        reply_port = random_range(1, 8);
+        reply = make_reply_here(reply_port, path_class, group, stamp_of(f));
+        queue_packet(reply_port, reply, now + auto_reply_delay);
+      end
+    endfunction
+
+    function automatic bit idle();
+      for (int p = 0; p < NUM_PORT; p++) begin
+        if (send_queue[p].size() > 0) begin
+          return 0;
+        end
+        for (int v = 0; v < NUM_VC; v++) begin
+          if (stream[p][v] != null) begin
+            return 0;
+          end
+        end
+      end
+      return outstanding == 0;
+    endfunction
+
+    function automatic void stop_traffic();
+      for (int p = 0; p < NUM_PORT; p++) begin
+        gen_rate[p] = 0;
+      end
+    endfunction
+
+    function automatic void report_leftovers();
+      int shown;
+      Packet p;
+      shown = 0;
+      foreach (waiting[key]) begin
+        p = waiting[key];
+        if (!p.optional && shown < 10) begin
+          fail($sformatf("packet %0d from %s VC %0d sent at cycle %0d never left the router",
+                         p.id, port_name[p.src_port], p.src_vc, p.head_sent_cycle));
+          shown++;
+        end
+      end
+      for (int p = 0; p < NUM_PORT; p++) begin
+        for (int v = 0; v < NUM_VC; v++) begin
+          if (stream[p][v] != null) begin
+            fail($sformatf("packet %0d on %s VC %0d delivered %0d of %0d flits", stream[p][v].id,
+                           port_name[p], v, stream[p][v].delivered, stream[p][v].flits.size()));
+          end
+        end
+      end
+    endfunction
+  endclass
+
+  Scoreboard board = new();
+
+endpackage
