@@ -141,8 +141,12 @@ address    name                  type reset      fields
 ========== ===================== ==== ========== ==========================================
 
 ``FLITS_OUT`` counts every flit that leaves an output, probes and replies
-included, and for port 0 also those taken by the turnaround and the load
-balancer. ``ESTIMATE`` and ``WEIGHT`` read the macros, so they show the reset
+included, and for port 0 also those taken by the turnaround, dropped probes
+included, and the load balancer. After reset ``COORD`` and every
+``PROBE_TARGET`` are 0, so the first probes (group 0, due in the first cycle
+after initialization) go to the router itself. They count in ``FLITS_OUT[0]``
+and ``PROBE_DROPS`` and change group 0's estimates unless ``PROBE_INTERVAL`` is
+written to 0 before initialization ends. ``ESTIMATE`` and ``WEIGHT`` read the macros, so they show the reset
 values only after initialization. A read of them during initialization
 returns the word as it then stands.
 

@@ -103,7 +103,8 @@ Timing at the pins (cycle *n* is the clock period after edge *n*):
 A credit therefore comes back 8 cycles after the grant that used it (grant,
 switch register, output register, the partner's input register, buffer write,
 grant, switch register with ``rx_credit``, our credit register). One VC streams
-at most 6 flits in 8 cycles. A port reaches one flit per cycle when two or more
+at most 6 flits in 8 cycles, and a little less when it carries several
+packets, because a VC whose tail was granted waits a cycle. A port reaches one flit per cycle when two or more
 packets to its output are in flight on different VCs. The allocator interleaves
 flits of different output VCs, and a head may take any free VC, so that
 happens whenever traffic allows.
@@ -141,8 +142,9 @@ detour B (3) the same, to the right
 Left and right are taken facing along the escape output: left of east is
 north, left of north is west, left of west is south and left of south is east.
 The hop to the left or right is the detour's non-minimal hop. When a head is
-granted that hop, ``detoured`` is set in its flit, and from then on it is routed
-as class mesh by every router. A detour packet therefore takes exactly one
+granted that hop, ``detoured`` is set in its flit (the head only; body and tail
+flits are carried unchanged), and from then on a head with ``detoured`` set is
+routed as class mesh by every router, whatever its class. A detour packet therefore takes exactly one
 non-minimal hop and then the XY path, and cannot circulate.
 
 Software must set ``LINK_DISABLE`` for every link that has no partner at the
@@ -477,7 +479,9 @@ entry, on its ungated clock.
   sampled at the first or second rising edge of ``pclk`` after ``rst_n`` rises
   completes at once with ``apb_pslverr``. From the fourth edge on it completes
   normally, and at the third either may happen. An access in progress when
-  ``rst_n`` falls completes with ``apb_pslverr``.
+  ``rst_n`` falls completes with ``apb_pslverr``, unless it completes in the 2
+  to 3 ``pclk`` cycles before the ``pclk`` side has seen the reset. A write that
+  completes so has taken effect and is then cleared by the reset.
 * ``presetn`` alone resets the APB slave and both ends of the handshake. Traffic
   and the register file are not affected. An access in progress is abandoned.
   A write abandoned so may or may not take effect, and a read-back abandoned so
