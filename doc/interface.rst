@@ -168,9 +168,10 @@ reply, probe and data flit for port 0 in one    the output stage grants one of t
 cycle                                           round robin over the input ports
 probe at a full turnaround                      dropped and counted in ``PROBE_DROPS``
 reply during initialization or reset            dropped
-``local_out_ready`` low                         flits wait in the ejection buffer; when it is
-                                                full, no data flit is granted to port 0, and
-                                                probes and replies still are
+``local_out_ready`` low                         flits wait in the ejection buffer of their
+                                                channel; no data flit is granted to a
+                                                channel whose buffer is full, and probes and
+                                                replies still are
 full injection lane                             ``local_in_ready`` low until it has room
 write to a register while traffic flows         takes effect at once; set ``COORD``,
                                                 ``EXPRESS_SPAN`` and ``LINK_DISABLE`` only while

@@ -248,8 +248,9 @@ A channel's count of free entries stands in for credits, and its owner holds it
 from head to tail, so two packets can arrive interleaved while each leaves
 ``local_out`` whole. With one channel, a packet longer than ``VC_DEPTH`` flits
 from one input VC would hold port 0 while its last flits wait for upstream
-credits, and no other packet could use the port. Probes and replies for port 0
-need no ejection credit and do not take a channel, and they are granted even
+credits, and no other packet could use the port. A head on the escape VC whose escape output is port 0
+may take either channel, because port 0 closes no cycle. Probes and replies for
+port 0 need no ejection credit and do not take a channel, and they are granted even
 while data packets own both channels. The turnaround takes probes and the load
 balancer takes replies, so ejection never waits for injection.
 
@@ -313,8 +314,9 @@ its weight read addressed from ``local_in_flit`` at the edge that loads the
 local input register. Any other head is read while it waits in the prefetch,
 the oldest head without a class first. A head at ``local_in`` is read from the pins only when its lane's
 half is empty, no read of the half is in flight, the local input register does
-not go to the half, the prefetch will hold at most two flits, and no older head
-of the lane waits for weights. Otherwise it is read from the prefetch. The two
+not go to the half, the prefetch will hold at most two flits, no older head of the
+lane waits for weights, and the local input register holds no head of the lane
+that waits for weights. Otherwise it is read from the prefetch. The two
 lanes take turns at the read port, and a lane reports its front head to the
 allocator only after its class is drawn.
 

@@ -96,7 +96,7 @@ module rtr_alloc_input
   end
 
   // check the outputs of a head
-  // A probe or reply for the local port needs neither the ejection channel nor a count.
+  // A probe or reply for the local port needs neither an ejection channel nor a count.
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
       class_onehot[v] = NUM_PORT'(1) << req_port[v];
@@ -108,9 +108,10 @@ module rtr_alloc_input
 
     // keep the escape VC on its escape output
     // Index 0 of the local port is injection lane A, not an escape VC, so it keeps its
-    // class output.
+    // class output. A head on the escape VC at its destination goes the class way, so
+    // that it can take either ejection channel. Its class output is then port 0 too.
     if (!LOCAL)
-      class_ok[0] = 1'b0;
+      class_ok[0] = class_ok[0] && escape_onehot[0][PORT_LOCAL];
   end
 
   // check the credit of an owned output VC
@@ -232,7 +233,7 @@ module rtr_alloc_input
   // check the chosen VC
   if (!LOCAL) begin : g_check_escape
     a_escape_stays: assert property (@(posedge clk) disable iff (!rst_n)
-      !choice[0] || win_out_vc == '0);
+      !choice[0] || win_out_vc == '0 || win_port == PORT_LOCAL);
   end
 
   a_one_choice: assert property (@(posedge clk) disable iff (!rst_n)

@@ -1,7 +1,9 @@
 // Allocator output VC state
 module rtr_alloc_output
   import rtr_pkg::*;
-(
+#(
+  parameter bit EJECT = 1'b0
+) (
   input  logic              clk,
   input  logic              rst_n,
   input  logic [NUM_VC-1:0] credit_pulse,
@@ -14,38 +16,54 @@ module rtr_alloc_output
   output logic [NUM_VC-1:0] lowest_vc_onehot
 );
 
+  // Port 0 has two ejection channels in place of link VCs. Either may take a head, and
+  // neither is an escape VC.
+  localparam int NUM_OUT = EJECT ? 2 : NUM_VC;
+  localparam int DEPTH = EJECT ? EJECT_DEPTH : VC_DEPTH;
+  localparam int FIRST_CLASS = EJECT ? 0 : 1;
+
   // Credits are counted in a thermometer code, so a nonzero test is one bit and an
   // update is a shift.
-  logic [VC_DEPTH-1:0] count [NUM_VC];
-  logic [NUM_VC-1:0]   owned;
-  logic [NUM_VC-1:0]   taken;
-  logic                taken_tail;
-  logic [VC_DEPTH-1:0] count_now [NUM_VC];
-  logic [NUM_VC-1:0]   owned_now;
-  logic [NUM_VC-1:0]   open;
+  logic [DEPTH-1:0]   count [NUM_OUT];
+  logic [NUM_OUT-1:0] owned;
+  logic [NUM_OUT-1:0] taken;
+  logic               taken_tail;
+  logic [DEPTH-1:0]   count_now [NUM_OUT];
+  logic [NUM_OUT-1:0] owned_now;
+  logic [NUM_OUT-1:0] ready;
+  logic [NUM_OUT-1:0] open;
 
   // apply the grant of the last edge
   // count and owned are written one edge after the grant that changes them, so the grant
   // path ends at the small taken register. The state in force is rebuilt here from
   // registers alone, ahead of the requests.
-  for (genvar w = 0; w < NUM_VC; w++) begin : g_now
+  for (genvar w = 0; w < NUM_OUT; w++) begin : g_now
     assign count_now[w] = count[w] >> taken[w];
     assign owned_now[w] = taken[w] ? !taken_tail : owned[w];
 
-    // count a credit pulse in the cycle it arrives
-    assign credit_ready[w] = count_now[w][0] || credit_pulse[w];
-    assign open[w] = credit_ready[w] && !owned_now[w];
+    // count a link credit in the cycle it arrives
+    // A freed ejection entry counts only from the next edge, because eject_free may
+    // follow local_out_ready late in its cycle.
+    if (EJECT) begin : g_eject
+      assign ready[w] = count_now[w][0];
+    end else begin : g_link
+      assign ready[w] = count_now[w][0] || credit_pulse[w];
+    end
+
+    assign open[w] = ready[w] && !owned_now[w];
   end
 
+  assign credit_ready = NUM_VC'(ready);
+
   // summarize the class VCs and the escape VC
-  assign class_free = |open[NUM_VC-1:1];
-  assign escape_free = open[0];
+  assign class_free = |open[NUM_OUT-1:FIRST_CLASS];
+  assign escape_free = EJECT ? 1'b0 : open[0];
 
   // pick the lowest open class VC
   always_comb begin
     lowest_vc = '0;
     lowest_vc_onehot = '0;
-    for (int w = NUM_VC - 1; w >= 1; w--) begin
+    for (int w = NUM_OUT - 1; w >= FIRST_CLASS; w--) begin
       if (open[w]) begin
         lowest_vc = VC_W'(w);
         lowest_vc_onehot = NUM_VC'(1) << w;
@@ -58,30 +76,35 @@ module rtr_alloc_output
   // register here loads at every edge, so take never becomes a clock gate enable.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int w = 0; w < NUM_VC; w++)
+      for (int w = 0; w < NUM_OUT; w++)
         count[w] <= '1;
       owned <= '0;
       taken <= '0;
       taken_tail <= 1'b0;
     end else begin
-      for (int w = 0; w < NUM_VC; w++)
-        count[w] <= credit_pulse[w] ? {count_now[w][VC_DEPTH-2:0], 1'b1} : count_now[w];
+      for (int w = 0; w < NUM_OUT; w++)
+        count[w] <= credit_pulse[w] ? {count_now[w][DEPTH-2:0], 1'b1} : count_now[w];
       owned <= owned_now;
-      taken <= take;
+      taken <= take[NUM_OUT-1:0];
       taken_tail <= take_tail;
     end
   end
 
   // check the credit counters
-  for (genvar w = 0; w < NUM_VC; w++) begin : g_check
+  for (genvar w = 0; w < NUM_OUT; w++) begin : g_check
     a_count_code: assert property (@(posedge clk) disable iff (!rst_n)
-      (count[w] & (count[w] + VC_DEPTH'(1))) == '0);
+      (count[w] & (count[w] + DEPTH'(1))) == '0);
     a_count_below_depth: assert property (@(posedge clk) disable iff (!rst_n)
-      !credit_pulse[w] || !count_now[w][VC_DEPTH-1]);
+      !credit_pulse[w] || !count_now[w][DEPTH-1]);
     a_count_above_zero: assert property (@(posedge clk) disable iff (!rst_n)
       !taken[w] || count[w][0]);
     a_take_credit: assert property (@(posedge clk) disable iff (!rst_n)
-      !take[w] || credit_ready[w]);
+      !take[w] || ready[w]);
+  end
+
+  if (EJECT) begin : g_check_eject
+    a_take_channel: assert property (@(posedge clk) disable iff (!rst_n)
+      take[NUM_VC-1:NUM_OUT] == '0);
   end
 
 endmodule

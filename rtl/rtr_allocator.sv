@@ -13,7 +13,7 @@ module rtr_allocator
   input  logic [5:0][3:0]  req_port [9],
   input  logic [5:0][3:0]  req_escape_port [9],
   input  logic [5:0]       credit_pulse [9],
-  input  logic             eject_free,
+  input  logic [1:0]       eject_free,
   output logic             grant_valid [9],
   output logic [2:0]       grant_vc [9],
   output logic [2:0]       grant_out_vc [9],
@@ -45,56 +45,23 @@ module rtr_allocator
   logic [NUM_PORT-1:0]    granted;
   logic [NUM_VC-1:0]      take [NUM_PORT];
   logic [NUM_PORT-1:0]    take_tail;
-  logic [EJECT_DEPTH-1:0] eject_count;
-  logic                   eject_owned;
-  logic                   eject_taken;
-  logic                   eject_taken_tail;
-  logic [EJECT_DEPTH-1:0] eject_count_now;
-  logic                   eject_owned_now;
-  logic                   eject_ready;
-  logic                   eject_take;
+  logic [NUM_VC-1:0]      output_pulse [NUM_PORT];
   logic [NUM_PORT-1:0]    select_next [NUM_PORT];
 
-  // ejection channel
-  // Port 0 has one channel, kept like a link VC with its update one edge late. A freed
-  // entry is counted at the edge that ends its cycle, because eject_free may follow
-  // local_out_ready.
-  assign eject_count_now = eject_count >> eject_taken;
-  assign eject_owned_now = eject_taken ? !eject_taken_tail : eject_owned;
-  assign eject_ready = eject_count_now[0];
-  assign class_free[0] = eject_ready && !eject_owned_now;
-  assign escape_free[0] = eject_ready && !eject_owned_now;
-  assign credit_ready[0] = {{(NUM_VC - 1){1'b0}}, eject_ready};
-  assign lowest_vc[0] = '0;
-  assign lowest_vc_onehot[0] = NUM_VC'(1);
+  // output VCs and ejection channels
+  assign output_pulse[0] = NUM_VC'(eject_free);
 
-  // probes and replies take neither a count nor the channel
-  always_comb begin
-    eject_take = 1'b0;
-    for (int i = 0; i < NUM_PORT; i++)
-      eject_take = eject_take | (port_grant[0][i] && !win_probe[i]);
+  for (genvar o = 1; o < NUM_PORT; o++) begin : g_pulse
+    assign output_pulse[o] = credit_pulse[o];
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      eject_count <= '1;
-      eject_owned <= 1'b0;
-      eject_taken <= 1'b0;
-      eject_taken_tail <= 1'b0;
-    end else begin
-      eject_count <= eject_free ? {eject_count_now[EJECT_DEPTH-2:0], 1'b1} : eject_count_now;
-      eject_owned <= eject_owned_now;
-      eject_taken <= eject_take;
-      eject_taken_tail <= take_tail[0];
-    end
-  end
-
-  // link output VCs
-  for (genvar o = 1; o < NUM_PORT; o++) begin : g_output
-    rtr_alloc_output u_output (
+  for (genvar o = 0; o < NUM_PORT; o++) begin : g_output
+    rtr_alloc_output #(
+      .EJECT(o == 0)
+    ) u_output (
       .clk(clk),
       .rst_n(rst_n),
-      .credit_pulse(credit_pulse[o]),
+      .credit_pulse(output_pulse[o]),
       .take(take[o]),
       .take_tail(take_tail[o]),
       .class_free(class_free[o]),
@@ -170,12 +137,13 @@ module rtr_allocator
   end
 
   // collect the VC taken at each output
+  // Probes and replies for port 0 take neither a channel nor a count.
   always_comb begin
     for (int o = 0; o < NUM_PORT; o++) begin
       take[o] = '0;
       take_tail[o] = 1'b0;
       for (int i = 0; i < NUM_PORT; i++) begin
-        if (port_grant[o][i]) begin
+        if (port_grant[o][i] && !(o == 0 && win_probe[i])) begin
           take[o] = take[o] | win_fixed_vc[i];
           take_tail[o] = take_tail[o] | win_tail[i];
           if (win_class[i])
@@ -279,7 +247,7 @@ module rtr_allocator
       && owner_port[win_port[i]][win_out_vc[i]] == PORT_W'(i)
       && owner_vc[win_port[i]][win_out_vc[i]] == win_vc[i]));
     a_local_channel: assert property (@(posedge clk) disable iff (!rst_n)
-      !granted[i] || win_port[i] != PORT_LOCAL || win_out_vc[i] == '0);
+      !granted[i] || win_port[i] != PORT_LOCAL || win_probe[i] || win_out_vc[i] < VC_W'(2));
   end
 
   for (genvar o = 0; o < NUM_PORT; o++) begin : g_check_output
@@ -288,14 +256,5 @@ module rtr_allocator
     a_one_select: assert property (@(posedge clk) disable iff (!rst_n)
       (xbar_select[o] & (xbar_select[o] - NUM_PORT'(1))) == '0);
   end
-
-  a_eject_code: assert property (@(posedge clk) disable iff (!rst_n)
-    (eject_count & (eject_count + EJECT_DEPTH'(1))) == '0);
-  a_eject_below_depth: assert property (@(posedge clk) disable iff (!rst_n)
-    !eject_free || !eject_count_now[EJECT_DEPTH-1]);
-  a_eject_above_zero: assert property (@(posedge clk) disable iff (!rst_n)
-    !eject_taken || eject_count[0]);
-  a_eject_credit: assert property (@(posedge clk) disable iff (!rst_n)
-    !eject_take || eject_ready);
 
 endmodule

@@ -49,6 +49,14 @@ module rtr_inject
   logic                packet_open;
   logic                packet_lane;
   logic                next_lane;
+  logic [6:0]          lane_flits [2];
+  logic [6:0]          lane_flits_kept [2];
+  logic [6:0]          lane_flits_added [2];
+  logic [6:0]          lane_flits_next [2];
+  logic                prefer_b;
+  logic                prefer_b_kept;
+  logic                prefer_b_added;
+  logic                prefer_b_next;
   logic                input_valid;
   logic                input_lane;
   logic [FLIT_W-1:0]   input_flit;
@@ -111,14 +119,15 @@ module rtr_inject
   logic [NUM_CLASS-1:0] drawn_select;
 
   // take a local flit
-  // A flit continues the open packet, and a new packet goes to the other lane.
+  // A flit continues the open packet, and a new packet goes to the lane that holds fewer
+  // flits, lane A on a tie.
   assign accept = local_in_valid && local_in_ready;
-  assign next_lane = packet_open ? packet_lane : !packet_lane;
+  assign next_lane = packet_open ? packet_lane : prefer_b;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       packet_open <= 1'b0;
-      packet_lane <= LANE_B;
+      packet_lane <= LANE_A;
       input_valid <= 1'b0;
       input_lane <= LANE_A;
     end else begin
@@ -137,6 +146,32 @@ module rtr_inject
       input_flit <= {local_in_flit[FLIT_W-1:SB_REPLY_BIT+1], 2'b00, local_in_flit[SB_PROBE_BIT-1:0]};
   end
 
+  // count the flits of each lane
+  // The count covers the local input register, the half, a read in flight and the
+  // prefetch. Both outcomes of the next edge are compared ahead, so local_in_valid only
+  // selects between them, and the choice is registered for the next packet.
+  for (genvar l = 0; l < 2; l++) begin : g_lane_flits
+    assign lane_flits_kept[l] = lane_flits[l] - 7'(lane_pop[l]);
+    assign lane_flits_added[l] = lane_flits_kept[l] + 7'(next_lane == 1'(l));
+    assign lane_flits_next[l] = accept ? lane_flits_added[l] : lane_flits_kept[l];
+  end
+
+  assign prefer_b_kept = lane_flits_kept[LANE_B] < lane_flits_kept[LANE_A];
+  assign prefer_b_added = lane_flits_added[LANE_B] < lane_flits_added[LANE_A];
+  assign prefer_b_next = accept ? prefer_b_added : prefer_b_kept;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_flits[LANE_A] <= '0;
+      lane_flits[LANE_B] <= '0;
+      prefer_b <= 1'b0;
+    end else begin
+      lane_flits[LANE_A] <= lane_flits_next[LANE_A];
+      lane_flits[LANE_B] <= lane_flits_next[LANE_B];
+      prefer_b <= prefer_b_next;
+    end
+  end
+
   // raise ready when the lane of the next flit has room
   always_comb begin
     logic packet_open_next;
@@ -144,7 +179,7 @@ module rtr_inject
     logic lane_after;
     packet_open_next = accept ? !local_in_flit[SB_TYPE_LSB+1] : packet_open;
     packet_lane_next = accept ? next_lane : packet_lane;
-    lane_after = packet_open_next ? packet_lane_next : !packet_lane_next;
+    lane_after = packet_open_next ? packet_lane_next : prefer_b_next;
     ready_next = init_done && lane_room_next[lane_after];
   end
 

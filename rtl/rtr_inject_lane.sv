@@ -86,6 +86,7 @@ module rtr_inject_lane
 
   // draw bookkeeping
   logic               full_next;
+  logic               input_head_waiting;
   logic               weight_pending;
   index_t             weight_entry;
   logic               pin_pending;
@@ -243,9 +244,11 @@ module rtr_inject_lane
 
   // allow a read from the pins for a flit that will bypass
   // A flit taken now bypasses at the next edge when this holds, whatever that edge pops. A read of the half in
-  // flight also closes it, because that flit may be an older head, and heads of one lane draw in order.
+  // flight also closes it, because that flit may be an older head, and heads of one lane draw in order. So does
+  // a head in the input register that had no read from the pins, since it reads from the prefetch next.
   assign full_next = ({1'b0, held_after_pop} + {2'b00, fill}) == 3'd3;
-  assign bypass_open = half_empty && !read_inflight && !write_en && !full_next;
+  assign input_head_waiting = input_valid && is_head(input_entry[FLIT_W-1:0]) && !pin_pending;
+  assign bypass_open = half_empty && !read_inflight && !write_en && !full_next && !input_head_waiting;
 
   // follow each read to its draw
   // Weights read from the pins belong to the head in the input register, which fills the tail entry now.
