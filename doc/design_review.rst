@@ -145,7 +145,7 @@ column says what the specification now does, or why nothing was changed yet.
    * - DR-19
      - Strict lane alternation with packets of 6, 1, 6, 1 flits gives the local port 0.70 flit per cycle.
      - high
-     - PENDING
+     - Each new packet goes to the lane that holds fewer flits.
      - ``permutation``
    * - DR-20
      - Drawing the class only at the lane front makes single-flit local packets at one per cycle reach 0.5 flit per cycle.
@@ -155,22 +155,22 @@ column says what the specification now does, or why nothing was changed yet.
    * - DR-21
      - One ejection channel held from head to tail by a packet whose later flits wait for upstream credits caps the local output near 0.8 flit per cycle for long packets.
      - high
-     - PENDING
+     - Port 0 has two ejection channels of 8 entries, and ``local_out`` interleaves them in arrival order with the channel in the ``vc`` field.
      - ``permutation``
    * - DR-22
      - Weights of 4,096 minus the estimate hardly steer (estimates of 100, 60, 120 and 120 give shares of 24 to 27%), and the fallback of the draw gives the largest weight the whole remainder.
      - medium
-     - PENDING
+     - Not fixed. The weight rule and the draw stand as specified, and the steering they give is weak. A weight relative to the group's best estimate and a draw scaled to the weight sum are the candidate fix, which changes the load balancer and the injection draw.
      - ``probe``
    * - DR-23
      - APB reads of ``WEIGHT`` and ``ESTIMATE`` can wait without bound under full local load or a short probe interval.
      - medium
-     - PENDING
+     - Not fixed. Read-back waits for a free cycle of the macro port, so it can be held off while the port is busy in every cycle. A bound on the wait would stall a draw or a reply, which the specification does not allow yet.
      - ``apb``
    * - DR-24
      - A detour to a destination in the same column steps sideways and straight back, so it gives no new path.
      - medium
-     - PENDING
+     - Not fixed. A detour for a destination in the same column gives no new path. Routing the class output along the escape direction's dimension first after the detour hop is the candidate fix.
      - ``routing``
    * - DR-25
      - A reset of one router and its partners left cut packets and stale credits one link further out.
@@ -185,17 +185,17 @@ column says what the specification now does, or why nothing was changed yet.
    * - DR-27
      - Probes start after reset with every target at (0,0), before software has configured the fabric.
      - medium
-     - PENDING
+     - Not fixed. The reset value of ``PROBE_INTERVAL`` (1,024) is the plan's. The integration notes tell you to write 0 before the fabric is configured.
      - ``idle``
    * - DR-28
      - ``CLASS_ENABLE`` takes effect only at a group's next update.
      - low
-     - PENDING
+     - Not fixed. Masking the weights with ``CLASS_ENABLE`` at the draw is the candidate fix.
      - ``probe``
    * - DR-29
      - A reply kept its probe's ``detoured`` bit, so a detour's round trip counted only one detour.
      - low
-     - PENDING
+     - The turnaround clears ``detoured`` in the reply.
      - ``probe``
    * - DR-30
      - An ``EXPRESS_SPAN`` smaller than the wired span sends express packets back and forth.

@@ -25,7 +25,7 @@ port                            dir   width  description
 ``local_in_flit``               in    144    flit from the compute cluster
 ``local_in_valid``              in    1      flit valid
 ``local_in_ready``              out   1      the router takes the flit at this edge
-``local_out_flit``              out   144    flit to the compute cluster
+``local_out_flit``              out   144    flit to the compute cluster, ``vc`` = ejection channel
 ``local_out_valid``             out   1      flit valid
 ``local_out_ready``             in    1      the cluster takes the flit at this edge
 ``pclk``                        in    1      APB clock, 100 MHz, asynchronous
@@ -48,7 +48,9 @@ D is one of ``n``, ``e``, ``s`` and ``w``. Transfers follow the rules of the
 specification's sections on flits and links. A ``local_in`` transfer takes
 place at an edge where ``local_in_valid`` and ``local_in_ready`` are both high,
 and a ``local_out`` transfer likewise. ``local_out_valid`` stays high and
-``local_out_flit`` stable until the transfer. ``local_in_ready`` may fall
+``local_out_flit`` stable until the transfer. Up to two packets can be interleaved on
+``local_out``. Their flits carry the ejection channel (0 or 1) in the ``vc``
+field, and the flits of one channel form whole packets in order. ``local_in_ready`` may fall
 without a transfer.
 
 A register access completes in its fourth access cycle (three wait states).

@@ -245,8 +245,7 @@ and only when a grant is registered.
 
 Port 0 as an output has two channels, each an ejection buffer of 8 entries.
 A channel's count of free entries stands in for credits, and its owner holds it
-from head to tail, so two packets can arrive interleaved while each leaves
-``local_out`` whole. With one channel, a packet longer than ``VC_DEPTH`` flits
+from head to tail, so two packets can be in flight to the local port at once. With one channel, a packet longer than ``VC_DEPTH`` flits
 from one input VC would hold port 0 while its last flits wait for upstream
 credits, and no other packet could use the port. A head on the escape VC whose escape output is port 0
 may take either channel, because port 0 closes no cycle. Probes and replies for
@@ -342,9 +341,12 @@ Ejection
 
 Flits for port 0 that are not probes or replies enter the ejection buffer of
 their channel (the ``vc`` field, 0 or 1, carries the channel through the
-crossbar) and leave through ``local_out``, valid/ready. ``local_out`` sends one
-packet whole, then the packet whose head arrived next, and clears the ``vc``
-field. A stalled
+crossbar) and leave through ``local_out``, valid/ready. ``local_out`` sends the flits of
+both channels in the order they arrived, and its ``vc`` field names the channel
+(0 or 1), so that the cluster can tell two interleaved packets apart. Flits of
+one channel always form whole packets in order. Sending each packet whole would
+make ``local_out`` wait for flits that arrive every other cycle while the other
+channel's buffer fills, which held port 0 at 0.99 flit per cycle. A stalled
 ``local_out_ready`` never drops a flit, because the allocator counts the free
 entries. A flit whose grant is registered at edge *n* appears on ``local_out``
 after edge *n*\ +2 when the buffer is empty. ``eject_free`` pulses in the cycle
