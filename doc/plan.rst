@@ -243,7 +243,7 @@ may take a free VC 1 to 5 at the class output or VC 0 at the escape output.
 Each stage's round-robin pointer moves to the requester after the one granted,
 and only when a grant is registered.
 
-Port 0 as an output has two channels, each an ejection buffer of 8 entries.
+Port 0 as an output has two channels of 8 ejection entries each.
 A channel's count of free entries stands in for credits, and its owner holds it
 from head to tail, so two packets can be in flight to the local port at once. With one channel, a packet longer than ``VC_DEPTH`` flits
 from one input VC would hold port 0 while its last flits wait for upstream
@@ -339,14 +339,17 @@ edge stage
 Ejection
 ~~~~~~~~
 
-Flits for port 0 that are not probes or replies enter the ejection buffer of
-their channel (the ``vc`` field, 0 or 1, carries the channel through the
-crossbar) and leave through ``local_out``, valid/ready. ``local_out`` sends the flits of
+Flits for port 0 that are not probes or replies enter the ejection buffer (the
+``vc`` field, 0 or 1, carries their channel through the crossbar) and leave through ``local_out``, valid/ready. ``local_out`` sends the flits of
 both channels in the order they arrived, and its ``vc`` field names the channel
 (0 or 1), so that the cluster can tell two interleaved packets apart. Flits of
 one channel always form whole packets in order. Sending each packet whole would
 make ``local_out`` wait for flits that arrive every other cycle while the other
-channel's buffer fills, which held port 0 at 0.99 flit per cycle. A stalled
+channel's buffer fills, which held port 0 at 0.99 flit per cycle. The two channels share one
+ejection buffer of 16 entries, kept in arrival order. The allocator's count for
+each channel keeps that channel to 8 entries, so the buffer never overflows.
+The ejection register keeps bit 130 of ``vc`` and clears bits 132:131, so the
+load balancer also sees the channel. A stalled
 ``local_out_ready`` never drops a flit, because the allocator counts the free
 entries. A flit whose grant is registered at edge *n* appears on ``local_out``
 after edge *n*\ +2 when the buffer is empty. ``eject_free`` pulses in the cycle
