@@ -14,7 +14,7 @@ CHECK_ENV = CHECK_TILE_CONFIG=flow/port_tile/config.mk CHECK_TOP_CONFIG=flow/tun
 .PHONY: check-floorplan check-floorplan-selftest
 check-floorplan:
 	@mkdir -p $(CHECK_DIR)
-	@{ $(CHECK_ENV) CHECK_TILE_DB=$(CHECK_TILE_DB) CHECK_TOP_DB=$(CHECK_TOP_DB) \
+	@{ $(CHECK_ENV) CHECK_PENDING=signoff/pending CHECK_TILE_DB=$(CHECK_TILE_DB) CHECK_TOP_DB=$(CHECK_TOP_DB) \
 	  openroad -exit -no_init -no_splash -threads 2 scripts/check_floorplan.tcl; \
 	  echo $$? > $(CHECK_DIR)/check.status; } 2>&1 | tee $(CHECK_DIR)/check.log
 	@exit $$(cat $(CHECK_DIR)/check.status)

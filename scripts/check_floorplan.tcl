@@ -2,23 +2,51 @@
 
 set passed 0
 set failed 0
+set open 0
+
+# read the known misses
+# A row of signoff/pending whose key starts with floorplan_ names one item, with
+# spaces as underscores. A listed item that fails is counted as open, and a listed
+# item that passes fails, so that a stale row is removed.
+set pending {}
+if { [info exists ::env(CHECK_PENDING)] && $::env(CHECK_PENDING) ne "" } {
+  set pending_file [open $::env(CHECK_PENDING)]
+  foreach line [split [read $pending_file] "\n"] {
+    if { [regexp {^(floorplan_\S+)\s+(.*)$} $line -> key reason] } {
+      dict set pending $key $reason
+    }
+  }
+  close $pending_file
+}
 
 # print one item and count it
 # The body runs at global level and ends with a verdict. An error in it, such as a
 # database that can't be read, fails the item.
 proc check { item body } {
-  global passed failed
+  global passed failed open pending
   if { [catch { uplevel #0 $body } outcome] } {
     set outcome [list FAIL $outcome]
   }
   lassign $outcome verdict figure
+  set key "floorplan_[string map {{ } _} $item]"
+  regsub -all { +,} [string trim $figure] , figure
+  if { [dict exists $pending $key] } {
+    if { $verdict eq "PASS" } {
+      set verdict FAIL
+      set figure "$figure (listed in the pending file as $key, but it passes)"
+    } else {
+      set verdict OPEN
+      set figure "$figure (pending: [dict get $pending $key])"
+    }
+  }
   if { $verdict eq "PASS" } {
     incr passed
+  } elseif { $verdict eq "OPEN" } {
+    incr open
   } else {
     set verdict FAIL
     incr failed
   }
-  regsub -all { +,} [string trim $figure] , figure
   puts "$verdict $item: $figure"
   flush stdout
 }
@@ -465,8 +493,8 @@ if { "tile" in $levels } {
       "[llength $unplaced] of [llength [standard_cells $block]] cells unplaced [sample $unplaced]"
   }
 
-  # The outline is sized for the scan-inserted tile at 58%. The figure with every flop
-  # swapped for its scan twin is printed beside the placed one.
+  # Judge the figure with every flop swapped for its scan twin, because the outline is
+  # sized for the scan-inserted tile at 58% and scan is inserted after placement.
   check "tile utilization" {
     set block [block_of tile]
     set cell_area 0.0
@@ -491,9 +519,9 @@ if { "tile" in $levels } {
     }
     set with_scan [expr {100.0 * $scan_area / $core_area}]
 
-    verdict [expr {$utilization >= 55.0 && $utilization <= 62.0}] [format \
-      "%.1f%% of the core (%.1f of %.1f um2), target 58%%, accepted from 55 to 62%% at placement, %.1f%% with scan flops" \
-      $utilization $cell_area $core_area $with_scan]
+    verdict [expr {$with_scan >= 55.0 && $with_scan <= 62.0}] [format \
+      "%.1f%% of the core with scan flops (%.1f of %.1f um2 placed, %.1f%%), target 58%%, accepted from 55 to 62%%" \
+      $with_scan $cell_area $core_area $utilization]
   }
 
   check "tile outline" {
@@ -938,5 +966,6 @@ if { "top" in $levels } {
   }
 }
 
+puts "open items: $open"
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0 || $passed == 0}]

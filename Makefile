@@ -1,0 +1,20 @@
+# Tunja-RTR build
+
+SIGNOFF ?= signoff
+PYTHON ?= python3
+
+.PHONY: all bench verify early check signoff model clean
+
+all: bench
+
+# Run the testbench and the design rules on the RTL
+bench:
+	$(SIGNOFF) run signoff/tunja_rtr.toml --only lock,design,bench
+
+# Add mutants and coverage to the bench runs
+verify:
+	$(SIGNOFF) run signoff/tunja_rtr.toml --only lock,design,bench,mutants,coverage
+
+include flow/flow.mk
+include model/model.mk
+include scripts/check_floorplan.mk
