@@ -1,0 +1,41 @@
+# Block views for one corner
+
+# load the views of this corner alone
+# One corner a session: with two loaded, the fast view gets the slow clock to output.
+read_db $::env(FLOW_ODB)
+set corner $::env(FLOW_CORNER)
+set corner_libs [dict create slow SLOW_LIB_FILES fast FAST_LIB_FILES typical TC_NLDM_LIB_FILES]
+foreach lib $::env([dict get $corner_libs $corner]) {
+  read_liberty $lib
+}
+
+# drop the driving cells from the constraints
+# write_timing_model adds the clock port's driver to every arc, so the views are written
+# without set_driving_cell.
+set sdc_in [open $::env(FLOW_SDC_FILE)]
+set sdc_text [read $sdc_in]
+close $sdc_in
+set sdc_file $::env(FLOW_OUT)/abstract_$corner.sdc
+set sdc_out [open $sdc_file w]
+foreach line [split $sdc_text "\n"] {
+  if { ![string match "set_driving_cell *" [string trim $line]] } {
+    puts $sdc_out $line
+  }
+}
+close $sdc_out
+read_sdc $sdc_file
+
+# estimate wires
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+# write the timing view
+set design [[ord::get_db_block] getName]
+puts "flow: writing $design view at the $corner corner"
+write_timing_model -library_name ${design}_$corner $::env(FLOW_OUT)/${design}_$corner.lib
+
+# write the layout view once
+if { $corner eq "slow" } {
+  write_abstract_lef -bloat_occupied_layers $::env(FLOW_OUT)/$design.lef
+}

@@ -1,0 +1,80 @@
+# Placed timing at the slow corner
+
+# load the placed design with the slow views only
+read_db $::env(FLOW_ODB)
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty $lib
+}
+read_sdc $::env(FLOW_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# report slack
+puts "flow: slack at SS after placement"
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -digits 1
+report_check_types -max_slew -max_capacitance -violators
+
+# report the crossbar cycle from tile to tile
+# The worst path may start at the crossbar select, so the switch registers get a
+# report of their own.
+set tile_inputs [get_pins -quiet {u_tile_*/xbar_flit*}]
+if { [llength $tile_inputs] > 0 } {
+  puts "flow: crossbar paths into the tiles"
+  report_checks -path_delay max -to $tile_inputs -fields {fanout cap slew} -digits 1
+  set crossbar_path [lindex [find_timing_paths -path_delay max -to $tile_inputs] 0]
+  puts [format "flow: result crossbar_wns_ps %.1f" [get_property $crossbar_path slack]]
+
+  puts "flow: crossbar paths from switch register to output register"
+  set switch_outputs [get_pins {u_tile_*/switch_flit*}]
+  report_checks -path_delay max -through $switch_outputs -to $tile_inputs \
+    -fields {fanout cap slew} -digits 1
+  set switch_path [lindex [find_timing_paths -path_delay max -through $switch_outputs \
+    -to $tile_inputs] 0]
+  puts [format "flow: result tile_to_tile_wns_ps %.1f" [get_property $switch_path slack]]
+}
+
+# count cells by kind
+set block [ord::get_db_block]
+set cells 0
+set area 0.0
+set slvt 0
+set flops 0
+set gated 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$master getType] ne "CORE" } {
+    continue
+  }
+  set name [$master getName]
+  incr cells
+  set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] \
+    * [ord::dbu_to_microns [$master getHeight]]}]
+  if { [string match *_SL $name] } {
+    incr slvt
+  }
+  if { [string match DFF* $name] || [string match SDF* $name] } {
+    incr flops
+    set clock_net [[$inst findITerm CLK] getNet]
+    foreach driver [$clock_net getITerms] {
+      set driver_name [[[$driver getInst] getMaster] getName]
+      if { [$driver isOutputSignal] && [string match ICG* $driver_name] } {
+        incr gated
+      }
+    }
+  }
+}
+
+# print the figures for the run table
+set wns [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+set tns [sta::total_negative_slack_cmd max]
+puts [format "flow: result cells %d area_um2 %.1f slvt_pct %.1f flops %d gated_pct %.1f" \
+  $cells $area [expr {100.0 * $slvt / max($cells, 1)}] $flops [expr {100.0 * $gated / max($flops, 1)}]]
+puts [format "flow: result wns_ps %.1f tns_ps %.1f hold_ps %.1f" \
+  [sta::time_sta_ui $wns] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold]]

@@ -1,0 +1,46 @@
+# Port tile flow settings
+
+export DESIGN_NAME = port_tile
+export DESIGN_NICKNAME = port_tile
+export PLATFORM = asap7
+
+# design
+export VERILOG_FILES = $(TILE_RTL)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/port_tile.func.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/common/synth.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export CORNER = WC
+
+# Vt flavours
+# LVT comes first, so flops and clock buffers are LVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# floorplan
+# The outline follows from the synthesized area in floorplan.tcl.
+export TILE_UTILIZATION = 58
+export TILE_ASPECT = 0.784
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/port_tile/floorplan.tcl
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/port_tile/pins.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/port_tile/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export PLACE_DENSITY = 0.68
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export HOLD_SLACK_MARGIN = 15
+export SKIP_REPORT_METRICS = 0

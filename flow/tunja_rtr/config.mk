@@ -1,0 +1,57 @@
+# Tunja-RTR top flow settings
+
+export DESIGN_NAME = tunja_rtr
+export DESIGN_NICKNAME = tunja_rtr
+export PLATFORM = asap7
+
+# design
+export VERILOG_FILES = $(TOP_RTL)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/tunja_rtr.func.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# hard tiles and register files
+REGISTER_FILES = fakeregfile_64x64 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach name,$(REGISTER_FILES),$(PLATFORM_DIR)/lef/$(name).lef) \
+	$(TILE_VIEWS)/port_tile.lef
+export ADDITIONAL_LIBS = $(foreach name,$(REGISTER_FILES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib) \
+	$(TILE_VIEWS)/port_tile_slow.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/common/synth.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export CORNER = WC
+
+# Vt flavours
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# corners
+# The register files have a typical view only, so it stands in at both corners.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) \
+	$(foreach name,$(REGISTER_FILES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib) $(TILE_VIEWS)/port_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
+	$(foreach name,$(REGISTER_FILES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib) $(TILE_VIEWS)/port_tile_fast.lib
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/tunja_rtr/floorplan.tcl
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/tunja_rtr/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/tunja_rtr/macros.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/tunja_rtr/pdn.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+# Routability-driven placement diverged (GPL-0305) with the die pins fixed, so the
+# placer runs on wire length and timing alone.
+export GPL_ROUTABILITY_DRIVEN = 0
+export TNS_END_PERCENT = 100
+export HOLD_SLACK_MARGIN = 15

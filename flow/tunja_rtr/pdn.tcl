@@ -1,0 +1,44 @@
+# Top power grid
+
+# supply nets
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails and straps of the top's own cells
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# M7 straps over the whole die
+# A VDD and a VSS strap every 10.8 um cross each pair of the tiles' M6 supply pins.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+
+# bump straps
+# Bumps stand on a 50 um grid, VDD and VSS alternating like a chequerboard, so every bump
+# row and column has an M8 or M9 strap of each net, 4 um apart, under its pads.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch 50 -offset 21.12
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 50 -offset 21.12
+
+# vias
+# The M6 to M7 and M8 to M9 cuts are spread to the deck's via spacing.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# tiles
+# Each tile's supply pins are its M6 straps. The top's M7 straps land on them.
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells port_tile
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+
+# register files
+# Their supply pins are M4 bars across the macro. The top's M5 straps land on them.
+define_pdn_grid -name register_files -voltage_domains CORE -macro \
+  -cells {fakeregfile_64x64 fakeregfile_128x64} -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid register_files -layers {M4 M5}

@@ -1,0 +1,35 @@
+# Die pins
+
+source [file join [file dirname [info script]] layout.tcl]
+source [file join [file dirname [info script]] .. common pins.tcl]
+
+# list the six ports of a link, receive side first
+proc link_ports { link } {
+  level_ports [list ${link}_rx_flit* ${link}_rx_valid ${link}_rx_credit* \
+    ${link}_tx_credit* ${link}_tx_valid ${link}_tx_flit*]
+}
+
+set column_1 [lindex $column_x 1]
+set column_2 [lindex $column_x 2]
+set centre [expr {$die_width / 2}]
+
+# north links, over column 1
+spread_pins [concat [link_ports mesh_n] [link_ports express_n]] north \
+  $column_1 [expr {$column_1 + $tile_width}] {M7 M5}
+
+# local port, APB, resets and test, west half of the south edge
+# The clock pin stands alone at the centre line.
+set west_ports [level_ports {local_in_* local_out_* pclk presetn apb_* rst_n scan_en test_mode
+  scan_in* scan_out*}]
+spread_pins $west_ports south 4.0 [expr {$centre - 2.0}] {M7 M5}
+spread_pins clk south [expr {$centre - 0.5}] [expr {$centre + 0.5}] M7
+
+# south links, from the centre line to the east side of column 2
+spread_pins [concat [link_ports mesh_s] [link_ports express_s]] south \
+  [expr {$centre + 2.0}] [expr {$column_2 + $tile_width}] {M7 M5}
+
+# east and west links, at the height of the band
+spread_pins [concat [link_ports mesh_e] [link_ports express_e]] east $band_bottom $band_top {M4 M6}
+spread_pins [concat [link_ports mesh_w] [link_ports express_w]] west $band_bottom $band_top {M4 M6}
+
+check_pins_placed

@@ -1,0 +1,6 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+port_tile_place_1,port_tile,place,-2.2,-5.5,3.3,0.10,-,2292
+tunja_rtr_place_1,tunja_rtr,place (failed in detailed placement),-,-,-,-,-,-
+port_tile_place_2,port_tile,place,-1.9,-5.5,3.2,0.10,-,2606
+tunja_rtr_place_2,tunja_rtr,place (die pins moved by the flow),-5.5,-78.6,20.0,0.10,-,6349
+port_tile_place_3,port_tile,place,-2.5,-9.8,3.1,0.10,-,2606
