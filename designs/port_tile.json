@@ -66,8 +66,7 @@
  "flow": {
   "config": "flow/port_tile/config.mk",
   "sdc": [
-   "constraints/port_tile.func.sdc",
-   "constraints/port_tile.shift.sdc"
+   "constraints/port_tile.func.sdc"
   ]
  },
  "inc": [],

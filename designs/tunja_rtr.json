@@ -89,8 +89,7 @@
  "flow": {
   "config": "flow/tunja_rtr/config.mk",
   "sdc": [
-   "constraints/tunja_rtr.func.sdc",
-   "constraints/tunja_rtr.shift.sdc"
+   "constraints/tunja_rtr.func.sdc"
   ]
  },
  "inc": [],

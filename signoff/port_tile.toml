@@ -27,3 +27,72 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+[[timing.port]]
+name = "rx_*"
+modes = ["func"]
+input_ns = [0.0, 0.700]
+output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = "tx_*"
+modes = ["func"]
+input_ns = [0.0, 0.700]
+output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = "switch_flit*"
+modes = ["func"]
+output_ns = [0.0, 0.880]
+
+[[timing.port]]
+name = "xbar_*"
+modes = ["func"]
+input_ns = [0.0, 0.900]
+
+[[timing.port]]
+name = "req_*"
+modes = ["func"]
+output_ns = [0.0, 0.880]
+
+[[timing.port]]
+name = "credit_pulse*"
+modes = ["func"]
+output_ns = [0.0, 0.880]
+
+[[timing.port]]
+name = "grant_*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "cg_root_en*"
+modes = ["func"]
+input_ns = [0.0, 0.150]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.700]
+output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
