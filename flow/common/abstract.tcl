@@ -9,16 +9,21 @@ foreach lib $::env([dict get $corner_libs $corner]) {
   read_liberty $lib
 }
 
-# drop the driving cells from the constraints
-# write_timing_model adds the clock port's driver to every arc, so the views are written
-# without set_driving_cell.
+# keep only the clocks, derates and case analysis
+# write_timing_model adds the clock port's driver to every arc and folds the port delays
+# into the output arcs (a switch_flit arc came out at -759 ps), so the views are written
+# without the port environment and the port budgets.
 set sdc_in [open $::env(FLOW_SDC_FILE)]
 set sdc_text [read $sdc_in]
 close $sdc_in
 set sdc_file $::env(FLOW_OUT)/abstract_$corner.sdc
 set sdc_out [open $sdc_file w]
+set port_commands {set_driving_cell set_load set_input_delay set_output_delay
+  set_clock_uncertainty}
 foreach line [split $sdc_text "\n"] {
-  if { ![string match "set_driving_cell *" [string trim $line]] } {
+  set command ""
+  regexp {^\s*(\S+)} $line -> command
+  if { $command ni $port_commands } {
     puts $sdc_out $line
   }
 }
