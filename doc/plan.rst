@@ -555,10 +555,9 @@ typical one and the derate does not cover it.
 Floorplan
 ---------
 
-The die is about 410 x 206 um. Tiles stand in two rows of four, the north row
+The die is about 398 x 203 um. Tiles stand in two rows of four, the north row
 in R0 and the south row mirrored about the x axis (MX). A tile is never
-rotated. Tiles are about 88 x 69 um, which gives 58% utilization for about
-3,500 um2 of cells. Channels between tiles in a row are 10 um.
+rotated. Channels between tiles in a row are 10 um.
 
 ========== =========== =========== =========== ===========
 row        column 0    column 1    column 2    column 3
@@ -583,6 +582,21 @@ and its trunk rises through the channel between columns 1 and 2 to the band.
 A 20 x 20 um keep-out at the south-east corner holds the fuse bank: no cells and
 no routing on M1 to M7. A 24 um column east of the tiles keeps every tile clear
 of it, and the east links cross that column in the band.
+
+Tile size
+~~~~~~~~~
+
+``VC_DEPTH`` sets the tile's size. At the first synthesis, a depth of 5 gave
+12,382 cells (5,049 flip-flops), well under the planned 22,000, so the depth
+was set to 6, the largest that the requirements accept. The tile then has about
+13,800 placed cells, of which 5,943 are flip-flops.
+
+The outline is sized for the finished tile at 58% utilization: the
+synthesized area (2,538 um2), plus the area that scan flip-flops add when they
+replace the plain ones (433 um2), plus 5% for the clock tree, hold buffers and
+taps, which gives 3,120 um2. At the plan's aspect ratio that is a core of 82.8
+x 65.3 um and a tile of 85.0 x 67.5 um. The die follows from two rows of tiles,
+the band and the 24 um column: 398.0 x 203.0 um.
 
 Band height
 ~~~~~~~~~~~
@@ -617,7 +631,16 @@ crossbar, tile pin through the top to tile pin     450 ps
 crossbar, tile pin to output register with setup   100 ps
 clock uncertainty, skew and OCV                    180 ps
 margin                                             150 ps
+grant pins of a tile, from the band centre         arrive by 300 ps
+root gate enable pins of a tile                    arrive by 150 ps
+request and credit registers to tile pin           120 ps
+configuration pins of a tile                       arrive by 400 ps
+reset pin of a tile                                arrives by 600 ps
 ================================================== ============
+
+The tile budgets exclude clock uncertainty. The tile's own 30 ps of setup
+uncertainty is taken from them again, so a switch register has 90 ps to its
+pin.
 
 Tile budgets count from the mean clock arrival at the tile's registers. The
 tile's ``rx`` inputs arrive at 700 ps, and its ``tx`` outputs must reach the
