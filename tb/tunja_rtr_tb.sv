@@ -26,6 +26,7 @@ module tunja_rtr_tb;
   localparam int PIN_EXPRESS = 2;
   localparam int PIN_DETOUR_A = 3;
   localparam int PIN_DETOUR_B = 4;
+  localparam int HOTSPOT_WINDOW = 400;
 
   real period_ns;
   real pclk_ns;
@@ -266,6 +267,16 @@ module tunja_rtr_tb;
     endcase
   endfunction
 
+  // Every access outside the macros completes in its fourth access cycle
+  function automatic void check_length(bit write, logic [11:0] address);
+    bit macro;
+    macro = !write && address >= REG_ESTIMATE && address < 12'ha00;
+    if (!macro && u_apb.last_cycles != 5) begin
+      board.fail($sformatf("APB %s of %h took %0d pclk cycles, 5 expected", write ? "write" : "read",
+                           address, u_apb.last_cycles));
+    end
+  endfunction
+
   task automatic reg_write(logic [11:0] address, logic [31:0] data);
     logic [31:0] unused;
     int status;
@@ -273,6 +284,7 @@ module tunja_rtr_tb;
     if (status != 0) begin
       board.fail($sformatf("APB write of %h to %h ended with status %0d", data, address, status));
     end else begin
+      check_length(1, address);
       shadow_write(address, data);
     end
   endtask
@@ -282,6 +294,8 @@ module tunja_rtr_tb;
     u_apb.access(0, address, '0, data, status);
     if (status != 0) begin
       board.fail($sformatf("APB read of %h ended with status %0d", address, status));
+    end else begin
+      check_length(0, address);
     end
   endtask
 
@@ -302,6 +316,8 @@ module tunja_rtr_tb;
                            write ? "write" : "read", address, status));
     end else if (!write && data !== 32'h0) begin
       board.fail($sformatf("unlisted address %h reads %h", address, data));
+    end else begin
+      check_length(write, address);
     end
   endtask
 
@@ -548,6 +564,7 @@ module tunja_rtr_tb;
     int out_start [NUM_PORT];
     int in_start [NUM_PORT];
     int stall_start;
+    int held_start;
     int window;
     real rate;
     real lowest;
@@ -567,6 +584,7 @@ module tunja_rtr_tb;
       in_start[p] = board.flits_in[p];
     end
     stall_start = board.local_stalls;
+    held_start = board.flits_in[0] - board.local_delivered;
     window = 2000;
     wait_cycles(window);
     lowest = 10.0;
@@ -584,8 +602,48 @@ module tunja_rtr_tb;
     end
     $display("local_in held off in %0d of %0d cycles, lowest link output %0.4f",
              board.local_stalls - stall_start, window, lowest_link);
+    $display("local flits inside the router: %0d at the start of the window, %0d at its end",
+             held_start, board.flits_in[0] - board.local_delivered);
     drain(2000);
     $display("FIGURE port_flits_per_cycle %0.4f", lowest);
+    hotspots();
+  endtask
+
+  // Send from all nine inputs to one output at a time. The output stage is round robin, so
+  // every input must get a fair part of the output, and two grants at once would corrupt flits.
+  task automatic hotspots();
+    int pair_start [NUM_PORT];
+    int total;
+    int share;
+    int fewest;
+    string line;
+    for (int out = 0; out < NUM_PORT; out++) begin
+      for (int p = 0; p < NUM_PORT; p++) begin
+        board.gen_rate[p] = 100;
+        board.gen_target[p] = out;
+        board.max_active[p] = 2;
+      end
+      board.gen_group[0] = out >= 5 ? PIN_EXPRESS : PIN_MESH;
+      wait_cycles(100);
+      for (int p = 0; p < NUM_PORT; p++) begin
+        pair_start[p] = board.pair_flits[p][out];
+      end
+      wait_cycles(HOTSPOT_WINDOW);
+      total = 0;
+      fewest = HOTSPOT_WINDOW;
+      line = "";
+      for (int p = 0; p < NUM_PORT; p++) begin
+        share = board.pair_flits[p][out] - pair_start[p];
+        total += share;
+        fewest = share < fewest ? share : fewest;
+        line = {line, $sformatf(" %3d", share)};
+      end
+      $display("hotspot %-9s: %0d flits in %0d cycles, by input%s", port_name[out], total, HOTSPOT_WINDOW, line);
+      if (fewest * NUM_PORT * 4 < total) begin
+        board.fail($sformatf("hotspot %s: an input got %0d of %0d flits", port_name[out], fewest, total));
+      end
+      drain(1000);
+    end
   endtask
 
   task automatic test_zero_load();
@@ -597,6 +655,7 @@ module tunja_rtr_tb;
     pin_all();
     worst = 0;
     board.note("lone heads for every port pair");
+    board.exact_credit = 1;
     for (int src = 0; src < NUM_PORT; src++) begin
       for (int dst = 0; dst < NUM_PORT; dst++) begin
         p = aimed_packet(src, dst, 2);
@@ -609,9 +668,17 @@ module tunja_rtr_tb;
         if (latency[src][dst] > worst) begin
           worst = latency[src][dst];
         end
+
+        // check the pipeline depth and that the body follows the head at once
+        if (latency[src][dst] != (src == 0 ? 6 : 5) || p.last_out_cycle != p.head_out_cycle + 1) begin
+          board.fail($sformatf("lone packet from %s to %s: head after %0d cycles, body %0d cycles behind it",
+                               port_name[src], port_name[dst], latency[src][dst],
+                               p.last_out_cycle - p.head_out_cycle));
+        end
         wait_cycles(4);
       end
     end
+    board.exact_credit = 0;
     $display("head latency in cycles, rows are sources, columns outputs 0 to 8");
     for (int src = 0; src < NUM_PORT; src++) begin
       line = $sformatf("%-9s", port_name[src]);
@@ -1077,6 +1144,40 @@ module tunja_rtr_tb;
     end
     drain(200);
 
+    // hold the credits of the output so that the body flits of a packet must wait
+    board.note("body flits waiting for output credits");
+    pin_group(PIN_MESH, 0);
+    reg_write(REG_CLASS_ENABLE, 32'hf);
+    for (int src = 0; src < NUM_PORT; src++) begin
+      for (int v = 0; v < (src == 0 ? 1 : NUM_VC); v++) begin
+        int target;
+        target = src % 4 + 1;
+        board.hold_credits[target] = 1;
+        stream_packets.delete();
+        for (int k = 0; k < (src == 0 ? 2 : 1); k++) begin
+          p = aimed_packet(src, target, 8);
+          p.force_vc = src == 0 ? -1 : v;
+          board.queue_packet(src, p, board.cycle + 2);
+          stream_packets.push_back(p);
+        end
+        wait_cycles(40);
+        count = 0;
+        foreach (stream_packets[k]) begin
+          count += stream_packets[k].delivered;
+        end
+        if (count != VC_DEPTH * stream_packets.size()) begin
+          board.fail($sformatf("%s VC %0d: %0d flits left on %s with %0d credits", port_name[src], v, count,
+                               port_name[target], VC_DEPTH * stream_packets.size()));
+        end
+        board.hold_credits[target] = 0;
+        foreach (stream_packets[k]) begin
+          wait_done(stream_packets[k], 100);
+        end
+        wait_cycles(12);
+      end
+    end
+    drain(200);
+
     // count tx_valid cycles and credit pulses of a lone flit
     board.note("lone single flit");
     wait_cycles(20);
@@ -1241,6 +1342,21 @@ module tunja_rtr_tb;
     end
     run_route_cases();
     board.strict_route = 0;
+
+    // send local heads of the pinned groups back to back, so that weight reads from the pins
+    // and from the prefetch mix in both lanes
+    board.note("local packets of pinned groups back to back");
+    for (int k = 0; k < 300; k++) begin
+      path_class = random_range(0, 3);
+      head = board.make_head(clamp_coord(board.coord_x + route_offset(board.span)),
+                             clamp_coord(board.coord_y + route_offset(board.span)),
+                             PIN_MESH + path_class, 0, 0, 0);
+      p = board.make_packet(0, head, random_range(1, 4));
+      board.queue_packet(0, p, 0);
+    end
+    board.out_ready_percent = 70;
+    drain(3000);
+    board.out_ready_percent = 100;
     $display("routing: %0d detour hops, %0d detoured heads routed minimally, %0d escape hops on disabled mesh links, %0d express heads with their link disabled",
              board.hop_cases, board.detoured_in_cases, board.disabled_mesh_cases, board.disabled_express_cases);
     if (board.hop_cases == 0 || board.detoured_in_cases == 0 || board.disabled_mesh_cases == 0 ||
@@ -1316,6 +1432,10 @@ module tunja_rtr_tb;
         board.fail($sformatf("APB write sampled at pclk edge %0d after rst_n ended with status %0d, error expected",
                              setup_edge, second_status));
       end
+      if (second_status == 1 && u_apb.last_cycles != 2) begin
+        board.fail($sformatf("APB write refused after a reset took %0d pclk cycles, 2 expected",
+                             u_apb.last_cycles));
+      end
       if (core && !apb && setup_edge >= 4 && second_status != 0) begin
         board.fail($sformatf("APB write sampled at pclk edge %0d after rst_n ended with status %0d",
                              setup_edge, second_status));
@@ -1372,12 +1492,14 @@ module tunja_rtr_tb;
         begin
           #(100.0);
           u_apb.access(1, REG_PROBE_TARGET + 12'(4 * 37), 32'h0000_7777, data, first_status);
-          if (first_status != 1) begin
-            board.fail($sformatf("APB write during the core reset ended with status %0d", first_status));
+          if (first_status != 1 || u_apb.last_cycles != 2) begin
+            board.fail($sformatf("APB write during the core reset ended with status %0d after %0d pclk cycles",
+                                 first_status, u_apb.last_cycles));
           end
           u_apb.access(0, REG_ID, '0, data, first_status);
-          if (first_status != 1) begin
-            board.fail($sformatf("APB read during the core reset ended with status %0d", first_status));
+          if (first_status != 1 || u_apb.last_cycles != 2) begin
+            board.fail($sformatf("APB read during the core reset ended with status %0d after %0d pclk cycles",
+                                 first_status, u_apb.last_cycles));
           end
         end
       join

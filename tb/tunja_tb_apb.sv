@@ -46,6 +46,18 @@ module tunja_tb_apb (
     edges++;
   end
 
+  // Check pready and prdata outside the access phase in every pclk cycle
+  initial begin
+    forever begin
+      @(posedge pclk);
+      #(period_ns - 1.5);
+      if (presetn && !(psel && penable) && (pready !== 1'b0 || prdata !== 32'h0)) begin
+        tunja_tb_pkg::board.fail($sformatf("apb_pready %b and apb_prdata %h outside an access phase",
+                                           pready, prdata));
+      end
+    end
+  end
+
   // One APB3 transfer; the master drops it when presetn falls, as its own reset does
   task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data,
                         output logic [31:0] read_data, output int status);

@@ -182,6 +182,9 @@ module tunja_tb_link
     int due;
     int level;
     now = board.cycle;
+    if ($isunknown(rx_credit) && now > board.t0) begin
+      board.fail($sformatf("%s rx_credit is unknown", port_name[port]));
+    end
     for (int v = 0; v < NUM_VC; v++) begin
       if (rx_credit[v] === 1'b1) begin
         board.link_credit_pulses[port]++;
@@ -193,6 +196,9 @@ module tunja_tb_link
           end else begin
             if (now < sent_cycle[v].front() + 4) begin
               board.fail($sformatf("%s rx_credit[%0d] %0d cycles after its flit, at least 4 expected",
+                                   port_name[port], v, now - sent_cycle[v].front()));
+            end else if (board.exact_credit && now != sent_cycle[v].front() + 4) begin
+              board.fail($sformatf("%s rx_credit[%0d] %0d cycles after its flit at zero load, 4 expected",
                                    port_name[port], v, now - sent_cycle[v].front()));
             end
             void'(sent_cycle[v].pop());

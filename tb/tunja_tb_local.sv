@@ -63,6 +63,9 @@ module tunja_tb_local
     now = board.cycle;
     if (in_ready === 1'b1 && board.ready_quiet(now)) begin
       board.fail("local_in_ready high during reset or initialization");
+    end else if (in_ready !== 1'b1 && board.ready_owed(now)) begin
+      board.fail($sformatf("local_in_ready low with %0d local flits in the router",
+                           board.flits_in[0] - board.local_delivered));
     end else if (in_ready !== 1'b0 && in_ready !== 1'b1 && now > board.t0) begin
       board.fail("local_in_ready is unknown");
     end

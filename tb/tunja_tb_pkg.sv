@@ -10,6 +10,8 @@ package tunja_tb_pkg;
   localparam int VC_DEPTH = rtr_pkg::VC_DEPTH;
   localparam int NUM_GROUP = 64;
   localparam int NUM_CLASS = 4;
+  localparam int NUM_EJECT_CHANNEL = 2;
+  localparam int LANE_MARGIN = 64;
   localparam int NO_CYCLE = 32'h7fff_ffff;
 
   // packet kinds
@@ -145,6 +147,7 @@ package tunja_tb_pkg;
     int delivered;
     int head_sent_cycle;
     int head_out_cycle;
+    int last_out_cycle;
     int out_port;
     int out_vc;
     bit detour_hop;
@@ -163,6 +166,7 @@ package tunja_tb_pkg;
       delivered = 0;
       head_sent_cycle = -1;
       head_out_cycle = -1;
+      last_out_cycle = -1;
       out_port = -1;
       out_vc = -1;
       detour_hop = 0;
@@ -284,6 +288,7 @@ package tunja_tb_pkg;
     int auto_reply_delay;
     int reply_slack;
     bit strict_route;
+    bit exact_credit;
 
     // explicit packets waiting to be sent, per source port
     PacketFifo send_queue [NUM_PORT];
@@ -294,12 +299,15 @@ package tunja_tb_pkg;
     PacketFifo net_order [80];
     PacketFifo local_order [80];
     Packet last_net [80];
+    Packet last_local [80];
     int outstanding;
     int local_open;
 
     // counters since the last core reset
     int flits_out [NUM_PORT];
     int flits_in [NUM_PORT];
+    int pair_flits [NUM_PORT][NUM_PORT];
+    int local_delivered;
     int probes_here_sent;
     int turned_seen;
     int replies_here_sent;
@@ -343,6 +351,7 @@ package tunja_tb_pkg;
       auto_reply_delay = 40;
       reply_slack = 1;
       strict_route = 0;
+      exact_credit = 0;
       for (int p = 0; p < NUM_PORT; p++) begin
         send_queue[p] = new();
       end
@@ -408,15 +417,20 @@ package tunja_tb_pkg;
         end
         flits_out[p] = 0;
         flits_in[p] = 0;
+        for (int q = 0; q < NUM_PORT; q++) begin
+          pair_flits[p][q] = 0;
+        end
         send_queue[p].clear();
       end
       for (int k = 0; k < 80; k++) begin
         net_order[k].clear();
         local_order[k].clear();
         last_net[k] = none;
+        last_local[k] = none;
       end
       outstanding = 0;
       local_open = 0;
+      local_delivered = 0;
       probes_here_sent = 0;
       turned_seen = 0;
       replies_here_sent = 0;
@@ -437,8 +451,17 @@ package tunja_tb_pkg;
       return now >= reset_fall + 6 && now <= t0;
     endfunction
 
+    // Compare against t0 only once it is set, because t0 + 64 overflows while it is NO_CYCLE
     function automatic bit ready_quiet(int now);
-      return now >= reset_fall + 6 && now < t0 + 64;
+      return now >= reset_fall + 6 && (t0 == NO_CYCLE || now < t0 + 64);
+    endfunction
+
+    // Room in both lanes, so local_in_ready must be high
+    function automatic bit ready_owed(int now);
+      if (t0 == NO_CYCLE || reset_fall >= t0 || now < t0 + 64) begin
+        return 0;
+      end
+      return flits_in[0] - local_delivered < LANE_MARGIN;
     endfunction
 
     // The counter is 1 in the first cycle after the clk logic leaves reset
@@ -867,10 +890,14 @@ package tunja_tb_pkg;
       int vc;
       Packet p;
       logic [127:0] key;
-      vc = port == 0 ? 0 : vc_of(f);
+      vc = vc_of(f);
       flits_out[port]++;
       if (vc >= NUM_VC) begin
         fail($sformatf("%s sent a flit on VC %0d", port_name[port], vc));
+        return;
+      end
+      if (port == 0 && vc >= NUM_EJECT_CHANNEL) begin
+        fail($sformatf("local_out flit names ejection channel %0d", vc));
         return;
       end
       if (is_head(f)) begin
@@ -900,7 +927,7 @@ package tunja_tb_pkg;
           fail($sformatf("%s VC %0d: body or tail flit with no open packet", port_name[port], vc));
           return;
         end
-        check_body(p, port, f);
+        check_body(p, port, f, now);
         if (is_tail(f)) begin
           stream[port][vc] = null;
         end
@@ -928,7 +955,12 @@ package tunja_tb_pkg;
       p.out_port = port;
       p.out_vc = vc;
       p.head_out_cycle = now;
+      p.last_out_cycle = now;
       p.delivered = 1;
+      pair_flits[p.src_port][port]++;
+      if (p.src_port == 0 && p.kind == KIND_DATA) begin
+        local_delivered++;
+      end
       if (p.kind == KIND_TURNED) begin
         turned_seen++;
       end else begin
@@ -942,10 +974,12 @@ package tunja_tb_pkg;
       escape = escape_port(dest_x_of(sent), dest_y_of(sent));
       class_out = class_port(path_class, detoured_of(sent), dest_x_of(sent), dest_y_of(sent), hop);
       on_escape_vc = p.src_port != 0 && p.src_vc == 0;
-      if (on_escape_vc) begin
-        allowed = port == escape && vc == 0;
-      end else if (port == 0) begin
+
+      // A head for port 0 may take either ejection channel, also from the escape VC
+      if (port == 0) begin
         allowed = escape == 0;
+      end else if (on_escape_vc) begin
+        allowed = port == escape && vc == 0;
       end else begin
         allowed = (port == class_out && vc != 0) || (port == escape && vc == 0);
       end
@@ -996,9 +1030,6 @@ package tunja_tb_pkg;
           fail($sformatf("packet %0d is the third local packet in flight on the links, with two lanes", p.id));
         end
       end
-      if (port == 0 && vc_of(f) != 0) begin
-        fail($sformatf("packet %0d left local_out with vc field %0d", p.id, vc_of(f)));
-      end
       if ((p.kind == KIND_DATA || p.kind == KIND_PROBE) && p.src_port != 0) begin
         order_key = p.src_port * 8 + p.src_vc;
         if (port == 0) begin
@@ -1006,7 +1037,18 @@ package tunja_tb_pkg;
             fail($sformatf("packet %0d from %s VC %0d left for local out of order",
                            p.id, port_name[p.src_port], p.src_vc));
           end
+
+          // Ejection keeps arrival order across channels, and the next packet of an input VC
+          // reaches port 0 only after the tail of the one before.
+          previous = last_local[order_key];
+          if (previous != null) begin
+            if (!previous.done()) begin
+              fail($sformatf("packet %0d from %s VC %0d started on local_out before packet %0d ended",
+                             p.id, port_name[p.src_port], p.src_vc, previous.id));
+            end
+          end
           local_order[order_key].remove(p);
+          last_local[order_key] = p;
         end else begin
           if (net_order[order_key].front() != p) begin
             fail($sformatf("packet %0d from %s VC %0d overtook an earlier packet of its VC",
@@ -1025,7 +1067,7 @@ package tunja_tb_pkg;
       end
     endfunction
 
-    function automatic void check_body(Packet p, int port, flit_t f);
+    function automatic void check_body(Packet p, int port, flit_t f, int now);
       flit_t sent;
       flit_t mask;
       int index;
@@ -1043,12 +1085,14 @@ package tunja_tb_pkg;
         fail($sformatf("packet %0d flit %0d changed on %s, sent %h seen %h",
                        p.id, index, port_name[port], sent, f));
       end
-      if (port == 0 && vc_of(f) != 0) begin
-        fail($sformatf("packet %0d flit %0d left local_out with vc field %0d", p.id, index, vc_of(f)));
-      end
       if (p.src_port == 0 && port != 0 && is_tail(f)) begin
         local_open--;
       end
+      if (p.src_port == 0 && p.kind == KIND_DATA) begin
+        local_delivered++;
+      end
+      p.last_out_cycle = now;
+      pair_flits[p.src_port][port]++;
       p.delivered++;
     endfunction
 
