@@ -56,7 +56,8 @@ without a transfer.
 A register access completes in its fourth access cycle (three wait states).
 A read of ``ESTIMATE`` or ``WEIGHT`` adds about one access cycle for every 10
 ``clk`` cycles that its macro port is busy. ``apb_pready`` is low and
-``apb_prdata`` is 0 outside the completing cycle. An access to an address not
+``apb_prdata`` and ``apb_pslverr`` are 0 outside the completing cycle. An
+access refused because of the core reset completes without wait states. An access to an address not
 listed takes the same time. Bits 15:12 and 31:28 of ``ESTIMATE`` read as 0.
 ``EXPRESS_SPAN`` values 0 and 1 are stored but must not be used.
 

@@ -321,7 +321,7 @@ allocator only after its class is drawn.
 
 ``local_in_ready`` is low while the core reset is asserted, during the
 initialization that follows it, and when the lane that the next flit joins has
-no free entry.
+no free entry. It is high in every other cycle.
 
 A head from the local port with an empty queue is registered at these edges.
 
