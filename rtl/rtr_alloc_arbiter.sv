@@ -11,10 +11,25 @@ module rtr_alloc_arbiter #(
 
   // first[k] is set for every requester k at or above the one with the highest priority
   logic [N-1:0] first;
+  logic [N-1:0] first_held;
+  logic [N-1:0] first_after;
+  logic [N-1:0] last_grant;
+  logic         last_advance;
   logic [N-1:0] beaten_by [N];
-  logic [N-1:0] first_next;
-  logic         last_won;
   logic         passed;
+
+  // move the pointer past the last winner
+  // The grant and advance of the last edge are registered as they are and applied here,
+  // at the start of the cycle, because both settle too late for the update logic.
+  always_comb begin
+    passed = last_grant[N-1];
+    for (int k = 0; k < N; k++) begin
+      first_after[k] = passed;
+      passed = passed || last_grant[k];
+    end
+  end
+
+  assign first = last_advance ? first_after : first_held;
 
   // expand the priority into a matrix
   // beaten_by[v][u] is set when requester u wins over requester v. It depends on
@@ -38,24 +53,18 @@ module rtr_alloc_arbiter #(
       grant[v] = request[v] && !(|(request & beaten_by[v]));
   end
 
-  // give the requester after the winner the highest priority
-  assign last_won = grant[N-1];
-
-  always_comb begin
-    passed = last_won;
-    for (int k = 0; k < N; k++) begin
-      first_next[k] = passed;
-      passed = passed || grant[k];
-    end
-  end
-
-  // Hold the pointer through logic rather than a load enable, because advance settles
-  // too late for a clock gate.
+  // hold the pointer state
+  // Nothing here has a load enable, because advance settles too late for a clock gate.
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      first <= '1;
-    else
-      first <= (first_next & {N{advance}}) | (first & {N{!advance}});
+    if (!rst_n) begin
+      first_held <= '1;
+      last_grant <= '0;
+      last_advance <= 1'b0;
+    end else begin
+      first_held <= first;
+      last_grant <= grant;
+      last_advance <= advance;
+    end
   end
 
 endmodule

@@ -34,6 +34,9 @@ module rtr_alloc_input
   // The local port has four requesters: lanes A and B, the probe generator and the turnaround.
   localparam int NUM_REQ = LOCAL ? 4 : NUM_VC;
 
+  logic [NUM_VC-1:0]   last_choice;
+  logic                last_tail;
+  logic                last_granted;
   logic [NUM_VC-1:0]   just_granted;
   logic [NUM_VC-1:0]   just_granted_body;
   logic [NUM_VC-1:0]   offer_valid;
@@ -84,16 +87,22 @@ module rtr_alloc_input
   end
 
   // remember the VC granted at this edge
-  // These one-hot copies of the grant register spare the report rule a decode of grant_vc.
+  // Only the one grant bit waits for the output stage. The chosen VC and its tail flag
+  // are known earlier, so the late grant drives one flop and not a register per VC.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      just_granted <= '0;
-      just_granted_body <= '0;
+      last_choice <= '0;
+      last_tail <= 1'b0;
+      last_granted <= 1'b0;
     end else begin
-      just_granted <= choice & {NUM_VC{granted}};
-      just_granted_body <= choice & {NUM_VC{granted && !win_tail}};
+      last_choice <= choice;
+      last_tail <= win_tail;
+      last_granted <= granted;
     end
   end
+
+  assign just_granted = last_choice & {NUM_VC{last_granted}};
+  assign just_granted_body = last_choice & {NUM_VC{last_granted && !last_tail}};
 
   // check the outputs of a head
   // A probe or reply for the local port needs neither an ejection channel nor a count.

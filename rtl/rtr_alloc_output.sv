@@ -25,32 +25,27 @@ module rtr_alloc_output
   // Credits are counted in a thermometer code, so a nonzero test is one bit and an
   // update is a shift.
   logic [DEPTH-1:0]   count [NUM_OUT];
-  logic [NUM_OUT-1:0] owned;
   logic [NUM_OUT-1:0] taken;
-  logic               taken_tail;
+  logic [NUM_OUT-1:0] has_credit;
+  logic [NUM_OUT-1:0] free;
   logic [DEPTH-1:0]   count_now [NUM_OUT];
-  logic [NUM_OUT-1:0] owned_now;
+  logic [NUM_OUT-1:0] has_credit_next;
+  logic [NUM_OUT-1:0] free_next;
   logic [NUM_OUT-1:0] ready;
   logic [NUM_OUT-1:0] open;
 
-  // apply the grant of the last edge
-  // count and owned are written one edge after the grant that changes them, so the grant
-  // path ends at the small taken register. The state in force is rebuilt here from
-  // registers alone, ahead of the requests.
-  for (genvar w = 0; w < NUM_OUT; w++) begin : g_now
-    assign count_now[w] = count[w] >> taken[w];
-    assign owned_now[w] = taken[w] ? !taken_tail : owned[w];
-
-    // count a link credit in the cycle it arrives
-    // A freed ejection entry counts only from the next edge, because eject_free may
-    // follow local_out_ready late in its cycle.
+  // count a link credit in the cycle it arrives
+  // has_credit and free hold the state in force, so the requests see two gates here. A
+  // freed ejection entry counts only from the next edge, because eject_free may follow
+  // local_out_ready late in its cycle.
+  for (genvar w = 0; w < NUM_OUT; w++) begin : g_ready
     if (EJECT) begin : g_eject
-      assign ready[w] = count_now[w][0];
+      assign ready[w] = has_credit[w];
     end else begin : g_link
-      assign ready[w] = count_now[w][0] || credit_pulse[w];
+      assign ready[w] = has_credit[w] || credit_pulse[w];
     end
 
-    assign open[w] = ready[w] && !owned_now[w];
+    assign open[w] = ready[w] && free[w];
   end
 
   assign credit_ready = NUM_VC'(ready);
@@ -71,22 +66,37 @@ module rtr_alloc_output
     end
   end
 
+  // work out the next flags
+  // The grant of this cycle arrives late, so it only selects between two values. A take
+  // always has a credit, so with a pulse in the same cycle the count stands still.
+  for (genvar w = 0; w < NUM_OUT; w++) begin : g_next
+    assign count_now[w] = count[w] >> taken[w];
+
+    always_comb begin
+      if (take[w])
+        has_credit_next[w] = credit_pulse[w] ? has_credit[w] : count_now[w][1];
+      else
+        has_credit_next[w] = credit_pulse[w] || has_credit[w];
+      free_next[w] = take[w] ? take_tail : free[w];
+    end
+  end
+
   // update credits and ownership
-  // A VC is left free after a grant of a tail and owned after any other grant. Every
+  // count trails by one edge and takes the grant from the small taken register. Every
   // register here loads at every edge, so take never becomes a clock gate enable.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int w = 0; w < NUM_OUT; w++)
         count[w] <= '1;
-      owned <= '0;
       taken <= '0;
-      taken_tail <= 1'b0;
+      has_credit <= '1;
+      free <= '1;
     end else begin
       for (int w = 0; w < NUM_OUT; w++)
         count[w] <= credit_pulse[w] ? {count_now[w][DEPTH-2:0], 1'b1} : count_now[w];
-      owned <= owned_now;
       taken <= take[NUM_OUT-1:0];
-      taken_tail <= take_tail;
+      has_credit <= has_credit_next;
+      free <= free_next;
     end
   end
 
@@ -98,6 +108,8 @@ module rtr_alloc_output
       !credit_pulse[w] || !count_now[w][DEPTH-1]);
     a_count_above_zero: assert property (@(posedge clk) disable iff (!rst_n)
       !taken[w] || count[w][0]);
+    a_count_flag: assert property (@(posedge clk) disable iff (!rst_n)
+      has_credit[w] == count_now[w][0]);
     a_take_credit: assert property (@(posedge clk) disable iff (!rst_n)
       !take[w] || ready[w]);
   end

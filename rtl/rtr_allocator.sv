@@ -113,8 +113,10 @@ module rtr_allocator
     end
   end
 
+  // An arbiter grants whenever it has a request, so the pointer moves on the requests
+  // and not on the later grant.
   for (genvar o = 0; o < NUM_PORT; o++) begin : g_switch
-    assign port_busy[o] = |port_grant[o];
+    assign port_busy[o] = |port_request[o];
 
     rtr_alloc_arbiter #(
       .N(NUM_PORT)

@@ -5,3 +5,4 @@ port_tile_place_2,port_tile,place,-1.9,-5.5,3.2,0.10,-,2606
 tunja_rtr_place_2,tunja_rtr,place (die pins moved by the flow),-5.5,-78.6,20.0,0.10,-,6349
 port_tile_place_3,port_tile,place,-2.5,-9.8,3.1,0.10,-,2606
 tunja_rtr_place_3,tunja_rtr,place,-91.7,-5193.5,12.0,0.10,-,7205
+tunja_rtr_place_4,tunja_rtr,place,-5.0,-90.7,13.5,0.10,-,7260
