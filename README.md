@@ -23,24 +23,27 @@ it, or a testbench run) and the commit that holds it.
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | clock, tile, placed WNS at SS | within 50 ps of 1.0 GHz | -2.5 ps (TNS -9.8 ps) | `port_tile_place_3`, fde7278 |
-| clock, top, placed WNS at SS | within 50 ps of 1.0 GHz | -91.7 ps (TNS -5,194 ps), missed | `tunja_rtr_place_3`, fde7278 |
-| crossbar into the tiles, placed, SS | positive | +221.9 ps | `tunja_rtr_place_3`, fde7278 |
-| port throughput, conflict-free permutation | at least 1.0 flit per cycle | 0.990 | bench `test=permutation`, f995fd9 |
-| head latency, pin to pin | at most 6 cycles | 6 (5 from a link) | bench `test=zero_load`, f995fd9 |
-| probe to weights | at most 12 cycles | 12 | bench `test=probe`, f995fd9 |
+| clock, top, placed WNS at SS | within 50 ps of 1.0 GHz | -5.0 ps (TNS -90.7 ps), hold +13.5 ps | `tunja_rtr_place_4`, 346991e |
+| crossbar into the tiles, placed, SS | positive | +209.8 ps | `tunja_rtr_place_4`, 346991e |
+| port throughput, conflict-free permutation | at least 1.0 flit per cycle | 0.997, missed (local port into mesh east) | bench `test=permutation`, df8ceea |
+| head latency, pin to pin | at most 6 cycles | 6 (5 from a link) | bench `test=zero_load`, df8ceea |
+| probe to weights | at most 12 cycles | 12 | bench `test=probe`, df8ceea |
 | tile size | about 22,000 cells | 13,808 placed (`VC_DEPTH` 6, the largest accepted) | `port_tile_place_3`, fde7278 |
-| top's own size | about 17,000 cells | 57,164 placed | `tunja_rtr_place_3`, fde7278 |
+| top's own size | about 17,000 cells | 58,167 placed (49,474 at synthesis) | `tunja_rtr_place_4`, 346991e |
 | tile utilization | 58% | 56.6% with scan flops (48.6% as placed) | `make check-floorplan`, b234be4 |
 | channels between tiles | at most 12 um | 10.0 um | `make check-floorplan`, b234be4 |
-| SLVT share | at most 35% of cells | tile 6.8%, top 13.2%, whole router 9.0% | `port_tile_place_3`, `tunja_rtr_place_3` |
-| flops behind clock gates | at least 92% | tile 97.5%, top's own 81.6%, whole router 95.4% | `port_tile_place_3`, `tunja_rtr_place_3` |
+| SLVT share | at most 35% of cells | tile 6.8%, top 12.4%, whole router 8.7% | `port_tile_place_3`, `tunja_rtr_place_4` |
+| flops behind clock gates | at least 92% | tile 97.5%, top's own 81.2%, whole router 95.4% | `port_tile_place_3`, `tunja_rtr_place_4` |
 | skew and insertion delay | 100 ps, under 595 ps | not measured: no clock tree yet | |
 | static IR drop at 1.25x full load | 3% (1.9% top, 0.5% tile) | not measured: no routed database yet | |
 | idle and 25% power against full load | at most 15% and 40% | not measured | |
 | queue macros enabled in idle | under 1% of cycles | not measured | |
 
-Open items stand in `signoff/pending`. The top misses its placed timing in the
-allocator, and the permutation run reaches 0.990 flit per cycle.
+Open items stand in `signoff/pending`. The permutation run reaches 0.997 flit
+per cycle, short of 1.0 at the port fed by the local port. The mutant draw of
+the sign-off command is caught 30 of 30 over all modules and 20 of 20 in
+control logic. A second draw (`--seed 2`) caught 25 of 30, one short of the
+bar, and its survivors are listed in `tb/README.rst`.
 
 ## Using the repository
 
