@@ -2,7 +2,7 @@
 
 set passed 0
 set failed 0
-set open 0
+set open_items 0
 
 # read the known misses
 # A row of signoff/pending whose key starts with floorplan_ names one item, with
@@ -23,7 +23,7 @@ if { [info exists ::env(CHECK_PENDING)] && $::env(CHECK_PENDING) ne "" } {
 # The body runs at global level and ends with a verdict. An error in it, such as a
 # database that can't be read, fails the item.
 proc check { item body } {
-  global passed failed open pending
+  global passed failed open_items pending
   if { [catch { uplevel #0 $body } outcome] } {
     set outcome [list FAIL $outcome]
   }
@@ -42,7 +42,7 @@ proc check { item body } {
   if { $verdict eq "PASS" } {
     incr passed
   } elseif { $verdict eq "OPEN" } {
-    incr open
+    incr open_items
   } else {
     set verdict FAIL
     incr failed
@@ -966,6 +966,6 @@ if { "top" in $levels } {
   }
 }
 
-puts "open items: $open"
+puts "open items: $open_items"
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0 || $passed == 0}]
