@@ -54,7 +54,7 @@ Icarus Verilog and KLayout, and for `make model` the Debian package `rumur`.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the checks of every landing, in about 60 minutes |
+| `.ci/run` | the checks of every landing, in about 35 minutes on 15 cores |
 | `make bench` | the testbench on the RTL through `signoff` (twelve runs) |
 | `make verify` | the testbench with mutants and coverage |
 | `make tile-place`, `make tile-abstract` | the tile to global placement, and its LEF and Liberty |
