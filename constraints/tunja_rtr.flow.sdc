@@ -11,3 +11,11 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -max 300 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 
+
+# The controls also reach pclk flops, whose paths are timed against pclk. The clk-based
+# delay is cut from them, because its core-clock latency counted against the 1 ns bound
+# between the clocks (-148 ps at request_wdata[8]_reg/SE in tunja_rtr_cts_1).
+set_input_delay {*}$apb -max 300 -add_delay [get_ports {scan_en test_mode}]
+set_input_delay {*}$apb -min 0 -add_delay [get_ports {scan_en test_mode}]
+set_false_path -from [get_clocks clk] -through [get_ports {scan_en test_mode}] \
+  -to [get_clocks pclk]

@@ -222,3 +222,61 @@ column says what the specification now does, or why nothing was changed yet.
      - low
      - No change. One tile design serves both link types, so the buffers stay.
      - none
+
+Review of the revised floorplan
+-------------------------------
+
+The floorplan was changed after the first top overflowed in global routing: the
+tile became wide and low, the band grew to about 99 um, and the link pins were
+spread over about 150 um each. The changed plan was reviewed from the
+requirements and the specification alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 40 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-35
+     - The plan did not say from which clock arrival the die's port delays count. Counted from the clock pin, every link output missed by 220 to 370 ps before any top wire.
+     - high
+     - Stated in Timing budgets: the die's port delays count from the mean clock arrival at the top's registers, as the top's SDC states them.
+     - top timing
+   * - DR-36
+     - With the bump grid centred on the die, the fuse bank's bump stood 8.6 um west of the keep-out, over the express east tile, and a sheet model of M8 and M9 put the drop at that tile's corner at 1.9 times a full grid's peak.
+     - high
+     - The grid is aligned so that the fuse bank's bump stands at the keep-out's centre, (447.2, 10.0) um. The same model then gives 1.4 times.
+     - top IR
+   * - DR-37
+     - The ``local_in`` to weight-address budget adds to 950 ps and leaves no room for uncertainty, skew and OCV.
+     - medium
+     - No change to the budget. The path is timed in the top with its real clock arrivals.
+     - top timing
+   * - DR-38
+     - The allocator's cycle has no budget, and the root-gate enable copies beside each tile are up to 214 um from the allocator.
+     - medium
+     - No change to the RTL, which is frozen. The copies are the worst paths of the placed top, and the record of the top's run gives their slack.
+     - top timing
+   * - DR-39
+     - The M7 straps were planned over the whole die, which would put them in the fuse keep-out.
+     - low
+     - No change. The keep-out's M1 to M7 obstructions stop the M5 to M7 straps, and only the M8 and M9 straps cross it.
+     - floorplan check
+   * - DR-40
+     - The clock pin at the centre line stood 5 um east of the channel between columns 1 and 2, so its trunk could not rise through the channel.
+     - low
+     - The clock pin stands below the middle of that channel.
+     - floorplan check
+   * - DR-41
+     - The measured growth from scan to routing was 12.3%, not 12%, so a tile of 3,336 um2 would end at 58.1%.
+     - low
+     - No change. The routed tile's utilization is measured against 58% and listed where it misses.
+     - tile utilization
+   * - DR-42
+     - The planned insertion delay of 500 ps was out of date: the routed tile alone had up to 320 ps.
+     - low
+     - The Clocking figures give the measured insertion of each level.
+     - clock tree across the hierarchy

@@ -566,8 +566,8 @@ typical one and the derate does not cover it.
 Floorplan
 ---------
 
-The die is about 398 x 203 um. Tiles stand in two rows of four, the north row
-in R0 and the south row mirrored about the x axis (MX). A tile is never
+The die is 457.2 x 228.7 um (2:1). Tiles stand in two rows of four, the north
+row in R0 and the south row mirrored about the x axis (MX). A tile is never
 rotated. Channels between tiles in a row are 10 um.
 
 ========== =========== =========== =========== ===========
@@ -577,18 +577,19 @@ north (R0) mesh W      mesh N      mesh S      mesh E
 south (MX) express W   express N   express S   express E
 ========== =========== =========== =========== ===========
 
-A band of about 60 um between the rows holds the top's logic. The crossbar and
+A band of about 99 um between the rows holds the top's logic. The crossbar and
 the allocator are at the centre of the band. The injection port with its three
 macros, the load balancer with its two macros, and the APB block are in the
 west half, near the local port.
 
 All signal pins of a tile are on its inner edge, which faces the band (the
-south edge in R0). The north links enter over column 1 and the south links over
-column 2, on M7, and cross the band vertically to their tiles. The west and
-east links enter on their edges at the band's height. The local port and APB
-pins occupy the west half of the south edge, the south links the east half up
-to column 2's east side. The clock pin is on the south edge at the centre line,
-and its trunk rises through the channel between columns 1 and 2 to the band.
+south edge in R0). The north links enter over column 1, the channels beside it
+and the east 40 um of column 0. The south links enter from the centre line over
+column 2 and the west 40 um of column 3. Both use M7 and M5, and cross the band
+vertically to their tiles. The west and east links enter on their edges at the
+band's height. The local port and APB pins occupy the west half of the south
+edge. The clock pin is on the south edge below the channel
+between columns 1 and 2, and its trunk rises through that channel to the band.
 
 A 20 x 20 um keep-out at the south-east corner holds the fuse bank: no cells and
 no routing on M1 to M7. A 24 um column east of the tiles keeps every tile clear
@@ -603,19 +604,48 @@ was set to 6, the largest that the requirements accept. The tile then has about
 13,800 placed cells, of which 5,943 are flip-flops.
 
 The outline is sized for the finished tile at 58% utilization: the
-synthesized area (2,538 um2), plus the area that scan flip-flops add when they
-replace the plain ones (433 um2), plus 5% for the clock tree, hold buffers and
-taps, which gives 3,120 um2. At the plan's aspect ratio that is a core of 82.8
-x 65.3 um and a tile of 85.0 x 67.5 um. The die follows from two rows of tiles,
-the band and the 24 um column: 398.0 x 203.0 um.
+synthesized area (2,528 um2), plus the area that scan flip-flops add when they
+replace the plain ones (433 um2), plus 12% for the clock tree, hold buffers,
+taps and repair, which gives 3,317 um2. The 12% is what the second routed tile
+took (2,971 um2 after scan, 3,336 um2 routed in ``port_tile_route_2``), whose
+outline had allowed 5% and ended at 62%. The tile is wide and low (height 0.6
+times the width), so that the 2:1 outline leaves the band below its height: a
+core of 97.6 x 58.9 um and a tile of 99.8 x 61.0 um. The die follows from two
+rows of tiles, three 10 um channels, the 24 um column and a 4 um margin:
+457.2 x 228.7 um, with a band of 98.7 um.
 
 Band height
 ~~~~~~~~~~~
 
-The cut just west of the crossbar carries the flits of five ports each way
-(5 x 2 x 144 = 1,440 wires) and about 340 allocator wires (requests, grants,
-credits and gate enables of five ports), about 1,780 in all. M2, M4 and M6 give
-about 30 usable horizontal tracks per um, so the band needs about 60 um.
+The first estimate gave the cut just west of the crossbar about 1,780 wires
+(the flits of five ports each way and their allocator wires) and a 60 um band.
+The placed top had 2,300 to 2,800 nets across every cut between x = 150 and
+250 um (``tunja_rtr_place_5``), because the crossbar's partial products and
+the allocator's fan-in cross as well. M2, M4 and M6 give about 41 tracks per um
+after the router's derating and the straps, so a 60 um band had about 2,460,
+and global routing overflowed there (``tunja_rtr_cts_1``). The band of 98.7 um
+has about 4,000 tracks, so the same cuts fill it to about 70%.
+
+Link pins
+~~~~~~~~~
+
+M7 is the only layer that a top wire can use over a tile. Between the straps it
+gives about 8 usable tracks per um, so the 604 wires of two links would fill a
+100 um column to about 75%, and over the 85 um columns of the first floorplan
+they overflowed. Each pair of links is therefore spread over about 150 um.
+
+Bumps
+~~~~~
+
+The bumps stand on a 50 um grid of 9 columns by 5 rows from (47.2, 10.0) um,
+VDD where the column and row numbers add up to an even number. The grid is
+aligned so that the last bump of the first row stands at the centre of the fuse
+keep-out. That bump is the fuse bank's and feeds no core supply. With the grid
+centred on the die instead, the lost bump would stand over the express east
+tile's corner, and a sheet model of M8 and M9 put the drop there at 1.9 times
+the peak of a full grid, against 1.4 times with this alignment. The M8 and M9
+straps run 2 um either side of each bump row and column, VSS on the low side,
+with a second pair halfway between.
 
 Power
 -----
@@ -653,8 +683,9 @@ The tile budgets exclude clock uncertainty. The tile's own 30 ps of setup
 uncertainty is taken from them again, so a switch register has 90 ps to its
 pin.
 
-Tile budgets count from the mean clock arrival at the tile's registers. The
-tile's ``rx`` inputs arrive at 700 ps, and its ``tx`` outputs must reach the
+Tile budgets count from the mean clock arrival at the tile's registers, and
+the die's port delays count from the mean arrival at the top's registers, as
+each level's SDC states them. The tile's ``rx`` inputs arrive at 700 ps, and its ``tx`` outputs must reach the
 tile pin by 300 ps. For express links that leaves the top 200 ps each way for
 about 160 um of M7 and band wire (about 110 ps at the slow corner with OCV),
 so one tile design serves both link types. Insertion delay is planned at 500 ps

@@ -22,6 +22,9 @@ flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
 flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 
 # replace a stage's stamp
+# A stamp's name holds the hash of its inputs, and each key includes the keys of the
+# stages before it, so stages follow each other as order-only prerequisites and file
+# dates never cause a rebuild.
 # $(1) level, $(2) stage, $(3) key
 flow_stamp = rm -f $(FLOW_BUILD)/$(1)/$(2).*.key && touch $(FLOW_BUILD)/$(1)/$(2).$(3).key
 
@@ -58,7 +61,8 @@ TILE_FLOOR_KEY := $(call flow_hash,flow/port_tile/floorplan.tcl flow/port_tile/p
 TILE_PLACE_KEY := $(call flow_hash,/dev/null,place $(TILE_FLOOR_KEY))
 TILE_CTS_KEY := $(call flow_hash,$(CTS_FILES),$(TILE_PLACE_KEY))
 TILE_ROUTE_KEY := $(call flow_hash,$(ROUTE_FILES),$(TILE_CTS_KEY))
-TILE_FINAL_KEY := $(call flow_hash,$(FINAL_FILES),$(TILE_ROUTE_KEY))
+include flow/eco.mk
+TILE_FINAL_KEY := $(call flow_hash,$(FINAL_FILES),$(TILE_ECO_KEY))
 TILE_CORNERS := slow fast typical
 TILE_EARLY_KEY := $(call flow_hash,flow/common/abstract.tcl,$(TILE_PLACE_KEY) $(TILE_CORNERS))
 TILE_ABSTRACT_KEY := $(call flow_hash,flow/common/abstract.tcl,$(TILE_FINAL_KEY) $(TILE_CORNERS))
@@ -81,13 +85,13 @@ $(TILE_DIR)/synth.$(TILE_SYNTH_KEY).key:
 	cp $(TILE_RESULTS)/1_synth.odb $(TILE_DIR)/synth.odb
 	$(call flow_stamp,port_tile,synth,$(TILE_SYNTH_KEY))
 
-$(TILE_DIR)/floorplan.$(TILE_FLOOR_KEY).key: $(TILE_DIR)/synth.$(TILE_SYNTH_KEY).key
+$(TILE_DIR)/floorplan.$(TILE_FLOOR_KEY).key: | $(TILE_DIR)/synth.$(TILE_SYNTH_KEY).key
 	@echo "flow: floorplanning port_tile"
 	$(call flow_orfs,port_tile,do-floorplan,$(TILE_VARS))
 	cp $(TILE_RESULTS)/2_floorplan.odb $(TILE_DIR)/floorplan.odb
 	$(call flow_stamp,port_tile,floorplan,$(TILE_FLOOR_KEY))
 
-$(TILE_DIR)/place.$(TILE_PLACE_KEY).key: $(TILE_DIR)/floorplan.$(TILE_FLOOR_KEY).key
+$(TILE_DIR)/place.$(TILE_PLACE_KEY).key: | $(TILE_DIR)/floorplan.$(TILE_FLOOR_KEY).key
 	@echo "flow: placing port_tile"
 	$(call flow_orfs,port_tile,do-place do-3_6_place_repair_timing,$(TILE_VARS))
 	cp $(TILE_RESULTS)/3_6_place_repair_timing.odb $(TILE_DIR)/place.odb
@@ -97,7 +101,7 @@ $(TILE_DIR)/place.$(TILE_PLACE_KEY).key: $(TILE_DIR)/floorplan.$(TILE_FLOOR_KEY)
 	$(call flow_stamp,port_tile,place,$(TILE_PLACE_KEY))
 
 # The clock tree starts from the repaired placement.
-$(TILE_DIR)/cts.$(TILE_CTS_KEY).key: $(TILE_DIR)/place.$(TILE_PLACE_KEY).key
+$(TILE_DIR)/cts.$(TILE_CTS_KEY).key: | $(TILE_DIR)/place.$(TILE_PLACE_KEY).key
 	@echo "flow: building the clock tree of port_tile"
 	cp $(TILE_DIR)/place.odb $(TILE_RESULTS)/3_place.odb
 	$(call flow_orfs,port_tile,do-cts,$(TILE_VARS))
@@ -105,14 +109,14 @@ $(TILE_DIR)/cts.$(TILE_CTS_KEY).key: $(TILE_DIR)/place.$(TILE_PLACE_KEY).key
 	$(call flow_report,port_tile,cts,placement,0.3,$(TILE_VARS))
 	$(call flow_stamp,port_tile,cts,$(TILE_CTS_KEY))
 
-$(TILE_DIR)/route.$(TILE_ROUTE_KEY).key: $(TILE_DIR)/cts.$(TILE_CTS_KEY).key
+$(TILE_DIR)/route.$(TILE_ROUTE_KEY).key: | $(TILE_DIR)/cts.$(TILE_CTS_KEY).key
 	@echo "flow: routing port_tile"
 	$(call flow_orfs,port_tile,do-route,$(TILE_VARS))
 	cp $(TILE_RESULTS)/5_1_grt.odb $(TILE_DIR)/grt.odb
 	cp $(TILE_RESULTS)/5_route.odb $(TILE_DIR)/route.odb
 	$(call flow_stamp,port_tile,route,$(TILE_ROUTE_KEY))
 
-$(TILE_DIR)/final.$(TILE_FINAL_KEY).key: $(TILE_DIR)/route.$(TILE_ROUTE_KEY).key
+$(TILE_DIR)/final.$(TILE_FINAL_KEY).key: | $(TILE_DIR)/eco.$(TILE_ECO_KEY).key
 	@echo "flow: finishing port_tile"
 	$(call flow_orfs,port_tile,do-finish do-gds,$(TILE_VARS))
 	cp $(TILE_RESULTS)/6_final.odb $(TILE_DIR)/final.odb
@@ -131,12 +135,12 @@ tile_views = mkdir -p $(2) && $(foreach corner,$(TILE_CORNERS),$(call flow_orfs,
 # The top is placed on views of the placed tile, whose clocks are ideal like the top's
 # before its tree. Their LEF is the one that the top keeps, so the routed tile's LEF
 # must equal it.
-$(TILE_DIR)/early.$(TILE_EARLY_KEY).key: $(TILE_DIR)/place.$(TILE_PLACE_KEY).key
+$(TILE_DIR)/early.$(TILE_EARLY_KEY).key: | $(TILE_DIR)/place.$(TILE_PLACE_KEY).key
 	@echo "flow: writing port_tile views from the placed tile"
 	$(call tile_views,place,$(TILE_DIR)/early,placement,$(TILE_DIR)/port_tile.lef)
 	$(call flow_stamp,port_tile,early,$(TILE_EARLY_KEY))
 
-$(TILE_DIR)/abstract.$(TILE_ABSTRACT_KEY).key: $(TILE_DIR)/final.$(TILE_FINAL_KEY).key \
+$(TILE_DIR)/abstract.$(TILE_ABSTRACT_KEY).key: | $(TILE_DIR)/final.$(TILE_FINAL_KEY).key \
 	$(TILE_DIR)/early.$(TILE_EARLY_KEY).key
 	@echo "flow: writing port_tile views from the routed tile"
 	$(call tile_views,final,$(TILE_DIR),spef,$(TILE_DIR)/final_check.lef)
@@ -155,7 +159,7 @@ TOP_ROUTED_VARS := TOP_RTL='$(abspath $(TOP_RTL))' TILE_VIEWS=$(FLOW_ROOT)/$(TIL
 	TILE_LIBS=$(FLOW_ROOT)/$(TILE_DIR)
 
 TOP_SYNTH_KEY := $(call flow_hash,$(TOP_RTL) flow/common/synth.tcl flow/common/hooks.mk \
-	flow/tunja_rtr/config.mk,$(FLOW_DONT_USE) \
+	flow/tunja_rtr/config.mk flow/tunja_rtr/abc.script,$(FLOW_DONT_USE) \
 	$(TILE_EARLY_KEY))
 TOP_FLOOR_KEY := $(call flow_hash,flow/tunja_rtr/floorplan.tcl flow/tunja_rtr/pins.tcl \
 	flow/tunja_rtr/macros.tcl flow/tunja_rtr/pdn.tcl flow/tunja_rtr/layout.tcl \
@@ -174,7 +178,7 @@ top-cts: $(TOP_DIR)/cts.$(TOP_CTS_KEY).key
 top-route: $(TOP_DIR)/route.$(TOP_ROUTE_KEY).key
 top-final: $(TOP_DIR)/final.$(TOP_FINAL_KEY).key
 
-$(TOP_DIR)/synth.$(TOP_SYNTH_KEY).key: $(TILE_DIR)/early.$(TILE_EARLY_KEY).key
+$(TOP_DIR)/synth.$(TOP_SYNTH_KEY).key: | $(TILE_DIR)/early.$(TILE_EARLY_KEY).key
 	@echo "flow: synthesizing tunja_rtr"
 	mkdir -p $(TOP_DIR)
 	$(call flow_orfs,tunja_rtr,clean_synth synth,$(TOP_VARS))
@@ -182,13 +186,13 @@ $(TOP_DIR)/synth.$(TOP_SYNTH_KEY).key: $(TILE_DIR)/early.$(TILE_EARLY_KEY).key
 	cp $(TOP_RESULTS)/1_synth.odb $(TOP_DIR)/synth.odb
 	$(call flow_stamp,tunja_rtr,synth,$(TOP_SYNTH_KEY))
 
-$(TOP_DIR)/floorplan.$(TOP_FLOOR_KEY).key: $(TOP_DIR)/synth.$(TOP_SYNTH_KEY).key
+$(TOP_DIR)/floorplan.$(TOP_FLOOR_KEY).key: | $(TOP_DIR)/synth.$(TOP_SYNTH_KEY).key
 	@echo "flow: floorplanning tunja_rtr"
 	$(call flow_orfs,tunja_rtr,do-floorplan,$(TOP_VARS))
 	cp $(TOP_RESULTS)/2_floorplan.odb $(TOP_DIR)/floorplan.odb
 	$(call flow_stamp,tunja_rtr,floorplan,$(TOP_FLOOR_KEY))
 
-$(TOP_DIR)/place.$(TOP_PLACE_KEY).key: $(TOP_DIR)/floorplan.$(TOP_FLOOR_KEY).key
+$(TOP_DIR)/place.$(TOP_PLACE_KEY).key: | $(TOP_DIR)/floorplan.$(TOP_FLOOR_KEY).key
 	@echo "flow: placing tunja_rtr"
 	$(call flow_orfs,tunja_rtr,do-place do-3_6_place_repair_timing,$(TOP_VARS))
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_DIR)/place.odb
@@ -197,7 +201,7 @@ $(TOP_DIR)/place.$(TOP_PLACE_KEY).key: $(TOP_DIR)/floorplan.$(TOP_FLOOR_KEY).key
 	$(call flow_report,tunja_rtr,place,placement,0.6,$(TOP_VARS))
 	$(call flow_stamp,tunja_rtr,place,$(TOP_PLACE_KEY))
 
-$(TOP_DIR)/cts.$(TOP_CTS_KEY).key: $(TOP_DIR)/place.$(TOP_PLACE_KEY).key \
+$(TOP_DIR)/cts.$(TOP_CTS_KEY).key: | $(TOP_DIR)/place.$(TOP_PLACE_KEY).key \
 	$(TILE_DIR)/abstract.$(TILE_ABSTRACT_KEY).key
 	@echo "flow: building the clock tree of tunja_rtr"
 	cp $(TOP_DIR)/place.odb $(TOP_RESULTS)/3_place.odb
@@ -206,14 +210,14 @@ $(TOP_DIR)/cts.$(TOP_CTS_KEY).key: $(TOP_DIR)/place.$(TOP_PLACE_KEY).key \
 	$(call flow_report,tunja_rtr,cts,placement,0.6,$(TOP_ROUTED_VARS))
 	$(call flow_stamp,tunja_rtr,cts,$(TOP_CTS_KEY))
 
-$(TOP_DIR)/route.$(TOP_ROUTE_KEY).key: $(TOP_DIR)/cts.$(TOP_CTS_KEY).key
+$(TOP_DIR)/route.$(TOP_ROUTE_KEY).key: | $(TOP_DIR)/cts.$(TOP_CTS_KEY).key
 	@echo "flow: routing tunja_rtr"
 	$(call flow_orfs,tunja_rtr,do-route,$(TOP_ROUTED_VARS))
 	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_DIR)/grt.odb
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_DIR)/route.odb
 	$(call flow_stamp,tunja_rtr,route,$(TOP_ROUTE_KEY))
 
-$(TOP_DIR)/final.$(TOP_FINAL_KEY).key: $(TOP_DIR)/route.$(TOP_ROUTE_KEY).key
+$(TOP_DIR)/final.$(TOP_FINAL_KEY).key: | $(TOP_DIR)/route.$(TOP_ROUTE_KEY).key
 	@echo "flow: finishing tunja_rtr"
 	$(call flow_orfs,tunja_rtr,do-finish do-gds,$(TOP_ROUTED_VARS))
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_DIR)/final.odb
@@ -221,3 +225,18 @@ $(TOP_DIR)/final.$(TOP_FINAL_KEY).key: $(TOP_DIR)/route.$(TOP_ROUTE_KEY).key
 	cp $(TOP_RESULTS)/6_final.v $(TOP_DIR)/final.v
 	$(call flow_report,tunja_rtr,final,spef,0.6,$(TOP_ROUTED_VARS))
 	$(call flow_stamp,tunja_rtr,final,$(TOP_FINAL_KEY))
+
+# Write the bump feed points for sign-off from the top's floorplan
+.PHONY: bumps
+bumps: $(TOP_DIR)/floorplan.$(TOP_FLOOR_KEY).key
+	FLOW_ODB=$(TOP_DIR)/floorplan.odb BUMP_TOML=signoff/bumps.toml \
+	  openroad -no_init -exit scripts/bump_sources.tcl
+
+# Route the placed top globally, to judge its floorplan before the tree is built
+.PHONY: top-route-check
+top-route-check: $(TOP_DIR)/place.$(TOP_PLACE_KEY).key
+	$(call flow_orfs,tunja_rtr,run,$(TOP_VARS) \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/common/route_check.tcl RUN_LOG_NAME_STEM=route_check \
+	  FLOW_ODB=$(FLOW_ROOT)/$(TOP_DIR)/place.odb \
+	  FLOW_CONGESTION=$(FLOW_ROOT)/$(TOP_DIR)/route_check_congestion.rpt)
+	cp $(TOP_DIR)/logs/asap7/tunja_rtr/base/route_check.log $(TOP_DIR)/route_check.log

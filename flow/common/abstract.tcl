@@ -44,7 +44,28 @@ set_clock_latency -source 0 [all_clocks]
 # write the timing view
 set design [[ord::get_db_block] getName]
 puts "flow: writing $design view at the $corner corner"
-write_timing_model -library_name ${design}_$corner $::env(FLOW_OUT)/${design}_$corner.lib
+set view $::env(FLOW_OUT)/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $view
+
+# zero the clock tree path of a placed tile
+# The placed tile's clock net is not yet buffered, so its view gave a clock tree path of
+# about 1,100 ps, and the top then timed the tile's outputs about 1 ns early and never
+# repaired the allocator's cycle in placement (tunja_rtr_cts_3). Its registers are taken
+# as clocked at the pin, like the top's ideal clocks.
+if { $::env(FLOW_PARASITICS) ne "spef" } {
+  set view_in [open $view]
+  set text [read $view_in]
+  close $view_in
+  set zeroed [regsub -all {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*("\);)} \
+    $text {\10.00000\20.00000\3} text]
+  if { $zeroed != 2 } {
+    error "flow: expected 2 clock tree paths in $view, found $zeroed"
+  }
+  set view_out [open $view w]
+  puts -nonewline $view_out $text
+  close $view_out
+  puts "flow: zeroed the clock tree path of the placed tile's view"
+}
 
 # write the layout view once
 # The view blocks the same box on M1 to M6 at every stage: the core and one row beyond

@@ -32,6 +32,10 @@ dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
 
 # map logic
+# A level may map with its own ABC script.
+if { [env_var_exists_and_non_empty FLOW_ABC_SCRIPT] } {
+  set abc_args [lreplace $abc_args 1 1 $::env(FLOW_ABC_SCRIPT)]
+}
 setundef -zero
 log_cmd abc {*}$abc_args
 

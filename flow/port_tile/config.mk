@@ -28,9 +28,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # floorplan
-# The outline follows from the synthesized area in floorplan.tcl.
+# The outline follows from the synthesized area in floorplan.tcl. The tile is wide and
+# low, so that the top's 2:1 outline leaves a band of about 100 um for its logic.
 export TILE_UTILIZATION = 58
-export TILE_ASPECT = 0.784
+export TILE_ASPECT = 0.60
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/port_tile/floorplan.tcl
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/port_tile/pins.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/port_tile/pdn.tcl

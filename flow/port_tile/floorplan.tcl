@@ -20,11 +20,12 @@ foreach inst [$block getInsts] {
 }
 
 # add what scan and repair will place
-# Scan swaps every flop for SDFHx1, and the tree, hold buffers and taps take about 5%
-# more. The outline is sized for the finished tile, so that it ends at the target.
+# Scan swaps every flop for SDFHx1, and the tree, hold buffers, taps and repair take
+# about 12% more (2,971 um2 after scan, 3,336 um2 routed in port_tile_route_2). The
+# outline is sized for the finished tile, so that it ends at the target.
 set scan_flop [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L]
 set scan_area [expr {$flops * [master_area $scan_flop] - $flop_area}]
-set final_area [expr {($cell_area + $scan_area) * 1.05}]
+set final_area [expr {($cell_area + $scan_area) * 1.12}]
 
 # size the core for the utilization target
 set utilization [expr {$::env(TILE_UTILIZATION) / 100.0}]

@@ -26,6 +26,10 @@ export ADDER_MAP_FILE =
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export CORNER = WC
+# ABC maps for delay without buffering. Its buffers (4,579 in the top of tunja_rtr_place_5) were sized
+# again in placement anyway, and they took the synthesized count over 1.5 times the
+# planned cells.
+export FLOW_ABC_SCRIPT = $(PROJECT_ROOT)/flow/tunja_rtr/abc.script
 
 # Vt flavours
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -49,7 +53,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
-export PLACE_DENSITY = 0.60
+# The band holds the top's cells at about 20%, so they are spread to half density, which
+# leaves M2 room for the wires that pass through.
+export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 # Routability-driven placement diverged (GPL-0305) with the die pins fixed, so the
 # placer runs on wire length and timing alone.

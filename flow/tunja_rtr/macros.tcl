@@ -50,10 +50,25 @@ foreach name $register_files {
   set x [expr {$x + [ord::dbu_to_microns [$master getWidth]] + 12.0}]
 }
 
+# clear the edge strips above and below the tile rows
+# Port buffers placed in the 4 um between a tile row and the die edge crowded the pins'
+# wires there, and global routing overflowed at the south link pins
+# (tunja_rtr_route_check_1). Without rows there, the buffers stand in the band.
+set dbu [[ord::get_db] getDbuPerMicron]
+set strip [expr {round($edge_margin * $dbu)}]
+set top_strip [expr {round(($die_height - $edge_margin) * $dbu)}]
+set cut_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box yMax] <= $strip || [$box yMin] >= $top_strip } {
+    odb::dbRow_destroy $row
+    incr cut_rows
+  }
+}
+
 # keep the fuse corner clear
 # The fuse bank takes the south-east 20 x 20 um. Rows that reach it are cut short at its
 # west edge, so that no cell or endcap lands there, and no wire on M1 to M7 may cross it.
-set dbu [[ord::get_db] getDbuPerMicron]
 set keepout_x [expr {round(($die_width - $keepout) * $dbu)}]
 set keepout_y [expr {round($keepout * $dbu)}]
 foreach row [$block getRows] {
@@ -75,5 +90,6 @@ odb::dbBlockage_create $block {*}$keepout_box
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$keepout_box
 }
-puts [format "Macros: %d tiles, %d register files, keep-out from x %.1f um" \
-  [expr {[llength $tile_columns] / 3}] [llength $register_files] [expr {$die_width - $keepout}]]
+puts [format "Macros: %d tiles, %d register files, keep-out from x %.1f um, %d edge rows cut" \
+  [expr {[llength $tile_columns] / 3}] [llength $register_files] [expr {$die_width - $keepout}] \
+  $cut_rows]

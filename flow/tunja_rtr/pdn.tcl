@@ -1,5 +1,7 @@
 # Top power grid
 
+source [file join [file dirname [info script]] layout.tcl]
+
 # supply nets
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
@@ -20,12 +22,16 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 
 # bump straps
-# Bumps stand on a 50 um grid, VDD and VSS alternating like a chequerboard, so every bump
-# row and column has an M8 or M9 strap of each net, 4 um apart, under its pads. A second
-# pair of straps halfway between the bump rows and columns halves the path to a bump.
-# The first grid, with M8 and M9 every 50 um, dropped 4.4% at 1.25 times full load.
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 2.0 -pitch 25 -offset 20.92
-add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 2.0 -pitch 25 -offset 20.92
+# Every bump row and column has an M8 or M9 strap of each net under its pad, VSS 2 um
+# below or west of the bump centre and VDD 2 um above or east. A second pair of straps
+# halfway between the bump rows and columns halves the path to a bump. The first grid,
+# with M8 and M9 every 50 um, dropped 4.4% at 1.25 times full load. An offset counts from
+# the core's corner to the first strap's centre line.
+set core_origin [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
+set m8_offset [expr {$bump_y - 2.0 - $core_origin}]
+set m9_offset [expr {$bump_x - 2.0 - $core_origin}]
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 2.0 -pitch 25 -offset $m8_offset
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 2.0 -pitch 25 -offset $m9_offset
 
 # vias
 # The M6 to M7 and M8 to M9 cuts are spread to the deck's via spacing.

@@ -13,20 +13,27 @@ set column_1 [lindex $column_x 1]
 set column_2 [lindex $column_x 2]
 set centre [expr {$die_width / 2}]
 
-# north links, over column 1
+# M7 is the only layer over a tile, with about 8 usable tracks per um between the
+# straps, so the 604 wires of two links are spread over 150 um or so. Over a single
+# column they overflowed it (tunja_rtr_cts_1).
+set link_spread 40.0
+
+# north links, over column 1, the channels beside it and the east part of column 0
 spread_pins [concat [link_ports mesh_n] [link_ports express_n]] north \
-  $column_1 [expr {$column_1 + $tile_width}] {M7 M5}
+  [expr {$column_1 - $link_spread}] [expr {$column_1 + $tile_width + $channel}] {M7 M5}
 
 # local port, APB, resets and test, west half of the south edge
-# The clock pin stands alone at the centre line.
+# The clock pin stands alone below the channel between columns 1 and 2, where its trunk
+# rises to the band.
+set trunk [expr {$column_2 - $channel / 2}]
 set west_ports [level_ports {local_in_* local_out_* pclk presetn apb_* rst_n scan_en test_mode
   scan_in* scan_out*}]
-spread_pins $west_ports south 4.0 [expr {$centre - 2.0}] {M7 M5}
-spread_pins clk south [expr {$centre - 0.5}] [expr {$centre + 0.5}] M7
+spread_pins $west_ports south 4.0 [expr {$trunk - 2.0}] {M7 M5}
+spread_pins clk south [expr {$trunk - 0.5}] [expr {$trunk + 0.5}] M7
 
-# south links, from the centre line to the east side of column 2
+# south links, from the centre line over column 2 to the west part of column 3
 spread_pins [concat [link_ports mesh_s] [link_ports express_s]] south \
-  [expr {$centre + 2.0}] [expr {$column_2 + $tile_width}] {M7 M5}
+  [expr {$centre + 2.0}] [expr {$column_2 + $tile_width + $link_spread}] {M7 M5}
 
 # east and west links, at the height of the band
 spread_pins [concat [link_ports mesh_e] [link_ports express_e]] east $band_bottom $band_top {M4 M6}
