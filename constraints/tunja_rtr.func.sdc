@@ -29,9 +29,6 @@ set_case_analysis 0 [get_ports test_mode]
 
 # port electrical environment
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-# The die's clock spine drives the clock pins. A link driver on clk took 125 ps to the
-# first tree buffer (tunja_rtr_cts_1).
-set_driving_cell -lib_cell BUFx12f_ASAP7_75t_R -pin Y [get_ports {clk pclk}]
 set_load 5 [all_outputs]
 
 set core [at_mean_arrival clk]

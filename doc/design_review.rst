@@ -258,7 +258,7 @@ requirements and the specification alone.
    * - DR-38
      - The allocator's cycle has no budget, and the root-gate enable copies beside each tile are up to 214 um from the allocator.
      - medium
-     - No change to the RTL, which is frozen. The copies are the worst paths of the placed top, and the record of the top's run gives their slack.
+     - No change yet. Once the placed tile's view timed the tile outputs correctly, this cycle was the worst of the placed top: -167.8 ps at SS after repair, about 20 logic levels from a tile's credit or request pin to the grant, credit and root-enable registers (``tunja_rtr_place_8``). Closing it needs a pipeline change in the allocator, which the frozen RTL does not have.
      - top timing
    * - DR-39
      - The M7 straps were planned over the whole die, which would put them in the fuse keep-out.

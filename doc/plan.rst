@@ -688,9 +688,10 @@ the die's port delays count from the mean arrival at the top's registers, as
 each level's SDC states them. The tile's ``rx`` inputs arrive at 700 ps, and its ``tx`` outputs must reach the
 tile pin by 300 ps. For express links that leaves the top 200 ps each way for
 about 160 um of M7 and band wire (about 110 ps at the slow corner with OCV),
-so one tile design serves both link types. Insertion delay is planned at 500 ps
-from ``clk`` to every flip-flop (about 250 ps in the top and 250 ps in the
-tile), against a limit of 595 ps, and skew at 60 ps against 100 ps. The top's
+so one tile design serves both link types. Insertion delay from ``clk`` to
+every flip-flop must stay under 595 ps, and skew at most 100 ps. The routed tile
+adds 219 to 305 ps from its pin (``port_tile_route_3``), so the top's tree must
+reach the tile pins in under 290 ps and balance its own flip-flops to them. The top's
 own flip-flops are balanced to the tiles' internal latency. The root gate's
 enable path loses the difference between the top's and the tile pin's clock
 arrival (about 250 ps), so its register stands next to the tile. For the same

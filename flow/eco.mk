@@ -9,8 +9,7 @@ TILE_ECO_KEY := $(call flow_hash,flow/common/eco.tcl flow/eco.mk,$(TILE_ROUTE_KE
 .PHONY: tile-eco
 tile-eco: $(TILE_DIR)/eco.$(TILE_ECO_KEY).key
 
-# The round starts from the routed database every time, and its result replaces ORFS's
-# 5_route.odb, which the finish stage reads.
+# The round starts from the routed database every time and writes eco.odb beside it.
 $(TILE_DIR)/eco.$(TILE_ECO_KEY).key: | $(TILE_DIR)/route.$(TILE_ROUTE_KEY).key
 	@echo "flow: repairing timing of the routed port_tile"
 	rm -rf $(TILE_DIR)/eco.odb $(TILE_DIR)/eco_spef
@@ -23,5 +22,4 @@ $(TILE_DIR)/eco.$(TILE_ECO_KEY).key: | $(TILE_DIR)/route.$(TILE_ROUTE_KEY).key
 	  FLOW_ECO_ODB=$(FLOW_ROOT)/$(TILE_DIR)/eco.odb)
 	test -f $(TILE_DIR)/eco.odb
 	cp $(TILE_DIR)/logs/asap7/port_tile/base/eco.log $(TILE_DIR)/eco.log
-	cp $(TILE_DIR)/eco.odb $(TILE_RESULTS)/5_route.odb
 	$(call flow_stamp,port_tile,eco,$(TILE_ECO_KEY))

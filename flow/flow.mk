@@ -62,7 +62,7 @@ TILE_PLACE_KEY := $(call flow_hash,/dev/null,place $(TILE_FLOOR_KEY))
 TILE_CTS_KEY := $(call flow_hash,$(CTS_FILES),$(TILE_PLACE_KEY))
 TILE_ROUTE_KEY := $(call flow_hash,$(ROUTE_FILES),$(TILE_CTS_KEY))
 include flow/eco.mk
-TILE_FINAL_KEY := $(call flow_hash,$(FINAL_FILES),$(TILE_ECO_KEY))
+TILE_FINAL_KEY := $(call flow_hash,$(FINAL_FILES),$(TILE_ROUTE_KEY))
 TILE_CORNERS := slow fast typical
 TILE_EARLY_KEY := $(call flow_hash,flow/common/abstract.tcl,$(TILE_PLACE_KEY) $(TILE_CORNERS))
 TILE_ABSTRACT_KEY := $(call flow_hash,flow/common/abstract.tcl,$(TILE_FINAL_KEY) $(TILE_CORNERS))
@@ -116,8 +116,12 @@ $(TILE_DIR)/route.$(TILE_ROUTE_KEY).key: | $(TILE_DIR)/cts.$(TILE_CTS_KEY).key
 	cp $(TILE_RESULTS)/5_route.odb $(TILE_DIR)/route.odb
 	$(call flow_stamp,port_tile,route,$(TILE_ROUTE_KEY))
 
-$(TILE_DIR)/final.$(TILE_FINAL_KEY).key: | $(TILE_DIR)/eco.$(TILE_ECO_KEY).key
+# The tile is finished from its routed database. The ECO stage (make tile-eco) left 259
+# spacing and short violations at the rails and the clock nets (port_tile_route_3), so
+# it stays out of the chain.
+$(TILE_DIR)/final.$(TILE_FINAL_KEY).key: | $(TILE_DIR)/route.$(TILE_ROUTE_KEY).key
 	@echo "flow: finishing port_tile"
+	cp $(TILE_DIR)/route.odb $(TILE_RESULTS)/5_route.odb
 	$(call flow_orfs,port_tile,do-finish do-gds,$(TILE_VARS))
 	cp $(TILE_RESULTS)/6_final.odb $(TILE_DIR)/final.odb
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_DIR)/final.gds

@@ -15,3 +15,11 @@ tunja_rtr_cts_1,tunja_rtr,clock tree,-155.1,-40219.6,8.6,-,-,8443
 tunja_rtr_route_1,tunja_rtr,global route (overflow; stopped),-,-,-,70562,-,-
 tunja_rtr_cts_2,tunja_rtr,clock tree (M7 at 10.8 um),-178.2,-,2.1,-,-,-
 tunja_rtr_route_2,tunja_rtr,global route (overflow; stopped at session end),-,-,-,-,-,-
+port_tile_route_3,port_tile,final (signoff),-21.0,-,met,0,0,3325
+tunja_rtr_place_6,tunja_rtr,place,-12.8,-112.6,14.1,-,-,8280
+tunja_rtr_place_7,tunja_rtr,place,-5.2,-43.4,17.3,-,-,8267
+tunja_rtr_route_check_1,tunja_rtr,global route trial on place_7,-,-,-,579,-,-
+tunja_rtr_cts_3,tunja_rtr,clock tree on place_7,-169.6,-45397.0,15.0,-,-,8923
+tunja_rtr_place_8,tunja_rtr,place,-167.8,-48614.3,31.3,-,-,8413
+tunja_rtr_cts_4,tunja_rtr,clock tree on place_8,-165.1,-135924.6,-8.1,-,-,9068
+tunja_rtr_route_3,tunja_rtr,global route on cts_4 (131 overflow; stopped),-,-,-,131,-,-

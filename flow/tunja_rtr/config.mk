@@ -61,6 +61,9 @@ export GPL_TIMING_DRIVEN = 1
 # placer runs on wire length and timing alone.
 export GPL_ROUTABILITY_DRIVEN = 0
 export TNS_END_PERCENT = 100
+# No rows stand between the tile rows and the die edge, so a buffer that repair puts on
+# a link net by its pin can be 30 um or more from the nearest row, in a channel.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1500 300}
 export HOLD_SLACK_MARGIN = 8
 
 # scan
@@ -73,5 +76,15 @@ export SCAN_CHAINS = clk:32,33,34,35 pclk:36
 # tile's pin that much earlier. The register files' clock pins are detached while it runs.
 export FLOW_PRE_CTS_TCL = $(PROJECT_ROOT)/flow/tunja_rtr/cts_memories.tcl
 export FLOW_POST_CTS_TCL = $(PROJECT_ROOT)/flow/tunja_rtr/cts_memories_join.tcl
+
+# routing
+# Repair after global routing is left out. The allocator's cycle misses by about 160 ps,
+# which sizing cannot recover, and hold is repaired after the tree with its margin.
+export SKIP_INCREMENTAL_REPAIR = 1
+# About 130 to 200 tracks of overflow stay at the south link pins and the clock pin
+# (tunja_rtr_route_3), so the detailed router takes the rest.
+export FLOW_PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/tunja_rtr/route_rules.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 \
+  -allow_congestion -verbose
 
 include $(PROJECT_ROOT)/flow/common/hooks.mk

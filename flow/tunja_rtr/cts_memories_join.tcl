@@ -43,6 +43,35 @@ proc flow_driver_distance { net x y } {
   expr {abs($driver_x - $x) + abs($driver_y - $y)}
 }
 
+# join the memory pins to their gates
+foreach pair $::flow_memory_clocks {
+  lassign $pair iterm net
+  $iterm connect $net
+}
+
+# move each gate beside its memory's clock pin and size it up
+# An ICGx1 left where the placer put it drove the memory pin over a long wire with a
+# 380 ps slew and 205 ps of delay (tunja_rtr_cts_4). The flow legalizes it afterwards.
+set strong_gate [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
+foreach pair $::flow_memory_clocks {
+  lassign $pair iterm net
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
+    continue
+  }
+  set gate [$driver getInst]
+  if { ![string match ICG* [[$gate getMaster] getName]] } {
+    continue
+  }
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set memory_box [[$iterm getInst] getBBox]
+  set x [expr {[$memory_box xMin] - 3 * [[$gate getMaster] getWidth]}]
+  set y [expr {$found ? $pin_y : ([$memory_box yMin] + [$memory_box yMax]) / 2}]
+  $gate swapMaster $strong_gate
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+}
+
 # hang each gate on the nearest leaf net of its clock
 foreach pair $::flow_memory_gates {
   lassign $pair gate_clock clock_net
@@ -61,10 +90,5 @@ foreach pair $::flow_memory_gates {
     [[$gate_clock getInst] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
 }
 
-# join the memory pins to their gates
-foreach pair $::flow_memory_clocks {
-  lassign $pair iterm net
-  $iterm connect $net
-}
 puts "flow: joined [llength $::flow_memory_clocks] register-file clock pins and\
   [llength $::flow_memory_gates] of their gates"
