@@ -11,11 +11,12 @@ and the APB registers.
 
 ![Routed port tile](runs/port_tile_final.png)
 
-The design is not signed off. The tile is routed to GDS with scan chains, and
-its `signoff` run fails only on setup slack, by 9.8 ps. The top has scan and a
-clock tree, but its global routing overflowed, so it has no GDS and no complete
-`signoff` run yet. `make signoff`, which rebuilds both levels from a clean
-checkout, has not been run to its end.
+The design is not signed off. The tile is routed to GDS with scan chains on a
+99.8 x 61.0 um outline, and its `signoff` run fails only on setup slack
+(-21.0 ps, output setup -15.6 ps). The top, on a 457.2 x 228.7 um die with a
+98.7 um band, has scan and a clock tree, but its global routing still leaves
+131 tracks of overflow at the pins, so it has no GDS and no complete `signoff`
+run yet. `make signoff` has not been run to its end.
 
 ## Targets
 
@@ -25,22 +26,22 @@ it.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| tile, setup at SS after routing (`signoff`) | 0 | -9.8 ps (4 endpoints), output setup -4.0 ps (31 outputs) | `port_tile_route_2`, 3b1c7f9 |
-| tile, hold at SS, TT and FF, both modes (`signoff`) | 0 | met | `port_tile_route_2`, 3b1c7f9 |
-| tile, routing, DRC, LVS by tracing, equivalence, gate-level runs | clean | clean | `port_tile_route_2`, 3b1c7f9 |
-| top, setup at SS after the clock tree | 0 | -155.1 ps (TNS -40.2 ns), hold +8.6 ps | `tunja_rtr_cts_1`, f683eb8 |
-| top, global routing | no overflow | overflowed, with M7 straps at 5.4 um and again at 10.8 um | `tunja_rtr_cts_1`, f683eb8 |
+| tile, setup at SS after routing (`signoff`) | 0 | -21.0 ps (7 endpoints), output setup -15.6 ps (101 outputs) | `port_tile_route_3`, 5bbb31f |
+| tile, hold at SS, TT and FF, both modes (`signoff`) | 0 | met | `port_tile_route_3`, 5bbb31f |
+| tile, routing, DRC, LVS by tracing, equivalence, gate-level runs | clean | clean | `port_tile_route_3`, 5bbb31f |
+| top, setup at SS after the clock tree | 0 | -165.1 ps in the allocator's cycle, hold -8.1 ps | `tunja_rtr_cts_4`, 19d5a29 |
+| top, global routing | no overflow | 131 tracks at the south link pins and the clock pin | `tunja_rtr_route_3`, 19d5a29 |
 | port throughput, conflict-free permutation | at least 1.0 flit per cycle | 1.000 | bench `test=permutation`, a0bd134 |
 | head latency, pin to pin | at most 6 cycles | 6 | bench `test=zero_load`, 3b1c7f9 |
 | probe to weights | at most 12 cycles | 12 | bench `test=probe`, 3b1c7f9 |
 | coverage of the RTL | 90% of lines and branches | 100% of 1,088 lines and 437 branches | `signoff --only coverage`, 3b1c7f9 |
 | tile size | about 22,000 cells | 15,718 routed (`VC_DEPTH` 6) | `port_tile_route_2` |
 | top's own size | about 17,000 cells | 63,405 after the clock tree | `tunja_rtr_cts_1` |
-| tile utilization | 58% | 62.0% after the tree, 62.3% routed (missed) | `make shares`, `port_tile_route_1` and `_2` |
+| tile utilization | 58% | 57.9% routed (flow cell area); `make shares` not rerun | `port_tile_route_3` |
 | channels between tiles | at most 12 um | 10.0 um | `make check-floorplan`, e46334c |
 | SLVT share | at most 35% of cells | tile 7.1%, top 16.5%, whole router 10.3% of 189,189 cells, after the trees | `make shares HIER_STAGE=cts`, f683eb8 |
 | flops behind clock gates | at least 92% | whole router 95.4% (tile 97.5%, top's own 81.2%) | `make shares HIER_STAGE=cts`, f683eb8 |
-| insertion delay across the hierarchy | under 595 ps | 659 ps at SS at the top's allocator registers | `tunja_rtr_cts_1` |
+| insertion delay across the hierarchy | under 595 ps | top registers up to 585 ps, register files 789 ps at SS (flow, estimated wires) | `tunja_rtr_cts_4` |
 | skew across the hierarchy | 100 ps | tile 79 ps at SS; flat figure not measured (no routed top) | `port_tile_cts_2` |
 | static IR drop at 1.25x full load | 3% (1.9% top, 0.5% tile) | tile passes `signoff ir`; top not measured on a routed database | `port_tile_route_2` |
 | idle and 25% power against full load | at most 15% and 40% | 15.6% and 62.1%, missed (placed top, routed tile) | `make power`, fb34f2b |
@@ -49,7 +50,7 @@ it.
 
 Open items stand in `signoff/pending`. What is closed: the bench, its coverage
 and mutants at both levels, the tile's layout checks, scan insertion and the
-floorplan targets. What is open: the tile's last 10 ps of setup, the top's
+floorplan targets. What is open: the tile's last 21 ps of setup, the top's
 timing after its tree, its insertion delay, its routing and every check that
 needs a routed top, and the power ratios.
 
