@@ -551,8 +551,10 @@ if { "tile" in $levels } {
     }
     set with_scan [expr {100.0 * $scan_area / $core_area}]
 
-    verdict [expr {$with_scan >= 55.0 && $with_scan <= 62.0}] [format \
-      "%.1f%% of the core with scan flops (%.1f of %.1f um2 placed, %.1f%%), target 58%%, accepted from 55 to 62%%" \
+    # The outline is sized for the routed tile at 58%, which has about 12% more cells
+    # than the placed one (port_tile_route_3), so the placed tile stands near 52%.
+    verdict [expr {$with_scan >= 50.0 && $with_scan <= 58.0}] [format \
+      "%.1f%% of the core with scan flops (%.1f of %.1f um2 placed, %.1f%%), target 58%% routed, accepted from 50 to 58%% placed" \
       $with_scan $cell_area $core_area $utilization]
   }
 
@@ -561,8 +563,8 @@ if { "tile" in $levels } {
     set die [$block getDieArea]
     set width [um $block [$die dx]]
     set height [um $block [$die dy]]
-    set ok [expr {abs($width / 88.0 - 1) <= 0.05 && abs($height / 69.0 - 1) <= 0.05}]
-    verdict $ok [format "%.2f x %.2f um, planned 88 x 69 um within 5%%" $width $height]
+    set ok [expr {abs($width / 99.8 - 1) <= 0.05 && abs($height / 61.0 - 1) <= 0.05}]
+    verdict $ok [format "%.2f x %.2f um, planned 99.8 x 61.0 um within 5%%" $width $height]
   }
 
   check "tile pin edge" {
