@@ -62,80 +62,49 @@ foreach net_name {VDD VSS} {
   puts "IR: $net_name has [llength $verticals] M9 and [llength $horizontals] M8 straps"
 }
 
-# place the bumps on the chequerboard
-# Sites are 50 um squares from the die origin. A site holds one crossing of each net,
-# and its bump takes VDD where the column and row numbers add up to an even number.
-set pitch [expr { 50 * $dbu }]
-set sites {}
+# place the bumps on the floorplan's grid
+# The grid, its VDD and VSS chequerboard and the fuse bank's bump come from the top's
+# layout figures, the same ones that place the straps and write the sign-off sources.
+source [file join [file dirname [info script]] .. .. flow tunja_rtr layout.tcl]
 foreach net_name {VDD VSS} {
   if { ![dict exists $crossings $net_name] } {
     utl::error FLW 960 "IR: no M8 and M9 strap crossings on $net_name"
   }
-  foreach point [dict keys [dict get $crossings $net_name]] {
-    lassign $point x y
-    set column [expr { $x / $pitch }]
-    set row [expr { $y / $pitch }]
-    # a site whose middle lies off the die holds no bump
-    if { ($column + 0.5) * $pitch > [$die xMax] || ($row + 0.5) * $pitch > [$die yMax] } {
-      continue
-    }
-    dict lappend sites [list $column $row] [list $net_name $x $y]
-  }
 }
-
-# leave out the fuse bank's site
-# Its bump feeds fuse programming, not the core. It is the site whose middle lies
-# nearest the south-east corner of the die.
-set fuse_site ""
-set fuse_distance ""
-set centres {}
-dict for {site points} $sites {
-  lassign $site column row
-  set x [expr { ($column + 0.5) * $pitch }]
-  set y [expr { ($row + 0.5) * $pitch }]
-  dict set centres $site [list $x $y]
-  set distance [expr { hypot([$die xMax] - $x, $y - [$die yMin]) }]
-  if { $fuse_site eq "" || $distance < $fuse_distance } {
-    set fuse_site $site
-    set fuse_distance $distance
-    set fuse_centre [list $x $y]
-  }
-}
-puts [format "IR: the bump site in column %d, row %d, centred at (%.1f, %.1f), feeds the fuse bank and is left out" \
-  {*}$fuse_site [expr { [lindex $fuse_centre 0] / $dbu }] [expr { [lindex $fuse_centre 1] / $dbu }]]
+set fuse [list [expr { $bump_columns - 1 }] 0]
+puts [format "IR: %d x %d bumps at %.0f um from (%.2f, %.2f) um; the bump in column %d, row %d feeds the fuse bank and is left out" \
+  $bump_columns $bump_rows $bump_pitch $bump_x $bump_y {*}$fuse]
 
 # write one source file for each net
-# A bump is its pad, a square centred on the site, which meets the net's M9 strap.
+# A bump is its pad, a square on its grid point, which meets the net's straps; its feed is
+# the crossing of the net's M9 and M8 straps nearest the pad's centre.
 set bump_size $::env(IR_BUMP_SIZE)
 foreach net_name {VDD VSS} {
   set file [open $out/bumps_$net_name.csv w]
   set bumps 0
-  foreach site [lsort -dictionary [dict keys $sites]] {
-    lassign $site column row
-    set wanted [expr { ($column + $row) % 2 ? "VSS" : "VDD" }]
-    if { $wanted ne $net_name || $site eq $fuse_site } {
-      continue
-    }
-    # The grid may have straps between the bump rows too, so the bump's crossing is the
-    # one of its net nearest the site's middle, and it must lie under the pad.
-    lassign [dict get $centres $site] middle_x middle_y
-    set nearest ""
-    foreach point [dict get $sites $site] {
-      lassign $point point_net x y
-      if { $point_net ne $net_name } {
+  for {set column 0} {$column < $bump_columns} {incr column} {
+    for {set row 0} {$row < $bump_rows} {incr row} {
+      set wanted [expr { ($column + $row) % 2 ? "VSS" : "VDD" }]
+      if { $wanted ne $net_name || [list $column $row] eq $fuse } {
         continue
       }
-      set distance [expr { hypot($x - $middle_x, $y - $middle_y) }]
-      if { $nearest eq "" || $distance < [lindex $nearest 0] } {
-        set nearest [list $distance $x $y]
+      set middle_x [expr { ($bump_x + $column * $bump_pitch) * $dbu }]
+      set middle_y [expr { ($bump_y + $row * $bump_pitch) * $dbu }]
+      set nearest ""
+      foreach point [dict keys [dict get $crossings $net_name]] {
+        lassign $point x y
+        set distance [expr { hypot($x - $middle_x, $y - $middle_y) }]
+        if { $nearest eq "" || $distance < [lindex $nearest 0] } {
+          set nearest [list $distance $x $y]
+        }
       }
-    }
-    if { $nearest ne "" && [lindex $nearest 0] <= $bump_size * $dbu / 2 } {
-      lassign $nearest distance x y
-      puts $file "[um $x],[um $y],$bump_size,[expr { $net_name eq "VDD" ? $supply : 0.0 }]"
-      incr bumps
-    } else {
-      puts "IR FAIL: the bump site in column $column, row $row has no $net_name strap crossing under its pad"
+      if { [lindex $nearest 0] <= $bump_size * $dbu / 2 } {
+        lassign $nearest distance x y
+        puts $file "[um $x],[um $y],$bump_size,[expr { $net_name eq "VDD" ? $supply : 0.0 }]"
+        incr bumps
+      } else {
+        puts "IR FAIL: the $net_name bump in column $column, row $row has no $net_name strap crossing under its pad"
+      }
     }
   }
   close $file
