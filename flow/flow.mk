@@ -171,7 +171,7 @@ TOP_FLOOR_KEY := $(call flow_hash,flow/tunja_rtr/floorplan.tcl flow/tunja_rtr/pi
 TOP_PLACE_KEY := $(call flow_hash,/dev/null,place $(TOP_FLOOR_KEY))
 TOP_CTS_KEY := $(call flow_hash,$(CTS_FILES) flow/tunja_rtr/cts_memories.tcl \
 	flow/tunja_rtr/cts_memories_join.tcl,$(TOP_PLACE_KEY) $(TILE_ABSTRACT_KEY))
-TOP_ROUTE_KEY := $(call flow_hash,$(ROUTE_FILES),$(TOP_CTS_KEY))
+TOP_ROUTE_KEY := $(call flow_hash,$(ROUTE_FILES) flow/tunja_rtr/route_rules.tcl,$(TOP_CTS_KEY))
 TOP_FINAL_KEY := $(call flow_hash,$(FINAL_FILES),$(TOP_ROUTE_KEY))
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final
