@@ -78,6 +78,40 @@ set area 0.0
 set slvt 0
 set flops 0
 set gated 0
+
+# whether a clock net is fed by a clock gate, through the tree's buffers and inverters
+# A built tree puts buffers between a gate and its flops, so the walk goes back up them.
+set gate_of_net [dict create]
+proc gated_net { net } {
+  global gate_of_net
+  if { $net eq "NULL" } {
+    return 0
+  }
+  set key [$net getName]
+  if { [dict exists $gate_of_net $key] } {
+    return [dict get $gate_of_net $key]
+  }
+  set result 0
+  foreach term [$net getITerms] {
+    if { ![$term isOutputSignal] } {
+      continue
+    }
+    set driver [$term getInst]
+    set driver_name [[$driver getMaster] getName]
+    if { [string match ICG* $driver_name] } {
+      set result 1
+    } elseif { [regexp {^(BUF|HB|INV|CKINV)} $driver_name] } {
+      foreach input [$driver getITerms] {
+        if { [$input isInputSignal] } {
+          set result [gated_net [$input getNet]]
+        }
+      }
+    }
+  }
+  dict set gate_of_net $key $result
+  return $result
+}
+
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master isBlock] || [$master getType] ne "CORE" } {
@@ -92,13 +126,7 @@ foreach inst [$block getInsts] {
   }
   if { [string match DFF* $name] || [string match SDF* $name] } {
     incr flops
-    set clock_net [[$inst findITerm CLK] getNet]
-    foreach driver [$clock_net getITerms] {
-      set driver_name [[[$driver getInst] getMaster] getName]
-      if { [$driver isOutputSignal] && [string match ICG* $driver_name] } {
-        incr gated
-      }
-    }
+    incr gated [gated_net [[$inst findITerm CLK] getNet]]
   }
 }
 
