@@ -23,3 +23,5 @@ tunja_rtr_cts_3,tunja_rtr,clock tree on place_7,-169.6,-45397.0,15.0,-,-,8923
 tunja_rtr_place_8,tunja_rtr,place,-167.8,-48614.3,31.3,-,-,8413
 tunja_rtr_cts_4,tunja_rtr,clock tree on place_8,-165.1,-135924.6,-8.1,-,-,9068
 tunja_rtr_route_3,tunja_rtr,global route on cts_4 (131 overflow; stopped),-,-,-,131,-,-
+tunja_rtr_cts_5,tunja_rtr,clock tree on place_8 rebuilt,-172.2,-46846.9,16.9,-,-,9018
+tunja_rtr_route_4,tunja_rtr,final (signoff),-444.1,-136000,-10.9,134,0,9034

@@ -15,3 +15,20 @@ port_tile,setup_slack_ns,-0.020961
 port_tile,synth_cells,13195
 port_tile,timed_endpoints,24618
 port_tile,wire_length_um,148715
+tunja_rtr,bench_cycles,4285
+tunja_rtr,bench_head_latency_cycles,6
+tunja_rtr,bench_port_flits_per_cycle,1
+tunja_rtr,bench_probe_update_cycles,12
+tunja_rtr,cell_area_um2,9034.1
+tunja_rtr,core_area_um2,103084
+tunja_rtr,die_area_um2,104561
+tunja_rtr,excepted_endpoints,288
+tunja_rtr,exceptions,16
+tunja_rtr,hold_slack_ns,-0.01092
+tunja_rtr,max_delays_ns,1
+tunja_rtr,period_ns,1
+tunja_rtr,power_mw,46.5013
+tunja_rtr,setup_slack_ns,-0.444119
+tunja_rtr,synth_cells,47215
+tunja_rtr,timed_endpoints,37920
+tunja_rtr,wire_length_um,1.4426e+06

@@ -11,12 +11,16 @@ and the APB registers.
 
 ![Routed port tile](runs/port_tile_final.png)
 
-The design is not signed off. The tile is routed to GDS with scan chains on a
-99.8 x 61.0 um outline, and its `signoff` run fails only on setup slack
-(-21.0 ps, output setup -15.6 ps). The top, on a 457.2 x 228.7 um die with a
-98.7 um band, has scan and a clock tree, but its global routing still leaves
-131 tracks of overflow at the pins, so it has no GDS and no complete `signoff`
-run yet. `make signoff` has not been run to its end.
+![Routed top](runs/tunja_rtr_final.png)
+
+The design is not signed off. Both levels are routed to GDS with scan chains
+and have a complete `signoff` run. The tile (99.8 x 61.0 um) fails only on
+setup slack (-21.0 ps, output setup -15.6 ps). The top (die 457.2 x 228.7 um,
+core 455.1 x 226.5 um) passes DRC, LVS by tracing, routing, grid, IR, power,
+equivalence and the gate-level runs, and fails on setup (-332.8 ps in the
+allocator's cycle), output setup (-444.1 ps), hold (-10.9 ps at FF) and on 862
+pins over the slew limit (`tunja_rtr_route_4`). `make signoff` has not been
+run to its end from a clean checkout.
 
 ## Targets
 
@@ -29,30 +33,36 @@ it.
 | tile, setup at SS after routing (`signoff`) | 0 | -21.0 ps (7 endpoints), output setup -15.6 ps (101 outputs) | `port_tile_route_3`, 5bbb31f |
 | tile, hold at SS, TT and FF, both modes (`signoff`) | 0 | met | `port_tile_route_3`, 5bbb31f |
 | tile, routing, DRC, LVS by tracing, equivalence, gate-level runs | clean | clean | `port_tile_route_3`, 5bbb31f |
-| top, setup at SS after the clock tree | 0 | -165.1 ps in the allocator's cycle, hold -8.1 ps | `tunja_rtr_cts_4`, 19d5a29 |
-| top, global routing | no overflow | 131 tracks at the south link pins and the clock pin | `tunja_rtr_route_3`, 19d5a29 |
+| top, setup at SS after routing (`signoff`) | 0 | -332.8 ps (1,003 endpoints, allocator's cycle), output setup -444.1 ps | `tunja_rtr_route_4`, 3ba9e8c |
+| top, hold at SS, TT and FF (`signoff`) | 0 | -5.6 ps at SS (1 endpoint), -10.9 ps at FF (58) | `tunja_rtr_route_4`, 3ba9e8c |
+| top, slew and capacitance (`signoff`) | within Liberty limits | 862 pins over slew, 21 over capacitance at SS | `tunja_rtr_route_4`, 3ba9e8c |
+| top, DRC, LVS by tracing, routing, grid, IR, equivalence, gate-level runs (`signoff`) | clean | clean | `tunja_rtr_route_4`, 3ba9e8c |
+| top, global routing | no overflow | 134 tracks at the south link pins and the clock pin, taken by the detailed router (0 violations) | `tunja_rtr_route_4`, 9b725b2 |
+| flat timing across the hierarchy | 0 | setup -491.5 ps at SS, hold -10.3 ps at SS and -23.2 ps at FF | `make flat-timing` on `tunja_rtr_route_4`, 9b725b2 |
 | port throughput, conflict-free permutation | at least 1.0 flit per cycle | 1.000 | bench `test=permutation`, a0bd134 |
 | head latency, pin to pin | at most 6 cycles | 6 | bench `test=zero_load`, 3b1c7f9 |
 | probe to weights | at most 12 cycles | 12 | bench `test=probe`, 3b1c7f9 |
 | coverage of the RTL | 90% of lines and branches | 100% of 1,088 lines and 437 branches | `signoff --only coverage`, 3b1c7f9 |
 | tile size | about 22,000 cells | 15,718 routed (`VC_DEPTH` 6) | `port_tile_route_2` |
 | top's own size | about 17,000 cells | 63,405 after the clock tree | `tunja_rtr_cts_1` |
-| tile utilization | 58% | 57.9% routed (flow cell area); `make shares` not rerun | `port_tile_route_3` |
+| tile utilization | 58% | 58.3% routed | `make shares` on `tunja_rtr_route_4`, 9b725b2 |
 | channels between tiles | at most 12 um | 10.0 um | `make check-floorplan`, e46334c |
-| SLVT share | at most 35% of cells | tile 7.1%, top 16.5%, whole router 10.3% of 189,189 cells, after the trees | `make shares HIER_STAGE=cts`, f683eb8 |
-| flops behind clock gates | at least 92% | whole router 95.4% (tile 97.5%, top's own 81.2%) | `make shares HIER_STAGE=cts`, f683eb8 |
-| insertion delay across the hierarchy | under 595 ps | top registers up to 585 ps, register files 789 ps at SS (flow, estimated wires) | `tunja_rtr_cts_4` |
-| skew across the hierarchy | 100 ps | tile 79 ps at SS; flat figure not measured (no routed top) | `port_tile_cts_2` |
-| static IR drop at 1.25x full load | 3% (1.9% top, 0.5% tile) | tile passes `signoff ir`; top not measured on a routed database | `port_tile_route_2` |
+| SLVT share | at most 35% of cells | tile 10.0%, top 9.9%, whole router 10.0% of 192,654 cells, routed | `make shares` on `tunja_rtr_route_4`, 9b725b2 |
+| flops behind clock gates | at least 92% | whole router 95.4% (tile 97.5%, top's own 81.2%), routed | `make shares` on `tunja_rtr_route_4`, 9b725b2 |
+| insertion delay across the hierarchy | under 595 ps | 762.6 ps at SS, 434.1 ps at FF | `make clock-tree` on `tunja_rtr_route_4`, 9b725b2 |
+| skew across the hierarchy | 100 ps | clk 271.1 ps setup skew at SS (150.5 ps at FF), pclk 111.3 ps | `make clock-tree` on `tunja_rtr_route_4`, 9b725b2 |
+| static IR drop at 1.25x full load | 3% (1.9% top, 0.5% tile) | both levels pass `signoff ir` at the bump positions; `make ir` at 1.25x full load in the open list | `port_tile_route_3`, `tunja_rtr_route_4` |
 | idle and 25% power against full load | at most 15% and 40% | 15.6% and 62.1%, missed (placed top, routed tile) | `make power`, fb34f2b |
 | queue macros enabled in idle | under 1% of cycles | 0 of 21,680 cycles | `make queue-idle`, fb34f2b |
-| scan chains | 4 a tile, 4 `clk` and 1 `pclk` in the top | all 37 traced and shifted, 0 mismatches on the tile | `make scan-sim-tile`, `make check-floorplan` |
+| scan chains | 4 a tile, 4 `clk` and 1 `pclk` in the top | all 37 traced and shifted in the routed netlists, both levels pass | `make scan-sim-tile`, `make scan-sim-top` on `tunja_rtr_route_4`, 9b725b2 |
 
 Open items stand in `signoff/pending`. What is closed: the bench, its coverage
-and mutants at both levels, the tile's layout checks, scan insertion and the
-floorplan targets. What is open: the tile's last 21 ps of setup, the top's
-timing after its tree, its insertion delay, its routing and every check that
-needs a routed top, and the power ratios.
+and mutants at both levels, both levels' layout checks (DRC, LVS by tracing,
+routing, grid, IR, equivalence, gate-level runs), scan insertion and shifting,
+the SLVT and clock-gating shares, tile utilization and the floorplan targets.
+What is open: the tile's last 21 ps of setup; the top's setup (the allocator's
+cycle), output setup, hold, slew and capacitance after routing; the insertion
+delay and skew across the hierarchy; flat timing; and the power ratios.
 
 ## RTL freeze
 
