@@ -75,9 +75,16 @@ The project's own checks on this database
 - ``make scan-sim-top``: all 37 chains shifted in the routed netlist, 3,646
   cycles, PASS (44 minutes).
 
-Fix, in the next run
---------------------
+Repair on the global routes, tried and stopped
+----------------------------------------------
 
-``route_rules.tcl`` repairs the design once on the global routes: slew,
-capacitance and wire length, setup within the bound used after the tree, and
-hold; the changed nets are then routed again before detailed routing.
+A variant of ``route_rules.tcl`` (commit 6ca4b7a) ran repair_design, setup
+repair within the tree's bound and hold repair once on the global routes,
+before detailed routing. Before the repair the global routes timed at -479.3
+ps setup and -9.5 ps hold, with 659 pins over the slew limit and 19 over the
+capacitance limit. repair_design then worked through 14,000 of its 72,514
+nets without a change and stayed there on one thread for more than 15
+minutes, and the run was stopped. The repair is taken out again, so that the
+committed flow rebuilds this run. Next: find the net that stalls it, or
+buffer the long nets after placement with their routed length in view (the
+pin-side overflow at the south link pins is what lengthens them).

@@ -21,48 +21,7 @@ if { [info commands ::flow_stock_global_route] eq "" } {
       lappend args -allow_congestion
     }
     ::flow_stock_global_route {*}$args
-    if { "-start_incremental" ni $args && "-end_incremental" ni $args } {
-      flow_repair_on_global_routes
-    }
   }
-}
-
-# Repair on the global routes
-# The stock incremental repair is off for the top, since unbounded setup repair cannot
-# close the allocator's cycle. Without any repair, the routed top (tunja_rtr_route_4)
-# failed sign-off on 862 pins over the slew limit and 21 over the capacitance limit,
-# all on nets that routing made longer than placement had estimated, and on output
-# setup by -444 ps through such a net. So the design is repaired once on the global
-# routes: slew, capacitance and wire length first, then setup within the same bound as
-# after the tree, then hold, and the changed nets are routed again.
-proc flow_repair_on_global_routes { } {
-  set_dont_use $::env(DONT_USE_CELLS)
-  set ::clock_tree_built 1
-  source $::env(PROJECT_SDC)
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -global_routing
-  puts "flow: slack before repair on the global routes"
-  report_worst_slack -max
-  report_worst_slack -min
-  puts "flow: [sta::max_slew_violation_count] pins over the slew limit, [sta::max_capacitance_violation_count] over the capacitance limit"
-
-  ::flow_stock_global_route -start_incremental
-  repair_design_helper
-  repair_timing_helper -setup -max_iterations $::env(FLOW_CTS_SETUP_ITERATIONS)
-  repair_timing_helper -hold
-  set_placement_padding -global \
-    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-  detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
-  check_placement -verbose
-  ::flow_stock_global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_flow_repair.rpt
-
-  estimate_parasitics -global_routing
-  puts "flow: slack after repair on the global routes"
-  report_worst_slack -max
-  report_worst_slack -min
-  puts "flow: [sta::max_slew_violation_count] pins over the slew limit, [sta::max_capacitance_violation_count] over the capacitance limit"
 }
 
 # Keep the global routes where the library has no antenna diode

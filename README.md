@@ -16,10 +16,12 @@ and the APB registers.
 The design is not signed off. Both levels are routed to GDS with scan chains
 and have a complete `signoff` run. The tile (99.8 x 61.0 um) fails only on
 setup slack (-21.0 ps, output setup -15.6 ps). The top (die 457.2 x 228.7 um,
-core 455.1 x 226.5 um) passes DRC, LVS by tracing, routing, grid, IR, power,
-equivalence and the gate-level runs, and fails on setup (-332.8 ps in the
-allocator's cycle), output setup (-444.1 ps), hold (-10.9 ps at FF) and on 862
-pins over the slew limit (`tunja_rtr_route_4`). `make signoff` has not been
+core 455.1 x 226.5 um) passes the DRC, LVS-by-tracing, routing, grid, IR,
+power, equivalence and gate-level checks of `signoff`, and fails on setup
+(-332.8 ps in the allocator's cycle), output setup (-444.1 ps), hold (-10.9 ps
+at FF) and on 862 pins over the slew limit (`tunja_rtr_route_4`). Its
+structure and crossings checks failed in that run for want of entries in the
+configuration, which were added after it and pass with `--only`. `make signoff` has not been
 run to its end from a clean checkout.
 
 ## Targets
@@ -33,10 +35,10 @@ it.
 | tile, setup at SS after routing (`signoff`) | 0 | -21.0 ps (7 endpoints), output setup -15.6 ps (101 outputs) | `port_tile_route_3`, 5bbb31f |
 | tile, hold at SS, TT and FF, both modes (`signoff`) | 0 | met | `port_tile_route_3`, 5bbb31f |
 | tile, routing, DRC, LVS by tracing, equivalence, gate-level runs | clean | clean | `port_tile_route_3`, 5bbb31f |
-| top, setup at SS after routing (`signoff`) | 0 | -332.8 ps (1,003 endpoints, allocator's cycle), output setup -444.1 ps | `tunja_rtr_route_4`, 3ba9e8c |
-| top, hold at SS, TT and FF (`signoff`) | 0 | -5.6 ps at SS (1 endpoint), -10.9 ps at FF (58) | `tunja_rtr_route_4`, 3ba9e8c |
-| top, slew and capacitance (`signoff`) | within Liberty limits | 862 pins over slew, 21 over capacitance at SS | `tunja_rtr_route_4`, 3ba9e8c |
-| top, DRC, LVS by tracing, routing, grid, IR, equivalence, gate-level runs (`signoff`) | clean | clean | `tunja_rtr_route_4`, 3ba9e8c |
+| top, setup at SS after routing (`signoff`) | 0 | -332.8 ps (1,003 endpoints, allocator's cycle), output setup -444.1 ps | `tunja_rtr_route_4`, 9b725b2 |
+| top, hold at SS, TT and FF (`signoff`) | 0 | -5.6 ps at SS (1 endpoint), -10.9 ps at FF (58) | `tunja_rtr_route_4`, 9b725b2 |
+| top, slew and capacitance (`signoff`) | within Liberty limits | 862 pins over slew, 21 over capacitance at SS | `tunja_rtr_route_4`, 9b725b2 |
+| top, DRC, LVS by tracing, routing, grid, IR, equivalence, gate-level runs (`signoff`) | clean | clean | `tunja_rtr_route_4`, 9b725b2 |
 | top, global routing | no overflow | 134 tracks at the south link pins and the clock pin, taken by the detailed router (0 violations) | `tunja_rtr_route_4`, 9b725b2 |
 | flat timing across the hierarchy | 0 | setup -491.5 ps at SS, hold -10.3 ps at SS and -23.2 ps at FF | `make flat-timing` on `tunja_rtr_route_4`, 9b725b2 |
 | port throughput, conflict-free permutation | at least 1.0 flit per cycle | 1.000 | bench `test=permutation`, a0bd134 |
@@ -51,18 +53,19 @@ it.
 | flops behind clock gates | at least 92% | whole router 95.4% (tile 97.5%, top's own 81.2%), routed | `make shares` on `tunja_rtr_route_4`, 9b725b2 |
 | insertion delay across the hierarchy | under 595 ps | 762.6 ps at SS, 434.1 ps at FF | `make clock-tree` on `tunja_rtr_route_4`, 9b725b2 |
 | skew across the hierarchy | 100 ps | clk 271.1 ps setup skew at SS (150.5 ps at FF), pclk 111.3 ps | `make clock-tree` on `tunja_rtr_route_4`, 9b725b2 |
-| static IR drop at 1.25x full load | 3% (1.9% top, 0.5% tile) | both levels pass `signoff ir` at the bump positions; `make ir` at 1.25x full load in the open list | `port_tile_route_3`, `tunja_rtr_route_4` |
-| idle and 25% power against full load | at most 15% and 40% | 15.6% and 62.1%, missed (placed top, routed tile) | `make power`, fb34f2b |
-| queue macros enabled in idle | under 1% of cycles | 0 of 21,680 cycles | `make queue-idle`, fb34f2b |
+| static IR drop at 1.25x full load | 3% (1.9% top, 0.5% tile) | both levels pass `signoff ir` at the bump positions; `make ir` at 1.25x full load gives an estimated 2.97% in the top and 3.37% in all, missed | `port_tile_route_3`, `tunja_rtr_route_4` |
+| idle and 25% power against full load | at most 15% and 40% | 19.3% and 63.3%, missed (routed levels, extracted wires) | `make power` on `tunja_rtr_route_4`, 9b725b2 |
+| queue macros enabled in idle | under 1% of cycles | 0 of 21,680 cycles | `make queue-idle`, 6ca4b7a |
 | scan chains | 4 a tile, 4 `clk` and 1 `pclk` in the top | all 37 traced and shifted in the routed netlists, both levels pass | `make scan-sim-tile`, `make scan-sim-top` on `tunja_rtr_route_4`, 9b725b2 |
 
 Open items stand in `signoff/pending`. What is closed: the bench, its coverage
 and mutants at both levels, both levels' layout checks (DRC, LVS by tracing,
-routing, grid, IR, equivalence, gate-level runs), scan insertion and shifting,
+routing, grid, signoff's IR and power, equivalence, gate-level runs), scan insertion and shifting,
 the SLVT and clock-gating shares, tile utilization and the floorplan targets.
 What is open: the tile's last 21 ps of setup; the top's setup (the allocator's
 cycle), output setup, hold, slew and capacitance after routing; the insertion
-delay and skew across the hierarchy; flat timing; and the power ratios.
+delay and skew across the hierarchy; flat timing; the IR drop at 1.25 times
+full load (an estimate); and the power ratios.
 
 ## RTL freeze
 
