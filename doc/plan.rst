@@ -568,7 +568,8 @@ Floorplan
 
 The die is 457.2 x 228.7 um (2:1). Tiles stand in two rows of four, the north
 row in R0 and the south row mirrored about the x axis (MX). A tile is never
-rotated. Channels between tiles in a row are 10 um.
+rotated. Channels between tiles in a row are 10 um. The routed core is 455.1 x 226.5 um
+(``tunja_rtr_route_4``).
 
 ========== =========== =========== =========== ===========
 row        column 0    column 1    column 2    column 3
@@ -692,7 +693,12 @@ so one tile design serves both link types. Insertion delay from ``clk`` to
 every flip-flop must stay under 595 ps, and skew at most 100 ps. The routed tile
 adds 219 to 305 ps from its pin (``port_tile_route_3``), so the top's tree must
 reach the tile pins in under 290 ps and balance its own flip-flops to them. The top's
-own flip-flops are balanced to the tiles' internal latency. The root gate's
+own flip-flops are balanced to the tiles' internal latency. In the first routed top
+(``tunja_rtr_route_4``) the tree met neither bound: the clock port's BUFx2
+driver takes about 100 ps, the tiles' pins are clocked at 283 to 343 ps, and a
+chain of twelve buffers balances the top's registers to the tile's latest
+register, so ``make clock-tree`` measured 762.6 ps of insertion and 271.1 ps of
+setup skew at SS. The root gate's
 enable path loses the difference between the top's and the tile pin's clock
 arrival (about 250 ps), so its register stands next to the tile. For the same
 reason the output register's fine gate takes its enable from the destination
