@@ -62,6 +62,14 @@ runs through a BUFx3 into 71.5 fF and arrives at the output buffer with a 1.35
 ns slew. The global-routing report of the same stage already showed it, at
 -507.8 ps. No repair ran after global routing.
 
+A second complete run on the same databases, with the configuration of commit
+3ba9e8c, ended (57 minutes at ``-j 6``)::
+
+  OPEN  electrical   1 of 13 items passed
+  OPEN  slack        24 of 36 items passed
+  OPEN  levels       port_tile says OPEN
+  SIGNOFF OPEN tunja_rtr (not signed off): 26 passed; open: slack, electrical, levels
+
 The project's own checks on this database
 -----------------------------------------
 

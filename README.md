@@ -19,9 +19,11 @@ setup slack (-21.0 ps, output setup -15.6 ps). The top (die 457.2 x 228.7 um,
 core 455.1 x 226.5 um) passes the DRC, LVS-by-tracing, routing, grid, IR,
 power, equivalence and gate-level checks of `signoff`, and fails on setup
 (-332.8 ps in the allocator's cycle), output setup (-444.1 ps), hold (-10.9 ps
-at FF) and on 862 pins over the slew limit (`tunja_rtr_route_4`). Its
-structure and crossings checks failed in that run for want of entries in the
-configuration, which were added after it and pass with `--only`. `make signoff` has not been
+at FF) and on 862 pins over the slew limit (`tunja_rtr_route_4`). With the
+configuration of commit 3ba9e8c, which lists the top's deliberate constant and
+unread pins and its clock-domain crossings, its second complete run ends
+SIGNOFF OPEN: 26 checks pass and slack, electrical and levels stand in the
+open list. `make signoff` has not been
 run to its end from a clean checkout.
 
 ## Targets
