@@ -23,8 +23,7 @@ at FF) and on 862 pins over the slew limit (`tunja_rtr_route_4`). With the
 configuration of commit 3ba9e8c, which lists the top's deliberate constant and
 unread pins and its clock-domain crossings, its second complete run ends
 SIGNOFF OPEN: 26 checks pass and slack, electrical and levels stand in the
-open list. `make signoff` has not been
-run to its end from a clean checkout.
+open list. `make signoff` has not been run to its end from a clean checkout.
 
 ## Targets
 
