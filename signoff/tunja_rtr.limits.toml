@@ -1,7 +1,8 @@
 # Tunja-RTR top: the specification's limits for the top level.
 kind = "block"
 kit = "asap7"
-cells = 34000                  # twice the top's planned 17,000 synthesized cells of its own
+cells = 94000                  # twice the top's 47,215 synthesized cells of its own, the planned 17,000 corrected at
+                               # the first synthesis (the whole router is 192,654 placed cells against about 193,000)
 
 [limits]
 ir_drop_pct = 1.9              # top share of 3% at 1.25x full load (2.4% at the simulated full load)
@@ -81,3 +82,10 @@ max = 6
 [[goal]]
 figure = "bench_probe_update_cycles"
 max = 12
+
+# Outline at RTL freeze: the 2:1 die that two rows of four tiles at 58% utilization give, with
+# channels at their 12 um limit, the 24 um fuse column and 4 um edges (4 + 4 x 99.8 + 3 x 12 + 24 um
+# wide, half that high).
+[[goal]]
+figure = "die_area_um2"
+max = 107300
