@@ -5,10 +5,16 @@ IR_TOP_DB ?= build/flow/tunja_rtr/final.odb
 IR_TILE_DB ?= build/flow/port_tile/final.odb
 IR_POWER ?= build/power/workload_instances.tsv
 IR_ACCESS ?= build/power/register_file_access.tsv
+IR_ACTIVITY ?= build/power/gate/workload.saif
 IR_ARGS = --top-db $(IR_TOP_DB) --tile-db $(IR_TILE_DB) --power $(IR_POWER) --access $(IR_ACCESS) --threads 2
 
+# count the register file accesses in the window of the full-load power run
+build/power/register_file_access.tsv: $(IR_ACTIVITY) build/power/inputs/top.v scripts/power/register_file_access.py
+	python3 scripts/power/register_file_access.py $(IR_ACTIVITY) $(IR_ACTIVITY:.saif=.log) build/power/inputs/top.v \
+	  --out $@ --report $(@:.tsv=.rpt)
+
 .PHONY: ir ir-selftest
-ir:
+ir: $(IR_ACCESS)
 	@mkdir -p $(IR_DIR)
 	@{ python3 scripts/ir/ir.py $(IR_ARGS) --out $(IR_DIR); echo $$? > $(IR_DIR)/ir.status; } 2>&1 | tee $(IR_DIR)/ir.log
 	@exit $$(cat $(IR_DIR)/ir.status)

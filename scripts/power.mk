@@ -33,7 +33,10 @@ power: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/report/$(run).power.rpt)
 	@echo "power: judging the three runs"
 	$(PYTHON) scripts/power/power_check.py instances $(POWER_DIR)/report/workload.instances.rpt \
 	  $(POWER_DIR)/report/workload.power.rpt $(POWER_DIR)/workload_instances.tsv
-	$(PYTHON) scripts/power/power_check.py power $(POWER_DIR)/report --summary $(POWER_DIR)/power.csv
+	$(PYTHON) scripts/power/power_check.py power $(POWER_DIR)/report --gate $(POWER_DIR)/gate \
+	  --summary $(POWER_DIR)/power.csv --report $(POWER_DIR)/power.rpt --breakdown $(POWER_DIR)/breakdown.csv \
+	  --databases "top $(POWER_TOP_ODB), tile $(POWER_TILE_ODB)" \
+	  --parasitics "top $(POWER_TOP_PARASITICS), tile $(POWER_TILE_PARASITICS)" --clocks $(POWER_CLOCKS)
 
 queue-idle: $(POWER_DIR)/rtl/idle.log
 	@echo "power: judging the queue macros in the idle run"
@@ -132,6 +135,6 @@ $(POWER_DIR)/report/%.power.rpt: $(POWER_DIR)/gate/%.saif $(POWER_DIR)/spef/top.
 	POWER_RUN=$* POWER_OUT=$(POWER_DIR)/report POWER_SAIF=$< POWER_SCOPE=tunja_rtr_tb/dut \
 	  POWER_TOP_NETLIST=$(POWER_DIR)/inputs/top.v POWER_TILE_NETLIST=$(POWER_DIR)/inputs/tile.v \
 	  POWER_TOP_SPEF=$(POWER_DIR)/spef/top.spef POWER_TILE_SPEF=$(POWER_DIR)/spef/tile.spef \
-	  POWER_CLOCKS=$(POWER_CLOCKS) POWER_INSTANCES=$(if $(filter workload,$*),$(POWER_DIR)/report/workload.instances.rpt) \
+	  POWER_CLOCKS=$(POWER_CLOCKS) \
 	  sta -no_init -no_splash -threads 1 -exit scripts/power/power.tcl \
 	  > $(POWER_DIR)/report/$*.log 2>&1 || { tail -5 $(POWER_DIR)/report/$*.log; exit 1; }

@@ -18,6 +18,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 
 # register file power at one access per cycle, an estimate
 REGISTER_FILE_WATTS = {"fakeregfile_64x64": 3e-3, "fakeregfile_128x64": 4e-3}
+REGISTER_FILE_PORTS = 2
 
 # limits in % of the supply: the shares hold at full load and scale with the load
 TOP_SHARE = 1.9
@@ -190,10 +191,12 @@ def check_unmatched(unmatched, total, where, notes):
     notes.append(text)
 
 
-def access_rates(path, register_files, notes):
+def access_rates(path, register_files, failures):
+    # A read and a write in one cycle are two accesses, so a rate runs from 0 to the two ports.
     if not os.path.exists(path):
-        notes.append(f"{path} is missing, so every register file is taken at one access per cycle")
-        return {name: (1.0, "assumed") for name in register_files}
+        failures.append(f"{path} is missing, so every register file is taken at {REGISTER_FILE_PORTS} accesses "
+                        "per cycle, its most")
+        return {name: (float(REGISTER_FILE_PORTS), "assumed") for name in register_files}
     table = read_table(path, "access rate")
     rates = {}
     for name in register_files:
@@ -201,6 +204,9 @@ def access_rates(path, register_files, notes):
                 if name == key.replace("/", ".") or name.startswith(key.replace("/", ".") + ".")]
         if len(keys) != 1:
             raise CannotRun(f"{path} gives {len(keys)} access rates for {name}, 1 expected")
+        if table[keys[0]] > REGISTER_FILE_PORTS:
+            raise CannotRun(f"{path} gives {name} {table[keys[0]]} accesses per cycle, more than its "
+                            f"{REGISTER_FILE_PORTS} ports")
         rates[name] = (table[keys[0]], "measured")
     return rates
 
@@ -317,7 +323,7 @@ def analyze(args, failures, notes, report):
     # replace the register files by their estimates
     register_files = {name: master for name, (raw, master, kind, box) in top_instances.items()
                       if master in REGISTER_FILE_WATTS}
-    rates = access_rates(args.access, register_files, notes)
+    rates = access_rates(args.access, register_files, failures)
     estimates = {}
     for name, master in sorted(register_files.items()):
         rate, origin = rates[name]
@@ -478,8 +484,8 @@ def analyze(args, failures, notes, report):
         for level in args.levels:
             if (level, net) not in results:
                 failures.append(f"{net} {level}: no result")
-    table.append(f"* estimate: the register files count {sum(estimates.values()) * 1e3:.1f} mW at full load "
-                 "from fixed figures")
+    table.append(f"* estimate: the register files count {sum(estimates.values()) * 1e3:.1f} mW at full load, "
+                 "fixed figures times their accesses per cycle")
     table.append(f"limits at {args.scale} times full load: {LIMIT_AT_SCALE} % in all, and the shares of "
                  f"{TOP_SHARE} % and {TILE_SHARE} % at full load scaled by {args.scale}")
     print()

@@ -113,6 +113,10 @@ def main():
     with open(args.light_access, "w") as file:
         for name in register_files:
             file.write(f"{name.replace(chr(92), '')}\t{REGISTER_FILE_RATE}\n")
+    over_access = os.path.join(layout, "over_access.tsv")
+    with open(over_access, "w") as file:
+        for index, name in enumerate(register_files):
+            file.write(f"{name.replace(chr(92), '')}\t{2.5 if index == 0 else REGISTER_FILE_RATE}\n")
     say(f"light load: {TOP_CELLS_WATTS * 1e3:.1f} mW in the top's cells, {TILE_WATTS * 1e3:.1f} mW a tile, "
         f"register files at {REGISTER_FILE_RATE} accesses per cycle")
 
@@ -142,6 +146,8 @@ def main():
         check(args, "one_bump", {"arguments": ["--sources", "VDD", one_bump]}, False,
               r"^ir: FAIL VDD tunja_rtr \(top\)"),
         check(args, "no_tile_straps", {"top_db": stripped}, False, r"^ir: FAIL top: VDD can't be analyzed"),
+        check(args, "access_over_ports", {"arguments": ["--access", over_access]}, False,
+              r"^ir: FAIL can't run: .* 2\.5 accesses per cycle, more than its 2 ports"),
     ]
     passed = sum(results)
     print(f"{passed} passed, {len(results) - passed} failed")

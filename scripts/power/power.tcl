@@ -70,18 +70,46 @@ read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)
 report_activity_annotation > $out/$run.annotation.rpt
 report_activity_annotation -report_unannotated > $out/$run.unannotated.rpt
 
-# report the macros and every leaf instance
+# report the register files
 set macros [get_cells -hierarchical -filter "ref_name =~ fakeregfile_*" *]
 if {[llength $macros] != 5} {
   puts stderr "power: expected 5 register file macros, found [llength $macros]"
   exit 1
 }
 report_power -instances $macros -digits 6 > $out/$run.macros.rpt
-if {[info exists ::env(POWER_INSTANCES)] && $::env(POWER_INSTANCES) ne ""} {
-  set leaves [get_cells -hierarchical -filter "is_hierarchical == 0" *]
-  puts "power: reporting [llength $leaves] instances"
-  report_power -instances $leaves -digits 6 > $::env(POWER_INSTANCES)
+
+# report every leaf instance
+set leaves [get_cells -hierarchical -filter "is_hierarchical == 0" *]
+puts "power: reporting [llength $leaves] instances"
+report_power -instances $leaves -digits 6 > $out/$run.instances.rpt
+
+# sort the leaves into the groups of report_power
+# A cell goes to the clock group when every output it has is in the clock network, as the
+# tool sorts it, so the clock gates go there and the flip-flops stay with the registers.
+set registers [dict create]
+foreach register [all_registers -cells] {
+  dict set registers [get_full_name $register] 1
 }
+set group_file [open $out/$run.groups.tsv w]
+foreach leaf $leaves {
+  set name [get_full_name $leaf]
+  set cell [get_property $leaf liberty_cell]
+  if {$cell eq "NULL"} {
+    set group None
+  } elseif {[get_property $cell is_memory]} {
+    set group Macro
+  } else {
+    set group Clock
+    foreach pin [get_pins -of_objects $leaf -filter "direction == output"] {
+      if {![sta::is_clock $pin]} {
+        set group [expr {[dict exists $registers $name] ? "Sequential" : "Combinational"}]
+        break
+      }
+    }
+  }
+  puts $group_file "$name\t$group"
+}
+close $group_file
 
 # Write the group report last, because make takes it as the mark of a finished run.
 report_power -digits 6 > $out/$run.power.rpt

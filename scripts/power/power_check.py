@@ -2,6 +2,7 @@
 # Power and queue activity checks
 
 import argparse
+import os
 import re
 import sys
 
@@ -19,10 +20,29 @@ WINDOW_LINE = re.compile(r"^power_main: activity window from cycle (\d+) to (\d+
 RELEASE = re.compile(r"^queue_bench: reset released in cycle (\d+)$")
 
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
+COLUMNS = ("internal", "switching", "leakage", "total")
+BREAKDOWN = ("clock", "registers", "combinational", "leakage", "cells", "register_files", "total")
+TILE_COUNT = 8
 IDLE_RATIO_LIMIT = 0.15
 PARTIAL_RATIO_LIMIT = 0.40
 QUEUE_IDLE_LIMIT = 0.01
 ANNOTATED_SHARE_LIMIT = 0.95
+
+# The tool adds up in single precision, so sums of its rows may differ from its own totals
+# by a few parts in 10^5.
+SUM_TOLERANCE = 1e-3
+
+# lines of the tool's group and instance reports
+NUMBER = r"([-+]?\d\.\d+e[-+]\d+)"
+GROUP_ROW = re.compile(rf"^(\w+)\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+\d+\.\d%$")
+DASHES = re.compile(r"^-+$")
+GROUP_HEADING = (re.compile(r"^Group\s+Internal\s+Switching\s+Leakage\s+Total$"),
+                 re.compile(r"^\s+Power\s+Power\s+Power\s+Power \(Watts\)$"),
+                 DASHES,
+                 re.compile(r"^\s+\d+\.\d%\s+\d+\.\d%\s+\d+\.\d%$"))
+INSTANCE_HEADING = (re.compile(r"^Internal\s+Switching\s+Leakage\s+Total$"),
+                    re.compile(r"^Power\s+Power\s+Power\s+Power \(Watts\)$"))
+INSTANCE_ROW = re.compile(rf"^\s*{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER} (\S+)$")
 
 
 class CheckError(Exception):
@@ -137,48 +157,146 @@ def command_queue(args):
 
 def read_annotation(path):
     counts = {}
-    for line in read_lines(path):
+    for number, line in enumerate(read_lines(path), start=1):
+        if not line.strip():
+            continue
         match = re.match(r"^(\w+)\s+(\d+)$", line.strip())
-        if match:
-            counts[match.group(1)] = int(match.group(2))
+        if not match:
+            raise CheckError(f"{path} line {number} can't be read: {line.strip()!r}")
+        counts[match.group(1)] = int(match.group(2))
     if "saif" not in counts or "unannotated" not in counts:
         raise CheckError(f"{path} has no saif or unannotated count")
     return counts
 
 
 def read_instance_report(path):
+    # Every line must be the tool's heading or an instance row, so that a cut or garbled
+    # report can't pass for a short one.
     rows = []
-    for line in read_lines(path):
-        fields = line.split()
-        if len(fields) == 5 and re.match(r"^[-+0-9.eE]+$", fields[3]):
-            try:
-                values = [float(field) for field in fields[:4]]
-            except ValueError:
-                continue
-            rows.append((fields[4], values))
+    lines = read_lines(path)
+    heading = [line.strip() for line in lines[:3]]
+    if len(heading) < 3 or not INSTANCE_HEADING[0].match(heading[0]) or not INSTANCE_HEADING[1].match(heading[1]) \
+            or not DASHES.match(heading[2]):
+        raise CheckError(f"{path} does not begin with the heading of an instance report")
+    for number, line in enumerate(lines[3:], start=4):
+        if not line.strip():
+            continue
+        match = INSTANCE_ROW.match(line)
+        if not match:
+            raise CheckError(f"{path} line {number} can't be read: {line.strip()!r}")
+        rows.append((match.group(5), [float(match.group(column)) for column in range(1, 5)]))
+    if not rows:
+        raise CheckError(f"{path} lists no instance")
     return rows
 
 
 def read_groups(path):
     # rows of the group table: name, internal, switching, leakage, total, share
     groups = {}
-    for line in read_lines(path):
+    lines = read_lines(path)
+    for number, line in enumerate(lines, start=1):
         fields = line.split()
-        if fields and fields[0] in GROUPS:
-            try:
-                if len(fields) not in (5, 6):
-                    raise ValueError
-                values = [float(field) for field in fields[1:5]]
-            except ValueError:
+        if not fields:
+            continue
+        if fields[0] in GROUPS:
+            match = GROUP_ROW.match(line)
+            if not match or fields[0] in groups:
                 raise CheckError(f"{path}: can't read the {fields[0]} row")
-            groups[fields[0]] = dict(zip(("internal", "switching", "leakage", "total"), values))
+            groups[fields[0]] = dict(zip(COLUMNS, (float(match.group(column)) for column in range(2, 6))))
+        elif not any(pattern.match(line) for pattern in GROUP_HEADING):
+            raise CheckError(f"{path} line {number} can't be read: {line.strip()!r}")
+    if not any(GROUP_HEADING[0].match(line) for line in lines):
+        raise CheckError(f"{path} has no heading of a group report")
     for group in GROUPS:
         if group not in groups:
             raise CheckError(f"{path} has no {group} group")
+    for column in COLUMNS:
+        listed = sum(groups[group][column] for group in GROUPS[:-1])
+        if abs(listed - groups["Total"][column]) > SUM_TOLERANCE * abs(groups["Total"]["total"]):
+            raise CheckError(f"{path}: the groups add up to {listed:.6e} W of {column} power, "
+                             f"the Total row gives {groups['Total'][column]:.6e} W")
     return groups
 
 
-def read_run(out, run):
+def read_group_list(path):
+    groups = {}
+    for number, line in enumerate(read_lines(path), start=1):
+        fields = line.split("\t")
+        if len(fields) != 2 or fields[1] not in GROUPS[:-1] + ("None",):
+            raise CheckError(f"{path} line {number} can't be read: {line.strip()!r}")
+        if plain(fields[0]) in groups:
+            raise CheckError(f"{path} lists {fields[0]} twice")
+        groups[plain(fields[0])] = fields[1]
+    if not groups:
+        raise CheckError(f"{path} lists no instance")
+    return groups
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def level_of(name):
+    # The top's own cells have flat names, and a tile's cells follow its instance and a slash.
+    parts = re.split(r"(?<!\\)/", name, maxsplit=1)
+    return plain(parts[0]) if len(parts) == 2 else "top"
+
+
+def read_breakdown(out, run, groups):
+    # add up the instance report by level and group, and hold it to the group report
+    report = f"{out}/{run}.instances.rpt"
+    membership = read_group_list(f"{out}/{run}.groups.tsv")
+    rows = read_instance_report(report)
+    if len(rows) != len(membership):
+        raise CheckError(f"{report} lists {len(rows)} instances, the group list {len(membership)}")
+    levels = {}
+    for name, values in rows:
+        group = membership.get(plain(name))
+        if group is None:
+            raise CheckError(f"{name} of {report} is missing from the group list")
+        if group == "None":
+            if values[3] != 0.0:
+                raise CheckError(f"{name} has power but no Liberty cell")
+            continue
+        sums = levels.setdefault(level_of(name), {}).setdefault(group, [0.0] * 4)
+        for column in range(4):
+            sums[column] += values[column]
+    tiles = [level for level in levels if level != "top"]
+    if "top" not in levels or len(tiles) != TILE_COUNT:
+        raise CheckError(f"{report} gives the top and {len(tiles)} tiles, the top and {TILE_COUNT} expected")
+    for group in GROUPS[:-1]:
+        for index, column in enumerate(COLUMNS):
+            listed = sum(level.get(group, [0.0] * 4)[index] for level in levels.values())
+            if abs(listed - groups[group][column]) > SUM_TOLERANCE * groups["Total"]["total"]:
+                raise CheckError(f"the instances of the {group} group add up to {listed:.6e} W of {column} "
+                                 f"power in {report}, the group report gives {groups[group][column]:.6e} W")
+
+    # one row a level: dynamic power of three groups, the cells' leakage and the register files
+    table = {}
+    for level in ["top"] + sorted(tiles):
+        sums = levels[level]
+        part = {name: sums.get(group, [0.0] * 4) for name, group in
+                (("clock", "Clock"), ("registers", "Sequential"), ("combinational", "Combinational"))}
+        row = {name: values[0] + values[1] for name, values in part.items()}
+        row["leakage"] = sum(values[2] for values in part.values())
+        row["cells"] = sum(values[3] for values in part.values())
+        row["register_files"] = sums.get("Macro", [0.0] * 4)[3]
+        row["total"] = row["cells"] + row["register_files"]
+        table[level] = row
+    table["all tiles"] = {key: sum(table[tile][key] for tile in tiles) for key in BREAKDOWN}
+    table["router"] = {key: table["top"][key] + table["all tiles"][key] for key in BREAKDOWN}
+    return table
+
+
+def read_window(log):
+    lines = [WINDOW_LINE.match(line) for line in read_lines(log)]
+    windows = [match for match in lines if match]
+    if len(windows) != 1:
+        raise CheckError(f"{log} states {len(windows)} activity windows, 1 expected")
+    return int(windows[0].group(1)), int(windows[0].group(2))
+
+
+def read_run(out, gate, run):
     groups = read_groups(f"{out}/{run}.power.rpt")
     macros = read_instance_report(f"{out}/{run}.macros.rpt")
     if len(macros) != 5:
@@ -198,14 +316,38 @@ def read_run(out, run):
         "cells_switching": total["switching"] - macro[1],
         "cells_leakage": total["leakage"] - macro[2],
         "annotated": counts["saif"] / sum(counts.values()),
+        "pins": sum(counts.values()),
+        "macro_rows": macros,
+        "breakdown": read_breakdown(out, run, groups),
+        "window": read_window(f"{gate}/{run}.log"),
     }
     if figures["cells"] <= 0:
         raise CheckError(f"standard-cell power of {run} is not positive")
+    if abs(figures["breakdown"]["router"]["register_files"] - macro[3]) > SUM_TOLERANCE * total["total"]:
+        raise CheckError(f"the Macro group of {run} holds other cells than the five register files")
     return figures
 
 
+def breakdown_lines(run, figures, setup):
+    first, last = figures["window"]
+    lines = [f"{run}: {WINDOWS[run][0]}",
+             f"  window      cycles {first} to {last} of the netlist run ({last - first} cycles)",
+             f"  annotated   {100 * figures['annotated']:.1f}% of {figures['pins']} pins from the simulation"]
+    lines += [f"  {line}" for line in setup]
+    lines.append(f"  {'level':18} {'clock':>9} {'registers':>9} {'comb.':>9} {'leakage':>9} {'cells':>9} "
+                 f"{'reg. files':>10} {'total':>9}")
+    for level, row in figures["breakdown"].items():
+        lines.append(f"  {level:18} " + " ".join(f"{1e3 * row[key]:9.3f}" for key in BREAKDOWN[:-2]) +
+                     f" {1e3 * row['register_files']:9.3f}* {1e3 * row['total']:9.3f}")
+    lines.append("  * estimate: the register files' power comes from their typical Liberty view only")
+    for name, values in figures["macro_rows"]:
+        lines.append(f"    {plain(name):50} {1e3 * values[3]:9.4f} mW (estimate)")
+    return lines
+
+
 def command_power(args):
-    runs = {run: read_run(args.out, run) for run in ("idle", "partial", "workload")}
+    gate = args.gate or os.path.join(os.path.dirname(os.path.abspath(args.out)), "gate")
+    runs = {run: read_run(args.out, gate, run) for run in ("idle", "partial", "workload")}
     failed = []
 
     # print the figures of each run in mW
@@ -221,13 +363,29 @@ def command_power(args):
 
     # judge the ratios of standard-cell power
     full = runs["workload"]["cells"]
+    ratios = []
     print("Standard-cell power against full load")
     for run, limit in (("idle", IDLE_RATIO_LIMIT), ("partial", PARTIAL_RATIO_LIMIT)):
         ratio = runs[run]["cells"] / full
         verdict = "pass" if ratio <= limit else "FAIL"
-        print(f"  {run:10} {100 * ratio:6.2f}%   target <= {100 * limit:.0f}%   {verdict}")
+        ratios.append(f"  {run:10} {100 * ratio:6.2f}%   target <= {100 * limit:.0f}%   {verdict}")
+        print(ratios[-1])
         if ratio > limit:
             failed.append(f"{run} is {100 * ratio:.2f}% of full load")
+
+    # write the breakdown of each run by level and group
+    setup = [f"{label:11} {value}" for label, value in
+             (("databases", args.databases), ("parasitics", args.parasitics), ("clocks", args.clocks)) if value]
+    lines = ["Power at TT by level and group (mW)", ""]
+    for run, figures in runs.items():
+        lines += breakdown_lines(run, figures, setup) + [""]
+    lines += ["Standard-cell power against full load"] + ratios
+    for line in lines[2:-3]:
+        print(line)
+    if args.report:
+        with open(args.report, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        print(f"power_check: breakdown written to {args.report}")
 
     # write the summary for the documents
     if args.summary:
@@ -238,6 +396,12 @@ def command_power(args):
                 handle.write(f"{run}," + ",".join(f"{1e3 * figures[key]:.4f}" for key in
                              ("total", "internal", "switching", "leakage", "clock", "macros", "cells")) +
                              f",{100 * figures['annotated']:.2f},{100 * figures['cells'] / full:.2f}\n")
+    if args.breakdown:
+        with open(args.breakdown, "w") as handle:
+            handle.write("run,level," + ",".join(f"{key}_mw" for key in BREAKDOWN) + "\n")
+            for run, figures in runs.items():
+                for level, row in figures["breakdown"].items():
+                    handle.write(f"{run},{level}," + ",".join(f"{1e3 * row[key]:.4f}" for key in BREAKDOWN) + "\n")
     if failed:
         raise CheckError("; ".join(failed))
 
@@ -281,6 +445,12 @@ def main():
     power = commands.add_parser("power", help="judge the power of the three runs")
     power.add_argument("out", help="folder of the power reports")
     power.add_argument("--summary", help="CSV of the figures")
+    power.add_argument("--gate", help="folder of the netlist run logs, next to the reports by default")
+    power.add_argument("--report", help="text report of each run by level and group")
+    power.add_argument("--breakdown", help="CSV of each run by level and group")
+    power.add_argument("--databases", help="databases that the netlists and parasitics come from")
+    power.add_argument("--parasitics", help="parasitics of the top and the tile")
+    power.add_argument("--clocks", help="ideal or propagated clocks")
     power.set_defaults(handler=command_power)
 
     instances = commands.add_parser("instances", help="write the power of each instance")
