@@ -657,9 +657,14 @@ M7, adds M7 straps over the whole die, and carries power on M8 and M9 from
 bumps at a 50 um pitch, alternating VDD and VSS. The fuse corner's bump is not
 connected. The IR limit of 3% at 1.25 times full-load power is 2.4% at the
 full-load power that sign-off simulates, split as 1.9% for the top and 0.5% for
-the tile. The express east tile (south row, column 3) is nearest the lost bump,
-so its flip-flop arrays see the worst drop, and the tile's power and IR are
-judged on ``u_tile_express_e``.
+the tile. The idle, partial and full-load power come from three testbench runs
+that differ only in injection rate (0, 25% and 100% of cycles on every input),
+with one model of the neighbouring routers and the cluster for all three
+(*Tunja-RTR testbench*, section Power runs). The full load is what the inputs
+accept of that offer, which the workload run prints as
+``full_load_flits_per_cycle``. The express east tile (south row, column 3) is
+nearest the lost bump, so its flip-flop arrays see the worst drop, and the
+tile's power and IR are judged on ``u_tile_express_e``.
 
 Timing budgets
 --------------

@@ -15,7 +15,8 @@ port_tile,setup_slack_ns,-0.020961
 port_tile,synth_cells,13195
 port_tile,timed_endpoints,24618
 port_tile,wire_length_um,148715
-tunja_rtr,bench_cycles,4285
+tunja_rtr,bench_cycles,4293
+tunja_rtr,bench_full_load_flits_per_cycle,0.497
 tunja_rtr,bench_head_latency_cycles,6
 tunja_rtr,bench_port_flits_per_cycle,1
 tunja_rtr,bench_probe_update_cycles,12

@@ -22,15 +22,24 @@ module tunja_rtr_tb;
   localparam logic [11:0] UNLISTED [8] = '{12'h020, 12'h03c, 12'h064, 12'h0fc, 12'h400, 12'h5fc, 12'h800, 12'hffc};
 
   // groups whose weights are pinned to one class
-  localparam int PIN_MESH = 1;
-  localparam int PIN_EXPRESS = 2;
-  localparam int PIN_DETOUR_A = 3;
-  localparam int PIN_DETOUR_B = 4;
+  localparam int PIN_MESH = FIRST_PINNED_GROUP;
+  localparam int PIN_EXPRESS = FIRST_PINNED_GROUP + 1;
+  localparam int PIN_DETOUR_A = FIRST_PINNED_GROUP + 2;
+  localparam int PIN_DETOUR_B = LAST_PINNED_GROUP;
   localparam int HOTSPOT_WINDOW = 400;
   localparam int DROPS_NEAR_FULL = 65530;
   localparam int LOCAL_BURSTS = 40;
   localparam int FULL_EJECT_GROUP = 26;
   localparam int FULL_EJECT_REPLIES = 2 * VC_DEPTH + 1;
+  localparam int ROUND_ROBIN_LENGTH = 8;
+  localparam int SHARE_HEADS = 400;
+  localparam int SHARE_GROUP_DEFAULT = 40;
+  localparam int SHARE_GROUP_SPLIT = 41;
+
+  // progress notes of the load runs, which set the power window
+  localparam int LOAD_SKIP = 100;
+  localparam int LOAD_NOTES = 8;
+  localparam int LOAD_NOTE_CYCLES = 500;
 
   real period_ns;
   real pclk_ns;
@@ -352,15 +361,41 @@ module tunja_rtr_tb;
     board.auto_reply_percent = 0;
   endfunction
 
+  // Offer uniform traffic. A link partner keeps up to one open packet on each VC, as a
+  // neighbouring router can, and sends on VC 0 only the packets that it chose for the escape VC.
   function automatic void uniform_traffic(int rate);
     for (int p = 0; p < NUM_PORT; p++) begin
       board.gen_rate[p] = rate;
       board.gen_target[p] = -1;
       board.vc0_percent[p] = p == 0 ? 0 : 10;
       board.probe_percent[p] = p == 0 ? 0 : 3;
-      board.max_active[p] = 2 + int'($urandom % 2);
+      board.max_active[p] = NUM_VC;
     end
   endfunction
+
+  // Partners of the idle, partial and full-load runs. Every link partner returns a credit
+  // like a neighbouring Tunja-RTR whose own outputs are busy at times, and the cluster
+  // takes local_out in 9 cycles of 10.
+  function automatic void neighbour_partners();
+    board.reuse_min = CREDIT_TO_TX;
+    board.reuse_max = CREDIT_TO_TX;
+    board.credit_extra_percent = 20;
+    board.credit_extra_max = 6;
+    board.out_ready_percent = 90;
+    board.auto_reply_percent = 100;
+    board.auto_reply_delay = 40;
+  endfunction
+
+  // Set up the router and the traffic of a power run, which differ only in the rate
+  task automatic power_setup(int rate);
+    setup_router(64, 64, 4, 8'h00, PROBE_INTERVAL_AFTER_RESET);
+    for (int g = 1; g < 24; g++) begin
+      reg_write(REG_PROBE_TARGET + 12'(4 * g),
+                32'(64 + 7 * ((g % 3) - 1)) | (32'(64 + 5 * ((g % 5) - 2) + (g % 3 == 1 ? 1 : 0)) << 8));
+    end
+    uniform_traffic(rate);
+    neighbour_partners();
+  endtask
 
   // Wait until every sent flit has left and every credit is home
   task automatic drain(int limit);
@@ -389,7 +424,7 @@ module tunja_rtr_tb;
   // Send a reply for a group and let the load balancer apply it
   task automatic send_reply(int port, int group, int path_class, int trip, int at_cycle);
     Packet reply;
-    reply = board.make_reply_here(port, path_class, group, board.timestamp(at_cycle + 5) - trip);
+    reply = board.make_reply_here(port, path_class, group, board.timestamp(board.eject_cycle(at_cycle)) - trip);
     reply.force_vc = 1;
     board.queue_packet(port, reply, at_cycle);
   endtask
@@ -490,24 +525,42 @@ module tunja_rtr_tb;
     return board.make_packet(src, head, length);
   endfunction
 
+  // Use up every credit of an output's VCs (VC 0 too when escape is set) with packets from
+  // another input, while the output's partner holds its credits
+  task automatic exhaust_credits(int out, int filler, bit escape);
+    Packet p;
+    Packet fill [$];
+    board.hold_credits[out] = 1;
+    board.max_active[filler] = NUM_VC;
+    for (int v = escape ? 0 : 1; v < NUM_VC; v++) begin
+      p = aimed_packet(filler, out, VC_DEPTH);
+      p.force_vc = v;
+      board.queue_packet(filler, p, board.cycle + 1);
+      fill.push_back(p);
+    end
+    foreach (fill[k]) begin
+      wait_done(fill[k], 200);
+    end
+    board.max_active[filler] = 2;
+  endtask
+
   // runs
 
-  task automatic test_workload();
-    int start;
+  // Offer a load and print the rate that every input accepted over the power window, which
+  // starts LOAD_SKIP cycles after the first note and ends at the last progress note
+  task automatic offer_load(int rate, string title, output int start, output real mean);
+    int in_start [NUM_PORT];
+    int out_start [NUM_PORT];
+    int window;
+    int lowest;
+    real accepted [NUM_PORT];
+    string line;
     logic [31:0] data;
-    setup_router(64, 64, 4, 8'h00, 1024);
-    for (int g = 0; g < 8; g++) begin
-      reg_write(REG_PROBE_TARGET + 12'(4 * g), 32'(64 + 5 * (g % 3) - 5) | (32'(64 + 9 * (g % 2) - 4) << 8));
-    end
-    uniform_traffic(100);
-    board.reuse_min = 1;
-    board.reuse_max = 4;
-    board.credit_extra_percent = 20;
-    board.credit_extra_max = 6;
-    board.out_ready_percent = 90;
-    board.auto_reply_percent = 50;
+    power_setup(rate);
     start = board.cycle;
-    board.note("full load on all nine inputs");
+    board.note(title);
+
+    // read the macros now and then, as software would
     fork
       begin
         for (int k = 0; k < 6; k++) begin
@@ -517,12 +570,45 @@ module tunja_rtr_tb;
         end
       end
     join_none
-    for (int k = 0; k < 8; k++) begin
-      wait_cycles(500);
+
+    wait_cycles(LOAD_SKIP);
+    for (int p = 0; p < NUM_PORT; p++) begin
+      in_start[p] = board.flits_in[p];
+      out_start[p] = board.flits_out[p];
+    end
+    for (int k = 0; k < LOAD_NOTES; k++) begin
+      wait_cycles(k == 0 ? LOAD_NOTE_CYCLES - LOAD_SKIP : LOAD_NOTE_CYCLES);
       board.note($sformatf("%0d flits in, %0d out, %0d errors", sum_in(), sum_out(), board.errors));
     end
+
+    // print the rates of the outputs and of the inputs
+    window = LOAD_NOTES * LOAD_NOTE_CYCLES - LOAD_SKIP;
+    line = "";
+    for (int p = 0; p < NUM_PORT; p++) begin
+      line = {line, $sformatf(" %s %0.3f", port_name[p], real'(board.flits_out[p] - out_start[p]) / real'(window))};
+    end
+    $display("sent flits per cycle in %0d cycles:%s", window, line);
+    mean = 0.0;
+    lowest = 0;
+    line = "";
+    for (int p = 0; p < NUM_PORT; p++) begin
+      accepted[p] = real'(board.flits_in[p] - in_start[p]) / real'(window);
+      mean += accepted[p] / real'(NUM_PORT);
+      lowest = accepted[p] < accepted[lowest] ? p : lowest;
+      line = {line, $sformatf(" %s %0.3f", port_name[p], accepted[p])};
+    end
+    $display("accepted flits per cycle in %0d cycles:%s", window, line);
+    $display("accepted %0.3f flits per cycle per input on average, lowest %0.3f at %s", mean,
+             accepted[lowest], port_name[lowest]);
+  endtask
+
+  task automatic test_workload();
+    int start;
+    real mean;
+    offer_load(100, "full load on all nine inputs", start, mean);
     reg_write(REG_PROBE_INTERVAL, 0);
     drain(4000);
+    $display("FIGURE full_load_flits_per_cycle %0.3f", mean);
     $display("FIGURE cycles %0d", board.cycle - start);
     wait_cycles(40);
     check_counters(1);
@@ -547,16 +633,9 @@ module tunja_rtr_tb;
   endfunction
 
   task automatic test_partial();
-    setup_router(64, 64, 4, 8'h00, 1024);
-    uniform_traffic(25);
-    board.credit_extra_percent = 10;
-    board.credit_extra_max = 4;
-    board.auto_reply_percent = 50;
-    board.note("25% injection on all nine inputs");
-    for (int k = 0; k < 6; k++) begin
-      wait_cycles(500);
-      board.note($sformatf("%0d flits in, %0d out, %0d errors", sum_in(), sum_out(), board.errors));
-    end
+    int start;
+    real mean;
+    offer_load(25, "25% injection on all nine inputs", start, mean);
     reg_write(REG_PROBE_INTERVAL, 0);
     drain(3000);
     wait_cycles(40);
@@ -604,6 +683,13 @@ module tunja_rtr_tb;
         lowest_link = rate;
       end
     end
+    // Allow one flit, because the local queue can still settle by a flit inside the window
+    for (int p = 0; p < NUM_PORT; p++) begin
+      if (board.flits_out[p] - out_start[p] < window - 1) begin
+        board.fail($sformatf("output %s moved %0d flits in %0d cycles without a conflicting output",
+                             port_name[p], board.flits_out[p] - out_start[p], window));
+      end
+    end
     $display("local_in held off in %0d of %0d cycles, lowest link output %0.4f",
              board.local_stalls - stall_start, window, lowest_link);
     $display("local flits inside the router: %0d at the start of the window, %0d at its end",
@@ -621,6 +707,7 @@ module tunja_rtr_tb;
     quiet_traffic();
     board.gen_min_len[0] = 1;
     board.gen_max_len[0] = 4;
+    board.gen_group[0] = ANY_PINNED_GROUP;
     board.out_ready_percent = 50;
     board.credit_extra_percent = 30;
     board.credit_extra_max = 8;
@@ -694,7 +781,8 @@ module tunja_rtr_tb;
         end
 
         // check the pipeline depth and that the body follows the head at once
-        if (latency[src][dst] != (src == 0 ? 6 : 5) || p.last_out_cycle != p.head_out_cycle + 1) begin
+        if (latency[src][dst] != (src == 0 ? LOCAL_HEAD_LATENCY : LINK_HEAD_LATENCY) ||
+            p.last_out_cycle != p.head_out_cycle + 1) begin
           board.fail($sformatf("lone packet from %s to %s: head after %0d cycles, body %0d cycles behind it",
                                port_name[src], port_name[dst], latency[src][dst],
                                p.last_out_cycle - p.head_out_cycle));
@@ -725,7 +813,47 @@ module tunja_rtr_tb;
       end
     end
     drain(200);
+    lane_b_latency(worst);
+    if (worst > HEAD_LATENCY_LIMIT) begin
+      board.fail($sformatf("a head took %0d cycles from pin to pin, the limit is %0d", worst, HEAD_LATENCY_LIMIT));
+    end
     $display("FIGURE head_latency_cycles %0d", worst);
+  endtask
+
+  // A new packet joins the lane that holds fewer flits, so with a blocked packet in lane A a
+  // lone packet takes lane B. Its half is empty, so it must reach its output as fast as a
+  // packet of lane A does.
+  task automatic lane_b_latency(inout int worst);
+    Packet blocked;
+    Packet p;
+    int latency;
+    board.note("lone packets through lane B");
+    exhaust_credits(4, 1, 1);
+    blocked = aimed_packet(0, 4, 3);
+    board.queue_packet(0, blocked, board.cycle + 2);
+    wait_cycles(20);
+    if (blocked.sent != 3 || blocked.delivered != 0) begin
+      board.fail($sformatf("packet for a full mesh_w: %0d of 3 flits taken, %0d left", blocked.sent, blocked.delivered));
+    end
+    for (int dst = 0; dst < NUM_PORT; dst++) begin
+      if (dst == 4) begin
+        continue;
+      end
+      p = aimed_packet(0, dst, 2);
+      p.expect_port = dst;
+      board.queue_packet(0, p, board.cycle + 2);
+      wait_done(p, 60);
+      latency = p.head_out_cycle - p.head_sent_cycle;
+      worst = latency > worst ? latency : worst;
+      if (latency != LOCAL_HEAD_LATENCY || p.last_out_cycle != p.head_out_cycle + 1) begin
+        board.fail($sformatf("lone packet in lane B to %s: head after %0d cycles, body %0d cycles behind it",
+                             port_name[dst], latency, p.last_out_cycle - p.head_out_cycle));
+      end
+      wait_cycles(6);
+    end
+    board.hold_credits[4] = 0;
+    wait_done(blocked, 100);
+    drain(200);
   endtask
 
   // Check the bench's estimate arithmetic against the reference model's cases
@@ -749,7 +877,7 @@ module tunja_rtr_tb;
     end
     for (int g = 0; g < NUM_GROUP; g++) begin
       for (int c = 0; c < NUM_CLASS; c++) begin
-        estimate[g][c] = 2048;
+        estimate[g][c] = ESTIMATE_AFTER_RESET;
       end
     end
     base = 0;
@@ -763,7 +891,7 @@ module tunja_rtr_tb;
       end
       estimate[group][path_class] = next_estimate(estimate[group][path_class], trip);
       for (int c = 0; c < NUM_CLASS; c++) begin
-        weight = estimate_words[base + 4][c] ? 4096 - estimate[group][c] : 0;
+        weight = class_weight(estimate[group][c], estimate_words[base + 4][c]);
         if (estimate[group][c] != int'(estimate_words[base + 6 + c]) || weight != int'(estimate_words[base + 10 + c])) begin
           board.fail($sformatf("estimate case %0d class %0d: bench gives %0d/%0d, case file %0d/%0d", count, c,
                                estimate[group][c], weight, estimate_words[base + 6 + c], estimate_words[base + 10 + c]));
@@ -822,7 +950,7 @@ module tunja_rtr_tb;
     for (int k = 0; k < FULL_EJECT_REPLIES; k++) begin
       offset[k] = k < VC_DEPTH ? k : (k == VC_DEPTH ? 20 : 24 + k);
       reply = board.make_reply_here(6, k % NUM_CLASS, FULL_EJECT_GROUP,
-                                    board.timestamp(at + offset[k] + 5) - 400);
+                                    board.timestamp(board.eject_cycle(at + offset[k])) - 400);
       reply.force_vc = 0;
       board.queue_packet(6, reply, at + offset[k]);
     end
@@ -887,14 +1015,14 @@ module tunja_rtr_tb;
     board.reply_slack = 12;
     at = board.cycle + 4;
     for (int k = 0; k < 8; k++) begin
-      reply = board.make_reply_here(1, 1, 20, board.timestamp(at + k + 5) - 3000);
+      reply = board.make_reply_here(1, 1, 20, board.timestamp(board.eject_cycle(at + k)) - 3000);
       reply.force_vc = 1 + k % 2;
       board.queue_packet(1, reply, at + k);
     end
     send_reply(2, 21, 2, 900, at);
     send_reply(8, 21, 2, 900, at);
     for (int c = 0; c < NUM_CLASS; c++) begin
-      reply = board.make_reply_here(7, c, 22, board.timestamp(at + c + 5) - (100 + 1000 * c));
+      reply = board.make_reply_here(7, c, 22, board.timestamp(board.eject_cycle(at + c)) - (100 + 1000 * c));
       board.queue_packet(7, reply, at + c);
     end
     wait_cycles(60);
@@ -969,7 +1097,7 @@ module tunja_rtr_tb;
     figure = -1;
     for (int k = 4; k <= 16; k++) begin
       at = board.cycle + 6;
-      reply = board.make_reply_here(1, 1, 40 + k, board.timestamp(at + 5) - 100);
+      reply = board.make_reply_here(1, 1, 40 + k, board.timestamp(board.eject_cycle(at)) - 100);
       reply.force_vc = 1;
       board.queue_packet(1, reply, at);
       head = board.make_packet(0, board.make_head(board.coord_x + board.span, board.coord_y, 40 + k, 0, 0, 1), 1);
@@ -1013,14 +1141,8 @@ module tunja_rtr_tb;
     int expected;
     int gap;
     Packet p;
-    setup_router(30, 30, 4, 8'h00, 1024);
+    power_setup(0);
     window_start = board.t0 + 64;
-    for (int g = 1; g < 24; g++) begin
-      reg_write(REG_PROBE_TARGET + 12'(4 * g),
-                32'(30 + 7 * ((g % 3) - 1)) | (32'(30 + 5 * ((g % 5) - 2) + (g % 3 == 1 ? 1 : 0)) << 8));
-    end
-    board.auto_reply_percent = 100;
-    board.auto_reply_delay = 40;
     board.reply_slack = 3;
     board.note("idle with probes only");
     while (board.cycle < window_start + 20000) begin
@@ -1040,7 +1162,7 @@ module tunja_rtr_tb;
       count[c]++;
       if (last_cycle[c] >= 0) begin
         gap = board.probe_log_cycle[i] - last_cycle[c];
-        if (gap < 1016 || gap > 1032) begin
+        if (gap < PROBE_INTERVAL_AFTER_RESET - 8 || gap > PROBE_INTERVAL_AFTER_RESET + 8) begin
           board.fail($sformatf("class %0d probes %0d cycles apart", c, gap));
         end
         if (board.probe_log_group[i] != (last_group[c] + 1) % NUM_GROUP) begin
@@ -1057,7 +1179,7 @@ module tunja_rtr_tb;
       last_cycle[c] = board.probe_log_cycle[i];
       last_group[c] = board.probe_log_group[i];
     end
-    expected = (board.cycle - window_start) / 1024;
+    expected = (board.cycle - window_start) / PROBE_INTERVAL_AFTER_RESET;
     for (int c = 0; c < NUM_CLASS; c++) begin
       $display("class %0d: %0d probes in %0d cycles", c, count[c], board.cycle - window_start);
       if (count[c] < expected - 1 || count[c] > expected + 1) begin
@@ -1097,7 +1219,7 @@ module tunja_rtr_tb;
     reg_expect(REG_ID, ID_VALUE);
     reg_expect(REG_COORD, 32'h0);
     reg_expect(REG_EXPRESS_SPAN, 32'd4);
-    reg_expect(REG_PROBE_INTERVAL, 32'd1024);
+    reg_expect(REG_PROBE_INTERVAL, 32'(PROBE_INTERVAL_AFTER_RESET));
     reg_expect(REG_CLASS_ENABLE, 32'hf);
     reg_expect(REG_LINK_DISABLE, 32'h0);
     reg_expect(REG_STATUS, 32'h1);
@@ -1230,10 +1352,10 @@ module tunja_rtr_tb;
     count = board.flits_out[3] - out_start;
     $display("one VC: %0d flits in 400 cycles (%0.4f per cycle)", count, real'(count) / 400.0);
     // A tail makes its VC wait a cycle, so packet boundaries cost up to a cycle each. The
-    // check asks for more than a 9-cycle credit loop would allow.
-    if (count <= VC_DEPTH * 400 / 9 || count > VC_DEPTH * 50) begin
-      board.fail($sformatf("one VC moved %0d flits in 400 cycles, %0d in 8 gives %0d", count, VC_DEPTH,
-                           VC_DEPTH * 50));
+    // check asks for more than a credit loop one cycle longer would allow.
+    if (count <= VC_DEPTH * 400 / (CREDIT_LOOP + 1) || count > VC_DEPTH * 400 / CREDIT_LOOP) begin
+      board.fail($sformatf("one VC moved %0d flits in 400 cycles, %0d in %0d gives %0d", count, VC_DEPTH,
+                           CREDIT_LOOP, VC_DEPTH * 400 / CREDIT_LOOP));
     end
     drain(600);
     board.max_active[1] = 2;
@@ -1350,6 +1472,60 @@ module tunja_rtr_tb;
     board.queue_packet(5, p, board.cycle + 2);
     wait_done(p, 40);
     drain(100);
+    input_round_robin();
+  endtask
+
+  // Fill the six VCs of an input while their output has no credit, then give the credits
+  // back. Every VC then stays eligible, and the input stage must grant them in turn.
+  task automatic input_round_robin();
+    Packet p;
+    Packet packets [$];
+    int out;
+    int breaks;
+    board.note("round-robin order of every input stage");
+    for (int src = 1; src < NUM_PORT; src++) begin
+      out = src == 2 ? 4 : 2;
+      exhaust_credits(out, src == 1 ? 3 : 1, 1);
+      board.max_active[src] = NUM_VC;
+      packets.delete();
+      for (int v = 0; v < NUM_VC; v++) begin
+        p = aimed_packet(src, out, ROUND_ROBIN_LENGTH);
+        p.force_vc = v;
+        board.queue_packet(src, p, board.cycle + 1);
+        packets.push_back(p);
+      end
+      wait_cycles(NUM_VC * VC_DEPTH + 20);
+      foreach (packets[k]) begin
+        if (packets[k].sent != VC_DEPTH || packets[k].delivered != 0) begin
+          board.fail($sformatf("%s VC %0d: %0d flits buffered and %0d left before the credits returned",
+                               port_name[src], k, packets[k].sent, packets[k].delivered));
+        end
+      end
+
+      // release the output and log the input VC of every flit
+      board.watch_port = out;
+      board.watch_source = src;
+      board.watch_vc.delete();
+      board.hold_credits[out] = 0;
+      foreach (packets[k]) begin
+        wait_done(packets[k], 200);
+      end
+      breaks = 0;
+      for (int k = 1; k < board.watch_vc.size(); k++) begin
+        if (board.watch_vc[k] != (board.watch_vc[k - 1] + 1) % NUM_VC) begin
+          breaks++;
+        end
+      end
+      if (board.watch_vc.size() != NUM_VC * ROUND_ROBIN_LENGTH || breaks != 0) begin
+        board.fail($sformatf("%s to %s: %0d flits, %0d out of round-robin order", port_name[src],
+                             port_name[out], board.watch_vc.size(), breaks));
+      end
+      $display("round robin: %s to %s, %0d flits, first from VC %0d", port_name[src], port_name[out],
+               board.watch_vc.size(), board.watch_vc.size() > 0 ? board.watch_vc[0] : -1);
+      board.watch_port = -1;
+      board.max_active[src] = 2;
+      drain(200);
+    end
   endtask
 
   // Offsets that straddle the span, and a far one
@@ -1499,6 +1675,96 @@ module tunja_rtr_tb;
         board.disabled_express_cases == 0) begin
       board.fail("a routing case was never reached");
     end
+    escape_when_class_full();
+    class_shares();
+  endtask
+
+  // Use up the class VCs of the four express outputs. A head whose class output then has
+  // no credit must take VC 0 at its escape output, from every input VC that may. Each VC
+  // gets VC_DEPTH heads in a row for each escape output, so that every buffer entry stores
+  // a head for each of the four.
+  task automatic escape_when_class_full();
+    Packet p;
+    Packet heads [$];
+    setup_router(40, 40, 4, 8'h00, 0);
+    board.note("heads whose class output is full");
+    for (int out = 5; out < NUM_PORT; out++) begin
+      exhaust_credits(out, out == 5 ? 6 : 5, 0);
+    end
+    for (int src = 0; src < NUM_PORT; src++) begin
+      board.max_active[src] = NUM_VC;
+      for (int v = 1; v < (src == 0 ? 2 : NUM_VC); v++) begin
+        for (int side = 0; side < 4; side++) begin
+          for (int k = 0; k < VC_DEPTH; k++) begin
+            p = aimed_packet(src, 5 + side, 1);
+            p.force_vc = src == 0 ? -1 : v;
+            p.expect_port = board.escape_port(dest_x_of(p.flits[0]), dest_y_of(p.flits[0]));
+            p.expect_vc = 0;
+            board.queue_packet(src, p, board.cycle + 1);
+            heads.push_back(p);
+          end
+        end
+      end
+    end
+    foreach (heads[k]) begin
+      wait_done(heads[k], 600);
+    end
+    $display("routing: %0d heads took their escape output with the class output full", heads.size());
+    for (int out = 5; out < NUM_PORT; out++) begin
+      board.hold_credits[out] = 0;
+    end
+    for (int src = 0; src < NUM_PORT; src++) begin
+      board.max_active[src] = 2;
+    end
+    drain(300);
+  endtask
+
+  // Draw classes for the local heads of two groups, one at the reset weights and one with
+  // classes 0 and 3 disabled, and compare the shares with those that the weights give
+  task automatic class_shares();
+    int group [2] = '{SHARE_GROUP_DEFAULT, SHARE_GROUP_SPLIT};
+    int weight [NUM_CLASS];
+    real expected [NUM_CLASS];
+    real low [NUM_CLASS];
+    real high [NUM_CLASS];
+    real seen;
+    real margin;
+    string line;
+    Packet p;
+    board.note("class shares of two groups");
+    reg_write(REG_CLASS_ENABLE, 32'h6);
+    send_reply(1, SHARE_GROUP_SPLIT, 1, ESTIMATE_AFTER_RESET, board.cycle + 2);
+    wait_cycles(30);
+    reg_write(REG_CLASS_ENABLE, 32'hf);
+    for (int k = 0; k < SHARE_HEADS; k++) begin
+      for (int g = 0; g < 2; g++) begin
+        p = board.make_packet(0, board.make_head(clamp_coord(board.coord_x + route_offset(board.span)),
+                                                 clamp_coord(board.coord_y + route_offset(board.span)),
+                                                 group[g], 0, 0, 1), 1);
+        board.queue_packet(0, p, 0);
+      end
+    end
+    drain(3000);
+
+    // compare with the shares of the model's weights, within four standard deviations
+    for (int g = 0; g < 2; g++) begin
+      weight = board.weight_low[group[g]];
+      draw_shares(weight, low);
+      weight = board.weight_high[group[g]];
+      draw_shares(weight, high);
+      line = "";
+      for (int c = 0; c < NUM_CLASS; c++) begin
+        expected[c] = (low[c] + high[c]) / 2.0;
+        seen = real'(board.drawn_count[group[g]][c]) / real'(SHARE_HEADS);
+        margin = 4.0 * $sqrt(expected[c] * (1.0 - expected[c]) / real'(SHARE_HEADS)) + 0.01;
+        line = {line, $sformatf(" %0.3f (%0.3f)", seen, expected[c])};
+        if (seen < expected[c] - margin || seen > expected[c] + margin) begin
+          board.fail($sformatf("group %0d drew class %0d in %0.3f of %0d heads, its weights give %0.3f",
+                               group[g], c, seen, SHARE_HEADS, expected[c]));
+        end
+      end
+      $display("routing: group %0d class shares, seen (expected):%s", group[g], line);
+    end
   endtask
 
   // Resets in mid-traffic and in each cycle of an APB transfer
@@ -1519,7 +1785,7 @@ module tunja_rtr_tb;
     logic [11:0] second_address;
 
     if (!core) begin
-      setup_router(64, 64, 4, 8'h00, 1024);
+      setup_router(64, 64, 4, 8'h00, PROBE_INTERVAL_AFTER_RESET);
     end
     reg_write(REG_PROBE_TARGET + 12'(4 * 39), 32'h0000_3939);
     u_apb.access(1, REG_PROBE_TARGET + 12'(4 * 38), 32'h0000_1111, data, first_status);

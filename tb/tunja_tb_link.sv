@@ -200,12 +200,12 @@ module tunja_tb_link
           if (sent_cycle[v].size() == 0) begin
             board.fail($sformatf("%s rx_credit[%0d] with no flit in the buffer", port_name[port], v));
           end else begin
-            if (now < sent_cycle[v].front() + 4) begin
-              board.fail($sformatf("%s rx_credit[%0d] %0d cycles after its flit, at least 4 expected",
-                                   port_name[port], v, now - sent_cycle[v].front()));
-            end else if (board.exact_credit && now != sent_cycle[v].front() + 4) begin
-              board.fail($sformatf("%s rx_credit[%0d] %0d cycles after its flit at zero load, 4 expected",
-                                   port_name[port], v, now - sent_cycle[v].front()));
+            if (now < sent_cycle[v].front() + CREDIT_RETURN) begin
+              board.fail($sformatf("%s rx_credit[%0d] %0d cycles after its flit, at least %0d expected",
+                                   port_name[port], v, now - sent_cycle[v].front(), CREDIT_RETURN));
+            end else if (board.exact_credit && now != sent_cycle[v].front() + CREDIT_RETURN) begin
+              board.fail($sformatf("%s rx_credit[%0d] %0d cycles after its flit at zero load, %0d expected",
+                                   port_name[port], v, now - sent_cycle[v].front(), CREDIT_RETURN));
             end
             void'(sent_cycle[v].pop());
           end
@@ -228,7 +228,7 @@ module tunja_tb_link
       end else begin
         if (vc < NUM_VC) begin
           occupancy[vc]++;
-          due = now + 4 + board.credit_extra();
+          due = now + CREDIT_RETURN + board.credit_extra();
           if (due <= last_due[vc]) begin
             due = last_due[vc] + 1;
           end

@@ -14,6 +14,33 @@ package tunja_tb_pkg;
   localparam int LANE_MARGIN = 64;
   localparam int NO_CYCLE = 32'h7fff_ffff;
 
+  // zero-load pipeline at the pins
+  // A flit on rx in cycle n is registered at edge n+1, buffered at n+2 and granted after
+  // GRANT_STAGES more edges. Its switch register loads at the next edge, which is also
+  // the edge of its rx_credit pulse, and the destination's output register one later.
+  localparam int GRANT_STAGES = 1;
+  localparam int CREDIT_RETURN = 3 + GRANT_STAGES;
+  localparam int LINK_HEAD_LATENCY = CREDIT_RETURN + 1;
+  localparam int LOCAL_HEAD_LATENCY = LINK_HEAD_LATENCY + 1;
+  localparam int HEAD_LATENCY_LIMIT = 6;
+
+  // A tx_credit pulse in cycle m is granted from edge m+2 and its VC is used on tx from m+4
+  localparam int CREDIT_TO_TX = 3 + GRANT_STAGES;
+  localparam int CREDIT_LOOP = CREDIT_RETURN + CREDIT_TO_TX;
+
+  // register values after reset
+  localparam int PROBE_INTERVAL_AFTER_RESET = 1024;
+  localparam int ESTIMATE_AFTER_RESET = 2048;
+
+  // class draw
+  localparam int WEIGHT_FULL = 4096;
+  localparam int DRAW_RANGE = 1 << 14;
+
+  // groups that the bench pins to one class each, and the setting that picks one at random
+  localparam int FIRST_PINNED_GROUP = 1;
+  localparam int LAST_PINNED_GROUP = 4;
+  localparam int ANY_PINNED_GROUP = -2;
+
   // edges after rst_n falls at which the top and the tiles are reset
   localparam int TOP_RESET_EDGE = 3;
   localparam int TILE_RESET_EDGE = 4;
@@ -137,6 +164,42 @@ package tunja_tb_pkg;
     int trip;
     trip = (timestamp - stamp) & 16'hffff;
     return trip > 4095 ? 4095 : trip;
+  endfunction
+
+  // Weight of a class from its estimate
+  function automatic int class_weight(int estimate, bit enabled);
+    return enabled ? WEIGHT_FULL - estimate : 0;
+  endfunction
+
+  // Share of draws that each class gets from a group's weights. The draw r is uniform over
+  // DRAW_RANGE, the class is the first whose running sum exceeds r, and a draw past the
+  // last sum takes the largest weight, the lowest class on a tie.
+  function automatic void draw_shares(int weight [NUM_CLASS], output real share [NUM_CLASS]);
+    int below;
+    int sum;
+    int largest;
+    below = 0;
+    sum = 0;
+    largest = 0;
+    for (int c = 0; c < NUM_CLASS; c++) begin
+      sum += weight[c];
+      share[c] = real'((sum < DRAW_RANGE ? sum : DRAW_RANGE) - below) / real'(DRAW_RANGE);
+      below = sum < DRAW_RANGE ? sum : DRAW_RANGE;
+      if (weight[c] > weight[largest]) begin
+        largest = c;
+      end
+    end
+    share[largest] += real'(DRAW_RANGE - below) / real'(DRAW_RANGE);
+  endfunction
+
+  function automatic logic [3:0] drawable(int weight [NUM_CLASS]);
+    real share [NUM_CLASS];
+    logic [3:0] mask;
+    draw_shares(weight, share);
+    for (int c = 0; c < NUM_CLASS; c++) begin
+      mask[c] = share[c] > 0.0;
+    end
+    return mask;
   endfunction
 
   class Packet;
@@ -329,6 +392,12 @@ package tunja_tb_pkg;
     int disabled_mesh_cases;
     int disabled_express_cases;
 
+    // classes drawn by local heads, and the input VCs of the flits that leave one output
+    int drawn_count [NUM_GROUP][NUM_CLASS];
+    int watch_port;
+    int watch_source;
+    int watch_vc [$];
+
     // load balancer model, as intervals because the round trip can move by a cycle
     int est_low [NUM_GROUP][NUM_CLASS];
     int est_high [NUM_GROUP][NUM_CLASS];
@@ -346,8 +415,8 @@ package tunja_tb_pkg;
       next_id = 1;
       reset_fall = 0;
       t0 = NO_CYCLE;
-      reuse_min = 4;
-      reuse_max = 4;
+      reuse_min = CREDIT_TO_TX;
+      reuse_max = CREDIT_TO_TX;
       credit_extra_percent = 0;
       credit_extra_max = 0;
       out_ready_percent = 100;
@@ -356,6 +425,8 @@ package tunja_tb_pkg;
       reply_slack = 1;
       strict_route = 0;
       exact_credit = 0;
+      watch_port = -1;
+      watch_source = -1;
       for (int p = 0; p < NUM_PORT; p++) begin
         send_queue[p] = new();
       end
@@ -402,14 +473,17 @@ package tunja_tb_pkg;
         probe_target_x[g] = 0;
         probe_target_y[g] = 0;
         est_known[g] = g != 0;
+        for (int c = 0; c < NUM_CLASS; c++) begin
+          drawn_count[g][c] = 0;
+        end
         draw_mask[g] = 4'hf;
         old_draw_mask[g] = 4'hf;
         mask_changed[g] = -1000;
         for (int c = 0; c < NUM_CLASS; c++) begin
-          est_low[g][c] = 2048;
-          est_high[g][c] = 2048;
-          weight_low[g][c] = 2048;
-          weight_high[g][c] = 2048;
+          est_low[g][c] = ESTIMATE_AFTER_RESET;
+          est_high[g][c] = ESTIMATE_AFTER_RESET;
+          weight_low[g][c] = class_weight(ESTIMATE_AFTER_RESET, 1);
+          weight_high[g][c] = class_weight(ESTIMATE_AFTER_RESET, 1);
         end
       end
       // Group 0 is probed when initialization ends, and its target is then the router
@@ -477,6 +551,12 @@ package tunja_tb_pkg;
         return 0;
       end
       return flits_in[0] - local_delivered < LANE_MARGIN;
+    endfunction
+
+    // A reply on rx in cycle n is in the ejection register, where the load balancer takes it,
+    // in cycle n + LINK_HEAD_LATENCY
+    function automatic int eject_cycle(int rx_cycle);
+      return rx_cycle + LINK_HEAD_LATENCY;
     endfunction
 
     // The counter is 1 in the first cycle after the clk logic leaves reset
@@ -695,7 +775,11 @@ package tunja_tb_pkg;
         dest_y = clamp_coord(coord_y + axis_offset());
         path_class = random_range(0, 3);
       end
-      group = gen_group[src] >= 0 ? gen_group[src] : random_range(0, NUM_GROUP - 1);
+      if (gen_group[src] == ANY_PINNED_GROUP) begin
+        group = random_range(FIRST_PINNED_GROUP, LAST_PINNED_GROUP);
+      end else begin
+        group = gen_group[src] >= 0 ? gen_group[src] : random_range(0, NUM_GROUP - 1);
+      end
       detoured = src != 0 && gen_target[src] < 0 && chance(10);
       head = make_head(dest_x, dest_y, group, path_class, detoured, 0);
       return make_packet(src, head, packet_length(src));
@@ -870,7 +954,7 @@ package tunja_tb_pkg;
       group = group_of(f);
       path_class = class_of(f);
       replies_here_sent++;
-      eject = now + 5;
+      eject = eject_cycle(now);
       if (eject < t0 + 60) begin
         return;
       end
@@ -878,19 +962,19 @@ package tunja_tb_pkg;
         est_known[group] = 0;
         return;
       end
-      trip_a = limit_round_trip(timestamp(now + 4), stamp_of(f));
-      trip_b = limit_round_trip(timestamp(now + 5 + reply_slack), stamp_of(f));
+      trip_a = limit_round_trip(timestamp(eject - 1), stamp_of(f));
+      trip_b = limit_round_trip(timestamp(eject + reply_slack), stamp_of(f));
       trip_low = trip_a < trip_b ? trip_a : trip_b;
       trip_high = trip_a < trip_b ? trip_b : trip_a;
       est_low[group][path_class] = next_estimate(est_low[group][path_class], trip_low);
       est_high[group][path_class] = next_estimate(est_high[group][path_class], trip_high);
       for (int c = 0; c < NUM_CLASS; c++) begin
-        weight_low[group][c] = class_enable[c] ? 4096 - est_high[group][c] : 0;
-        weight_high[group][c] = class_enable[c] ? 4096 - est_low[group][c] : 0;
+        weight_low[group][c] = class_weight(est_high[group][c], class_enable[c]);
+        weight_high[group][c] = class_weight(est_low[group][c], class_enable[c]);
       end
       old_draw_mask[group] = draw_mask[group];
-      draw_mask[group] = class_enable == 4'h0 ? 4'h1 : class_enable;
-      mask_changed[group] = now + 11;
+      draw_mask[group] = drawable(weight_low[group]);
+      mask_changed[group] = eject + 6;
     endfunction
 
     function automatic logic [3:0] draw_classes(int group, int now);
@@ -973,6 +1057,7 @@ package tunja_tb_pkg;
       p.last_out_cycle = now;
       p.delivered = 1;
       pair_flits[p.src_port][port]++;
+      watch(p, port);
       if (p.src_port == 0 && p.kind == KIND_DATA) begin
         local_delivered++;
       end
@@ -1034,6 +1119,7 @@ package tunja_tb_pkg;
       end
       if (p.src_port == 0 && p.kind == KIND_DATA) begin
         classes = draw_classes(group_of(sent), p.head_sent_cycle);
+        drawn_count[group_of(sent)][path_class]++;
         if (!classes[path_class]) begin
           fail($sformatf("packet %0d from local drew class %0d for group %0d, weights allow %b",
                          p.id, path_class, group_of(sent), classes));
@@ -1108,7 +1194,14 @@ package tunja_tb_pkg;
       end
       p.last_out_cycle = now;
       pair_flits[p.src_port][port]++;
+      watch(p, port);
       p.delivered++;
+    endfunction
+
+    function automatic void watch(Packet p, int port);
+      if (port == watch_port && p.src_port == watch_source) begin
+        watch_vc.push_back(p.src_vc);
+      end
     endfunction
 
     // Probes of the router's own generator
