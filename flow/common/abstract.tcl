@@ -47,37 +47,49 @@ puts "flow: writing $design view at the $corner corner"
 set view $::env(FLOW_OUT)/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner $view
 
-# zero the clock tree path of a placed tile
-# The placed tile's clock net is not yet buffered, so its view gave a clock tree path of
-# about 1,100 ps, and the top then timed the tile's outputs about 1 ns early and never
-# repaired the allocator's cycle in placement (tunja_rtr_cts_3). Its registers are taken
-# as clocked at the pin, like the top's ideal clocks.
-if { $::env(FLOW_PARASITICS) ne "spef" } {
-  set view_in [open $view]
-  set text [read $view_in]
-  close $view_in
-  set zeroed [regsub -all {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*("\);)} \
-    $text {\10.00000\20.00000\3} text]
-  if { $zeroed != 2 } {
-    error "flow: expected 2 clock tree paths in $view, found $zeroed"
-  }
-  set view_out [open $view w]
-  puts -nonewline $view_out $text
-  close $view_out
-  puts "flow: zeroed the clock tree path of the placed tile's view"
+# zero the clock tree path
+# A routed view's clock-to-output and setup arcs already hold the tile's own clock tree,
+# and OpenSTA adds the clock tree path to the clock pin's latency as well, so the top
+# counted the tree twice: a tile's credit_pulse arc read 390 ps, its clock pin 215 ps
+# later than the pin's own arrival, and the top lost about 215 ps on every path out of a
+# tile (tunja_rtr_cts_6). The placed tile's clock net is not yet buffered, and its path
+# of about 1,100 ps timed the tile's outputs 1 ns early (tunja_rtr_cts_3). Every view
+# therefore has the path zeroed, and a routed view's figures are kept in a file of
+# their own for the top's clock trunk, which balances the top's flops against them.
+set view_in [open $view]
+set text [read $view_in]
+close $view_in
+set path_pattern {(timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")([^"]*)("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*("\);)}
+set paths [regexp -all -inline $path_pattern $text]
+if { [llength $paths] != 12 } {
+  error "flow: expected 2 clock tree paths in $view, found [expr {[llength $paths] / 6}]"
 }
+if { $::env(FLOW_PARASITICS) eq "spef" } {
+  set latency_out [open $::env(FLOW_OUT)/${design}_$corner.latency w]
+  foreach {whole prefix kind value middle suffix} $paths {
+    puts $latency_out "$kind $value"
+  }
+  close $latency_out
+}
+regsub -all $path_pattern $text {\10.00000\40.00000\5} text
+set view_out [open $view w]
+puts -nonewline $view_out $text
+close $view_out
+puts "flow: zeroed the clock tree path of the $corner view"
 
 # write the layout view once
-# The view blocks the same box on M1 to M6 at every stage: the core and one row beyond
-# it on the east and north sides, which the routed tile's wires reach. Only the routed
-# tile fills it, and the top is placed before that.
+# The view blocks the same box on M1 to M6 at every stage: from the die's west and south
+# edges to one row beyond the core on the east and north sides, which the routed tile's
+# wires reach. Only the routed tile fills it, and the top is placed before that. With the
+# box starting at the core's west edge, a routed tile's shape 5 nm west of it made the
+# final view differ from the placed one.
 if { $corner eq "slow" } {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set row [expr {[$block getDbUnitsPerMicron] * 27 / 100}]
   foreach layer {M1 M2 M3 M4 M5 M6} {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-      [$core xMin] 0 [expr {[$core xMax] + $row}] [expr {[$core yMax] + $row}]
+      0 0 [expr {[$core xMax] + $row}] [expr {[$core yMax] + $row}]
   }
   write_abstract_lef -bloat_occupied_layers $::env(FLOW_LEF)
 }

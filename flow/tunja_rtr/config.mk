@@ -66,25 +66,34 @@ export TNS_END_PERCENT = 100
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1500 300}
 export HOLD_SLACK_MARGIN = 8
 
+# long nets
+# Repair works on placement estimates, which fell short of the routed wires by enough to
+# leave 862 slew misses (tunja_rtr_route_4). Slew and capacitance are repaired with 20% to
+# spare, and no net is left longer than 100 um.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export FLOW_MAX_WIRE_LENGTH = 100
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/tunja_rtr/place_wires.tcl
+
 # scan
 # The tiles bring their own chains on scan_in[31:0]. The top's flops form four chains on
 # clk and one on pclk.
 export SCAN_CHAINS = clk:32,33,34,35 pclk:36
 
 # clock tree
-# The builder reads each tile's internal latency from its Liberty view and clocks the
-# tile's pin that much earlier. The register files' clock pins are detached while it runs.
-export FLOW_PRE_CTS_TCL = $(PROJECT_ROOT)/flow/tunja_rtr/cts_memories.tcl
-export FLOW_POST_CTS_TCL = $(PROJECT_ROOT)/flow/tunja_rtr/cts_memories_join.tcl
+# The builder makes the band's tree alone. The register files' and the tiles' clock pins
+# are detached while it runs, and the tiles are then clocked from a trunk of their own.
+export FLOW_PRE_CTS_TCL = $(PROJECT_ROOT)/flow/tunja_rtr/cts_memories.tcl \
+	$(PROJECT_ROOT)/flow/tunja_rtr/cts_tiles.tcl
+export FLOW_POST_CTS_TCL = $(PROJECT_ROOT)/flow/tunja_rtr/cts_memories_join.tcl \
+	$(PROJECT_ROOT)/flow/tunja_rtr/cts_trunk.tcl
 
 # routing
-# Repair after global routing is left out. The allocator's cycle misses by about 160 ps,
-# which sizing cannot recover, and hold is repaired after the tree with its margin.
-export SKIP_INCREMENTAL_REPAIR = 1
-# About 130 to 200 tracks of overflow stay at the south link pins and the clock pin
-# (tunja_rtr_route_3), so the detailed router takes the rest.
+# Global routing ends without overflow once the pins over the tiles are on M7 and
+# spread over two tiles (tunja_rtr_route_check_4), so congestion is no longer allowed,
+# and the design is repaired on the global routes.
+export SKIP_INCREMENTAL_REPAIR = 0
 export FLOW_PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/tunja_rtr/route_rules.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 \
-  -allow_congestion -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose
 
 include $(PROJECT_ROOT)/flow/common/hooks.mk

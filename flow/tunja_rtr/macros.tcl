@@ -50,46 +50,35 @@ foreach name $register_files {
   set x [expr {$x + [ord::dbu_to_microns [$master getWidth]] + 12.0}]
 }
 
-# clear the edge strips above and below the tile rows
+# keep rows in the band only
 # Port buffers placed in the 4 um between a tile row and the die edge crowded the pins'
 # wires there, and global routing overflowed at the south link pins
-# (tunja_rtr_route_check_1). Without rows there, the buffers stand in the band.
+# (tunja_rtr_route_check_1). With those rows cut, the buffers went to the channels
+# between the tiles, and 134 tracks still overflowed at their mouths by the south edge
+# (tunja_rtr_route_4). Every row beside the tile rows is cut, so port buffers stand in the
+# band, and the channels are left to wires.
 set dbu [[ord::get_db] getDbuPerMicron]
-set strip [expr {round($edge_margin * $dbu)}]
-set top_strip [expr {round(($die_height - $edge_margin) * $dbu)}]
+set band_low [expr {round($band_bottom * $dbu)}]
+set band_high [expr {round($band_top * $dbu)}]
 set cut_rows 0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if { [$box yMax] <= $strip || [$box yMin] >= $top_strip } {
+  if { [$box yMax] <= $band_low || [$box yMin] >= $band_high } {
     odb::dbRow_destroy $row
     incr cut_rows
   }
 }
 
 # keep the fuse corner clear
-# The fuse bank takes the south-east 20 x 20 um. Rows that reach it are cut short at its
-# west edge, so that no cell or endcap lands there, and no wire on M1 to M7 may cross it.
+# The fuse bank takes the south-east 20 x 20 um, below the band's rows. No wire on M1 to
+# M7 may cross it.
 set keepout_x [expr {round(($die_width - $keepout) * $dbu)}]
 set keepout_y [expr {round($keepout * $dbu)}]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if { [$box yMin] >= $keepout_y || [$box xMax] <= $keepout_x } {
-    continue
-  }
-  set site [$row getSite]
-  set sites [expr {($keepout_x - [$box xMin]) / [$site getWidth]}]
-  set name [$row getName]
-  set origin [$row getOrigin]
-  set orientation [$row getOrient]
-  set spacing [$row getSpacing]
-  odb::dbRow_destroy $row
-  odb::dbRow_create $block $name $site {*}$origin $orientation HORIZONTAL $sites $spacing
-}
 set keepout_box [list $keepout_x 0 [expr {round($die_width * $dbu)}] $keepout_y]
 odb::dbBlockage_create $block {*}$keepout_box
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$keepout_box
 }
-puts [format "Macros: %d tiles, %d register files, keep-out from x %.1f um, %d edge rows cut" \
+puts [format "Macros: %d tiles, %d register files, keep-out from x %.1f um, %d rows cut beside the tiles" \
   [expr {[llength $tile_columns] / 3}] [llength $register_files] [expr {$die_width - $keepout}] \
   $cut_rows]

@@ -13,14 +13,16 @@ set column_1 [lindex $column_x 1]
 set column_2 [lindex $column_x 2]
 set centre [expr {$die_width / 2}]
 
-# M7 is the only layer over a tile, with about 8 usable tracks per um between the
-# straps, so the 604 wires of two links are spread over 150 um or so. Over a single
-# column they overflowed it (tunja_rtr_cts_1).
-set link_spread 40.0
+# M7 is the only layer over a tile. Global routing finds 4 or 5 tracks a gcell column
+# there and none under the straps, about 4 a um, so the 604 wires of two links are
+# spread over two tiles, 3 a um. Over 133 to 150 um, the wires that found no track ran
+# along the 4 um strip below the tile to the next channel, and the strip overflowed by
+# the south links (tunja_rtr_route_check_2 and _3). Every pin over a tile is on M7, since
+# a pin on M5 can't rise over the tile at all.
 
-# north links, over column 1, the channels beside it and the east part of column 0
+# north links, over columns 0 and 1
 spread_pins [concat [link_ports mesh_n] [link_ports express_n]] north \
-  [expr {$column_1 - $link_spread}] [expr {$column_1 + $tile_width + $channel}] {M7 M5}
+  [expr {$edge_margin + 2.0}] [expr {$column_1 + $tile_width + $channel}] M7
 
 # local port, APB, resets and test, west half of the south edge
 # The clock pin stands alone below the channel between columns 1 and 2, where its trunk
@@ -28,12 +30,12 @@ spread_pins [concat [link_ports mesh_n] [link_ports express_n]] north \
 set trunk [expr {$column_2 - $channel / 2}]
 set west_ports [level_ports {local_in_* local_out_* pclk presetn apb_* rst_n scan_en test_mode
   scan_in* scan_out*}]
-spread_pins $west_ports south 4.0 [expr {$trunk - 2.0}] {M7 M5}
+spread_pins $west_ports south 4.0 [expr {$trunk - 2.0}] M7
 spread_pins clk south [expr {$trunk - 0.5}] [expr {$trunk + 0.5}] M7
 
-# south links, from the centre line over column 2 to the west part of column 3
+# south links, from the centre line over columns 2 and 3 to the fuse keep-out
 spread_pins [concat [link_ports mesh_s] [link_ports express_s]] south \
-  [expr {$centre + 2.0}] [expr {$column_2 + $tile_width + $link_spread}] {M7 M5}
+  [expr {$centre + 2.0}] [expr {$die_width - $keepout - 2.0}] M7
 
 # east and west links, at the height of the band
 spread_pins [concat [link_ports mesh_e] [link_ports express_e]] east $band_bottom $band_top {M4 M6}

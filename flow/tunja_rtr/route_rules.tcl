@@ -11,19 +11,6 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "flow: cleared the non-default rule of $cleared nets"
 
-# Let the flow's incremental rounds keep the overflow too
-# The stock stage ends every incremental round without -allow_congestion, and it stopped
-# there on the 131 tracks that the full routing had left (tunja_rtr_route_3).
-if { [info commands ::flow_stock_global_route] eq "" } {
-  rename ::global_route ::flow_stock_global_route
-  proc ::global_route { args } {
-    if { "-end_incremental" in $args && "-allow_congestion" ni $args } {
-      lappend args -allow_congestion
-    }
-    ::flow_stock_global_route {*}$args
-  }
-}
-
 # Keep the global routes where the library has no antenna diode
 # With no CORE ANTENNACELL master, repair_antennas starts the router afresh, which drops
 # the routes, and then stops with GRT-0246 before it repairs anything; the stage's next

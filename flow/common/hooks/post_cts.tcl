@@ -2,7 +2,9 @@
 # The port budgets count from the mean clock arrival at the registers, so the SDC is read
 # again once the tree exists, before repair.
 if { [env_var_exists_and_non_empty FLOW_POST_CTS_TCL] } {
-  source $::env(FLOW_POST_CTS_TCL)
+  foreach script $::env(FLOW_POST_CTS_TCL) {
+    source $script
+  }
 }
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
