@@ -34,8 +34,8 @@ set_output_delay {*}$outside -max 700 [get_ports {tx_flit* tx_valid rx_credit*}]
 set_output_delay {*}$outside -min 0 [get_ports {tx_flit* tx_valid rx_credit*}]
 
 # crossbar
-# The switch register reaches the pin within its 120 ps share of the crossbar cycle.
-set_output_delay {*}$outside -max 880 [get_ports switch_flit*]
+# The switch register reaches the pin within its 150 ps share of the crossbar cycle.
+set_output_delay {*}$outside -max 850 [get_ports switch_flit*]
 set_output_delay {*}$outside -min 0 [get_ports switch_flit*]
 # The crossbar leaves 180 ps from the pin to the output register, setup included.
 # Its shortest path, from a switch register through the crossbar's mux levels, takes

@@ -19,3 +19,8 @@ set_input_delay {*}$apb -max 300 -add_delay [get_ports {scan_en test_mode}]
 set_input_delay {*}$apb -min 0 -add_delay [get_ports {scan_en test_mode}]
 set_false_path -from [get_clocks clk] -through [get_ports {scan_en test_mode}] \
   -to [get_clocks pclk]
+
+# test_mode only selects the scan outputs, and every sign-off mode holds it constant (0 in
+# func, 1 in shift), so its path to them is never timed there. Left in, it was the worst
+# path of the placed top (-120.8 ps to scan_out[0]) and took repair effort.
+set_false_path -from [get_ports test_mode] -to [get_ports {scan_out*}]

@@ -59,7 +59,9 @@ set_output_delay {*}$apb -max 4500 [get_ports {apb_prdata* apb_pready apb_pslver
 set_output_delay {*}$apb -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
 # scan ports, quiet in this mode
-# Bit 36 is the pclk chain, bits 0 to 35 are on clk.
+# Bit 36 is the pclk chain, bits 0 to 35 are on clk. Bits 0 to 31 come from the tiles
+# through a gate on test_mode, which is held at 0 above, so only the top's own chain
+# ends (32 to 35) are timed against this budget.
 set core_scan_in {}
 set core_scan_out {}
 for {set bit 0} {$bit < 36} {incr bit} {

@@ -113,7 +113,7 @@ held for the plan, and each is fixed in the specification.
    * - DR-16
      - Disabling a mesh link stopped the escape VC, which needs every XY hop, and the router deadlocked.
      - high
-     - The link disable mask closes links to class hops only. XY and escape hops ignore it, and a failed mesh link is replaced by its spare before traffic starts.
+     - The link disable mask closes links to class hops and to the escape output's express hops. Mesh hops ignore it, and a failed mesh link is replaced by its spare before traffic starts. A closed express link sends an escape hop over the mesh link in the same direction.
      - ``routing``
    * - DR-17
      - Detour packets carried no record of their detour and could circulate.
@@ -160,17 +160,17 @@ column says what the specification now does, or why nothing was changed yet.
    * - DR-22
      - Weights of 4,096 minus the estimate hardly steer (estimates of 100, 60, 120 and 120 give shares of 24 to 27%), and the fallback of the draw gives the largest weight the whole remainder.
      - medium
-     - Not fixed. The weight rule and the draw stand as specified, and the steering they give is weak. A weight relative to the group's best estimate and a draw scaled to the weight sum are the candidate fix, which changes the load balancer and the injection draw.
+     - Fixed. Weights are set against the group's best enabled estimate *b*: *w* = min(15, max(0, 2\ *b* - *e*) >> *s*), with *s* = max(0, bitlen(*b*) - 4), and the draw compares the LFSR value scaled to the weight sum, so no remainder falls to one class. Estimates of 100, 60, 120 and 120 give shares of 25, 75, 0 and 0%.
      - ``probe``
    * - DR-23
      - APB reads of ``WEIGHT`` and ``ESTIMATE`` can wait without bound under full local load or a short probe interval.
      - medium
-     - Not fixed. Read-back waits for a free cycle of the macro port, so it can be held off while the port is busy in every cycle. A bound on the wait would stall a draw or a reply, which the specification does not allow yet.
+     - Fixed with a cost. ``WEIGHT`` is read from a copy kept beside the estimates, and a read-back that has waited 8 ``clk`` cycles takes the estimate macro's port. The reply ejected in that cycle is dropped and counted nowhere, so under a reply in every cycle the estimate update does not accept every probe, as the requirements ask. The drop is open.
      - ``apb``
    * - DR-24
      - A detour to a destination in the same column steps sideways and straight back, so it gives no new path.
      - medium
-     - Not fixed. A detour for a destination in the same column gives no new path. Routing the class output along the escape direction's dimension first after the detour hop is the candidate fix.
+     - Fixed. After a detour A hop a head turns only right, and after a detour B hop only left, so a same-column detour runs along the neighbouring column and never steps straight back.
      - ``routing``
    * - DR-25
      - A reset of one router and its partners left cut packets and stale credits one link further out.
@@ -185,12 +185,12 @@ column says what the specification now does, or why nothing was changed yet.
    * - DR-27
      - Probes start after reset with every target at (0,0), before software has configured the fabric.
      - medium
-     - Not fixed. The reset value of ``PROBE_INTERVAL`` (1,024) is the plan's. The integration notes tell you to write 0 before the fabric is configured.
-     - ``idle``
+     - Fixed. ``PROBE_INTERVAL`` resets to 0, so no probe is sent until software writes it after the targets.
+     - ``apb``, ``idle``
    * - DR-28
      - ``CLASS_ENABLE`` takes effect only at a group's next update.
      - low
-     - Not fixed. Masking the weights with ``CLASS_ENABLE`` at the draw is the candidate fix.
+     - Fixed. The weights are masked with ``CLASS_ENABLE`` as they leave the weight macro, in the cycle before the draw, so a change takes effect for the next head.
      - ``probe``
    * - DR-29
      - A reply kept its probe's ``detoured`` bit, so a detour's round trip counted only one detour.
@@ -199,8 +199,8 @@ column says what the specification now does, or why nothing was changed yet.
      - ``probe``
    * - DR-30
      - An ``EXPRESS_SPAN`` smaller than the wired span sends express packets back and forth.
-     - low
-     - Software must set the wired span, as the specification now says.
+     - high
+     - Software must set the wired span, as the specification now says. Since the escape VC takes express links, a smaller span also leaves the escape VC without deadlock freedom: with links wired for 2 and a span of 1, a head at *x* for *x* + 1 goes east to *x* + 2 and west to *x* without end. The rule stands as a software rule.
      - none (software rule)
    * - DR-31
      - A bad mesh tile stops the escape VC through its router.
@@ -220,8 +220,8 @@ column says what the specification now does, or why nothing was changed yet.
    * - DR-34
      - VC 0 buffers of the express tiles can never hold a flit, because the escape VC uses mesh links only.
      - low
-     - No change. One tile design serves both link types, so the buffers stay.
-     - none
+     - Fixed in the RTL. The escape output takes an enabled express link in dimension order, so the express tiles' VC 0 buffers carry escape traffic. The proof that the escape network stays free of deadlock ranks its channels (east *x*, west 127 - *x*, north 128 + *y*, south 255 - *y*, ejection 256), and a Murphi model of a 3 x 3 grid with span 2 checks it. The proof holds only for the wired span (DR-30).
+     - ``routing``, ``make model``
 
 Review of the revised floorplan
 -------------------------------
@@ -258,7 +258,7 @@ requirements and the specification alone.
    * - DR-38
      - The allocator's cycle has no budget, and the root-gate enable copies beside each tile are up to 214 um from the allocator.
      - medium
-     - No change yet. Once the placed tile's view timed the tile outputs correctly, this cycle was the worst of the placed top: -167.8 ps at SS after repair, about 20 logic levels from a tile's credit or request pin to the grant, credit and root-enable registers (``tunja_rtr_place_8``). Closing it needs a pipeline change in the allocator, which the frozen RTL does not have.
+     - Partly fixed. The allocation still takes one cycle, because a second stage would move the credit return past its pin rule and lengthen the credit loop from 8 to 9 cycles. The root-gate source enable is registered from the tile's own requests, the grant registers hold each output arbiter's raw grant bits, credit and ownership state is updated from the grant registers in the next cycle, and the route record no longer waits on arbitration. The worst allocator path at placement went from -167.8 ps to -4.4 ps (a placement of the changed allocator alone, on the frozen tile views), against the goal of +50 ps.
      - top timing
    * - DR-39
      - The M7 straps were planned over the whole die, which would put them in the fuse keep-out.
@@ -280,3 +280,97 @@ requirements and the specification alone.
      - low
      - The Clocking figures give the measured insertion of each level.
      - clock tree across the hierarchy
+
+Review of the changed allocator, routing and load balancer
+----------------------------------------------------------
+
+The changed allocator, the escape VC over express links, the detour rule and
+the load balancer's weights, draw and read-back were reviewed from the
+requirements and the changed specification alone. The reviewer checked and
+found sound: the escape VC's channel ranks (at distance span and span - 1, with
+the express link closed, with a mask that differs between routers or changes in
+flight), that no dependency runs from VC 1 to 5 back into VC 0, the ejection
+channels' drain, same-row and same-column detours, the allocator's report rule
+and credit timing, the head latencies (5 cycles, and 6 from the local port), the
+probe-to-weight limit (edge 12), permutation throughput and the weight table.
+Floorplan, timing budgets, power, scan, memories and resets were not covered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 40 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-43
+     - Inputs 1 and 2 request output 4 in every cycle, and input 3 offers VC *a* for output 4 in every other cycle, because its input pointer moved whether or not *a* was granted. Output 4's pointer then stands at input 2 whenever *a* requests, and *a* gets at most one grant in 1,000 cycles, which breaks the delivery argument.
+     - high
+     - Fixed. The input stage's pointer moves past a chosen VC only when the output stage grants it, read from the registered grants, so a refused VC is chosen again in every cycle. It is granted after at most 8 grants to other inputs, and a VC that stays eligible within 54 cycles (36 at port 0). A head on VC 1 to 5 that moves between its class and escape outputs restarts its turn, so the bound holds only for requests that stay on one output. The full-load grant rate fell by about 2%.
+     - ``make model`` (allocator); assertions ``a_refused_served`` and ``a_eligible_served``
+   * - DR-44
+     - The text says the estimate macro is read one cycle before it is written, but the lookup is at edge *n* + 2 and the write at *n* + 5, so three older replies can be unwritten when a reply reads. With forwarding from one pending write only, a reply of the same group two cycles later would put back an old estimate.
+     - medium
+     - Open in the text. The bench's estimate cases include replies for one group in consecutive cycles and pass, so the RTL forwards from every pending stage; the sentence must list the stages and the forwarding.
+     - ``probe``
+   * - DR-45
+     - With a router left out of the fabric, a head on VC 0 whose escape output is the mesh link into it is never delivered.
+     - medium
+     - Open. The fabric must be a complete rectangle of working routers; the integration notes must say that a die with a tile that can't be repaired is not supported.
+     - none (fabric rule)
+   * - DR-46
+     - The update *e* + floor((*r* - *e*) / 8) never rises for *r* - *e* from 1 to 7, so an estimate of 12 stays at 12 when the round trip rises to 19. The stated range of the shifted best estimate (8 to 15) is wrong below 8.
+     - low
+     - Open. The update rule is the plan's; a rounding step or fraction bits would let the estimate reach the round trip from below.
+     - none
+   * - DR-47
+     - The Clock gating section still calls the root-gate source enable a copy of the grant, while the Allocator section registers it from the tile's requests, and credit state is not used.
+     - low
+     - Fixed in the text. The Clock gating section names both root-enable registers. The source enable is the registered OR of the tile's ``req_valid``, without credit state, because credit state is known only late in the cycle at the band's centre; this is a stated difference from the requirement that the enable comes from valid and credit state.
+     - ``zero_load``
+   * - DR-48
+     - The Flits section sets ``detoured`` only on a non-minimal hop, the Routing section on the detour hop, which can be minimal; read the first way, a detour A head can detour twice.
+     - low
+     - Open in the text. The bit means that the head has taken its detour hop, as the Routing section and the RTL have it.
+     - ``routing``
+   * - DR-49
+     - A local head that arrives with ``detoured`` set keeps the bit while its class is rewritten, so a class 2 head can follow neither the mesh nor the detour path.
+     - low
+     - Open. Clearing ``detoured`` on every flit that the local port takes is the fix.
+     - none
+   * - DR-50
+     - The turnaround's replacement rule is not tied to edges, and one reading loses the held reply.
+     - low
+     - Open in the text.
+     - ``probe``
+   * - DR-51
+     - The effect of rewriting ``PROBE_INTERVAL`` on the group sequence is not stated; rewriting it often could keep high groups from being probed.
+     - low
+     - Open in the text.
+     - none
+   * - DR-52
+     - ``CLASS_ENABLE`` resets to all classes, so local packets take detour classes at reset weights before any probe, and ``local_in_ready`` rises before the coordinates are written.
+     - low
+     - Open. The integration notes' bring-up order writes the coordinates, span, masks and enables before traffic.
+     - none
+   * - DR-53
+     - Idle power needs probes at one per 1,024 cycles per class, but ``PROBE_INTERVAL`` now resets to 0.
+     - low
+     - The power runs write ``PROBE_INTERVAL`` as the bring-up order does.
+     - ``idle``
+   * - DR-54
+     - The outcome of a read-back that meets pending updates or initialization is not stated.
+     - low
+     - Open in the text.
+     - none
+   * - DR-55
+     - "Updated from these registers in the next cycle" can be read so that a credit is used twice.
+     - low
+     - Fixed in the text. Eligibility in cycle *n* uses the counts and owners after the grants of edge *n*, plus the credits that arrive in cycle *n*.
+     - ``single_vc``
+   * - DR-56
+     - A head whose express hop was stored before ``LINK_DISABLE`` closed the link still takes it.
+     - low
+     - Open. Applying the mask at allocation time is the candidate fix.
+     - none

@@ -45,9 +45,8 @@ in 64 cycles, and ``STATUS`` bit 0 then reads 1. Configure it in this order:
 3. Write the 64 ``PROBE_TARGET`` registers and ``CLASS_ENABLE``.
 4. Start traffic.
 
-Probes start at the reset value of ``PROBE_INTERVAL`` (1,024 cycles) as soon as
-initialization ends. Write ``PROBE_INTERVAL`` to 0 first if the fabric is not
-configured yet, and set it again at step 4.
+``PROBE_INTERVAL`` resets to 0, so no probe is sent until software writes it.
+Write it at step 4, after the targets and the class enables.
 
 Floorplan and power
 -------------------

@@ -41,7 +41,7 @@ port                            dir   width  description
 ``scan_en``                     in    1      scan shift enable
 ``test_mode``                   in    1      test mode
 ``scan_in``                     in    37     scan chain inputs (see Scan chains)
-``scan_out``                    out   37     scan chain outputs (see Scan chains)
+``scan_out``                    out   37     scan chain outputs, bits 31:0 low unless ``test_mode``
 =============================== ===== ====== =========================================
 
 D is one of ``n``, ``e``, ``s`` and ``w``. Transfers follow the rules of the
@@ -54,8 +54,9 @@ field, and the flits of one channel form whole packets in order. ``local_in_read
 without a transfer.
 
 A register access completes in its fourth access cycle (three wait states).
-A read of ``ESTIMATE`` or ``WEIGHT`` adds about one access cycle for every 10
-``clk`` cycles that its macro port is busy. ``apb_pready`` is low and
+A read of ``ESTIMATE`` or ``WEIGHT`` takes 3 more ``clk`` cycles and waits at
+most 8 more for the estimate macro (specification, *APB registers*), so it
+completes in its fourth to sixth access cycle. ``apb_pready`` is low and
 ``apb_prdata`` and ``apb_pslverr`` are 0 outside the completing cycle. An
 access refused because of the core reset completes without wait states. An access to an address not
 listed takes the same time. Bits 15:12 and 31:28 of ``ESTIMATE`` read as 0.
@@ -161,7 +162,7 @@ address    name                  type reset      fields
 0x000      ``ID``                RO   0x54520001 constant
 0x004      ``COORD``             RW   0          6:0 x, 14:8 y
 0x008      ``EXPRESS_SPAN``      RW   4          3:0 span (2 to 15)
-0x00C      ``PROBE_INTERVAL``    RW   1024       15:0 cycles between probes of a class, 0 stops probes
+0x00C      ``PROBE_INTERVAL``    RW   0          15:0 cycles between probes of a class, 0 stops probes
 0x010      ``CLASS_ENABLE``      RW   0xF        3:0 class *c* enabled
 0x014      ``LINK_DISABLE``      RW   0          7:0 link of port *i* + 1 closed to class hops
 0x018      ``STATUS``            RO   0          0 initialization done
@@ -169,18 +170,20 @@ address    name                  type reset      fields
 0x040+4p   ``FLITS_OUT[p]``      RO   0          31:0 flits sent on output port *p* (0 to 8), wrapping
 0x100+4g   ``PROBE_TARGET[g]``   RW   0          6:0 x, 14:8 y of the probe target of group *g*
 0x200+8g   ``ESTIMATE[g]``       RO   0x08000800 11:0 class 0, 27:16 class 1 (at +0); class 2 and 3 (at +4)
-0x600+8g   ``WEIGHT[g]``         RO   0x08000800 15:0 class 0, 31:16 class 1 (at +0); class 2 and 3 (at +4)
+0x600+8g   ``WEIGHT[g]``         RO   0x00080008 3:0 class 0, 19:16 class 1 (at +0); class 2 and 3 (at +4)
 ========== ===================== ==== ========== ==========================================
 
 ``FLITS_OUT`` counts every flit that leaves an output, probes and replies
 included, and for port 0 also those taken by the turnaround, dropped probes
-included, and the load balancer. After reset ``COORD`` and every
-``PROBE_TARGET`` are 0, so the first probes (group 0, due in the first cycle
-after initialization) go to the router itself. They count in ``FLITS_OUT[0]``
-and ``PROBE_DROPS`` and change group 0's estimates unless ``PROBE_INTERVAL`` is
-written to 0 before initialization ends. ``ESTIMATE`` and ``WEIGHT`` read the macros, so they show the reset
-values only after initialization. A read of them during initialization
-returns the word as it then stands.
+included, and the load balancer. ``PROBE_INTERVAL`` is 0 after reset, so the
+router sends no probe until you write it. Write ``COORD`` and every
+``PROBE_TARGET`` first, because the first probes (group 0) are due one cycle
+after the write, or in the first cycle after initialization if you write it
+earlier. ``WEIGHT`` shows the weights that the last update of the group wrote,
+before the mask of ``CLASS_ENABLE`` that the draw applies, so a disabled class
+can show a nonzero weight. ``ESTIMATE`` and ``WEIGHT`` both read the estimate
+macro, so they show the reset values only after initialization. A read of them
+during initialization returns the word as it then stands.
 
 Where requests meet
 -------------------
@@ -188,10 +191,14 @@ Where requests meet
 =============================================== ==============================================
 case                                            outcome
 =============================================== ==============================================
-APB read of ``ESTIMATE`` and the update         the update pipeline reads first; the APB read
-pipeline on the estimate macro                  waits for a cycle with no reply in the pipeline
-APB read of ``WEIGHT`` and an injection         injection reads first; the APB read waits for a
-weight read                                     cycle with no weight read
+APB read of ``ESTIMATE`` or ``WEIGHT`` and the  the update pipeline reads first; a read that
+update pipeline on the estimate macro           has waited 8 ``clk`` cycles takes the port, and
+                                                the reply ejected in its 8th cycle is dropped
+APB read of ``WEIGHT`` and an injection         no conflict: ``WEIGHT`` reads the copy of the
+weight read                                     weights in the estimate macro
+write to ``CLASS_ENABLE`` and a draw            a draw whose weights leave the macro in the
+                                                cycle after the write's edge or later uses the
+                                                new enables
 APB read of a word that an update writes        free: the old or the new word
 in the same cycle
 two replies for one group, back to back         both are applied, in order of arrival; the

@@ -115,56 +115,146 @@ Routing
 Route compute runs on every head in the input register of its port. It gives
 two outputs: the class output and the escape output.
 
-The escape output follows dimension order (XY) over mesh links only. When
-``dest_x`` differs from x, it is mesh east or mesh west. Otherwise, when
-``dest_y`` differs from y, it is mesh north or mesh south. At the destination
-it is port 0. The escape output ignores the link disable mask, because the
-escape VC needs every XY hop. A failed mesh link must be replaced by its spare
-link (from the fuse map) before traffic starts.
+The escape output follows dimension order (XY) over mesh and express links.
+When ``dest_x`` differs from x, it goes east or west. Otherwise, when
+``dest_y`` differs from y, it goes north or south. At the destination it is
+port 0. In the dimension that it moves in, it takes the express link while the
+distance left in that dimension is at least ``span`` and the link is enabled,
+and the mesh link otherwise. The mesh hops ignore the link disable mask,
+because the escape VC needs every one of them. A failed mesh link must be
+replaced by its spare link (from the fuse map) before traffic starts. An
+express link is closed with ``LINK_DISABLE``, and the escape output then takes
+the mesh link in the same direction, so every destination stays reachable.
 
 The class output depends on the head's class, its ``detoured`` bit and the
-``LINK_DISABLE`` mask. Let *dx* = ``dest_x`` - x and *dy* = ``dest_y`` - y.
+``LINK_DISABLE`` mask. Let *dx* = ``dest_x`` - x and *dy* = ``dest_y`` - y. The
+mesh output is the XY path over mesh links alone: mesh east or west when dx is
+not 0, else mesh north or south when dy is not 0, else port 0.
 
 ============ =============================================================
 class        class output
 ============ =============================================================
-mesh (0)     the escape output
-express (1)  express east or west when dx is not 0, \|dx\| >= span and that
-             link is enabled; else express north or south when dx = 0, dy is
-             not 0, \|dy\| >= span and that link is enabled; else the escape
-             output
+mesh (0)     the mesh output
+express (1)  the escape output
 detour A (2) with ``detoured`` clear and the router not the destination: the
-             mesh link to the left of the escape output's direction, when it
-             is enabled; else the escape output
+             mesh link to the left of the mesh output's direction, when it
+             is enabled; else the mesh output
 detour B (3) the same, to the right
 ============ =============================================================
 
-Left and right are taken facing along the escape output: left of east is
+Left and right are taken facing along the mesh output: left of east is
 north, left of north is west, left of west is south and left of south is east.
-The hop to the left or right is the detour's non-minimal hop. When a head is
-granted that hop, ``detoured`` is set in its flit (the head only; body and tail
-flits are carried unchanged), and from then on a head with ``detoured`` set is
-routed as class mesh by every router, whatever its class. A detour packet therefore takes exactly one
-non-minimal hop and then the XY path, and cannot circulate.
+The hop to the left or right is the detour hop. When a head is granted that
+hop, ``detoured`` is set in its flit (the head only; body and tail
+flits are carried unchanged).
+
+A head with ``detoured`` set is routed on mesh links so that it never undoes
+its detour hop. After the left hop of detour A its path turns only to the
+right, and after the right hop of detour B only to the left. The mask is
+ignored, as for the mesh output.
+
+================= ========================================================
+class             class output of a head with ``detoured`` set
+================= ========================================================
+mesh, express     the mesh output
+detour A (2)      mesh north or south when dx and dy are not 0 and have the
+                  same sign; else the mesh output
+detour B (3)      mesh north or south when dx and dy are not 0 and have
+                  opposite signs; else the mesh output
+================= ========================================================
+
+Every hop after the detour hop brings the head one step closer to its
+destination, so a detour packet takes exactly one detour hop and cannot
+circulate. A detour to a destination in the same column runs along the
+neighbouring column and shares no link with the mesh path. For example, from
+(64, 64) to (64, 67), detour A goes west to (63, 64), north to (63, 67) and
+east to (64, 67). For any other destination, the detour hop is north or south,
+and the path after it goes along y first when that hop went towards the
+destination's row, and along x first otherwise. A detour hop towards the
+destination's row is itself minimal, so such a packet takes no non-minimal hop
+at all.
 
 Software must set ``LINK_DISABLE`` for every link that has no partner at the
-edge of the fabric, so that the express and detour classes never choose it.
+edge of the fabric, so that the escape output and the express and detour
+classes never choose it.
 
-Express links jump over ``span`` routers, so the express class moves a packet
-by whole spans first and finishes on the mesh. Note that the express class may
-still take an express hop when \|dx\| or \|dy\| exceeds ``span``; it never
-overshoots the destination.
+Express links jump over ``span`` routers, so the escape output, and with it the
+express class, moves a packet by whole spans in each dimension and finishes
+that dimension on the mesh. It takes an express hop only while at least
+``span`` steps remain, so it never overshoots the destination.
 
 The escape VC
 ~~~~~~~~~~~~~
 
 VC 0 is the escape VC. A head on VC 0 is routed only to its escape output and
 only on VC 0 there, so a packet never leaves the escape VC once it is on it. A
-head on VC 1 to 5 may take any free VC 1 to 5 with a credit at its class output,
-or VC 0 at its escape output when that is free and has a credit. It prefers the
-class output. Because VC 0 uses dimension order on mesh links only, it is free
-of cycles, and every packet can always reach it, which makes the router free of
-deadlock.
+detoured head on VC 0 follows its escape output too. A head on VC 1 to 5 may
+take any free VC 1 to 5 with a credit at its class output, or VC 0 at its
+escape output when that is free and has a credit. It prefers the class output.
+Escape packets travel on express links as well, so the VC 0 buffers of the
+express tiles are used.
+
+The escape VC is free of deadlock because its channel dependency graph has no
+cycle. A channel is VC 0 of one mesh or express link in one direction, or
+ejection at port 0. A channel *c* depends on a channel *d* when a packet that
+holds *c* can request *d* next, that is, when *d* is an escape output at the
+router where *c* ends. Each channel gets a rank from its direction and the
+router (x, y) that sends on it:
+
+========================= ============
+channel                   rank
+========================= ============
+east, mesh or express     x
+west, mesh or express     127 - x
+north, mesh or express    128 + y
+south, mesh or express    255 - y
+ejection                  256
+========================= ============
+
+Every dependency leads to a channel of higher rank:
+
+* A head moving east takes an express hop only while at least ``span`` steps
+  remain, so no hop passes ``dest_x``. Its next hop in x is again east, from a
+  router with a larger x. The same holds to the west, with 127 - x.
+* A head turns from x to y only when it has reached ``dest_x``, and no later
+  hop changes x again. Every rank in y is above every rank in x.
+* In y the argument of the first point holds with y in place of x, and
+  ejection ranks above every link.
+
+A cycle would need a dependency to a channel of equal or lower rank, so there
+is none. This holds for any ``LINK_DISABLE`` at each router, even one that
+differs between routers or changes while packets are in flight, because a
+closed express link only replaces the express hop by the mesh hop in the same
+direction. No packet leaves VC 0, so no chain of dependencies runs through VC
+1 to 5 and back into VC 0, and the graph of VC 0 alone decides. Every head on
+VC 1 to 5 can request VC 0 at its escape output. Port 0 drains whenever the
+cluster takes ``local_out`` flits, because a packet that owns an ejection
+channel has every output VC on its path already, and probes and replies never
+wait for an ejection channel. The router is therefore free of deadlock. Every
+escape hop brings the head closer to its destination, so the escape VC has no
+livelock either.
+
+The proof needs ``EXPRESS_SPAN`` at every router to equal the span that the
+links are wired for. With a smaller value an express hop can pass the
+destination. On links wired for 2 with ``EXPRESS_SPAN`` set to 1, a head at x
+for x + 1 goes east to x + 2, then west to x, and so on without end, and the
+two express channels depend on each other. A larger value only gives up
+express hops.
+
+A Murphi model of the escape VC checks the same property on a grid of 3 x 3
+routers with links wired for a span of 2, VC 0 alone, one-flit buffers and
+five packets of two flits. Four packets go once round a square, each turning
+at a different corner, and the fifth crosses the grid on express or mesh links
+and meets one of them. The model tries each head's express link both open and
+closed, fixed when the head arrives, which covers a mask that differs between
+routers and changes over time. It explores 139,264 states in about a minute
+with two threads, finds no state without a move before every packet is
+delivered, and checks at every head hop that the rank in the table above
+rises. It leaves out VC 1 to 5, the allocator's one grant per
+cycle and the link latencies, which the link and allocator models cover. When
+packets 1 and 3 take their detour order on VC 0 instead of the escape output,
+the model fails on the rank check, and without that check it reaches a
+deadlock in which the four packets of the square wait for each other.
 
 Pipeline
 --------
@@ -175,8 +265,10 @@ Port tile
 A tile holds, in order:
 
 1. The link input register (flit and valid), loaded from ``rx``. Its data is
-   clocked from the ungated branch through its own clock gate enabled by
-   ``rx_valid``, so it is not below the root gate.
+   clocked from the ungated branch through six clock gates of its own, one for
+   each 24-bit slice, all enabled by ``rx_valid``, so it is not below the root
+   gate. Each gate stands among its slice's flip-flops, so its clock arrives
+   close to theirs and its enable keeps the input budget.
 2. Route compute on the head in the input register.
 3. Six VC buffers of ``VC_DEPTH`` flit entries in flip-flops. Each entry stores
    the flit and, for a head, its class output, escape output and whether the
@@ -240,8 +332,30 @@ Port 0 as an input has four requesters in place of VCs: injection lanes A and
 B, the probe generator and the probe turnaround. They report to the allocator
 with the same rules as a tile's VCs. Their heads are treated as heads on VC 1 to 5, so they
 may take a free VC 1 to 5 at the class output or VC 0 at the escape output.
-Each stage's round-robin pointer moves to the requester after the one granted,
-and only when a grant is registered.
+
+The output stage's pointer moves to the input after the one granted whenever it
+grants. The input stage's pointer moves to the requester after the one it chose
+when the output stage grants that requester. When the output stage refuses it,
+the pointer stays on it, so it is chosen again in every cycle while it stays
+eligible. The input stage reads the refusal from the grant registers at the
+start of the next cycle, which keeps the output stage's grant off the pointer
+path.
+
+These rules bound the wait of every request, and the escape VC's freedom from
+livelock rests on them:
+
+* A requester refused at its output requests that output in every following
+  cycle. The output grants at most 8 requests of other inputs, the refusing
+  grant included, before it grants this one, so the requester is granted
+  within 9 cycles of the refusal.
+* A requester that stays eligible waits for at most one such turn of each
+  other requester of its input, so it is granted within 54 cycles (36 at port
+  0, which has four requesters).
+
+A head on VC 1 to 5 may move between its class and escape outputs as their VCs
+are taken and freed. Such a move of a refused requester starts its own turn
+again, and with it the wait of the other requesters of its input. Body flits
+and heads on VC 0 never change output.
 
 Port 0 as an output has two channels of 8 ejection entries each.
 A channel's count of free entries stands in for credits, and its owner holds it
@@ -252,6 +366,41 @@ may take either channel, because port 0 closes no cycle. Probes and replies for
 port 0 need no ejection credit and do not take a channel, and they are granted even
 while data packets own both channels. The turnaround takes probes and the load
 balancer takes replies, so ejection never waits for injection.
+
+The allocation takes one cycle, from the tiles' request registers to the grant
+registers. A second cycle would delay every pop, and with it ``rx_credit``, so
+the credit loop of each link would grow from 8 to 9 cycles and one VC would
+stream only 6 flits in 9. The cycle is kept short in these ways:
+
+* The grant registers hold the output stage's grants as they are, a bit for
+  each output and input, beside each input's VC, output VC, output port and
+  escape flag. A tile's ``grant_valid`` is the OR of its bits after the edge,
+  two gates ahead of the tile's pins, and the crossbar selects are the same
+  bits one edge later.
+* Eligibility in cycle *n* uses the credit counts and owners as they stand
+  after the grants registered at edge *n*, plus the credit pulses that arrive
+  in cycle *n*. The count and owner registers themselves take those grants one
+  edge later, at edge *n*\ +1, from the grant registers, which settle before
+  the requests and credits arrive.
+* A VC's route record is written in every cycle in which the VC offers a head,
+  whether or not it is granted, so the record waits on neither stage. The last
+  write is the one at the head's grant.
+* The source enable of each tile's root gate is registered from the tile's
+  own requests rather than from its grant (see Clock gating).
+
+A placement script finds the allocator's parts by these instance names (bit
+indices in brackets are escaped in the netlist).
+
+================================ ============================================= ================
+part                             instances                                     placed
+================================ ============================================= ================
+input stage of port *p*          ``u_alloc.g_input[p].*``                      band centre
+credit state of output *p*       ``u_alloc.g_output[p].*``                     band centre
+output arbiter and its grants    ``u_alloc.g_switch[p].*``                     band centre
+grant fields                     ``grant_vc*``, ``grant_out_vc*``,             band centre
+                                 ``grant_escape*`` registers
+root-gate enables of port *p*    ``u_alloc.g_root_enable[p].*``                beside tile *p*
+================================ ============================================= ================
 
 Crossbar
 ~~~~~~~~
@@ -380,9 +529,12 @@ bits    field    meaning
 
 A probe that is still waiting when its class is due again is kept, and the new
 one is skipped. ``PROBE_INTERVAL`` of 0 stops the generator, though probes
-already due are still sent. The first probes are due in the first cycle after
-initialization, and a new ``PROBE_INTERVAL`` takes effect one cycle after it is
-written. Classes that are due together are sent round robin.
+already due are still sent. ``PROBE_INTERVAL`` is 0 after reset, so no probe is
+sent until software writes it, which it must do only after it has set ``COORD``
+and the ``PROBE_TARGET`` of every group. A new ``PROBE_INTERVAL`` takes effect
+one cycle after it is written, and the first probes (group 0) are due then, or
+in the first cycle after initialization when it is written earlier. Classes
+that are due together are sent round robin.
 
 **Turnaround.** A probe that reaches its destination is turned round there as a
 reply: destination and source are swapped, ``reply`` is set, and class, group
@@ -392,7 +544,8 @@ holds one reply, and a probe that arrives in the cycle in which the held reply
 is granted replaces it and is not counted. A probe that arrives while
 it is full is dropped and counted in ``PROBE_DROPS``.
 
-**Estimates.** The load balancer takes every reply in the cycle it is ejected.
+**Estimates.** The load balancer takes every reply in the cycle it is ejected,
+except one that a register read-back displaces (see APB registers).
 The round trip is the timestamp counter in that cycle minus the reply's stamp,
 modulo 2^16, limited to 4,095. The group's estimate *e* for the reply's class
 is updated to *e* + floor((*r* - *e*) / 8), where *r* is the round trip. The
@@ -400,23 +553,62 @@ result stays within 0 to 4,095. The timestamp counter is 16 bits, cleared by the
 core reset and counting every cycle.
 
 **Weights.** After each estimate update, the group's four weights are
-recomputed from its four estimates: *w*\ :sub:`c` = 4,096 - *e*\ :sub:`c` for an
-enabled class and 0 for a disabled one (``CLASS_ENABLE``). Disabling a class
-takes effect at the next update of each group.
+recomputed from its four estimates, relative to its best estimate *b*. *b* is the
+smallest estimate of the classes enabled in ``CLASS_ENABLE``, 4,095 when no
+class is enabled, and 1 when the smallest estimate is 0. Let *s* be the bit
+length of *b* less 4, or 0 when *b* is below 16, so that *b* shifted right by *s*
+lies between 8 and 15. Every class, enabled or not, gets the weight
 
-**Draw.** A 16-bit Galois LFSR with taps 0xB400 and seed 0xACE1 advances every
-cycle. A head of lane A draws with *r* = bits 13:0 and a head of lane B with
-bits 15:2. The class is the first *c* in 0, 1, 2, 3 for which *r* <
-*w*\ :sub:`0` + ... + *w*\ :sub:`c`; when there is none, it is the class with the
-largest weight (the lowest number on a tie). When all weights are 0 the class
-is mesh. A head draws in the cycle after its weights are registered,
-with the LFSR value of that cycle.
+    *w*\ :sub:`c` = min(15, floor(max(0, 2\ *b* - *e*\ :sub:`c`) / 2\ :sup:`s`))
+
+An enabled class therefore weighs at most 15, a class whose estimate is twice
+the best or more weighs 0, and apart from rounding the weights depend only on
+the ratios of the estimates. Only a disabled class can lie below the best, and
+the limit of 15 holds its weight to 4 bits. For a reply in the ejection register in cycle *n*, the
+enables are those of cycle *n*\ +3. The shares that the draw below gives are:
+
+================================== ============ ============== ================================
+estimates of classes 0 to 3        enabled      weights        shares
+================================== ============ ============== ================================
+2,048 each (after initialization)  all          8, 8, 8, 8     25% each
+100, 60, 120, 120                  all          5, 15, 0, 0    25%, 75%, 0, 0
+50, 30, 60, 60                     all          5, 15, 0, 0    25%, 75%, 0, 0
+200, 150, 180, 300                 all          6, 9, 7, 0     27.28%, 40.91%, 31.82%, 0
+1,000, 1,100, 1,500, 4,095         all          15, 14, 7, 0   41.67%, 38.89%, 19.44%, 0
+100, 60, 120, 120                  0, 2 and 3   12, 15, 10, 10 37.5%, 0, 31.25%, 31.25%
+any                                none         any            mesh 100%
+================================== ============ ============== ================================
+
+A class that is disabled keeps its weight in the macro and is masked at the
+draw, so a change of ``CLASS_ENABLE`` acts on the next draw of every group.
+Until a group's next update its weights stay relative to the best of the classes
+enabled at its last update. With the weights 5, 15, 0, 0 of the second row,
+disabling class 1 leaves mesh with every draw, and disabling classes 0 and 1
+leaves no weight at all, so detour A takes every draw.
+
+**Draw.** The weights are masked with ``CLASS_ENABLE`` as it stands in the cycle
+in which they leave the weight macro (the cycle before the draw), which gives
+*m*\ :sub:`c` = *w*\ :sub:`c` for an enabled class and 0 for a disabled one. Let
+*S* be their sum (0 to 60) and *P*\ :sub:`c` = *m*\ :sub:`0` + ... + *m*\ :sub:`c`. A
+16-bit Galois LFSR with taps 0xB400 and seed 0xACE1 advances every cycle. A head
+of lane A draws with *r* = bits 13:0 and a head of lane B with bits 15:2. The
+class is the first *c* in 0, 1, 2, 3 for which floor(*r* x *S* / 16,384) <
+*P*\ :sub:`c`. Because *r* x *S* is below 16,384 x *S*, a class is always found,
+and a class with *m*\ :sub:`c` = 0 is never drawn. Class *c* is drawn for
+ceil(16,384 *P*\ :sub:`c` / *S*) - ceil(16,384 *P*\ :sub:`c-1` / *S*) of the
+16,384 values of *r*, which is *m*\ :sub:`c` / *S* to within 1/16,384. When *S* is
+0, the class is the lowest-numbered enabled class, and mesh when no class is
+enabled. A head draws in the cycle after its weights are registered, with the
+LFSR value of that cycle. The product *r* x *S* is formed in the cycle of the
+weight read, so the draw's own cycle holds only the compares.
 
 **Memories.** Estimates and weights live in two ``fakeregfile_64x64`` macros, a
 word per group, four 16-bit fields a word (class *c* in bits 16\ *c*\ +15 to
-16\ *c*). Estimates use the low 12 bits of their field. The estimate macro is
-read one cycle before it is written, so the update pipeline forwards its own
-pending writes, and replies for one group can arrive in every cycle.
+16\ *c*). Weights use the low 4 bits of their field. Estimates use the low 12
+bits of their field, and the top 4 bits hold a copy of the class's weight,
+written at the same edge, for read-back. The estimate macro is read one cycle
+before it is written, so the update pipeline forwards its own pending writes,
+and replies for one group can arrive in every cycle.
 
 **Update latency.** A reply in the ejection register in cycle *n* writes both
 macros at edge *n*\ +5. A reply that reached the ``rx`` pins before edge 1 is in
@@ -425,9 +617,10 @@ A head whose weight read is addressed in the following cycle uses them, which
 is within the limit of 12 cycles from pin to weight.
 
 **Initialization.** After the core reset ends, the load balancer writes all 64
-words of both macros in 64 cycles: estimates of 2,048 and weights of 2,048 in
-every field. Until then ``local_in_ready`` is low, the probe generator is
-stopped and replies are dropped.
+words of both macros in 64 cycles: estimates of 2,048 in every field and
+weights of 8, the weights that equal estimates give, in the weight macro and in
+the copy. Until then ``local_in_ready`` is low, the probe generator is stopped
+and replies are dropped.
 
 APB registers
 ~~~~~~~~~~~~~
@@ -435,8 +628,18 @@ APB registers
 An APB3 slave in the ``pclk`` domain passes each access to the register file
 in the ``clk`` domain through a toggle handshake with two-flop synchronizers.
 An access takes a few cycles of each clock, during which ``apb_pready`` is low.
-Estimate and weight read-back waits for a free cycle of its macro's read port.
 The registers are listed in the interface document.
+
+A read of ``ESTIMATE`` or ``WEIGHT`` reads the estimate macro (``WEIGHT`` from
+the copy of the weights), so injection's weight reads never delay it. The
+update pipeline's lookup stage reads that macro for every reply and goes first.
+The read-back takes the port in the first cycle in which the lookup stage holds
+no reply. If it has waited 8 cycles of ``clk``, the reply in the ejection
+register in its 8th cycle of waiting is dropped, the lookup stage is empty in
+the 9th, and the read-back takes the port then. A read-back thus waits at most
+8 cycles. A dropped reply changes no estimate and no weight and is not counted.
+A reply can be lost only when replies arrived in each of the 8 cycles before it,
+and at most one is lost for each read-back.
 
 Latency
 -------
@@ -524,14 +727,47 @@ from the register enables (Yosys ``clockgate``). At least 92% of flip-flops
 must be behind a gate.
 
 Each tile has a root clock gate at its clock pin, which gates its datapath
-tree. Its enable for each edge is combinational from state registered one
-edge earlier: the input register's valid (for the buffer write), the top's
-registered copy of this tile's grant as source (for the switch register), and
-the same copy as destination, delayed by one cycle (for the output register).
-The top keeps this copy, ``cg_root_en``, in registers beside the tile. The
-reset is ORed into every gate enable. Each macro's clocks are gated by their
+tree. Its enable for each edge is combinational from state registered one edge
+earlier: the input register's valid in the tile (for the buffer write) and two
+enables that the top registers beside the tile and sends as ``cg_root_en``.
+
+========================================= ============== =============================== ==================
+register in ``u_alloc``                   ``cg_root_en`` loaded at each edge with         opens the gate for
+========================================= ============== =============================== ==================
+``g_root_enable[p].source_enable``        bit 0          the OR of tile *p*'s            switch register
+                                                         ``req_valid``
+``g_root_enable[p].destination_enable``   bit 1          the OR of output *p*'s          output register
+                                                         registered grants
+========================================= ============== =============================== ==================
+
+A grant at edge *n* is computed from the requests of the cycle before, so the
+source enable is set at edge *n* whenever the tile is granted there, and the
+switch register loads at edge *n*\ +1 with its gate open. The source enable is a
+superset of the grants. It is also set in cycles in which all of the tile's
+flits wait for a credit or lose arbitration. Credit state is left out of it
+because the credit check is part of eligibility, which is formed at the band
+centre late in the cycle from the requests and the credit pulses of that cycle.
+The enable register sits beside its tile, so the enable would carry that late
+signal back across the band. The destination enable is a copy of
+``xbar_valid[p]``, so the output register loads at edge *n*\ +2 with its gate
+open. Both registers are set during reset, and the reset is also ORed into
+every gate enable. Each macro's clocks are gated by their
 own clock gate and enabled only on an access, so the queue macros are idle
 when the queue is empty.
+
+In a tile the clock pin stands at the middle of the south edge, so the R0 and
+MX copies see the same trunk, and the two tiles beside the top's trunk channel
+are the same distance from it. The root gate stands next to the pin, and the pin
+drives only that gate and the buffer at the head of the ungated branch. The
+flip-flops of one buffer entry are spread across the whole tile, so the tree
+step splits each fine gate into copies on the same enable, one for each group
+of about 16 flip-flops by location, placed among them and driving them without
+buffers. Every gate in the tile is then an ``ICGx5``, which has the input
+capacitance of ``ICGx1`` and about four times its drive. The tree builder
+buffers only the net below the root gate and the ungated branch, with BUFx12
+and BUFx16f sized for M5 wires. Buffers in series at the head of the ungated
+branch then delay it to 25 ps ahead of the datapath's mean arrival as estimated
+from the placement, which is about the datapath's mean on routed wires.
 
 Scan
 ----
@@ -540,6 +776,12 @@ Scan is full. Chains are stitched by location after global placement and never
 mix clocks: 4 chains in each tile (about 1,300 flip-flops each), and in the top
 4 for ``clk`` and 1 for ``pclk``, so the top has 37 scan inputs and outputs.
 The scan ports stand in the RTL, with outputs tied low until scan is inserted.
+The top passes the tiles' chain outputs (``scan_out[31:0]``) through an AND with
+``test_mode``, so those pins stay at 0 in functional mode and carry no timing
+path there. Without the gate, a tile's last scan flop drove ``scan_out[16]``
+to the die pin and missed the functional output budget by 491.5 ps
+(``make flat-timing`` on ``tunja_rtr_route_4``).
+
 At 100 MHz a chain of 1,300 shifts in 13 us. In shift every gate is open, so
 shift power is about 60% of full-load power, inside the IR budget.
 
@@ -584,7 +826,7 @@ macros, the load balancer with its two macros, and the APB block are in the
 west half, near the local port.
 
 All signal pins of a tile are on its inner edge, which faces the band (the
-south edge in R0). The north links enter over column 1, the channels beside it
+south edge in R0), with the clock pin at the middle of that edge. The north links enter over column 1, the channels beside it
 and the east 40 um of column 0. The south links enter from the centre line over
 column 2 and the west 40 um of column 3. Both use M7 and M5, and cross the band
 vertically to their tiles. The west and east links enter on their edges at the
@@ -602,16 +844,17 @@ Tile size
 ``VC_DEPTH`` sets the tile's size. At the first synthesis, a depth of 5 gave
 12,382 cells (5,049 flip-flops), well under the planned 22,000, so the depth
 was set to 6, the largest that the requirements accept. The tile then has about
-13,800 placed cells, of which 5,943 are flip-flops.
+13,850 placed cells, of which 5,943 are flip-flops.
 
 The outline is sized for the finished tile at 58% utilization: the
-synthesized area (2,528 um2), plus the area that scan flip-flops add when they
+synthesized area (2,530 um2), plus the area that scan flip-flops add when they
 replace the plain ones (433 um2), plus 12% for the clock tree, hold buffers,
-taps and repair, which gives 3,317 um2. The 12% is what the second routed tile
+taps and repair, which gives 3,319 um2. The 12% is what the second routed tile
 took (2,971 um2 after scan, 3,336 um2 routed in ``port_tile_route_2``), whose
 outline had allowed 5% and ended at 62%. The tile is wide and low (height 0.6
 times the width), so that the 2:1 outline leaves the band below its height: a
-core of 97.6 x 58.9 um and a tile of 99.8 x 61.0 um. The die follows from two
+core of 97.7 x 58.9 um and a tile of 99.846 x 61.020 um (6,093 um2, within the
+specification's 6,200 um2). The die follows from two
 rows of tiles, three 10 um channels, the 24 um column and a 4 um margin:
 457.2 x 228.7 um, with a band of 98.7 um.
 
@@ -673,11 +916,11 @@ Timing budgets
 path                                               budget at SS
 ================================================== ============
 ``local_in`` pins to weight macro address          400 ps in, 400 ps injection, 100 ps load balancer and wire, 50 ps setup
-crossbar, switch register to tile pin              120 ps
+crossbar, switch register to tile pin              150 ps
 crossbar, tile pin through the top to tile pin     450 ps
 crossbar, tile pin to output register with setup   180 ps
 clock uncertainty, skew and OCV                    180 ps
-margin                                             70 ps
+margin                                             40 ps
 grant pins of a tile, from the band centre         arrive by 300 ps
 root gate enable pins of a tile                    arrive by 150 ps
 request and credit registers to tile pin           150 ps
@@ -686,8 +929,13 @@ reset pin of a tile                                arrives by 600 ps
 ================================================== ============
 
 The tile budgets exclude clock uncertainty. The tile's own 30 ps of setup
-uncertainty is taken from them again, so a switch register has 90 ps to its
-pin.
+uncertainty is taken from them again, so a switch register has 120 ps to its
+pin. That path is the register's clock to QN, the inverter that SDFH needs for a
+true output and the port's output buffer, about 100 ps at SS, and 5% OCV on the
+tile's tree adds about 20 ps (``port_tile_route_3`` needed 136 ps of the 120 ps
+share). The share therefore went from 120 ps to 150 ps, taken from the margin.
+No routed figure of the top's crossbar is on record (``tunja_rtr_route_4``
+reports none), so the top keeps its 450 ps.
 
 Tile budgets count from the mean clock arrival at the tile's registers, and
 the die's port delays count from the mean arrival at the top's registers, as
@@ -695,9 +943,13 @@ each level's SDC states them. The tile's ``rx`` inputs arrive at 700 ps, and its
 tile pin by 300 ps. For express links that leaves the top 200 ps each way for
 about 160 um of M7 and band wire (about 110 ps at the slow corner with OCV),
 so one tile design serves both link types. Insertion delay from ``clk`` to
-every flip-flop must stay under 595 ps, and skew at most 100 ps. The routed tile
-adds 219 to 305 ps from its pin (``port_tile_route_3``), so the top's tree must
-reach the tile pins in under 290 ps and balance its own flip-flops to them. The top's
+every flip-flop must stay under 595 ps, and skew at most 100 ps. The tile's own
+tree must reach every register within 300 ps of its clock pin at SS, so that a
+top trunk of up to 250 ps keeps the total at least 40 ps under 595 ps, and its
+clock slew at a register's clock pin must stay within 60 ps at TT. In sign-off's
+measure the routed tile's registers are clocked a mean of 208 ps after its pin
+at SS, with 55 ps of skew of its own (``port_tile_route_5``), so the top's tree
+must balance its own flip-flops to the tile pins plus about 210 ps. The top's
 own flip-flops are balanced to the tiles' internal latency. In the first routed top
 (``tunja_rtr_route_4``) the tree met neither bound: the clock port's BUFx2
 driver takes about 100 ps, the tiles' pins are clocked at 283 to 343 ps, and a

@@ -59,7 +59,8 @@ TILE_FLOOR_KEY := $(call flow_hash,flow/port_tile/floorplan.tcl flow/port_tile/p
 	flow/port_tile/pdn.tcl constraints/port_tile.func.sdc constraints/port_tile.flow.sdc \
 	$(SCAN_FILES),$(TILE_SYNTH_KEY))
 TILE_PLACE_KEY := $(call flow_hash,/dev/null,place $(TILE_FLOOR_KEY))
-TILE_CTS_KEY := $(call flow_hash,$(CTS_FILES),$(TILE_PLACE_KEY))
+TILE_CTS_KEY := $(call flow_hash,$(CTS_FILES) flow/port_tile/cts.tcl \
+	flow/port_tile/cts_balance.tcl,$(TILE_PLACE_KEY))
 TILE_ROUTE_KEY := $(call flow_hash,$(ROUTE_FILES),$(TILE_CTS_KEY))
 include flow/eco.mk
 TILE_FINAL_KEY := $(call flow_hash,$(FINAL_FILES),$(TILE_ROUTE_KEY))

@@ -58,12 +58,39 @@ def route_cases(rng):
                 x, y = 60, 60
                 cases.append(route_case(x, y, span, 0, x + dx, y + dy, tm.CLASS_EXPRESS, False))
 
-    # close each link in turn
+    # close each link in turn under the classes that can choose it
     for bit in range(8):
         mask = 1 << bit
+        if bit < 4:
+            classes = (tm.CLASS_DETOUR_A, tm.CLASS_DETOUR_B)
+        else:
+            classes = (tm.CLASS_EXPRESS,)
         for dx, dy in [(6, 0), (-6, 0), (0, 6), (0, -6), (6, 3), (-6, -3), (2, -5), (-2, 5)]:
-            for path_class in (tm.CLASS_EXPRESS, tm.CLASS_DETOUR_A, tm.CLASS_DETOUR_B):
+            for path_class in classes:
                 cases.append(route_case(40, 40, 4, mask, 40 + dx, 40 + dy, path_class, False))
+
+    # take the escape output over express links, open and closed
+    for span in (2, 4, 7, 15):
+        for dx, dy, port in [(1, 0, tm.PORT_EXPRESS_E), (-1, 0, tm.PORT_EXPRESS_W),
+                             (0, 1, tm.PORT_EXPRESS_N), (0, -1, tm.PORT_EXPRESS_S)]:
+            for distance, mask in [(span - 1, 0), (span, 0), (span, 1 << (port - 1))]:
+                cases.append(route_case(60, 60, span, mask, 60 + distance * dx,
+                                        60 + distance * dy + 3 * dx, tm.CLASS_MESH, False))
+
+    # follow same-column detours past the detour hop
+    x, y = 64, 64
+    for dy in (2, -2, 3, -3):
+        step = 1 if dy > 0 else -1
+        for path_class, side in ((tm.CLASS_DETOUR_A, -step), (tm.CLASS_DETOUR_B, step)):
+            hops = [(x, y, False), (x + side, y, True), (x + side, y + dy - step, True),
+                    (x + side, y + dy, True)]
+            for hop_x, hop_y, detoured in hops:
+                cases.append(route_case(hop_x, hop_y, 4, 0, x, y + dy, path_class, detoured))
+
+    # route detoured heads in every quadrant and on each axis
+    for dx, dy in [(2, 3), (-2, 3), (2, -3), (-2, -3), (3, 0), (-3, 0), (0, 3), (0, -3)]:
+        for path_class in (tm.CLASS_DETOUR_A, tm.CLASS_DETOUR_B):
+            cases.append(route_case(40, 40, 4, 0, 40 + dx, 40 + dy, path_class, True))
 
     # take coordinates at the edges of the range
     for x, y, dest_x, dest_y in [(0, 0, 127, 127), (127, 127, 0, 0), (0, 127, 127, 0),

@@ -1,7 +1,7 @@
 # Tunja-RTR models
 
 MODEL_BUILD := build/model
-MODEL_MURPHI := link allocator
+MODEL_MURPHI := link allocator escape
 MODEL_CFLAGS := -std=c11 -O2 -mcx16
 MODEL_TIMEOUT := 300
 

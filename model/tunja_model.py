@@ -30,7 +30,7 @@ NUM_GROUP = 64
 EST_MAX = 4095
 STAMP_MOD = 1 << 16
 ESTIMATE_RESET = 2048
-WEIGHT_RESET = 2048
+WEIGHT_RESET = 8
 LFSR_TAPS = 0xB400
 LFSR_SEED = 0xACE1
 
@@ -63,7 +63,7 @@ def link_enabled(mask, port):
     return not (mask >> (port - 1)) & 1
 
 
-def escape_output(x, y, dest_x, dest_y):
+def mesh_output(x, y, dest_x, dest_y):
     if dest_x > x:
         return PORT_MESH_E
     if dest_x < x:
@@ -75,46 +75,66 @@ def escape_output(x, y, dest_x, dest_y):
     return PORT_LOCAL
 
 
-def class_output(x, y, span, mask, dest_x, dest_y, path_class, detoured):
-    """Return (class output, detour hop flag) for one head."""
-    escape = escape_output(x, y, dest_x, dest_y)
+def escape_output(x, y, span, mask, dest_x, dest_y):
+    """Dimension order over mesh and enabled express links."""
+    dx = dest_x - x
+    dy = dest_y - y
+    if dx:
+        port = PORT_EXPRESS_E if dx > 0 else PORT_EXPRESS_W
+        if abs(dx) >= span and link_enabled(mask, port):
+            return port
+    elif dy:
+        port = PORT_EXPRESS_N if dy > 0 else PORT_EXPRESS_S
+        if abs(dy) >= span and link_enabled(mask, port):
+            return port
+    return mesh_output(x, y, dest_x, dest_y)
+
+
+def detoured_output(x, y, dest_x, dest_y, path_class):
+    """Mesh output of a head that has taken its detour hop."""
     dx = dest_x - x
     dy = dest_y - y
 
-    # detoured packets are routed as mesh
+    # After a left hop (detour A) the path turns only right, after a right hop only left.
+    if path_class == CLASS_DETOUR_A:
+        y_first = dx * dy > 0
+    elif path_class == CLASS_DETOUR_B:
+        y_first = dx * dy < 0
+    else:
+        y_first = False
+    if y_first:
+        return PORT_MESH_N if dy > 0 else PORT_MESH_S
+    return mesh_output(x, y, dest_x, dest_y)
+
+
+def class_output(x, y, span, mask, dest_x, dest_y, path_class, detoured):
+    """Return (class output, detour hop flag) for one head."""
+    mesh = mesh_output(x, y, dest_x, dest_y)
+
     if detoured:
-        path_class = CLASS_MESH
+        return detoured_output(x, y, dest_x, dest_y, path_class), False
 
     if path_class == CLASS_EXPRESS:
-        if abs(dx) >= span:
-            port = PORT_EXPRESS_E if dx > 0 else PORT_EXPRESS_W
-            if link_enabled(mask, port):
-                return port, False
-        elif dx == 0 and abs(dy) >= span:
-            port = PORT_EXPRESS_N if dy > 0 else PORT_EXPRESS_S
-            if link_enabled(mask, port):
-                return port, False
-        return escape, False
+        return escape_output(x, y, span, mask, dest_x, dest_y), False
 
-    if path_class in (CLASS_DETOUR_A, CLASS_DETOUR_B) and escape != PORT_LOCAL:
+    if path_class in (CLASS_DETOUR_A, CLASS_DETOUR_B) and mesh != PORT_LOCAL:
         turn = MESH_LEFT if path_class == CLASS_DETOUR_A else MESH_RIGHT
-        port = turn[escape]
+        port = turn[mesh]
         if link_enabled(mask, port):
             return port, True
-        return escape, False
 
-    return escape, False
+    return mesh, False
 
 
 def route(x, y, span, mask, dest_x, dest_y, path_class, detoured):
     """Return (class output, escape output, detour hop flag)."""
     port, hop = class_output(x, y, span, mask, dest_x, dest_y, path_class, detoured)
-    return port, escape_output(x, y, dest_x, dest_y), hop
+    return port, escape_output(x, y, span, mask, dest_x, dest_y), hop
 
 
 def queue_metadata(x, y, span, mask, dest_x, dest_y, group):
     """Injection queue metadata word for a head without the detoured bit."""
-    escape = escape_output(x, y, dest_x, dest_y)
+    escape = escape_output(x, y, span, mask, dest_x, dest_y)
     word = escape
     hops = 0
     for c in range(NUM_CLASS):
@@ -141,8 +161,10 @@ def update_estimate(estimate, trip):
 
 
 def weights(estimates, class_enable):
-    return [(4096 - e) if (class_enable >> c) & 1 else 0
-            for c, e in enumerate(estimates)]
+    enabled = [e for c, e in enumerate(estimates) if (class_enable >> c) & 1]
+    best = max(min(enabled, default=EST_MAX), 1)
+    shift = max(0, best.bit_length() - 4)
+    return [min(15, max(0, 2 * best - e) >> shift) for e in estimates]
 
 
 class LoadBalancer:
@@ -183,17 +205,18 @@ def draw_value(lfsr, lane):
     return (lfsr >> 2) & 0x3FFF
 
 
-def draw_class(weight_row, lfsr, lane):
-    if not any(weight_row):
-        return CLASS_MESH
-    r = draw_value(lfsr, lane)
-    total = 0
-    for c, w in enumerate(weight_row):
-        total += w
-        if r < total:
+def draw_class(weight_row, class_enable, lfsr, lane):
+    masked = [w if (class_enable >> c) & 1 else 0 for c, w in enumerate(weight_row)]
+    total = sum(masked)
+    if total == 0:
+        return next((c for c in range(NUM_CLASS) if (class_enable >> c) & 1), CLASS_MESH)
+    scaled = (draw_value(lfsr, lane) * total) >> 14
+    running = 0
+    for c, w in enumerate(masked):
+        running += w
+        if scaled < running:
             return c
-    largest = max(weight_row)
-    return weight_row.index(largest)
+    raise AssertionError("draw fell past the weight sum")
 
 
 # flits
@@ -268,7 +291,7 @@ def register_map():
         0x000: ("ID", "RO", 0x54520001),
         0x004: ("COORD", "RW", 0),
         0x008: ("EXPRESS_SPAN", "RW", 4),
-        0x00C: ("PROBE_INTERVAL", "RW", 1024),
+        0x00C: ("PROBE_INTERVAL", "RW", 0),
         0x010: ("CLASS_ENABLE", "RW", 0xF),
         0x014: ("LINK_DISABLE", "RW", 0),
         0x018: ("STATUS", "RO", 0),
@@ -282,8 +305,8 @@ def register_map():
     for g in range(NUM_GROUP):
         regs[0x200 + 8 * g] = (f"ESTIMATE[{g}]", "RO", pair)
         regs[0x204 + 8 * g] = (f"ESTIMATE[{g}]+4", "RO", pair)
-        regs[0x600 + 8 * g] = (f"WEIGHT[{g}]", "RO", pair)
-        regs[0x604 + 8 * g] = (f"WEIGHT[{g}]+4", "RO", pair)
+        regs[0x600 + 8 * g] = (f"WEIGHT[{g}]", "RO", WEIGHT_RESET | WEIGHT_RESET << 16)
+        regs[0x604 + 8 * g] = (f"WEIGHT[{g}]+4", "RO", WEIGHT_RESET | WEIGHT_RESET << 16)
     return regs
 
 

@@ -6,30 +6,44 @@ module rtr_alloc_arbiter #(
   input  logic         rst_n,
   input  logic [N-1:0] request,
   input  logic         advance,
-  output logic [N-1:0] grant
+  input  logic         refused,
+  output logic [N-1:0] grant,
+  output logic [N-1:0] last_grant
 );
 
   // first[k] is set for every requester k at or above the one with the highest priority
   logic [N-1:0] first;
   logic [N-1:0] first_held;
   logic [N-1:0] first_after;
-  logic [N-1:0] last_grant;
+  logic [N-1:0] first_at;
   logic         last_advance;
   logic [N-1:0] beaten_by [N];
   logic         passed;
+  logic         reached;
 
   // move the pointer past the last winner
   // The grant and advance of the last edge are registered as they are and applied here,
-  // at the start of the cycle, because both settle too late for the update logic.
+  // at the start of the cycle, because both settle too late for the update logic. A
+  // winner that the next stage refused keeps the pointer, so it stays first until served.
   always_comb begin
     passed = last_grant[N-1];
+    reached = 1'b0;
     for (int k = 0; k < N; k++) begin
       first_after[k] = passed;
       passed = passed || last_grant[k];
+      reached = reached || last_grant[k];
+      first_at[k] = reached;
     end
   end
 
-  assign first = last_advance ? first_after : first_held;
+  always_comb begin
+    if (!last_advance)
+      first = first_held;
+    else if (refused)
+      first = first_at;
+    else
+      first = first_after;
+  end
 
   // expand the priority into a matrix
   // beaten_by[v][u] is set when requester u wins over requester v. It depends on

@@ -18,12 +18,10 @@ module rtr_alloc_input
   input  logic [NUM_PORT-1:0]      escape_free,
   input  logic [NUM_VC-1:0]        credit_ready [NUM_PORT],
   input  logic [VC_W-1:0]          lowest_vc [NUM_PORT],
-  input  logic                     granted,
+  input  logic                     last_granted,
   output logic [NUM_PORT-1:0]      out_request,
   output logic [VC_W-1:0]          win_vc,
   output logic [VC_W-1:0]          win_out_vc,
-  output logic                     win_class,
-  output logic [NUM_VC-1:0]        win_fixed_vc,
   output logic [PORT_W-1:0]        win_port,
   output logic                     win_escape,
   output logic                     win_head,
@@ -36,7 +34,6 @@ module rtr_alloc_input
 
   logic [NUM_VC-1:0]   last_choice;
   logic                last_tail;
-  logic                last_granted;
   logic [NUM_VC-1:0]   just_granted;
   logic [NUM_VC-1:0]   just_granted_body;
   logic [NUM_VC-1:0]   offer_valid;
@@ -51,14 +48,12 @@ module rtr_alloc_input
   logic [VC_W-1:0]     route_vc [NUM_VC];
   logic [NUM_PORT-1:0] route_port_onehot [NUM_VC];
   logic [NUM_VC-1:0]   route_vc_onehot [NUM_VC];
-  logic [NUM_VC-1:0]   route_credit [NUM_VC];
   logic [NUM_VC-1:0]   owned_ok;
   logic [NUM_VC-1:0]   eligible;
   logic [NUM_PORT-1:0] target [NUM_VC];
   logic [PORT_W-1:0]   target_port [NUM_VC];
+  logic [VC_W-1:0]     target_vc [NUM_VC];
   logic [NUM_VC-1:0]   choice;
-  logic [PORT_W-1:0]   win_class_port;
-  logic [VC_W-1:0]     win_route_vc;
 
   // decode the stored routes
   always_comb begin
@@ -86,18 +81,16 @@ module rtr_alloc_input
     end
   end
 
-  // remember the VC granted at this edge
-  // Only the one grant bit waits for the output stage. The chosen VC and its tail flag
-  // are known earlier, so the late grant drives one flop and not a register per VC.
+  // remember the VC chosen at this edge
+  // Whether the output stage granted it comes back as the grant of the last edge, so the
+  // late grant drives no register here.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_choice <= '0;
       last_tail <= 1'b0;
-      last_granted <= 1'b0;
     end else begin
       last_choice <= choice;
       last_tail <= win_tail;
-      last_granted <= granted;
     end
   end
 
@@ -124,14 +117,15 @@ module rtr_alloc_input
   end
 
   // check the credit of an owned output VC
+  // The route is registered, so the select terms settle early and only the credits of the
+  // current cycle remain on the path.
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
-      route_credit[v] = '0;
+      owned_ok[v] = 1'b0;
       for (int o = 0; o < NUM_PORT; o++) begin
-        if (route_port_onehot[v][o])
-          route_credit[v] = route_credit[v] | credit_ready[o];
+        for (int w = 0; w < NUM_VC; w++)
+          owned_ok[v] = owned_ok[v] || (route_port_onehot[v][o] && route_vc_onehot[v][w] && credit_ready[o][w]);
       end
-      owned_ok[v] = |(route_credit[v] & route_vc_onehot[v]);
     end
   end
 
@@ -146,17 +140,23 @@ module rtr_alloc_input
       if (!offer_head[v]) begin
         target[v] = route_port_onehot[v];
         target_port[v] = route_port[v];
+        target_vc[v] = route_vc[v];
       end else if (class_ok[v]) begin
         target[v] = class_onehot[v];
         target_port[v] = req_port[v];
+        target_vc[v] = lowest_vc[req_port[v]];
       end else begin
         target[v] = escape_onehot[v];
         target_port[v] = req_escape_port[v];
+        target_vc[v] = '0;
       end
     end
   end
 
   // pick one VC
+  // A VC refused at the output stage keeps the pointer, so it is chosen again while it
+  // stays eligible and requests its output in every cycle until granted. The refusal is
+  // read from the registered grant, which keeps the output stage off the pointer path.
   if (LOCAL) begin : g_local
     rtr_alloc_arbiter #(
       .N(NUM_REQ)
@@ -164,8 +164,10 @@ module rtr_alloc_input
       .clk(clk),
       .rst_n(rst_n),
       .request(eligible[NUM_REQ-1:0]),
-      .advance(granted),
-      .grant(choice[NUM_REQ-1:0])
+      .advance(|eligible[NUM_REQ-1:0]),
+      .refused(!last_granted),
+      .grant(choice[NUM_REQ-1:0]),
+      .last_grant()
     );
 
     assign choice[NUM_VC-1:NUM_REQ] = '0;
@@ -176,8 +178,10 @@ module rtr_alloc_input
       .clk(clk),
       .rst_n(rst_n),
       .request(eligible),
-      .advance(granted),
-      .grant(choice)
+      .advance(|eligible),
+      .refused(!last_granted),
+      .grant(choice),
+      .last_grant()
     );
   end
 
@@ -185,56 +189,36 @@ module rtr_alloc_input
   always_comb begin
     out_request = '0;
     win_vc = '0;
+    win_out_vc = '0;
     win_port = '0;
     win_escape = 1'b0;
     win_head = 1'b0;
     win_tail = 1'b0;
     win_probe = 1'b0;
-    win_class = 1'b0;
-    win_class_port = '0;
-    win_route_vc = '0;
-    win_fixed_vc = '0;
     for (int v = 0; v < NUM_VC; v++) begin
       if (choice[v]) begin
         out_request = out_request | target[v];
         win_vc = win_vc | VC_W'(v);
+        win_out_vc = win_out_vc | target_vc[v];
         win_port = win_port | target_port[v];
         win_head = win_head | offer_head[v];
         win_tail = win_tail | offer_tail[v];
         win_probe = win_probe | (offer_head[v] && req_probe[v]);
         win_escape = win_escape | (offer_head[v] && !class_ok[v]);
-        win_class = win_class | (offer_head[v] && class_ok[v]);
-        win_class_port = win_class_port | req_port[v];
-        win_route_vc = win_route_vc | route_vc[v];
-        if (!offer_head[v])
-          win_fixed_vc = win_fixed_vc | route_vc_onehot[v];
-        else if (!class_ok[v])
-          win_fixed_vc = win_fixed_vc | NUM_VC'(1);
       end
     end
   end
 
-  // choose the output VC
-  // A head on its class output takes the lowest open class VC, and a head on its escape
-  // output takes VC 0. Any other flit stays on the VC that its packet owns. The output
-  // stage looks the class VC up itself, so win_fixed_vc is zero for a class head.
-  always_comb begin
-    if (win_class)
-      win_out_vc = lowest_vc[win_class_port];
-    else if (win_escape)
-      win_out_vc = '0;
-    else
-      win_out_vc = win_route_vc;
-  end
-
   // record the route of a head
-  // The route is written whenever a head is chosen. A head that loses at the output stage
-  // is chosen again later and overwrites it, and no packet of that VC is in flight meanwhile.
+  // A head on its class output takes the lowest open class VC, and a head on its escape
+  // output takes VC 0. The route is written in every cycle in which the VC offers a head,
+  // granted or not, so the record waits on neither stage. The last write is the one at
+  // the head's grant, and the VC offers no head again until its tail has been granted.
   always_ff @(posedge clk) begin
     for (int v = 0; v < NUM_VC; v++) begin
-      if (choice[v] && offer_head[v]) begin
-        route_port[v] <= win_port;
-        route_vc[v] <= win_out_vc;
+      if (offer_head[v]) begin
+        route_port[v] <= target_port[v];
+        route_vc[v] <= target_vc[v];
       end
     end
   end

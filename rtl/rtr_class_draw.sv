@@ -11,86 +11,125 @@ module rtr_class_draw
   output logic [NUM_CLASS-1:0]          drawn_select
 );
 
-  localparam int SUM_W = WEIGHT_W + 3;
+  localparam int DRAW_WEIGHT_W = 4;
+  localparam int SUM_W = DRAW_WEIGHT_W + 2;
+  localparam int DRAW_W = 14;
+  localparam int TRIPLE_W = DRAW_W + 2;
+  localparam int PRODUCT_W = DRAW_W + SUM_W + 1;
+  localparam int DIGITS = SUM_W / 2;
 
-  logic [15:0]          lfsr;
-  logic                 lane_b;
-  logic [WEIGHT_W-1:0]  weight [NUM_CLASS];
-  logic [13:0]          draw_value;
-  logic [SUM_W-1:0]     draw_complement;
-  logic [SUM_W-1:0]     save_sum [NUM_CLASS];
-  logic [SUM_W-1:0]     save_carry [NUM_CLASS];
-  logic [SUM_W-1:0]     total [NUM_CLASS];
-  logic [NUM_CLASS-1:0] below;
-  logic [1:0]           largest;
-  logic [NUM_CLASS-1:0] largest_select;
-  logic                 none_below;
+  logic [15:0]              lfsr;
+  logic [15:0]              lfsr_next;
+  logic [DRAW_W-1:0]        draw_next;
+  logic [TRIPLE_W-1:0]      triple_next;
+  logic [DRAW_WEIGHT_W-1:0] weight_next [NUM_CLASS];
+  logic [SUM_W-1:0]         prefix_next [NUM_CLASS];
+  logic [NUM_CLASS-1:0]     enable_next;
+  logic [NUM_CLASS-1:0]     fallback_next;
+  logic [PRODUCT_W-1:0]     row [DIGITS];
+  logic [PRODUCT_W-1:0]     sum_next;
+  logic [PRODUCT_W-1:0]     carry_next;
+
+  logic [SUM_W-1:0]         prefix [NUM_CLASS];
+  logic                     any_weight;
+  logic [NUM_CLASS-1:0]     fallback;
+  logic [NUM_CLASS-1:0]     weighted;
+  logic [PRODUCT_W-1:0]     product_sum;
+  logic [PRODUCT_W-1:0]     product_carry;
+  logic [DRAW_W:0]          low_total;
+  logic                     low_carry;
+  logic [NUM_CLASS-1:0]     below;
 
   // step the Galois LFSR every cycle
+  assign lfsr_next = {1'b0, lfsr[15:1]} ^ (lfsr[0] ? LFSR_TAPS : 16'h0000);
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       lfsr <= LFSR_SEED;
     else
-      lfsr <= {1'b0, lfsr[15:1]} ^ (lfsr[0] ? LFSR_TAPS : 16'h0000);
+      lfsr <= lfsr_next;
   end
 
-  // register the weights and their lane
-  always_ff @(posedge clk) begin
-    if (weight_load) begin
-      lane_b <= weight_lane_b;
-      for (int c = 0; c < NUM_CLASS; c++)
-        weight[c] <= weight_read_data[c*WEIGHT_W +: WEIGHT_W];
+  // take the draw value of the next cycle, in which the head draws
+  assign draw_next = weight_lane_b ? lfsr_next[15:2] : lfsr_next[13:0];
+  assign triple_next = TRIPLE_W'(draw_next) + {1'b0, draw_next, 1'b0};
+
+  // form the running sums of the masked weights
+  for (genvar c = 0; c < NUM_CLASS; c++) begin : g_weight
+    assign weight_next[c] = weight_read_data[c*WEIGHT_W +: DRAW_WEIGHT_W];
+    assign enable_next[c] = weight_read_data[c*WEIGHT_W + WEIGHT_W - 1];
+  end
+
+  // fall back to the lowest enabled class, or to mesh with none enabled
+  assign fallback_next[0] = enable_next[0] || enable_next == '0;
+  assign fallback_next[1] = enable_next[1] && !enable_next[0];
+  assign fallback_next[2] = enable_next[2] && enable_next[1:0] == '0;
+  assign fallback_next[3] = enable_next[3] && enable_next[2:0] == '0;
+
+  assign prefix_next[0] = SUM_W'(weight_next[0]);
+  assign prefix_next[1] = SUM_W'(weight_next[0]) + SUM_W'(weight_next[1]);
+  assign prefix_next[2] = SUM_W'(weight_next[0]) + SUM_W'(weight_next[1]) + SUM_W'(weight_next[2]);
+  assign prefix_next[3] = SUM_W'(weight_next[0]) + SUM_W'(weight_next[1]) + SUM_W'(weight_next[2])
+                        + SUM_W'(weight_next[3]);
+
+  // scale the draw value by the weight sum
+  // Each base-4 digit of the sum picks 0, 1, 2 or 3 times the draw value, and one full-adder
+  // row reduces the three rows to a sum and a carry word. This runs in the cycle of the weight
+  // read, which has time to spare after the macro, so the draw's own cycle keeps only the compare.
+  for (genvar j = 0; j < DIGITS; j++) begin : g_row
+    always_comb begin
+      case (prefix_next[NUM_CLASS-1][2*j +: 2])
+        2'd1: row[j] = PRODUCT_W'(draw_next) << (2*j);
+        2'd2: row[j] = PRODUCT_W'({draw_next, 1'b0}) << (2*j);
+        2'd3: row[j] = PRODUCT_W'(triple_next) << (2*j);
+        default: row[j] = '0;
+      endcase
     end
   end
 
-  assign draw_value = lane_b ? lfsr[15:2] : lfsr[13:0];
+  assign sum_next = row[0] ^ row[1] ^ row[2];
+  assign carry_next = {(row[0][PRODUCT_W-2:0] & row[1][PRODUCT_W-2:0])
+                       | (row[0][PRODUCT_W-2:0] & row[2][PRODUCT_W-2:0])
+                       | (row[1][PRODUCT_W-2:0] & row[2][PRODUCT_W-2:0]), 1'b0};
 
-  // compare the draw with each running sum
-  // The weights up to class c exceed the draw exactly when their sum plus the 18-bit complement of the draw
-  // reaches bit 18. Keep the sums in carry-save form so that each class adds one full-adder row and one carry
-  // tree. Carries out of bit 18 are dropped, which is safe because only bit 18 of each total is used.
-  assign draw_complement = {1'b0, ~{4'b0000, draw_value}};
-  assign save_sum[0] = draw_complement;
-  assign save_carry[0] = {3'b000, weight[0]};
-
-  for (genvar c = 1; c < NUM_CLASS; c++) begin : g_row
-    logic [SUM_W-1:0] addend;
-    assign addend = {3'b000, weight[c]};
-    assign save_sum[c] = save_sum[c-1] ^ save_carry[c-1] ^ addend;
-    assign save_carry[c] = {(save_sum[c-1][SUM_W-2:0] & save_carry[c-1][SUM_W-2:0])
-                            | (save_sum[c-1][SUM_W-2:0] & addend[SUM_W-2:0])
-                            | (save_carry[c-1][SUM_W-2:0] & addend[SUM_W-2:0]), 1'b0};
+  // register the scaled draw and the running sums
+  always_ff @(posedge clk) begin
+    if (weight_load) begin
+      product_sum <= sum_next;
+      product_carry <= carry_next;
+      any_weight <= prefix_next[NUM_CLASS-1] != '0;
+      fallback <= fallback_next;
+      for (int c = 0; c < NUM_CLASS; c++)
+        prefix[c] <= prefix_next[c];
+    end
   end
 
-  for (genvar c = 0; c < NUM_CLASS; c++) begin : g_below
-    assign total[c] = save_sum[c] + save_carry[c];
-    assign below[c] = total[c][SUM_W-1];
+  // compare the scaled draw with each running sum
+  // Only the product's bits above the draw's width meet a running sum. Each high part minus
+  // its sum gives the compare in its sign bit, for either carry out of the low bits, and that
+  // carry picks one at the end. The words carry one bit more than the product needs, so that
+  // a carry dropped at the top of the adder rows cannot reach the sign bit.
+  assign low_total = {1'b0, product_sum[DRAW_W-1:0]} + {1'b0, product_carry[DRAW_W-1:0]};
+  assign low_carry = low_total[DRAW_W];
+
+  for (genvar c = 0; c < NUM_CLASS - 1; c++) begin : g_below
+    logic [SUM_W:0] difference;
+    logic [SUM_W:0] difference_carried;
+    assign difference = product_sum[PRODUCT_W-1:DRAW_W] + product_carry[PRODUCT_W-1:DRAW_W] - {1'b0, prefix[c]};
+    assign difference_carried = product_sum[PRODUCT_W-1:DRAW_W] + product_carry[PRODUCT_W-1:DRAW_W]
+                              + {1'b1, ~prefix[c]} + (SUM_W+1)'(2);
+    assign below[c] = low_carry ? difference_carried[SUM_W] : difference[SUM_W];
   end
 
-  // find the largest weight, lowest class on a tie
-  always_comb begin
-    if (weight[0] >= weight[1] && weight[0] >= weight[2] && weight[0] >= weight[3])
-      largest = CLASS_MESH;
-    else if (weight[1] >= weight[2] && weight[1] >= weight[3])
-      largest = CLASS_EXPRESS;
-    else if (weight[2] >= weight[3])
-      largest = CLASS_DETOUR_A;
-    else
-      largest = CLASS_DETOUR_B;
-  end
+  assign below[NUM_CLASS-1] = any_weight;
 
-  for (genvar c = 0; c < NUM_CLASS; c++) begin : g_largest
-    assign largest_select[c] = (largest == 2'(c));
-  end
+  // take the first class whose sum exceeds the scaled draw
+  assign weighted[0] = below[0];
+  assign weighted[1] = below[1] && !below[0];
+  assign weighted[2] = below[2] && !below[1];
+  assign weighted[3] = below[3] && !below[2];
 
-  // take the first class whose sum exceeds the draw
-  // The running sums never fall, so below is a thermometer code. With all weights 0 it stays clear and the
-  // largest weight gives class mesh.
-  assign none_below = !below[NUM_CLASS-1];
-  assign drawn_select[0] = below[0] || (none_below && largest_select[0]);
-  assign drawn_select[1] = (below[1] && !below[0]) || (none_below && largest_select[1]);
-  assign drawn_select[2] = (below[2] && !below[1]) || (none_below && largest_select[2]);
-  assign drawn_select[3] = (below[3] && !below[2]) || (none_below && largest_select[3]);
+  assign drawn_select = any_weight ? weighted : fallback;
 
   // encode the class for the sideband
   assign drawn_class = {drawn_select[3] || drawn_select[2], drawn_select[3] || drawn_select[1]};

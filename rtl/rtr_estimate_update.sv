@@ -9,6 +9,7 @@ module rtr_estimate_update
   input  logic [15:0]  timestamp,
   input  logic [143:0] eject_flit,
   input  logic         eject_valid,
+  input  logic         reply_block,
   output logic         lookup_valid,
   output logic [5:0]   lookup_group,
   input  logic [63:0]  estimate_read_data,
@@ -20,7 +21,8 @@ module rtr_estimate_update
 
   localparam int WORD_W = NUM_CLASS * EST_W;
   localparam logic [EST_W-1:0] TRIP_LIMIT = 12'd4095;
-  localparam logic [WEIGHT_W-1:0] WEIGHT_FULL = 16'd4096;
+  localparam int DRAW_WEIGHT_W = 4;
+  localparam int WEIGHT_MAX = 15;
 
   logic                     reply_in;
   logic [STAMP_W-1:0]       trip_raw;
@@ -45,15 +47,31 @@ module rtr_estimate_update
   logic [WORD_W-1:0]        base_word;
   logic [WORD_W-1:0]        result_word;
 
+  logic [EST_W-1:0]         other_masked [NUM_CLASS];
+  logic [EST_W-1:0]         other_lower;
+  logic [EST_W-1:0]         other_upper;
+  logic [EST_W-1:0]         other_best;
+
   logic                     write_valid;
   logic [5:0]               write_group;
   logic [WORD_W-1:0]        write_word;
+  logic [NUM_CLASS-1:0]     write_updated;
+  logic [NUM_CLASS-1:0]     write_enable;
+  logic [EST_W-1:0]         write_other_best;
+  logic [EST_W-1:0]         updated_estimate;
+  logic [EST_W-1:0]         write_updated_estimate;
+  logic                     updated_best;
+  logic [NUM_CLASS*DRAW_WEIGHT_W-1:0] weights_from_other;
+  logic [NUM_CLASS*DRAW_WEIGHT_W-1:0] weights_from_updated;
+  logic [63:0]              weights;
   logic                     written_valid;
   logic [5:0]               written_group;
   logic [WORD_W-1:0]        written_word;
 
   // take replies once the macros are initialized
-  assign reply_in = eject_valid && eject_flit[SB_PROBE_BIT] && eject_flit[SB_REPLY_BIT] && init_done;
+  // A read-back that has waited its limit for the estimate port blocks the reply of this cycle,
+  // so that the lookup stage leaves the port free at the next edge. That reply is lost.
+  assign reply_in = eject_valid && eject_flit[SB_PROBE_BIT] && eject_flit[SB_REPLY_BIT] && init_done && !reply_block;
 
   // measure the round trip
   // The subtraction and the limit to 12 bits take one stage each, so the path from the
@@ -164,11 +182,39 @@ module rtr_estimate_update
                                          | ({EST_W{update_select[c][3]}} & smoothed_bypass[EST_W+2:3]);
   end
 
+  // find the best estimate of the classes that this reply leaves unchanged
+  // Their fields are ready at the start of the cycle, so the two compares run beside the
+  // smoothing and only the updated class meets them in the write stage.
+  always_comb begin
+    for (int c = 0; c < NUM_CLASS; c++) begin
+      other_masked[c] = (cfg_class_enable[c] && !update_select[c][2] && !update_select[c][3])
+                      ? base_word[c*EST_W +: EST_W] : TRIP_LIMIT;
+    end
+  end
+
+  assign other_lower = (other_masked[1] < other_masked[0]) ? other_masked[1] : other_masked[0];
+  assign other_upper = (other_masked[3] < other_masked[2]) ? other_masked[3] : other_masked[2];
+  assign other_best = (other_upper < other_lower) ? other_upper : other_lower;
+
+  // pick the new estimate of the updated class
+  always_comb begin
+    updated_estimate = '0;
+    for (int c = 0; c < NUM_CLASS; c++) begin
+      if (update_select[c][2] || update_select[c][3])
+        updated_estimate = updated_estimate | result_word[c*EST_W +: EST_W];
+    end
+  end
+
   // write stage, both macros are written at the next edge
   always_ff @(posedge clk) begin
     if (update_valid) begin
       write_group <= update_group;
       write_word <= result_word;
+      write_other_best <= other_best;
+      write_updated_estimate <= updated_estimate;
+      write_enable <= cfg_class_enable;
+      for (int c = 0; c < NUM_CLASS; c++)
+        write_updated[c] <= update_select[c][2] || update_select[c][3];
     end
   end
 
@@ -180,17 +226,70 @@ module rtr_estimate_update
     end
   end
 
-  // widen the estimates and derive the weights
-  always_comb begin
+  // derive the four weights from one best estimate
+  // Each weight is the distance below twice the best, shifted right until the best class
+  // weighs 8 to 15. Only a disabled class can lie below the best, and its weight is held at 15.
+  function automatic logic [NUM_CLASS*DRAW_WEIGHT_W-1:0] scale_weights(input logic [EST_W-1:0] best,
+                                                                       input logic [WORD_W-1:0] estimates);
+    logic [EST_W-1:0]                   floor_best;
+    logic [3:0]                         shift;
+    logic [EST_W:0]                     distance;
+    logic [EST_W:0]                     scaled;
+    logic [NUM_CLASS*DRAW_WEIGHT_W-1:0] result;
+
+    floor_best = (best == '0) ? 12'd1 : best;
+
+    casez (floor_best[11:4])
+      8'b1???????: shift = 4'd8;
+      8'b01??????: shift = 4'd7;
+      8'b001?????: shift = 4'd6;
+      8'b0001????: shift = 4'd5;
+      8'b00001???: shift = 4'd4;
+      8'b000001??: shift = 4'd3;
+      8'b0000001?: shift = 4'd2;
+      8'b00000001: shift = 4'd1;
+      default:     shift = 4'd0;
+    endcase
+
     for (int c = 0; c < NUM_CLASS; c++) begin
-      estimate_write_data[c*16 +: 16] = {4'b0000, write_word[c*EST_W +: EST_W]};
-      if (cfg_class_enable[c]) begin
-        weight_write_data[c*16 +: 16] = WEIGHT_FULL - {4'b0000, write_word[c*EST_W +: EST_W]};
-      end else begin
-        weight_write_data[c*16 +: 16] = '0;
-      end
+      distance = {floor_best, 1'b0} - {1'b0, estimates[c*EST_W +: EST_W]};
+      if ({1'b0, estimates[c*EST_W +: EST_W]} > {floor_best, 1'b0})
+        distance = '0;
+      scaled = distance >> shift;
+      if (scaled > (EST_W+1)'(WEIGHT_MAX))
+        scaled = (EST_W+1)'(WEIGHT_MAX);
+      result[c*DRAW_WEIGHT_W +: DRAW_WEIGHT_W] = scaled[DRAW_WEIGHT_W-1:0];
+    end
+    return result;
+  endfunction
+
+  // take the updated estimate as the best when its class is enabled and lies below the others
+  assign updated_best = (write_enable & write_updated) != '0 && write_updated_estimate < write_other_best;
+
+  // scale from both candidates for the best and pick one
+  // The weights from either candidate do not wait for the compare between them, which keeps
+  // the write stage to one subtraction, one shift and a select.
+  assign weights_from_other = scale_weights(write_other_best, write_word);
+  assign weights_from_updated = scale_weights(write_updated_estimate, write_word);
+
+  always_comb begin
+    weights = '0;
+    for (int c = 0; c < NUM_CLASS; c++) begin
+      weights[c*WEIGHT_W +: DRAW_WEIGHT_W] = updated_best ? weights_from_updated[c*DRAW_WEIGHT_W +: DRAW_WEIGHT_W]
+                                                          : weights_from_other[c*DRAW_WEIGHT_W +: DRAW_WEIGHT_W];
     end
   end
+
+  // widen the estimates and keep a copy of the weights beside them
+  // The copy in the spare bits of the estimate macro lets a read-back of WEIGHT use that
+  // macro's read port, so it never waits for the injection's weight reads.
+  always_comb begin
+    for (int c = 0; c < NUM_CLASS; c++) begin
+      estimate_write_data[c*16 +: 16] = {weights[c*WEIGHT_W +: DRAW_WEIGHT_W], write_word[c*EST_W +: EST_W]};
+    end
+  end
+
+  assign weight_write_data = weights;
 
   assign update_write_en = write_valid;
   assign update_write_group = write_group;

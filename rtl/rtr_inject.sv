@@ -62,6 +62,7 @@ module rtr_inject
   logic [FLIT_W-1:0]   input_flit;
 
   // route and metadata of the input register
+  logic [PORT_W-1:0]   mesh_port;
   logic [PORT_W-1:0]   escape_port;
   logic [PORT_W-1:0]   express_port;
   logic [PORT_W-1:0]   detour_a_port;
@@ -204,12 +205,15 @@ module rtr_inject
     .link_disable(cfg_link_disable),
     .dest_x(input_flit[HD_DEST_X_LSB +: COORD_W]),
     .dest_y(input_flit[HD_DEST_Y_LSB +: COORD_W]),
+    .mesh_port(mesh_port),
     .escape_port(escape_port),
     .express_port(express_port),
     .detour_a_port(detour_a_port),
     .detour_a_hop(detour_a_hop),
     .detour_b_port(detour_b_port),
-    .detour_b_hop(detour_b_hop)
+    .detour_b_hop(detour_b_hop),
+    .detoured_a_port(),
+    .detoured_b_port()
   );
 
   // pack the metadata
@@ -219,10 +223,10 @@ module rtr_inject
                        input_flit[HD_GROUP_LSB +: GROUP_W],
                        detour_b_hop && !input_detoured,
                        detour_a_hop && !input_detoured,
-                       input_detoured ? escape_port : detour_b_port,
-                       input_detoured ? escape_port : detour_a_port,
-                       input_detoured ? escape_port : express_port,
-                       escape_port,
+                       input_detoured ? mesh_port : detour_b_port,
+                       input_detoured ? mesh_port : detour_a_port,
+                       input_detoured ? mesh_port : express_port,
+                       mesh_port,
                        escape_port};
   assign input_entry = {input_meta, input_flit};
 

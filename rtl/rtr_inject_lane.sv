@@ -44,17 +44,18 @@ module rtr_inject_lane
   output logic                front_detour_hop
 );
 
-  localparam int ROUTE_W = 18;
+  localparam int ROUTE_W = 22;
   localparam int HALF_ADDR_W = $clog2(QUEUE_HALF_DEPTH);
   localparam int COUNT_W = HALF_ADDR_W + 1;
 
   // route fields kept in the prefetch
   localparam int RT_ESCAPE = 0;
-  localparam int RT_EXPRESS = 4;
-  localparam int RT_DETOUR_A = 8;
-  localparam int RT_DETOUR_B = 12;
-  localparam int RT_HOP_A = 16;
-  localparam int RT_HOP_B = 17;
+  localparam int RT_MESH = 4;
+  localparam int RT_EXPRESS = 8;
+  localparam int RT_DETOUR_A = 12;
+  localparam int RT_DETOUR_B = 16;
+  localparam int RT_HOP_A = 20;
+  localparam int RT_HOP_B = 21;
 
   typedef logic [1:0] index_t;
 
@@ -125,7 +126,7 @@ module rtr_inject_lane
       CLASS_EXPRESS: class_port = ports[RT_EXPRESS +: PORT_W];
       CLASS_DETOUR_A: class_port = ports[RT_DETOUR_A +: PORT_W];
       CLASS_DETOUR_B: class_port = ports[RT_DETOUR_B +: PORT_W];
-      default: class_port = ports[RT_ESCAPE +: PORT_W];
+      default: class_port = ports[RT_MESH +: PORT_W];
     endcase
   endfunction
 
@@ -186,8 +187,7 @@ module rtr_inject_lane
   assign fill = bypass || read_inflight;
   assign fill_entry = bypass ? input_entry : read_data;
   assign fill_flit = fill_entry[FLIT_W-1:0];
-  assign fill_route = {fill_entry[FLIT_W+21], fill_entry[FLIT_W+20], fill_entry[FLIT_W+16 +: 4],
-                       fill_entry[FLIT_W+12 +: 4], fill_entry[FLIT_W+8 +: 4], fill_entry[FLIT_W +: 4]};
+  assign fill_route = fill_entry[FLIT_W +: ROUTE_W];
   assign fill_head = is_head(fill_flit);
 
   // write prefetch data
@@ -283,7 +283,7 @@ module rtr_inject_lane
   always_comb begin
     logic [RT_HOP_A-1:0] route;
     route = entry_route[draw_entry][RT_HOP_A-1:0];
-    drawn_port = ({PORT_W{drawn_select[0]}} & route[RT_ESCAPE +: PORT_W])
+    drawn_port = ({PORT_W{drawn_select[0]}} & route[RT_MESH +: PORT_W])
                | ({PORT_W{drawn_select[1]}} & route[RT_EXPRESS +: PORT_W])
                | ({PORT_W{drawn_select[2]}} & route[RT_DETOUR_A +: PORT_W])
                | ({PORT_W{drawn_select[3]}} & route[RT_DETOUR_B +: PORT_W]);

@@ -38,7 +38,9 @@ module rtr_load_balancer
   output logic [15:0]       probe_drops
 );
 
-  localparam logic [63:0] INIT_WORD = {4{16'd2048}};
+  localparam logic [63:0] ESTIMATE_INIT = {4{16'h8800}};
+  localparam logic [63:0] WEIGHT_INIT = {4{16'h0008}};
+  localparam int READBACK_WAIT_LIMIT = 8;
 
   logic [15:0] timestamp;
 
@@ -65,11 +67,15 @@ module rtr_load_balancer
   logic [5:0]  weight_write_addr;
   logic [63:0] weight_write_word;
 
+  logic [63:0] weight_ram_data;
+
   logic        readback_ready;
-  logic        readback_estimate_go;
-  logic        readback_weight_go;
+  logic        readback_go;
+  logic        readback_claim;
+  logic [2:0]  readback_wait;
   logic        readback_pending;
   logic        readback_from_weight;
+  logic [63:0] readback_weight_word;
   logic [63:0] readback_word;
 
   // timestamp counter
@@ -143,6 +149,7 @@ module rtr_load_balancer
     .timestamp(timestamp),
     .eject_flit(eject_flit),
     .eject_valid(eject_valid),
+    .reply_block(readback_claim),
     .lookup_valid(lookup_valid),
     .lookup_group(lookup_group),
     .estimate_read_data(estimate_read_data),
@@ -153,28 +160,47 @@ module rtr_load_balancer
   );
 
   // read-back arbitration
-  // A new request is held off in the acknowledge cycle because the register file drops it one edge later.
+  // ESTIMATE and WEIGHT both read the estimate macro, which keeps a copy of the weights in
+  // the spare bits of its fields. A new request is held off in the acknowledge cycle because
+  // the register file drops it one edge later.
   assign readback_ready = readback_req && !readback_pending && !readback_ack;
-  assign readback_estimate_go = readback_ready && !readback_weight && !lookup_valid;
-  assign readback_weight_go = readback_ready && readback_weight && !weight_read_en;
+  assign readback_go = readback_ready && !lookup_valid;
+  assign readback_claim = readback_ready && !readback_go && readback_wait == 3'(READBACK_WAIT_LIMIT - 1);
+
+  // count the cycles that a read-back waits for the port
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      readback_wait <= '0;
+    end else if (readback_ready && !readback_go) begin
+      readback_wait <= readback_wait + 3'd1;
+    end else begin
+      readback_wait <= '0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       readback_pending <= 1'b0;
       readback_ack <= 1'b0;
     end else begin
-      readback_pending <= readback_estimate_go || readback_weight_go;
+      readback_pending <= readback_go;
       readback_ack <= readback_pending;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (readback_estimate_go || readback_weight_go) begin
+    if (readback_go) begin
       readback_from_weight <= readback_weight;
     end
   end
 
-  assign readback_word = readback_from_weight ? weight_read_data : estimate_read_data;
+  always_comb begin
+    for (int c = 0; c < NUM_CLASS; c++) begin
+      readback_weight_word[c*16 +: 16] = {12'd0, estimate_read_data[c*16 + 12 +: 4]};
+    end
+  end
+
+  assign readback_word = readback_from_weight ? readback_weight_word : estimate_read_data;
 
   always_ff @(posedge clk) begin
     if (readback_pending) begin
@@ -183,11 +209,11 @@ module rtr_load_balancer
   end
 
   // estimate macro ports
-  assign estimate_read_en = lookup_valid || readback_estimate_go;
+  assign estimate_read_en = lookup_valid || readback_go;
   assign estimate_read_addr = lookup_valid ? lookup_group : readback_group;
   assign estimate_write_en = init_write_en || update_write_en;
   assign estimate_write_addr = init_done ? update_write_group : init_write_group;
-  assign estimate_write_word = init_done ? estimate_write_data : INIT_WORD;
+  assign estimate_write_word = init_done ? estimate_write_data : ESTIMATE_INIT;
 
   rtr_ram_1r1w #(
     .DEPTH(64),
@@ -203,12 +229,12 @@ module rtr_load_balancer
     .write_data(estimate_write_word)
   );
 
-  // weight macro ports, injection reads first
-  assign weight_ram_read_en = weight_read_en || readback_weight_go;
-  assign weight_ram_read_addr = weight_read_en ? weight_read_group : readback_group;
+  // weight macro ports, read by injection only
+  assign weight_ram_read_en = weight_read_en;
+  assign weight_ram_read_addr = weight_read_group;
   assign weight_write_en = init_write_en || update_write_en;
   assign weight_write_addr = init_done ? update_write_group : init_write_group;
-  assign weight_write_word = init_done ? weight_write_data : INIT_WORD;
+  assign weight_write_word = init_done ? weight_write_data : WEIGHT_INIT;
 
   rtr_ram_1r1w #(
     .DEPTH(64),
@@ -218,11 +244,23 @@ module rtr_load_balancer
     .scan_en(scan_en),
     .read_en(weight_ram_read_en),
     .read_addr(weight_ram_read_addr),
-    .read_data(weight_read_data),
+    .read_data(weight_ram_data),
     .write_en(weight_write_en),
     .write_addr(weight_write_addr),
     .write_data(weight_write_word)
   );
+
+  // mask the weights with the class enables for the draw
+  // The mask is applied as the word leaves the macro, in the cycle before the draw, because the
+  // draw's own cycle holds its compare. Bit 15 of each field carries the class's enable, from
+  // which the draw takes its class when the mask leaves no weight.
+  always_comb begin
+    weight_read_data = '0;
+    for (int c = 0; c < NUM_CLASS; c++) begin
+      weight_read_data[c*16 +: 4] = cfg_class_enable[c] ? weight_ram_data[c*16 +: 4] : 4'd0;
+      weight_read_data[c*16 + 15] = cfg_class_enable[c];
+    end
+  end
 
   // arm the checks
   // Check only after three edges in a row in reset, because a random start state can hold
@@ -243,9 +281,10 @@ module rtr_load_balancer
     !(init_write_en && update_write_en));
 
   single_estimate_read : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
-    !(lookup_valid && readback_estimate_go));
+    !(lookup_valid && readback_go));
 
-  single_weight_read : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
-    !(weight_read_en && readback_weight_go));
+  // a claimed port is free at the next edge
+  readback_bound : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    readback_claim |=> readback_go);
 
 endmodule

@@ -61,7 +61,7 @@ package rtr_pkg;
 
   // register file defaults
   localparam logic [3:0] EXPRESS_SPAN_RESET = 4'd4;
-  localparam logic [15:0] PROBE_INTERVAL_RESET = 16'd1024;
+  localparam logic [15:0] PROBE_INTERVAL_RESET = 16'd0;
   localparam logic [EST_W-1:0] ESTIMATE_RESET = 12'd2048;
 
   // injection queue and ejection buffer

@@ -65,6 +65,7 @@ module rtr_probe_gen
   logic        request_pop;
   logic        request_free;
 
+  logic [3:0]  mesh_port;
   logic [3:0]  escape_port;
   logic [3:0]  express_port;
   logic [3:0]  detour_a_port;
@@ -203,12 +204,15 @@ module rtr_probe_gen
     .link_disable(cfg_link_disable),
     .dest_x(route_dest_x),
     .dest_y(route_dest_y),
+    .mesh_port(mesh_port),
     .escape_port(escape_port),
     .express_port(express_port),
     .detour_a_port(detour_a_port),
     .detour_a_hop(detour_a_hop),
     .detour_b_port(detour_b_port),
-    .detour_b_hop(detour_b_hop)
+    .detour_b_hop(detour_b_hop),
+    .detoured_a_port(),
+    .detoured_b_port()
   );
 
   always_comb begin
@@ -226,7 +230,7 @@ module rtr_probe_gen
         class_hop = detour_b_hop;
       end
       default: begin
-        class_port = escape_port;
+        class_port = mesh_port;
         class_hop = 1'b0;
       end
     endcase

@@ -8,12 +8,15 @@ module rtr_route_compute
   input  logic [7:0] link_disable,
   input  logic [6:0] dest_x,
   input  logic [6:0] dest_y,
+  output logic [3:0] mesh_port,
   output logic [3:0] escape_port,
   output logic [3:0] express_port,
   output logic [3:0] detour_a_port,
   output logic       detour_a_hop,
   output logic [3:0] detour_b_port,
-  output logic       detour_b_hop
+  output logic       detour_b_hop,
+  output logic [3:0] detoured_a_port,
+  output logic [3:0] detoured_b_port
 );
 
   logic       east;
@@ -31,6 +34,9 @@ module rtr_route_compute
   logic       express_south;
   logic [3:0] left_port;
   logic [3:0] right_port;
+  logic       same_signs;
+  logic       opposite_signs;
+  logic [3:0] vertical_port;
 
   // compare destination with this router
   assign east = dest_x > coord_x;
@@ -48,21 +54,21 @@ module rtr_route_compute
   // Treat port 0 as closed, so that a detour at the destination is never a hop.
   assign port_open = {~link_disable, 1'b0};
 
-  // pick the XY escape output
+  // pick the XY mesh output
   always_comb begin
     if (east)
-      escape_port = PORT_MESH_E;
+      mesh_port = PORT_MESH_E;
     else if (west)
-      escape_port = PORT_MESH_W;
+      mesh_port = PORT_MESH_W;
     else if (north)
-      escape_port = PORT_MESH_N;
+      mesh_port = PORT_MESH_N;
     else if (south)
-      escape_port = PORT_MESH_S;
+      mesh_port = PORT_MESH_S;
     else
-      escape_port = PORT_LOCAL;
+      mesh_port = PORT_LOCAL;
   end
 
-  // pick the express output
+  // pick the escape output, express while the span fits
   // Require a direction as well, because a span below 2 would otherwise pick an express link at dx = 0 or dy = 0.
   assign express_east = east && far_x && port_open[PORT_EXPRESS_E];
   assign express_west = west && far_x && port_open[PORT_EXPRESS_W];
@@ -71,20 +77,22 @@ module rtr_route_compute
 
   always_comb begin
     if (express_east)
-      express_port = PORT_EXPRESS_E;
+      escape_port = PORT_EXPRESS_E;
     else if (express_west)
-      express_port = PORT_EXPRESS_W;
+      escape_port = PORT_EXPRESS_W;
     else if (express_north)
-      express_port = PORT_EXPRESS_N;
+      escape_port = PORT_EXPRESS_N;
     else if (express_south)
-      express_port = PORT_EXPRESS_S;
+      escape_port = PORT_EXPRESS_S;
     else
-      express_port = escape_port;
+      escape_port = mesh_port;
   end
 
-  // find the mesh links beside the escape direction
+  assign express_port = escape_port;
+
+  // find the mesh links beside the XY direction
   always_comb begin
-    case (escape_port)
+    case (mesh_port)
       PORT_MESH_N: begin
         left_port = PORT_MESH_W;
         right_port = PORT_MESH_E;
@@ -112,7 +120,17 @@ module rtr_route_compute
   assign detour_a_hop = port_open[left_port];
   assign detour_b_hop = port_open[right_port];
 
-  assign detour_a_port = detour_a_hop ? left_port : escape_port;
-  assign detour_b_port = detour_b_hop ? right_port : escape_port;
+  assign detour_a_port = detour_a_hop ? left_port : mesh_port;
+  assign detour_b_port = detour_b_hop ? right_port : mesh_port;
+
+  // route a head after its detour hop
+  // After a left hop (detour A) the head turns only right, and after a right hop only left,
+  // so it never steps back over its detour hop.
+  assign same_signs = (east && north) || (west && south);
+  assign opposite_signs = (east && south) || (west && north);
+  assign vertical_port = north ? PORT_MESH_N : PORT_MESH_S;
+
+  assign detoured_a_port = same_signs ? vertical_port : mesh_port;
+  assign detoured_b_port = opposite_signs ? vertical_port : mesh_port;
 
 endmodule

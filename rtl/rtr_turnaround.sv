@@ -30,6 +30,7 @@ module rtr_turnaround
   logic [6:0] return_x;
   logic [6:0] return_y;
   logic [1:0] probe_class;
+  logic [3:0] mesh_port;
   logic [3:0] escape_port;
   logic [3:0] express_port;
   logic [3:0] detour_a_port;
@@ -98,12 +99,15 @@ module rtr_turnaround
     .link_disable(cfg_link_disable),
     .dest_x(reply_dest_x),
     .dest_y(reply_dest_y),
+    .mesh_port(mesh_port),
     .escape_port(escape_port),
     .express_port(express_port),
     .detour_a_port(detour_a_port),
     .detour_a_hop(detour_a_hop),
     .detour_b_port(detour_b_port),
-    .detour_b_hop(detour_b_hop)
+    .detour_b_hop(detour_b_hop),
+    .detoured_a_port(),
+    .detoured_b_port()
   );
 
   // select the class output
@@ -122,7 +126,7 @@ module rtr_turnaround
         class_hop = detour_b_hop;
       end
       default: begin
-        class_port = escape_port;
+        class_port = mesh_port;
         class_hop = 1'b0;
       end
     endcase

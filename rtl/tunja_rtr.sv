@@ -87,6 +87,7 @@ module tunja_rtr
 
   // resets
   logic core_rst_n;
+  logic [31:0] tile_scan_out;
   logic apb_rst_n;
   logic core_rst_n_pclk;
   logic apb_rst_n_clk;
@@ -116,7 +117,6 @@ module tunja_rtr
   logic [2:0]   grant_vc [NUM_PORT];
   logic [2:0]   grant_out_vc [NUM_PORT];
   logic         grant_escape [NUM_PORT];
-  logic [3:0]   grant_port [NUM_PORT];
   logic [8:0]   xbar_select [NUM_PORT];
   logic         xbar_valid [NUM_PORT];
   logic [1:0]   cg_root_en [NUM_PORT];
@@ -201,7 +201,7 @@ module tunja_rtr
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[3:0]),
-    .scan_out(scan_out[3:0]),
+    .scan_out(tile_scan_out[3:0]),
     .rx_flit(mesh_n_rx_flit),
     .rx_valid(mesh_n_rx_valid),
     .rx_credit(mesh_n_rx_credit),
@@ -238,7 +238,7 @@ module tunja_rtr
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[7:4]),
-    .scan_out(scan_out[7:4]),
+    .scan_out(tile_scan_out[7:4]),
     .rx_flit(mesh_e_rx_flit),
     .rx_valid(mesh_e_rx_valid),
     .rx_credit(mesh_e_rx_credit),
@@ -275,7 +275,7 @@ module tunja_rtr
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[11:8]),
-    .scan_out(scan_out[11:8]),
+    .scan_out(tile_scan_out[11:8]),
     .rx_flit(mesh_s_rx_flit),
     .rx_valid(mesh_s_rx_valid),
     .rx_credit(mesh_s_rx_credit),
@@ -312,7 +312,7 @@ module tunja_rtr
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[15:12]),
-    .scan_out(scan_out[15:12]),
+    .scan_out(tile_scan_out[15:12]),
     .rx_flit(mesh_w_rx_flit),
     .rx_valid(mesh_w_rx_valid),
     .rx_credit(mesh_w_rx_credit),
@@ -349,7 +349,7 @@ module tunja_rtr
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[19:16]),
-    .scan_out(scan_out[19:16]),
+    .scan_out(tile_scan_out[19:16]),
     .rx_flit(express_n_rx_flit),
     .rx_valid(express_n_rx_valid),
     .rx_credit(express_n_rx_credit),
@@ -386,7 +386,7 @@ module tunja_rtr
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[23:20]),
-    .scan_out(scan_out[23:20]),
+    .scan_out(tile_scan_out[23:20]),
     .rx_flit(express_e_rx_flit),
     .rx_valid(express_e_rx_valid),
     .rx_credit(express_e_rx_credit),
@@ -423,7 +423,7 @@ module tunja_rtr
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[27:24]),
-    .scan_out(scan_out[27:24]),
+    .scan_out(tile_scan_out[27:24]),
     .rx_flit(express_s_rx_flit),
     .rx_valid(express_s_rx_valid),
     .rx_credit(express_s_rx_credit),
@@ -460,7 +460,7 @@ module tunja_rtr
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[31:28]),
-    .scan_out(scan_out[31:28]),
+    .scan_out(tile_scan_out[31:28]),
     .rx_flit(express_w_rx_flit),
     .rx_valid(express_w_rx_valid),
     .rx_credit(express_w_rx_credit),
@@ -520,7 +520,6 @@ module tunja_rtr
     .grant_vc(grant_vc),
     .grant_out_vc(grant_out_vc),
     .grant_escape(grant_escape),
-    .grant_port(grant_port),
     .xbar_select(xbar_select),
     .xbar_valid(xbar_valid),
     .cg_root_en(cg_root_en)
@@ -669,6 +668,12 @@ module tunja_rtr
     .ack_rdata(ack_rdata),
     .ack_error(ack_error)
   );
+
+  // tile chains, quiet outside test mode
+  // The chain ends are functional flops, so in functional mode these outputs would carry
+  // toggling internal state over long wires to the die pins. Gating them with test_mode
+  // keeps the pins at 0 there, and the functional mode has no timing path to them.
+  assign scan_out[31:0] = tile_scan_out & {32{test_mode}};
 
   // top chains until scan insertion
   assign scan_out[36:32] = 5'd0;

@@ -54,7 +54,7 @@ output_ns = [0.0, 0.700]
 [[timing.port]]
 name = "switch_flit*"
 modes = ["func"]
-output_ns = [0.0, 0.880]
+output_ns = [0.0, 0.850]
 
 [[timing.port]]
 name = "xbar_*"

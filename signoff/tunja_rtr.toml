@@ -105,9 +105,3 @@ reason = "the pclk end holds the request while its toggle crosses; the clk end l
 scheme = "qualified"
 from = ["ack_rdata[*]_reg", "ack_error_reg"]
 reason = "the clk end holds the read data and error until the acknowledge toggle crosses; the pclk end loads them only on the acknowledge event, which follows from u_apb.u_ack_sync"
-
-[[crossing]]
-scheme = "static"
-from = ["u_tile_*.req_escape_port[3]", "u_tile_*.req_escape_port[7]", "u_tile_*.req_escape_port[11]",
-  "u_tile_*.req_escape_port[15]", "u_tile_*.req_escape_port[19]", "u_tile_*.req_escape_port[23]"]
-reason = "bit 3 of each VC's escape port is tied to 0 in the tile (an escape hop is a mesh link or the local port), so the tile's timing view has no arc to these pins"

@@ -19,6 +19,8 @@ module tunja_rtr_tb;
   localparam logic [11:0] REG_WEIGHT = 12'h600;
   localparam logic [31:0] ID_VALUE = 32'h5452_0001;
   localparam logic [31:0] PAIR_2048 = 32'h0800_0800;
+  localparam logic [31:0] WEIGHT_FIELDS = 32'h000f_000f;
+  localparam int MACRO_READ_CYCLES = 7;
   localparam logic [11:0] UNLISTED [8] = '{12'h020, 12'h03c, 12'h064, 12'h0fc, 12'h400, 12'h5fc, 12'h800, 12'hffc};
 
   // groups whose weights are pinned to one class
@@ -32,9 +34,17 @@ module tunja_rtr_tb;
   localparam int FULL_EJECT_GROUP = 26;
   localparam int FULL_EJECT_REPLIES = 2 * VC_DEPTH + 1;
   localparam int ROUND_ROBIN_LENGTH = 8;
-  localparam int SHARE_HEADS = 400;
-  localparam int SHARE_GROUP_DEFAULT = 40;
-  localparam int SHARE_GROUP_SPLIT = 41;
+  localparam int PIN_REPLIES = 8;
+  localparam int TRIAL_REPLIES = 64;
+  localparam int ENABLE_HEADS = 200;
+  localparam int SHARE_HEADS = 600;
+  localparam int SHARE_FIRST_GROUP = 57;
+  localparam int SHARE_ROWS = 7;
+  localparam int FLOOD_GROUP = 9;
+  localparam int FLOOD_REPLIES = 1600;
+  localparam int FLOOD_READS = 12;
+  localparam int FIRST_PROBE_CYCLES = 80;
+  localparam int QUIET_CYCLES = 3000;
 
   // progress notes of the load runs, which set the power window
   localparam int LOAD_SKIP = 100;
@@ -268,7 +278,11 @@ module tunja_rtr_tb;
         board.coord_y = int'(data[14:8]);
       end
       REG_EXPRESS_SPAN: board.span = int'(data[3:0]);
-      REG_CLASS_ENABLE: board.class_enable = data[3:0];
+      REG_CLASS_ENABLE: begin
+        board.old_class_enable = board.class_enable;
+        board.class_enable = data[3:0];
+        board.enable_changed = board.cycle;
+      end
       REG_LINK_DISABLE: board.link_disable = data[7:0];
       default: begin
         if ((address & 12'hf00) == REG_PROBE_TARGET) begin
@@ -280,7 +294,8 @@ module tunja_rtr_tb;
     endcase
   endfunction
 
-  // Every access outside the macros completes in its fourth access cycle
+  // Every access completes in its fourth access cycle, and a read of the estimate macro in
+  // its fourth to sixth, after the setup cycle
   function automatic void check_length(bit write, logic [11:0] address);
     bit macro;
     macro = !write && address >= REG_ESTIMATE && address < 12'ha00;
@@ -288,11 +303,21 @@ module tunja_rtr_tb;
       board.fail($sformatf("APB %s of %h took %0d pclk cycles, 5 expected", write ? "write" : "read",
                            address, u_apb.last_cycles));
     end
+    if (macro && (u_apb.last_cycles < 5 || u_apb.last_cycles > MACRO_READ_CYCLES)) begin
+      board.fail($sformatf("APB read of %h took %0d pclk cycles, 5 to %0d expected", address,
+                           u_apb.last_cycles, MACRO_READ_CYCLES));
+    end
   endfunction
 
   task automatic reg_write(logic [11:0] address, logic [31:0] data);
     logic [31:0] unused;
     int status;
+
+    // mark the interval as written before the access, because it acts before the access ends
+    if ((address & 12'hffc) == REG_PROBE_INTERVAL && data[15:0] != 0 && !board.interval_written) begin
+      board.interval_written = 1;
+      board.interval_write_cycle = board.cycle;
+    end
     u_apb.access(1, address, data, unused, status);
     if (status != 0) begin
       board.fail($sformatf("APB write of %h to %h ended with status %0d", data, address, status));
@@ -352,9 +377,10 @@ module tunja_rtr_tb;
       board.probe_percent[p] = 0;
       board.max_active[p] = 2;
       board.hold_credits[p] = 0;
+      board.free_escape[p] = 0;
     end
-    board.reuse_min = 4;
-    board.reuse_max = 4;
+    board.reuse_min = CREDIT_TO_TX;
+    board.reuse_max = CREDIT_TO_TX;
     board.credit_extra_percent = 0;
     board.credit_extra_max = 0;
     board.out_ready_percent = 100;
@@ -388,11 +414,12 @@ module tunja_rtr_tb;
 
   // Set up the router and the traffic of a power run, which differ only in the rate
   task automatic power_setup(int rate);
-    setup_router(64, 64, 4, 8'h00, PROBE_INTERVAL_AFTER_RESET);
+    setup_router(64, 64, 4, 8'h00, 0);
     for (int g = 1; g < 24; g++) begin
       reg_write(REG_PROBE_TARGET + 12'(4 * g),
                 32'(64 + 7 * ((g % 3) - 1)) | (32'(64 + 5 * ((g % 5) - 2) + (g % 3 == 1 ? 1 : 0)) << 8));
     end
+    reg_write(REG_PROBE_INTERVAL, PROBE_INTERVAL_IDLE);
     uniform_traffic(rate);
     neighbour_partners();
   endtask
@@ -429,11 +456,17 @@ module tunja_rtr_tb;
     board.queue_packet(port, reply, at_cycle);
   endtask
 
-  // Leave only one class with a nonzero weight in a group
+  // Leave only one class with a nonzero weight in a group. Short round trips take its
+  // estimate below half of the others, which then weigh 0 whatever the enables at the draw.
   task automatic pin_group(int group, int path_class);
-    reg_write(REG_CLASS_ENABLE, 32'(1) << path_class);
-    send_reply(1, group, path_class, 100, board.cycle + 2);
-    wait_cycles(30);
+    for (int k = 0; k < PIN_REPLIES; k++) begin
+      send_reply(1 + k % 8, group, path_class, 4, board.cycle + 2 + 2 * k);
+    end
+    wait_cycles(2 * PIN_REPLIES + 30);
+    if (allowed_now(group) != 4'(1 << path_class)) begin
+      board.fail($sformatf("group %0d pinned to class %0d allows classes %b", group, path_class,
+                           allowed_now(group)));
+    end
   endtask
 
   task automatic pin_all();
@@ -441,8 +474,11 @@ module tunja_rtr_tb;
     pin_group(PIN_EXPRESS, 1);
     pin_group(PIN_DETOUR_A, 2);
     pin_group(PIN_DETOUR_B, 3);
-    reg_write(REG_CLASS_ENABLE, 32'hf);
   endtask
+
+  function automatic logic [3:0] allowed_now(int group);
+    return board.allowed_classes(board.weight_low[group], board.weight_high[group], board.class_enable);
+  endfunction
 
   task automatic check_field(string what, int group, int path_class, int value, int low, int high);
     if (value < low || value > high) begin
@@ -467,40 +503,31 @@ module tunja_rtr_tb;
     for (int c = 0; c < NUM_CLASS; c++) begin
       check_field("estimate", group, c, int'(word[c / 2][16 * (c % 2) +: 12]),
                   board.est_low[group][c], board.est_high[group][c]);
-      check_field("weight", group, c, int'(word[2 + c / 2][16 * (c % 2) +: 16]),
+      check_field("weight", group, c, int'(word[2 + c / 2][16 * (c % 2) +: 4]),
                   board.weight_low[group][c], board.weight_high[group][c]);
     end
     if ((word[0] & 32'hf000_f000) != 0 || (word[1] & 32'hf000_f000) != 0) begin
       board.fail($sformatf("ESTIMATE of group %0d has bits set outside its fields", group));
     end
+    if ((word[2] & ~WEIGHT_FIELDS) != 0 || (word[3] & ~WEIGHT_FIELDS) != 0) begin
+      board.fail($sformatf("WEIGHT of group %0d reads %h %h, bits set outside its fields", group,
+                           word[2], word[3]));
+    end
   endtask
 
-  // Compare FLITS_OUT and PROBE_DROPS with what the bench saw. Rounds that the generator
-  // sends to the router itself are not seen at the pins, and each adds its probes and
-  // their replies to FLITS_OUT[0], less the probes that the turnaround dropped.
-  task automatic check_counters(int self_rounds);
+  // Compare FLITS_OUT and PROBE_DROPS with what the bench saw. The router's own probes
+  // never target the router, so every flit at port 0 was sent by a partner.
+  task automatic check_counters();
     logic [31:0] data;
     int drops;
-    int self_drops;
-    int self_flits;
     for (int p = 1; p < NUM_PORT; p++) begin
       reg_expect(REG_FLITS_OUT + 12'(4 * p), 32'(board.flits_out[p]));
     end
-    reg_read(REG_PROBE_DROPS, data);
     drops = board.probes_here_sent - board.turned_seen;
-    self_drops = int'(data) - drops;
-    if (self_drops < 0 || self_drops > 3 * self_rounds) begin
-      board.fail($sformatf("PROBE_DROPS reads %0d, bench counts %0d probes without a reply", data, drops));
-    end
-    reg_read(REG_FLITS_OUT, data);
-    self_flits = int'(data) - (board.flits_out[0] + board.replies_here_sent + board.probes_here_sent);
-    if (self_flits + self_drops != 8 * self_rounds) begin
-      board.fail($sformatf("FLITS_OUT[0] reads %0d, bench counts %0d and %0d rounds of own probes",
-                           data, board.flits_out[0] + board.replies_here_sent + board.probes_here_sent,
-                           self_rounds));
-    end
-    $display("counters: local_out %0d, replies %0d, probes turned %0d, dropped %0d, own probes dropped %0d",
-             board.flits_out[0], board.replies_here_sent, board.turned_seen, drops, self_drops);
+    reg_expect(REG_PROBE_DROPS, 32'(drops));
+    reg_expect(REG_FLITS_OUT, 32'(board.flits_out[0] + board.replies_here_sent + board.probes_here_sent));
+    $display("counters: local_out %0d, replies %0d, probes turned %0d, dropped %0d",
+             board.flits_out[0], board.replies_here_sent, board.turned_seen, drops);
   endtask
 
   task automatic wait_done(Packet p, int limit);
@@ -531,6 +558,7 @@ module tunja_rtr_tb;
     Packet p;
     Packet fill [$];
     board.hold_credits[out] = 1;
+    board.free_escape[out] = !escape;
     board.max_active[filler] = NUM_VC;
     for (int v = escape ? 0 : 1; v < NUM_VC; v++) begin
       p = aimed_packet(filler, out, VC_DEPTH);
@@ -611,7 +639,7 @@ module tunja_rtr_tb;
     $display("FIGURE full_load_flits_per_cycle %0.3f", mean);
     $display("FIGURE cycles %0d", board.cycle - start);
     wait_cycles(40);
-    check_counters(1);
+    check_counters();
   endtask
 
   function automatic int sum_in();
@@ -639,7 +667,7 @@ module tunja_rtr_tb;
     reg_write(REG_PROBE_INTERVAL, 0);
     drain(3000);
     wait_cycles(40);
-    check_counters(1);
+    check_counters();
   endtask
 
   task automatic test_permutation();
@@ -891,7 +919,7 @@ module tunja_rtr_tb;
       end
       estimate[group][path_class] = next_estimate(estimate[group][path_class], trip);
       for (int c = 0; c < NUM_CLASS; c++) begin
-        weight = class_weight(estimate[group][c], estimate_words[base + 4][c]);
+        weight = class_weight(estimate[group], 4'(estimate_words[base + 4]), c);
         if (estimate[group][c] != int'(estimate_words[base + 6 + c]) || weight != int'(estimate_words[base + 10 + c])) begin
           board.fail($sformatf("estimate case %0d class %0d: bench gives %0d/%0d, case file %0d/%0d", count, c,
                                estimate[group][c], weight, estimate_words[base + 6 + c], estimate_words[base + 10 + c]));
@@ -1084,20 +1112,25 @@ module tunja_rtr_tb;
       board.fail($sformatf("%0d replies left the turnaround, 1 expected", board.turned_seen));
     end
 
-    // pin the trial groups to mesh, then let one reply each switch them to express
+    // Pin the trial groups to mesh with express at more than twice the mesh estimate. One
+    // reply with the longest round trip then lifts mesh above twice express, so every head
+    // after it draws express alone.
     board.note("update latency trials");
-    reg_write(REG_CLASS_ENABLE, 32'h1);
     for (int k = 4; k <= 16; k++) begin
-      send_reply(1, 40 + k, 0, 100, board.cycle + 2);
-      wait_cycles(3);
+      for (int n = 0; n < TRIAL_REPLIES; n++) begin
+        send_reply(1 + n % 8, 40 + k, n % 2, n % 2 == 0 ? 4 : 100, board.cycle + 2 + n);
+      end
+      wait_cycles(TRIAL_REPLIES + 20);
+      if (allowed_now(40 + k) != 4'h1) begin
+        board.fail($sformatf("trial group %0d allows classes %b before its trial, mesh alone expected",
+                             40 + k, allowed_now(40 + k)));
+      end
     end
-    wait_cycles(30);
-    reg_write(REG_CLASS_ENABLE, 32'h2);
     first_new = -1;
     figure = -1;
     for (int k = 4; k <= 16; k++) begin
       at = board.cycle + 6;
-      reply = board.make_reply_here(1, 1, 40 + k, board.timestamp(board.eject_cycle(at)) - 100);
+      reply = board.make_reply_here(1, 0, 40 + k, board.timestamp(board.eject_cycle(at)) - 5000);
       reply.force_vc = 1;
       board.queue_packet(1, reply, at);
       head = board.make_packet(0, board.make_head(board.coord_x + board.span, board.coord_y, 40 + k, 0, 0, 1), 1);
@@ -1106,6 +1139,10 @@ module tunja_rtr_tb;
       if (reply.head_sent_cycle != at || head.head_sent_cycle != at + k) begin
         board.fail($sformatf("trial %0d: reply sent at %0d and head at %0d, planned %0d and %0d", k,
                              reply.head_sent_cycle, head.head_sent_cycle, at, at + k));
+      end
+      if (allowed_now(40 + k) != 4'h2) begin
+        board.fail($sformatf("trial group %0d allows classes %b after its reply, express alone expected",
+                             40 + k, allowed_now(40 + k)));
       end
       $display("trial: head %0d cycles after the reply takes %s", k, port_name[head.out_port]);
       if (head.out_port == 6) begin
@@ -1122,15 +1159,222 @@ module tunja_rtr_tb;
       end
       wait_cycles(20);
     end
-    reg_write(REG_CLASS_ENABLE, 32'hf);
     if (figure < 0) begin
       board.fail("no trial saw the new weights");
       figure = 99;
+    end else if (figure > PROBE_UPDATE_LIMIT) begin
+      board.fail($sformatf("a reply reached the injection weights after %0d cycles, the limit is %0d", figure,
+                           PROBE_UPDATE_LIMIT));
     end
     check_group(44);
     check_group(56);
     drain(200);
+    table_shares();
+    enable_at_draw();
     $display("FIGURE probe_update_cycles %0d", figure);
+  endtask
+
+  // Bring every estimate of a group to a target with replies of that round trip. Replies
+  // go one every other cycle from rotating links, so none waits and each trip is exact.
+  task automatic set_estimates(int group, int target [NUM_CLASS]);
+    int estimate [NUM_CLASS];
+    int count [NUM_CLASS];
+    int next;
+    int sent;
+    int at;
+    for (int c = 0; c < NUM_CLASS; c++) begin
+      estimate[c] = board.est_low[group][c];
+      count[c] = 0;
+      next = next_estimate(estimate[c], target[c]);
+      while (next != estimate[c] && count[c] < 100) begin
+        estimate[c] = next;
+        count[c]++;
+        next = next_estimate(estimate[c], target[c]);
+      end
+    end
+    sent = 0;
+    at = board.cycle + 2;
+    for (int round = 0; round < 100; round++) begin
+      for (int c = 0; c < NUM_CLASS; c++) begin
+        if (round < count[c]) begin
+          send_reply(1 + sent % 8, group, c, target[c], at);
+          sent++;
+          at += 2;
+        end
+      end
+    end
+    wait_until(at + 20);
+  endtask
+
+  // Draw the class of single-flit local heads of one group and return the shares seen
+  task automatic draw_heads(int group, int count, output real seen [NUM_CLASS]);
+    Packet p;
+    for (int c = 0; c < NUM_CLASS; c++) begin
+      board.drawn_count[group][c] = 0;
+    end
+    for (int k = 0; k < count; k++) begin
+      p = board.make_packet(0, board.make_head(clamp_coord(board.coord_x + route_offset(board.span)),
+                                               clamp_coord(board.coord_y + route_offset(board.span)),
+                                               group, 0, 0, 1), 1);
+      board.queue_packet(0, p, 0);
+    end
+    drain(4 * count + 200);
+    for (int c = 0; c < NUM_CLASS; c++) begin
+      seen[c] = real'(board.drawn_count[group][c]) / real'(count);
+    end
+  endtask
+
+  // Compare shares with the expected ones within four standard deviations
+  function automatic void check_shares(string what, int group, real seen [NUM_CLASS], real expected [NUM_CLASS],
+                                       int count);
+    real margin;
+    string line;
+    line = "";
+    for (int c = 0; c < NUM_CLASS; c++) begin
+      margin = 4.0 * $sqrt(expected[c] * (1.0 - expected[c]) / real'(count)) + 0.02;
+      line = {line, $sformatf(" %0.3f (%0.4f)", seen[c], expected[c])};
+      if (seen[c] < expected[c] - margin || seen[c] > expected[c] + margin ||
+          (expected[c] == 0.0 && seen[c] != 0.0) || (expected[c] == 1.0 && seen[c] != 1.0)) begin
+        board.fail($sformatf("%s: group %0d drew class %0d in %0.3f of %0d heads, %0.4f expected", what, group, c,
+                             seen[c], count, expected[c]));
+      end
+    end
+    $display("shares %s, group %0d, seen (expected):%s", what, group, line);
+  endfunction
+
+  // The share table of the specification: estimates, enables at the last update and at the
+  // draw, and the weights and shares that they give
+  task automatic table_shares();
+    int estimate [SHARE_ROWS][NUM_CLASS] = '{'{2048, 2048, 2048, 2048}, '{100, 60, 120, 120}, '{50, 30, 60, 60},
+                                            '{200, 150, 180, 300}, '{1000, 1100, 1500, 4095},
+                                            '{100, 60, 120, 120}, '{2048, 2048, 2048, 2048}};
+    logic [3:0] enable [SHARE_ROWS] = '{4'hf, 4'hf, 4'hf, 4'hf, 4'hf, 4'hd, 4'h0};
+    int weight [SHARE_ROWS][NUM_CLASS] = '{'{8, 8, 8, 8}, '{5, 15, 0, 0}, '{5, 15, 0, 0}, '{6, 9, 7, 0},
+                                          '{15, 14, 7, 0}, '{12, 15, 10, 10}, '{8, 8, 8, 8}};
+    real share [SHARE_ROWS][NUM_CLASS] = '{'{0.25, 0.25, 0.25, 0.25}, '{0.25, 0.75, 0.0, 0.0},
+                                          '{0.25, 0.75, 0.0, 0.0}, '{0.2728, 0.4091, 0.3182, 0.0},
+                                          '{0.4167, 0.3889, 0.1944, 0.0}, '{0.375, 0.0, 0.3125, 0.3125},
+                                          '{1.0, 0.0, 0.0, 0.0}};
+    int row_estimate [NUM_CLASS];
+    int row_weight [NUM_CLASS];
+    real row_share [NUM_CLASS];
+    real computed [NUM_CLASS];
+    real seen [NUM_CLASS];
+    logic [31:0] word [2];
+    int group;
+
+    // check the bench's weight rule and draw shares against the table
+    board.note("class shares of the specification's table");
+    for (int r = 0; r < SHARE_ROWS; r++) begin
+      row_estimate = estimate[r];
+      row_weight = weight[r];
+      draw_shares(row_weight, enable[r], computed);
+      for (int c = 0; c < NUM_CLASS; c++) begin
+        if (r < SHARE_ROWS - 1 && class_weight(row_estimate, enable[r], c) != weight[r][c]) begin
+          board.fail($sformatf("share table row %0d: bench rule weighs class %0d %0d, table %0d", r, c,
+                               class_weight(row_estimate, enable[r], c), weight[r][c]));
+        end
+        if (computed[c] < share[r][c] - 0.0001 || computed[c] > share[r][c] + 0.0001) begin
+          board.fail($sformatf("share table row %0d: bench draw gives class %0d %0.5f, table %0.4f", r, c,
+                               computed[c], share[r][c]));
+        end
+      end
+    end
+
+    // set the estimates of one group per row, the last update of row 5 with class 1 disabled
+    board.exact_trip = 1;
+    for (int r = 1; r < SHARE_ROWS - 1; r++) begin
+      row_estimate = estimate[r];
+      set_estimates(SHARE_FIRST_GROUP + r, row_estimate);
+    end
+    reg_write(REG_CLASS_ENABLE, 32'(enable[5]));
+    send_reply(1, SHARE_FIRST_GROUP + 5, 0, estimate[5][0], board.cycle + 2);
+    wait_cycles(30);
+    reg_write(REG_CLASS_ENABLE, 32'hf);
+    board.exact_trip = 0;
+
+    // read back the estimates and the weights
+    for (int r = 0; r < SHARE_ROWS - 1; r++) begin
+      group = SHARE_FIRST_GROUP + r;
+      check_group(group);
+      for (int half = 0; half < 2; half++) begin
+        reg_read(REG_ESTIMATE + 12'(8 * group + 4 * half), word[half]);
+      end
+      for (int c = 0; c < NUM_CLASS; c++) begin
+        if (estimate[r][c] < ESTIMATE_MAX && int'(word[c / 2][16 * (c % 2) +: 12]) != estimate[r][c]) begin
+          board.fail($sformatf("share table row %0d: estimate of class %0d reads %0d, %0d set", r, c,
+                               word[c / 2][16 * (c % 2) +: 12], estimate[r][c]));
+        end
+      end
+      for (int half = 0; half < 2; half++) begin
+        reg_read(REG_WEIGHT + 12'(8 * group + 4 * half), word[half]);
+      end
+      for (int c = 0; c < NUM_CLASS; c++) begin
+        if (int'(word[c / 2][16 * (c % 2) +: 4]) != weight[r][c]) begin
+          board.fail($sformatf("share table row %0d: WEIGHT of class %0d reads %0d, table %0d", r, c,
+                               word[c / 2][16 * (c % 2) +: 4], weight[r][c]));
+        end
+      end
+    end
+
+    // draw with the enables of each row
+    for (int r = 0; r < SHARE_ROWS; r++) begin
+      group = SHARE_FIRST_GROUP + (r == SHARE_ROWS - 1 ? 0 : r);
+      reg_write(REG_CLASS_ENABLE, 32'(enable[r]));
+      draw_heads(group, SHARE_HEADS, seen);
+      row_share = share[r];
+      check_shares($sformatf("table row %0d", r), group, seen, row_share, SHARE_HEADS);
+    end
+    reg_write(REG_CLASS_ENABLE, 32'hf);
+  endtask
+
+  // A disabled class keeps its weight and is masked at the draw, so disabling and enabling
+  // it again act on the next draw without an update of the group
+  task automatic enable_at_draw();
+    int group;
+    real seen [NUM_CLASS];
+    real expected [NUM_CLASS];
+    logic [31:0] data;
+    int first;
+    Packet p;
+    group = SHARE_FIRST_GROUP + 1;
+    board.note("class enables at the draw");
+
+    // disable express, which leaves mesh alone, then mesh and express, which leaves no weight
+    reg_write(REG_CLASS_ENABLE, 32'hd);
+    reg_read(REG_WEIGHT + 12'(8 * group), data);
+    if (data[19:16] != 4'd15) begin
+      board.fail($sformatf("WEIGHT of group %0d reads %h with express disabled, its weight of 15 must stay", group, data));
+    end
+    draw_heads(group, ENABLE_HEADS, seen);
+    expected = '{1.0, 0.0, 0.0, 0.0};
+    check_shares("express disabled", group, seen, expected, ENABLE_HEADS);
+    reg_write(REG_CLASS_ENABLE, 32'hc);
+    draw_heads(group, ENABLE_HEADS, seen);
+    expected = '{0.0, 0.0, 1.0, 0.0};
+    check_shares("mesh and express disabled", group, seen, expected, ENABLE_HEADS);
+
+    // enable every class again with no reply in between
+    reg_write(REG_CLASS_ENABLE, 32'hf);
+    board.watch_port = -1;
+    first = -1;
+    for (int c = 0; c < NUM_CLASS; c++) begin
+      board.drawn_count[group][c] = 0;
+    end
+    for (int k = 0; k < ENABLE_HEADS && first < 0; k++) begin
+      p = board.make_packet(0, board.make_head(clamp_coord(board.coord_x + 2), board.coord_y, group, 0, 0, 1), 1);
+      board.queue_packet(0, p, 0);
+      wait_done(p, 60);
+      if (board.drawn_count[group][1] > 0) begin
+        first = k;
+      end
+    end
+    if (first < 0 || first >= 20) begin
+      board.fail($sformatf("express enabled again at a weight of 15 of 20, first drawn by head %0d", first));
+    end
+    draw_heads(group, SHARE_HEADS, seen);
+    expected = '{0.25, 0.75, 0.0, 0.0};
+    check_shares("every class enabled again", group, seen, expected, SHARE_HEADS);
   endtask
 
   task automatic test_idle();
@@ -1142,7 +1386,7 @@ module tunja_rtr_tb;
     int gap;
     Packet p;
     power_setup(0);
-    window_start = board.t0 + 64;
+    window_start = board.interval_write_cycle;
     board.reply_slack = 3;
     board.note("idle with probes only");
     while (board.cycle < window_start + 20000) begin
@@ -1162,15 +1406,19 @@ module tunja_rtr_tb;
       count[c]++;
       if (last_cycle[c] >= 0) begin
         gap = board.probe_log_cycle[i] - last_cycle[c];
-        if (gap < PROBE_INTERVAL_AFTER_RESET - 8 || gap > PROBE_INTERVAL_AFTER_RESET + 8) begin
+        if (gap < PROBE_INTERVAL_IDLE - 8 || gap > PROBE_INTERVAL_IDLE + 8) begin
           board.fail($sformatf("class %0d probes %0d cycles apart", c, gap));
         end
         if (board.probe_log_group[i] != (last_group[c] + 1) % NUM_GROUP) begin
           board.fail($sformatf("class %0d probed group %0d after group %0d", c,
                                board.probe_log_group[i], last_group[c]));
         end
-      end else if (board.probe_log_group[i] > 1) begin
-        board.fail($sformatf("first probe of class %0d is for group %0d", c, board.probe_log_group[i]));
+      end else if (board.probe_log_group[i] != 0) begin
+        board.fail($sformatf("first probe of class %0d is for group %0d, group 0 expected", c,
+                             board.probe_log_group[i]));
+      end else if (board.probe_log_cycle[i] > window_start + FIRST_PROBE_CYCLES) begin
+        board.fail($sformatf("first probe of class %0d left %0d cycles after the write of PROBE_INTERVAL began",
+                             c, board.probe_log_cycle[i] - window_start));
       end
       if (i > 0 && board.probe_log_cycle[i] - board.probe_log_cycle[i - 1] < 16 &&
           board.probe_log_group[i] != board.probe_log_group[i - 1]) begin
@@ -1179,7 +1427,7 @@ module tunja_rtr_tb;
       last_cycle[c] = board.probe_log_cycle[i];
       last_group[c] = board.probe_log_group[i];
     end
-    expected = (board.cycle - window_start) / PROBE_INTERVAL_AFTER_RESET;
+    expected = (board.cycle - window_start) / PROBE_INTERVAL_IDLE + 1;
     for (int c = 0; c < NUM_CLASS; c++) begin
       $display("class %0d: %0d probes in %0d cycles", c, count[c], board.cycle - window_start);
       if (count[c] < expected - 1 || count[c] > expected + 1) begin
@@ -1201,7 +1449,7 @@ module tunja_rtr_tb;
     for (int g = 0; g < 20; g++) begin
       check_group(g);
     end
-    check_counters(1);
+    check_counters();
   endtask
 
   task automatic test_apb();
@@ -1223,22 +1471,27 @@ module tunja_rtr_tb;
     reg_expect(REG_CLASS_ENABLE, 32'hf);
     reg_expect(REG_LINK_DISABLE, 32'h0);
     reg_expect(REG_STATUS, 32'h1);
-    reg_write(REG_PROBE_INTERVAL, 0);
     for (int p = 1; p < NUM_PORT; p++) begin
       reg_expect(REG_FLITS_OUT + 12'(4 * p), 32'(board.flits_out[p]));
     end
-    check_counters(1);
+    check_counters();
+
+    // check the reset weights against the rule at the reset estimates
+    for (int c = 0; c < NUM_CLASS; c++) begin
+      if (board.weight_low[0][c] != int'(WEIGHT_AFTER_RESET[3:0]) ||
+          board.weight_high[0][c] != int'(WEIGHT_AFTER_RESET[3:0])) begin
+        board.fail($sformatf("bench weight rule gives class %0d a reset weight of %0d to %0d, %0d expected", c,
+                             board.weight_low[0][c], board.weight_high[0][c], WEIGHT_AFTER_RESET[3:0]));
+      end
+    end
     for (int g = 0; g < NUM_GROUP; g++) begin
       reg_expect(REG_PROBE_TARGET + 12'(4 * g), 32'h0);
-      if (g == 0) begin
-        check_group(0);
-        continue;
-      end
       reg_expect(REG_ESTIMATE + 12'(8 * g), PAIR_2048);
       reg_expect(REG_ESTIMATE + 12'(8 * g + 4), PAIR_2048);
-      reg_expect(REG_WEIGHT + 12'(8 * g), PAIR_2048);
-      reg_expect(REG_WEIGHT + 12'(8 * g + 4), PAIR_2048);
+      reg_expect(REG_WEIGHT + 12'(8 * g), WEIGHT_AFTER_RESET);
+      reg_expect(REG_WEIGHT + 12'(8 * g + 4), WEIGHT_AFTER_RESET);
     end
+    probes_wait_for_interval();
 
     board.note("read-write registers");
     reg_write(REG_COORD, 32'hffff_ffff);
@@ -1284,7 +1537,7 @@ module tunja_rtr_tb;
     reg_expect(REG_PROBE_DROPS, value);
     reg_expect(REG_FLITS_OUT + 12'd12, 32'(board.flits_out[3]));
     reg_expect(REG_ESTIMATE + 12'd40, PAIR_2048);
-    reg_expect(REG_WEIGHT + 12'd44, PAIR_2048);
+    reg_expect(REG_WEIGHT + 12'd44, WEIGHT_AFTER_RESET);
 
     reg_expect(REG_ID, ID_VALUE);
     if (u_apb.last_cycles != 5) begin
@@ -1310,7 +1563,7 @@ module tunja_rtr_tb;
     board.gen_min_len[0] = 2;
     board.gen_max_len[0] = 4;
     for (int k = 0; k < 6; k++) begin
-      reg_expect(REG_WEIGHT + 12'(8 * (50 + k)), PAIR_2048);
+      reg_expect(REG_WEIGHT + 12'(8 * (50 + k)), WEIGHT_AFTER_RESET);
     end
     board.gen_rate[0] = 0;
     for (int k = 0; k < 16; k++) begin
@@ -1322,6 +1575,135 @@ module tunja_rtr_tb;
     drain(600);
     wait_cycles(20);
     check_group(9);
+    readback_under_flood();
+  endtask
+
+  // No probe may leave before PROBE_INTERVAL is written, and once it is, the first round
+  // (group 0) must follow at once. Every group gets a target away from the router first,
+  // because a probe to the router itself would never reach the pins.
+  task automatic probes_wait_for_interval();
+    int first [NUM_CLASS];
+    board.note("no probes before PROBE_INTERVAL is written");
+    reg_write(REG_COORD, 32'(64) | (32'(64) << 8));
+    for (int g = 0; g < NUM_GROUP; g++) begin
+      reg_write(REG_PROBE_TARGET + 12'(4 * g), 32'(70) | (32'(64) << 8));
+    end
+    wait_cycles(QUIET_CYCLES);
+    if (board.probe_log_cycle.size() != 0) begin
+      board.fail($sformatf("%0d probes left in %0d cycles after initialization with PROBE_INTERVAL at its reset value",
+                           board.probe_log_cycle.size(), QUIET_CYCLES));
+    end
+    reg_expect(REG_PROBE_INTERVAL, 32'(PROBE_INTERVAL_AFTER_RESET));
+    reg_write(REG_PROBE_INTERVAL, 32'd300);
+    wait_cycles(40);
+    reg_write(REG_PROBE_INTERVAL, 32'd0);
+    wait_cycles(100);
+    for (int c = 0; c < NUM_CLASS; c++) begin
+      first[c] = -1;
+    end
+    foreach (board.probe_log_cycle[i]) begin
+      if (first[board.probe_log_class[i]] < 0) begin
+        first[board.probe_log_class[i]] = i;
+      end
+    end
+    for (int c = 0; c < NUM_CLASS; c++) begin
+      if (first[c] < 0) begin
+        board.fail($sformatf("no probe of class %0d after PROBE_INTERVAL was written", c));
+      end else if (board.probe_log_group[first[c]] != 0 ||
+                   board.probe_log_cycle[first[c]] > board.interval_write_cycle + FIRST_PROBE_CYCLES) begin
+        board.fail($sformatf("first probe of class %0d is for group %0d, %0d cycles after the write began",
+                             c, board.probe_log_group[first[c]],
+                             board.probe_log_cycle[first[c]] - board.interval_write_cycle));
+      end
+    end
+    $display("probes: none in %0d cycles at PROBE_INTERVAL %0d, then %0d after the write", QUIET_CYCLES,
+             PROBE_INTERVAL_AFTER_RESET, board.probe_log_cycle.size());
+    reg_write(REG_COORD, 32'h0);
+    drain(300);
+  endtask
+
+  // Read the estimate macro while a reply reaches the load balancer in every cycle and the
+  // local port reads weights in every cycle. A read-back that waits for a free macro port
+  // never completes here, so every read must end within the bound of the read-back wait.
+  task automatic readback_under_flood();
+    Packet reply;
+    int queued;
+    int reads;
+    int slowest;
+    int replies_before;
+    int local_before;
+    int start;
+    int group;
+    logic [31:0] data;
+    int status;
+    logic [11:0] address;
+    board.note("read-back with a reply in every cycle and a weight read in every cycle");
+    setup_router(64, 64, 4, 8'h00, 0);
+    for (int p = 1; p < NUM_PORT; p++) begin
+      board.max_active[p] = NUM_VC;
+    end
+    for (int k = 0; k < FLOOD_REPLIES; k++) begin
+      reply = board.make_reply_here(1 + k % 8, k % NUM_CLASS, FLOOD_GROUP, board.timestamp(board.cycle) - 200);
+      reply.force_vc = 1 + (k / 8) % 5;
+      board.queue_packet(1 + k % 8, reply, board.cycle + 2);
+    end
+    board.gen_rate[0] = 100;
+    board.gen_min_len[0] = 1;
+    board.gen_max_len[0] = 1;
+    board.gen_target[0] = 2;
+    board.gen_group[0] = FLOOD_GROUP + 1;
+    wait_cycles(60);
+    replies_before = board.replies_here_sent;
+    local_before = board.flits_in[0];
+    start = board.cycle;
+    reads = 0;
+    slowest = 0;
+    for (int k = 0; k < FLOOD_READS; k++) begin
+      group = FLOOD_GROUP + k % 3;
+      address = (k % 2 == 0 ? REG_WEIGHT : REG_ESTIMATE) + 12'(8 * group + 4 * (k % 4 / 2));
+      u_apb.access(0, address, '0, data, status);
+      reads++;
+      slowest = u_apb.last_cycles > slowest ? u_apb.last_cycles : slowest;
+      if (status != 0 || u_apb.last_cycles < 5 || u_apb.last_cycles > MACRO_READ_CYCLES) begin
+        board.fail($sformatf("read-back of %h starved by a reply in every cycle ended with status %0d after %0d pclk cycles, 5 to %0d allowed (a read that waits for a free macro port hangs here)",
+                             address, status, u_apb.last_cycles, MACRO_READ_CYCLES));
+      end else if (group != FLOOD_GROUP && data !== (address >= REG_WEIGHT ? WEIGHT_AFTER_RESET : PAIR_2048)) begin
+        board.fail($sformatf("read-back of %h for an untouched group reads %h during the flood", address, data));
+      end
+    end
+
+    // check that the flood lasted through the reads
+    queued = 0;
+    for (int p = 1; p < NUM_PORT; p++) begin
+      queued += board.send_queue[p].size();
+    end
+    $display("read-back: %0d reads under the flood, slowest %0d pclk cycles, %0d replies and %0d local flits taken meanwhile, %0d replies still queued",
+             reads, slowest, board.replies_here_sent - replies_before, board.flits_in[0] - local_before, queued);
+    if (queued == 0 || (board.replies_here_sent - replies_before) * 10 < (board.cycle - start) * 9) begin
+      board.fail($sformatf("the reply flood gave %0d replies in %0d cycles of reads, %0d left", 
+                           board.replies_here_sent - replies_before, board.cycle - start, queued));
+    end
+    if ((board.flits_in[0] - local_before) * 10 < (board.cycle - start) * 9) begin
+      board.fail($sformatf("the local port took %0d heads in %0d cycles of reads",
+                           board.flits_in[0] - local_before, board.cycle - start));
+    end
+    // let the queued replies through before the drain, which does not count them
+    board.stop_traffic();
+    while (queued > 0) begin
+      wait_cycles(50);
+      queued = 0;
+      for (int p = 1; p < NUM_PORT; p++) begin
+        queued += board.send_queue[p].size();
+      end
+    end
+    wait_cycles(400);
+    drain(3000);
+
+    // A read-back may have dropped a reply of the flooded group
+    board.est_known[FLOOD_GROUP] = 0;
+    board.gen_target[0] = -1;
+    board.gen_group[0] = -1;
+    board.gen_max_len[0] = 8;
   endtask
 
   task automatic test_single_vc();
@@ -1669,101 +2051,180 @@ module tunja_rtr_tb;
     board.out_ready_percent = 70;
     drain(3000);
     board.out_ready_percent = 100;
-    $display("routing: %0d detour hops, %0d detoured heads routed minimally, %0d escape hops on disabled mesh links, %0d express heads with their link disabled",
-             board.hop_cases, board.detoured_in_cases, board.disabled_mesh_cases, board.disabled_express_cases);
-    if (board.hop_cases == 0 || board.detoured_in_cases == 0 || board.disabled_mesh_cases == 0 ||
-        board.disabled_express_cases == 0) begin
+    escape_directions();
+    detour_walks();
+    $display("routing: %0d detour hops, %0d detoured heads, %0d of them turned off the mesh output, %0d escape hops on disabled mesh links, %0d on express links, %0d on mesh with the express link closed, %0d mesh heads past a span kept on mesh",
+             board.hop_cases, board.detoured_in_cases, board.detoured_turn_cases, board.disabled_mesh_cases,
+             board.express_escape_cases, board.disabled_express_cases, board.far_mesh_cases);
+    if (board.hop_cases == 0 || board.detoured_in_cases == 0 || board.detoured_turn_cases == 0 ||
+        board.disabled_mesh_cases == 0 || board.express_escape_cases == 0 || board.disabled_express_cases == 0 ||
+        board.far_mesh_cases == 0) begin
       board.fail("a routing case was never reached");
     end
     escape_when_class_full();
-    class_shares();
   endtask
 
-  // Use up the class VCs of the four express outputs. A head whose class output then has
-  // no credit must take VC 0 at its escape output, from every input VC that may. Each VC
+  // Send a lone head from one input on one VC and check the output port and VC it takes
+  task automatic lone_head(int src, int vc, int path_class, bit detoured, int dest_x, int dest_y,
+                           int out, int out_vc, string what, output Packet p);
+    p = board.make_packet(src, board.make_head(dest_x, dest_y, PIN_MESH + path_class, path_class, detoured, 1), 1);
+    p.force_vc = vc;
+    p.expect_port = out;
+    p.expect_vc = out_vc;
+    board.queue_packet(src, p, board.cycle + 1);
+    wait_done(p, 60);
+    if (p.out_port != out || (out_vc >= 0 && p.out_vc != out_vc)) begin
+      board.fail($sformatf("%s: head from %s VC %0d to (%0d,%0d) left on %s VC %0d, %s VC %0d expected", what,
+                           port_name[src], vc, dest_x, dest_y, p.out_port < 0 ? "nothing" : port_name[p.out_port],
+                           p.out_vc, port_name[out], out_vc));
+    end
+    wait_cycles(4);
+  endtask
+
+  // In each direction, a mesh head a span or more away stays on the mesh link on a class VC
+  // and takes the express link on VC 0. Closing the express links sends VC 0 and the
+  // express class to the mesh link of the same direction.
+  task automatic escape_directions();
+    int step_x [4] = '{0, 1, 0, -1};
+    int step_y [4] = '{1, 0, -1, 0};
+    int dest_x;
+    int dest_y;
+    int mesh;
+    int src;
+    Packet p;
+    board.note("escape and mesh outputs in each direction");
+    for (int closed = 0; closed < 2; closed++) begin
+      setup_router(40, 40, 4, closed ? 8'hf0 : 8'h00, 0);
+      for (int d = 0; d < 4; d++) begin
+        mesh = d + 1;
+        src = (d + 2) % 4 + 1;
+        for (int far = 0; far < 3; far++) begin
+          dest_x = 40 + step_x[d] * (board.span + far);
+          dest_y = 40 + step_y[d] * (board.span + far) + (step_y[d] == 0 ? far - 1 : 0);
+          lone_head(src, 2, 0, 0, dest_x, dest_y, mesh, 1, "mesh class past a span", p);
+          lone_head(src + 4, 0, 0, 0, dest_x, dest_y, closed ? mesh : mesh + 4, 0,
+                    closed ? "escape VC with the express link closed" : "escape VC past a span", p);
+          lone_head(src, 3, 1, 0, dest_x, dest_y, closed ? mesh : mesh + 4, 1,
+                    closed ? "express class with the express link closed" : "express class past a span", p);
+          lone_head(src, 0, 2 + far % 2, 1, dest_x, dest_y, closed ? mesh : mesh + 4, 0,
+                    "detoured head on the escape VC", p);
+        end
+
+        // one step short of a span every output is the mesh link
+        dest_x = 40 + step_x[d] * (board.span - 1);
+        dest_y = 40 + step_y[d] * (board.span - 1);
+        lone_head(src + 4, 0, 1, 0, dest_x, dest_y, mesh, 0, "escape VC short of a span", p);
+        lone_head(src, 1, 1, 0, dest_x, dest_y, mesh, 1, "express class short of a span", p);
+      end
+    end
+    drain(200);
+  endtask
+
+  // Follow detour packets hop by hop, moving COORD to the router that each hop reaches and
+  // sending the head on from the link it arrives on. Paths are given as ports, 0 at the end.
+  task automatic detour_walk(int start_x, int start_y, int dest_x, int dest_y, int path_class,
+                             int path [$], string what);
+    int x;
+    int y;
+    int in_port;
+    bit detoured;
+    int previous;
+    Packet p;
+    string line;
+    int opposite [9] = '{0, 3, 4, 1, 2, 7, 8, 5, 6};
+    x = start_x;
+    y = start_y;
+    in_port = 3;
+    detoured = 0;
+    previous = -1;
+    line = "";
+    foreach (path[h]) begin
+      reg_write(REG_COORD, 32'(x) | (32'(y) << 8));
+      lone_head(in_port, 1, path_class, detoured, dest_x, dest_y, path[h], path[h] == 0 ? -1 : 1,
+                $sformatf("%s, hop %0d at (%0d,%0d)", what, h, x, y), p);
+      line = {line, " ", port_name[p.out_port]};
+      if (previous > 0 && p.out_port == opposite[previous]) begin
+        board.fail($sformatf("%s: hop %0d at (%0d,%0d) steps straight back on %s", what, h, x, y,
+                             port_name[p.out_port]));
+      end
+      if (p.out_port <= 0 || p.out_port > 4) begin
+        break;
+      end
+      detoured = detoured | p.detour_hop;
+      previous = p.out_port;
+      in_port = opposite[p.out_port];
+      x += p.out_port == 2 ? 1 : (p.out_port == 4 ? -1 : 0);
+      y += p.out_port == 1 ? 1 : (p.out_port == 3 ? -1 : 0);
+    end
+    $display("routing: %s from (%0d,%0d) to (%0d,%0d):%s", what, start_x, start_y, dest_x, dest_y, line);
+    if (x != dest_x || y != dest_y) begin
+      board.fail($sformatf("%s ended at (%0d,%0d)", what, x, y));
+    end
+  endtask
+
+  task automatic detour_walks();
+    board.note("detour paths hop by hop");
+    setup_router(64, 64, 4, 8'h00, 0);
+    detour_walk(64, 64, 64, 67, 2, '{4, 1, 1, 1, 2, 0}, "detour A up its column");
+    detour_walk(64, 64, 64, 67, 3, '{2, 1, 1, 1, 4, 0}, "detour B up its column");
+    detour_walk(64, 64, 64, 61, 2, '{2, 3, 3, 3, 4, 0}, "detour A down its column");
+    detour_walk(64, 64, 64, 61, 3, '{4, 3, 3, 3, 2, 0}, "detour B down its column");
+    detour_walk(64, 64, 67, 67, 3, '{3, 2, 2, 2, 1, 1, 1, 1, 0}, "detour B away from the row");
+    detour_walk(64, 64, 67, 61, 3, '{3, 3, 3, 2, 2, 2, 0}, "detour B towards the row");
+    detour_walk(64, 64, 61, 66, 3, '{1, 1, 4, 4, 4, 0}, "detour B west, towards the row");
+    drain(200);
+  endtask
+
+  // Use up the class VCs of the four express outputs, and then of the four mesh outputs.
+  // A head whose class output has no credit must take VC 0 at its escape output, from every
+  // input VC that may. Express heads then take VC 0 of their express link, and mesh heads
+  // VC 0 of the express link a span or more away and of the mesh link short of it. Each VC
   // gets VC_DEPTH heads in a row for each escape output, so that every buffer entry stores
-  // a head for each of the four.
+  // a head for each of the eight links.
   task automatic escape_when_class_full();
     Packet p;
     Packet heads [$];
+    int dest_x;
+    int dest_y;
+    int path_class;
+    int target;
     setup_router(40, 40, 4, 8'h00, 0);
-    board.note("heads whose class output is full");
-    for (int out = 5; out < NUM_PORT; out++) begin
-      exhaust_credits(out, out == 5 ? 6 : 5, 0);
-    end
-    for (int src = 0; src < NUM_PORT; src++) begin
-      board.max_active[src] = NUM_VC;
-      for (int v = 1; v < (src == 0 ? 2 : NUM_VC); v++) begin
-        for (int side = 0; side < 4; side++) begin
-          for (int k = 0; k < VC_DEPTH; k++) begin
-            p = aimed_packet(src, 5 + side, 1);
-            p.force_vc = src == 0 ? -1 : v;
-            p.expect_port = board.escape_port(dest_x_of(p.flits[0]), dest_y_of(p.flits[0]));
-            p.expect_vc = 0;
-            board.queue_packet(src, p, board.cycle + 1);
-            heads.push_back(p);
+    for (int phase = 0; phase < 2; phase++) begin
+      board.note(phase == 0 ? "express heads whose class output is full" : "mesh heads whose class output is full");
+      for (int out = 1; out <= 4; out++) begin
+        exhaust_credits(phase == 0 ? out + 4 : out, phase == 0 ? (out == 1 ? 6 : 5) : out % 4 + 1, 0);
+      end
+      heads.delete();
+      for (int src = 0; src < NUM_PORT; src++) begin
+        board.max_active[src] = NUM_VC;
+        for (int v = 1; v < (src == 0 ? 2 : NUM_VC); v++) begin
+          for (int side = 0; side < (phase == 0 ? 4 : 8); side++) begin
+            for (int k = 0; k < VC_DEPTH; k++) begin
+              target = side < 4 ? 5 + side : side - 3;
+              board.aim(target, dest_x, dest_y, path_class);
+              p = board.make_packet(src, board.make_head(dest_x, dest_y, phase == 0 ? PIN_EXPRESS : PIN_MESH,
+                                                         phase == 0 ? 1 : 0, 0, 1), 1);
+              p.force_vc = src == 0 ? -1 : v;
+              p.expect_port = board.escape_port(dest_x, dest_y);
+              p.expect_vc = 0;
+              board.queue_packet(src, p, board.cycle + 1);
+              heads.push_back(p);
+            end
           end
         end
       end
-    end
-    foreach (heads[k]) begin
-      wait_done(heads[k], 600);
-    end
-    $display("routing: %0d heads took their escape output with the class output full", heads.size());
-    for (int out = 5; out < NUM_PORT; out++) begin
-      board.hold_credits[out] = 0;
-    end
-    for (int src = 0; src < NUM_PORT; src++) begin
-      board.max_active[src] = 2;
-    end
-    drain(300);
-  endtask
-
-  // Draw classes for the local heads of two groups, one at the reset weights and one with
-  // classes 0 and 3 disabled, and compare the shares with those that the weights give
-  task automatic class_shares();
-    int group [2] = '{SHARE_GROUP_DEFAULT, SHARE_GROUP_SPLIT};
-    int weight [NUM_CLASS];
-    real expected [NUM_CLASS];
-    real low [NUM_CLASS];
-    real high [NUM_CLASS];
-    real seen;
-    real margin;
-    string line;
-    Packet p;
-    board.note("class shares of two groups");
-    reg_write(REG_CLASS_ENABLE, 32'h6);
-    send_reply(1, SHARE_GROUP_SPLIT, 1, ESTIMATE_AFTER_RESET, board.cycle + 2);
-    wait_cycles(30);
-    reg_write(REG_CLASS_ENABLE, 32'hf);
-    for (int k = 0; k < SHARE_HEADS; k++) begin
-      for (int g = 0; g < 2; g++) begin
-        p = board.make_packet(0, board.make_head(clamp_coord(board.coord_x + route_offset(board.span)),
-                                                 clamp_coord(board.coord_y + route_offset(board.span)),
-                                                 group[g], 0, 0, 1), 1);
-        board.queue_packet(0, p, 0);
+      foreach (heads[k]) begin
+        wait_done(heads[k], 600);
       end
-    end
-    drain(3000);
-
-    // compare with the shares of the model's weights, within four standard deviations
-    for (int g = 0; g < 2; g++) begin
-      weight = board.weight_low[group[g]];
-      draw_shares(weight, low);
-      weight = board.weight_high[group[g]];
-      draw_shares(weight, high);
-      line = "";
-      for (int c = 0; c < NUM_CLASS; c++) begin
-        expected[c] = (low[c] + high[c]) / 2.0;
-        seen = real'(board.drawn_count[group[g]][c]) / real'(SHARE_HEADS);
-        margin = 4.0 * $sqrt(expected[c] * (1.0 - expected[c]) / real'(SHARE_HEADS)) + 0.01;
-        line = {line, $sformatf(" %0.3f (%0.3f)", seen, expected[c])};
-        if (seen < expected[c] - margin || seen > expected[c] + margin) begin
-          board.fail($sformatf("group %0d drew class %0d in %0.3f of %0d heads, its weights give %0.3f",
-                               group[g], c, seen, SHARE_HEADS, expected[c]));
-        end
+      $display("routing: %0d heads took their escape output with the class output full", heads.size());
+      for (int out = 1; out < NUM_PORT; out++) begin
+        board.hold_credits[out] = 0;
+        board.free_escape[out] = 0;
       end
-      $display("routing: group %0d class shares, seen (expected):%s", group[g], line);
+      for (int src = 0; src < NUM_PORT; src++) begin
+        board.max_active[src] = 2;
+      end
+      drain(300);
     end
   endtask
 
@@ -1785,7 +2246,7 @@ module tunja_rtr_tb;
     logic [11:0] second_address;
 
     if (!core) begin
-      setup_router(64, 64, 4, 8'h00, PROBE_INTERVAL_AFTER_RESET);
+      setup_router(64, 64, 4, 8'h00, PROBE_INTERVAL_IDLE);
     end
     reg_write(REG_PROBE_TARGET + 12'(4 * 39), 32'h0000_3939);
     u_apb.access(1, REG_PROBE_TARGET + 12'(4 * 38), 32'h0000_1111, data, first_status);
@@ -1937,6 +2398,7 @@ module tunja_rtr_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("errors_shown=%d", board.error_limit));
     void'($urandom(seed));
     pclk_phase = 0.3 + 0.047 * real'($urandom % 100);
     u_apb.period_ns = pclk_ns;

@@ -160,7 +160,7 @@ module tunja_tb_link
     end else begin
       pulses = '0;
       for (int v = 0; v < NUM_VC; v++) begin
-        if (!board.hold_credits[port] && credit_due[v].front() <= now) begin
+        if ((!board.hold_credits[port] || (v == 0 && board.free_escape[port])) && credit_due[v].front() <= now) begin
           void'(credit_due[v].pop());
           occupancy[v]--;
           pulses[v] = 1'b1;

@@ -24,16 +24,24 @@ package tunja_tb_pkg;
   localparam int LOCAL_HEAD_LATENCY = LINK_HEAD_LATENCY + 1;
   localparam int HEAD_LATENCY_LIMIT = 6;
 
+  // cycles from a reply on rx to the weights that a head uses
+  localparam int PROBE_UPDATE_LIMIT = 12;
+
   // A tx_credit pulse in cycle m is granted from edge m+2 and its VC is used on tx from m+4
   localparam int CREDIT_TO_TX = 3 + GRANT_STAGES;
   localparam int CREDIT_LOOP = CREDIT_RETURN + CREDIT_TO_TX;
 
   // register values after reset
-  localparam int PROBE_INTERVAL_AFTER_RESET = 1024;
+  localparam int PROBE_INTERVAL_AFTER_RESET = 0;
   localparam int ESTIMATE_AFTER_RESET = 2048;
+  localparam logic [31:0] WEIGHT_AFTER_RESET = 32'h0008_0008;
 
-  // class draw
-  localparam int WEIGHT_FULL = 4096;
+  // probe rate of the idle and load runs
+  localparam int PROBE_INTERVAL_IDLE = 1024;
+
+  // weights and class draw
+  localparam int ESTIMATE_MAX = 4095;
+  localparam int WEIGHT_MAX = 15;
   localparam int DRAW_RANGE = 1 << 14;
 
   // groups that the bench pins to one class each, and the setting that picks one at random
@@ -166,36 +174,69 @@ package tunja_tb_pkg;
     return trip > 4095 ? 4095 : trip;
   endfunction
 
-  // Weight of a class from its estimate
-  function automatic int class_weight(int estimate, bit enabled);
-    return enabled ? WEIGHT_FULL - estimate : 0;
-  endfunction
-
-  // Share of draws that each class gets from a group's weights. The draw r is uniform over
-  // DRAW_RANGE, the class is the first whose running sum exceeds r, and a draw past the
-  // last sum takes the largest weight, the lowest class on a tie.
-  function automatic void draw_shares(int weight [NUM_CLASS], output real share [NUM_CLASS]);
-    int below;
-    int sum;
-    int largest;
-    below = 0;
-    sum = 0;
-    largest = 0;
+  // Weight of one class, relative to the best estimate of the classes enabled at the update
+  function automatic int class_weight(int estimate [NUM_CLASS], logic [3:0] enable, int path_class);
+    int best;
+    int shift;
+    int margin;
+    best = ESTIMATE_MAX;
     for (int c = 0; c < NUM_CLASS; c++) begin
-      sum += weight[c];
-      share[c] = real'((sum < DRAW_RANGE ? sum : DRAW_RANGE) - below) / real'(DRAW_RANGE);
-      below = sum < DRAW_RANGE ? sum : DRAW_RANGE;
-      if (weight[c] > weight[largest]) begin
-        largest = c;
+      if (enable[c] && estimate[c] < best) begin
+        best = estimate[c];
       end
     end
-    share[largest] += real'(DRAW_RANGE - below) / real'(DRAW_RANGE);
+    best = best == 0 ? 1 : best;
+    shift = 0;
+    while ((best >> shift) > WEIGHT_MAX) begin
+      shift++;
+    end
+    margin = 2 * best - estimate[path_class];
+    margin = margin < 0 ? 0 : margin >> shift;
+    return margin > WEIGHT_MAX ? WEIGHT_MAX : margin;
   endfunction
 
-  function automatic logic [3:0] drawable(int weight [NUM_CLASS]);
+  // Share of draws that each class gets from a group's weights and the enables at the draw.
+  // Class c takes ceil(R * P(c) / S) - ceil(R * P(c - 1) / S) of the R draw values, and with
+  // no weight left the lowest enabled class (mesh when none) takes them all.
+  function automatic void draw_shares(int weight [NUM_CLASS], logic [3:0] enable,
+                                      output real share [NUM_CLASS]);
+    int sum;
+    int running;
+    int below;
+    int above;
+    sum = 0;
+    for (int c = 0; c < NUM_CLASS; c++) begin
+      sum += enable[c] ? weight[c] : 0;
+      share[c] = 0.0;
+    end
+    if (sum == 0) begin
+      for (int c = NUM_CLASS - 1; c >= 0; c--) begin
+        if (enable[c]) begin
+          for (int k = 0; k < NUM_CLASS; k++) begin
+            share[k] = 0.0;
+          end
+          share[c] = 1.0;
+        end
+      end
+      if (enable == 4'h0) begin
+        share[0] = 1.0;
+      end
+      return;
+    end
+    running = 0;
+    below = 0;
+    for (int c = 0; c < NUM_CLASS; c++) begin
+      running += enable[c] ? weight[c] : 0;
+      above = (DRAW_RANGE * running + sum - 1) / sum;
+      share[c] = real'(above - below) / real'(DRAW_RANGE);
+      below = above;
+    end
+  endfunction
+
+  function automatic logic [3:0] drawable(int weight [NUM_CLASS], logic [3:0] enable);
     real share [NUM_CLASS];
     logic [3:0] mask;
-    draw_shares(weight, share);
+    draw_shares(weight, enable, share);
     for (int c = 0; c < NUM_CLASS; c++) begin
       mask[c] = share[c] > 0.0;
     end
@@ -321,6 +362,7 @@ package tunja_tb_pkg;
     int cycle;
     int errors;
     int error_prints;
+    int error_limit;
     int next_id;
 
     // reset timing in cycles of clk
@@ -333,6 +375,10 @@ package tunja_tb_pkg;
     int span;
     logic [7:0] link_disable;
     logic [3:0] class_enable;
+    logic [3:0] old_class_enable;
+    int enable_changed;
+    bit interval_written;
+    int interval_write_cycle;
     int probe_target_x [NUM_GROUP];
     int probe_target_y [NUM_GROUP];
 
@@ -350,10 +396,12 @@ package tunja_tb_pkg;
     int credit_extra_percent;
     int credit_extra_max;
     bit hold_credits [NUM_PORT];
+    bit free_escape [NUM_PORT];
     int out_ready_percent;
     int auto_reply_percent;
     int auto_reply_delay;
     int reply_slack;
+    bit exact_trip;
     bit strict_route;
     bit exact_credit;
 
@@ -391,6 +439,9 @@ package tunja_tb_pkg;
     int detoured_in_cases;
     int disabled_mesh_cases;
     int disabled_express_cases;
+    int express_escape_cases;
+    int far_mesh_cases;
+    int detoured_turn_cases;
 
     // classes drawn by local heads, and the input VCs of the flits that leave one output
     int drawn_count [NUM_GROUP][NUM_CLASS];
@@ -403,15 +454,16 @@ package tunja_tb_pkg;
     int est_high [NUM_GROUP][NUM_CLASS];
     int weight_low [NUM_GROUP][NUM_CLASS];
     int weight_high [NUM_GROUP][NUM_CLASS];
+    int old_weight_low [NUM_GROUP][NUM_CLASS];
+    int old_weight_high [NUM_GROUP][NUM_CLASS];
     bit est_known [NUM_GROUP];
-    logic [3:0] draw_mask [NUM_GROUP];
-    logic [3:0] old_draw_mask [NUM_GROUP];
-    int mask_changed [NUM_GROUP];
+    int weights_changed [NUM_GROUP];
 
     function new();
       cycle = 0;
       errors = 0;
       error_prints = 0;
+      error_limit = 40;
       next_id = 1;
       reset_fall = 0;
       t0 = NO_CYCLE;
@@ -423,6 +475,7 @@ package tunja_tb_pkg;
       auto_reply_percent = 0;
       auto_reply_delay = 40;
       reply_slack = 1;
+      exact_trip = 0;
       strict_route = 0;
       exact_credit = 0;
       watch_port = -1;
@@ -444,13 +497,14 @@ package tunja_tb_pkg;
         probe_percent[p] = 0;
         max_active[p] = 2;
         hold_credits[p] = 0;
+        free_escape[p] = 0;
       end
       clear_state();
     endfunction
 
     function automatic void fail(string message);
       errors++;
-      if (error_prints < 40) begin
+      if (error_prints < error_limit) begin
         $display("ERROR cycle %0d: %s", cycle, message);
         error_prints++;
       end
@@ -469,25 +523,22 @@ package tunja_tb_pkg;
       span = 4;
       link_disable = 8'h00;
       class_enable = 4'hf;
+      old_class_enable = 4'hf;
+      enable_changed = -1000;
+      interval_written = 0;
+      interval_write_cycle = NO_CYCLE;
       for (int g = 0; g < NUM_GROUP; g++) begin
         probe_target_x[g] = 0;
         probe_target_y[g] = 0;
-        est_known[g] = g != 0;
+        est_known[g] = 1;
+        weights_changed[g] = -1000;
         for (int c = 0; c < NUM_CLASS; c++) begin
           drawn_count[g][c] = 0;
-        end
-        draw_mask[g] = 4'hf;
-        old_draw_mask[g] = 4'hf;
-        mask_changed[g] = -1000;
-        for (int c = 0; c < NUM_CLASS; c++) begin
           est_low[g][c] = ESTIMATE_AFTER_RESET;
           est_high[g][c] = ESTIMATE_AFTER_RESET;
-          weight_low[g][c] = class_weight(ESTIMATE_AFTER_RESET, 1);
-          weight_high[g][c] = class_weight(ESTIMATE_AFTER_RESET, 1);
         end
+        update_weights(g);
       end
-      // Group 0 is probed when initialization ends, and its target is then the router
-      // itself, so its replies are not seen at the pins.
       waiting.delete();
       for (int p = 0; p < NUM_PORT; p++) begin
         for (int v = 0; v < NUM_VC; v++) begin
@@ -569,7 +620,8 @@ package tunja_tb_pkg;
       return !link_disable[port - 1];
     endfunction
 
-    function automatic int escape_port(int dest_x, int dest_y);
+    // XY over mesh links alone
+    function automatic int mesh_port(int dest_x, int dest_y);
       if (dest_x > coord_x) begin
         return 2;
       end
@@ -583,6 +635,21 @@ package tunja_tb_pkg;
         return 3;
       end
       return 0;
+    endfunction
+
+    // XY over mesh and open express links, express while a whole span remains
+    function automatic int escape_port(int dest_x, int dest_y);
+      int mesh;
+      int distance;
+      mesh = mesh_port(dest_x, dest_y);
+      if (mesh == 0) begin
+        return 0;
+      end
+      distance = mesh == 2 || mesh == 4 ? abs_int(dest_x - coord_x) : abs_int(dest_y - coord_y);
+      if (distance >= span && link_open(mesh + 4)) begin
+        return mesh + 4;
+      end
+      return mesh;
     endfunction
 
     function automatic int left_of(int port);
@@ -603,56 +670,47 @@ package tunja_tb_pkg;
       endcase
     endfunction
 
-    // The express hop that the span allows is closed by the mask
+    // The escape output moves a whole span or more but its express link is closed
     function automatic bit express_closed(int dest_x, int dest_y);
-      int dx;
-      int dy;
-      dx = dest_x - coord_x;
-      dy = dest_y - coord_y;
-      if (abs_int(dx) >= span) begin
-        return !link_open(dx > 0 ? 6 : 8);
-      end
-      if (dx == 0 && abs_int(dy) >= span) begin
-        return !link_open(dy > 0 ? 5 : 7);
-      end
-      return 0;
+      int mesh;
+      mesh = mesh_port(dest_x, dest_y);
+      return mesh != 0 && escape_port(dest_x, dest_y) == mesh &&
+             (mesh == 2 || mesh == 4 ? abs_int(dest_x - coord_x) : abs_int(dest_y - coord_y)) >= span;
     endfunction
 
     function automatic int class_port(int path_class, bit detoured, int dest_x, int dest_y,
                                       output bit hop);
-      int escape;
+      int mesh;
       int dx;
       int dy;
       int side;
-      escape = escape_port(dest_x, dest_y);
+      mesh = mesh_port(dest_x, dest_y);
       dx = dest_x - coord_x;
       dy = dest_y - coord_y;
       hop = 0;
+
+      // After its detour hop a head turns only away from that hop, on mesh links
       if (detoured) begin
-        return escape;
+        if (dx != 0 && dy != 0 && ((path_class == 2 && (dx > 0) == (dy > 0)) ||
+                                   (path_class == 3 && (dx > 0) != (dy > 0)))) begin
+          return dy > 0 ? 1 : 3;
+        end
+        return mesh;
       end
       case (path_class)
-        1: begin
-          if (abs_int(dx) >= span && link_open(dx > 0 ? 6 : 8)) begin
-            return dx > 0 ? 6 : 8;
-          end
-          if (dx == 0 && abs_int(dy) >= span && link_open(dy > 0 ? 5 : 7)) begin
-            return dy > 0 ? 5 : 7;
-          end
-          return escape;
-        end
+        1: return escape_port(dest_x, dest_y);
         2, 3: begin
-          if (escape == 0) begin
-            return escape;
+          if (mesh == 0) begin
+            return mesh;
           end
-          side = path_class == 2 ? left_of(escape) : right_of(escape);
+          side = path_class == 2 ? left_of(mesh) : right_of(mesh);
           if (link_open(side)) begin
             hop = 1;
             return side;
           end
-          return escape;
+          return mesh;
         end
-        default: return escape;
+        default: return mesh;
       endcase
     endfunction
 
@@ -962,26 +1020,85 @@ package tunja_tb_pkg;
         est_known[group] = 0;
         return;
       end
-      trip_a = limit_round_trip(timestamp(eject - 1), stamp_of(f));
-      trip_b = limit_round_trip(timestamp(eject + reply_slack), stamp_of(f));
+      trip_a = limit_round_trip(timestamp(exact_trip ? eject : eject - 1), stamp_of(f));
+      trip_b = limit_round_trip(timestamp(exact_trip ? eject : eject + reply_slack), stamp_of(f));
       trip_low = trip_a < trip_b ? trip_a : trip_b;
       trip_high = trip_a < trip_b ? trip_b : trip_a;
       est_low[group][path_class] = next_estimate(est_low[group][path_class], trip_low);
       est_high[group][path_class] = next_estimate(est_high[group][path_class], trip_high);
-      for (int c = 0; c < NUM_CLASS; c++) begin
-        weight_low[group][c] = class_weight(est_high[group][c], class_enable[c]);
-        weight_high[group][c] = class_weight(est_low[group][c], class_enable[c]);
-      end
-      old_draw_mask[group] = draw_mask[group];
-      draw_mask[group] = drawable(weight_low[group]);
-      mask_changed[group] = eject + 6;
+      update_weights(group);
+      weights_changed[group] = eject + 6;
     endfunction
 
-    function automatic logic [3:0] draw_classes(int group, int now);
-      if (now < mask_changed[group] + 16 && now > mask_changed[group] - 24) begin
-        return draw_mask[group] | old_draw_mask[group];
+    // Range of each weight over the range of the estimates. The weight of class c depends on
+    // its own estimate and on the best of the other enabled classes, which can be anything
+    // from the lowest of their low ends to the lowest of their high ends.
+    function automatic void update_weights(int group);
+      int estimate [NUM_CLASS];
+      int pick;
+      int best_low;
+      int best_high;
+      int weight;
+      for (int c = 0; c < NUM_CLASS; c++) begin
+        old_weight_low[group][c] = weight_low[group][c];
+        old_weight_high[group][c] = weight_high[group][c];
       end
-      return draw_mask[group];
+      for (int c = 0; c < NUM_CLASS; c++) begin
+        pick = -1;
+        best_low = ESTIMATE_MAX;
+        best_high = ESTIMATE_MAX;
+        for (int k = 0; k < NUM_CLASS; k++) begin
+          if (k != c && class_enable[k]) begin
+            if (pick < 0 || est_low[group][k] < best_low) begin
+              pick = k;
+              best_low = est_low[group][k];
+            end
+            best_high = est_high[group][k] < best_high ? est_high[group][k] : best_high;
+          end
+        end
+        weight_low[group][c] = WEIGHT_MAX + 1;
+        weight_high[group][c] = -1;
+        for (int own = est_low[group][c]; own <= est_high[group][c]; own++) begin
+          for (int best = best_low; best <= (pick < 0 ? best_low : best_high); best++) begin
+            for (int k = 0; k < NUM_CLASS; k++) begin
+              estimate[k] = est_high[group][k];
+            end
+            if (pick >= 0) begin
+              estimate[pick] = best;
+            end
+            estimate[c] = own;
+            weight = class_weight(estimate, class_enable, c);
+            weight_low[group][c] = weight < weight_low[group][c] ? weight : weight_low[group][c];
+            weight_high[group][c] = weight > weight_high[group][c] ? weight : weight_high[group][c];
+          end
+        end
+      end
+    endfunction
+
+    // Classes that a head may draw from the weight ranges under one set of enables
+    function automatic logic [3:0] allowed_classes(int low [NUM_CLASS], int high [NUM_CLASS],
+                                                    logic [3:0] enable);
+      return drawable(low, enable) | drawable(high, enable);
+    endfunction
+
+    // A head near a weight update or a CLASS_ENABLE write may draw with either side of it
+    function automatic logic [3:0] draw_classes(int group, int now);
+      logic [3:0] classes;
+      bit near_update;
+      bit near_enable;
+      near_update = now < weights_changed[group] + 16 && now > weights_changed[group] - 24;
+      near_enable = now < enable_changed && now > enable_changed - 80;
+      classes = allowed_classes(weight_low[group], weight_high[group], class_enable);
+      if (near_update) begin
+        classes |= allowed_classes(old_weight_low[group], old_weight_high[group], class_enable);
+      end
+      if (near_enable) begin
+        classes |= allowed_classes(weight_low[group], weight_high[group], old_class_enable);
+        if (near_update) begin
+          classes |= allowed_classes(old_weight_low[group], old_weight_high[group], old_class_enable);
+        end
+      end
+      return classes;
     endfunction
 
     // A flit leaves the router on an output port (0 is local_out)
@@ -1111,11 +1228,21 @@ package tunja_tb_pkg;
       if (detoured_of(sent) && class_of(sent) != 0 && escape != 0 && p.src_port != 0) begin
         detoured_in_cases++;
       end
+      if (detoured_of(sent) && !on_escape_vc && port == class_out && vc != 0 &&
+          class_out != mesh_port(dest_x_of(sent), dest_y_of(sent))) begin
+        detoured_turn_cases++;
+      end
       if (port == escape && escape != 0 && link_disable[escape - 1]) begin
         disabled_mesh_cases++;
       end
-      if (path_class == 1 && port == escape && express_closed(dest_x_of(sent), dest_y_of(sent))) begin
+      if (port == escape && vc == 0 && express_closed(dest_x_of(sent), dest_y_of(sent))) begin
         disabled_express_cases++;
+      end
+      if (port == escape && vc == 0 && escape >= 5) begin
+        express_escape_cases++;
+      end
+      if (path_class == 0 && !detoured_of(sent) && port == class_out && vc != 0 && escape >= 5) begin
+        far_mesh_cases++;
       end
       if (p.src_port == 0 && p.kind == KIND_DATA) begin
         classes = draw_classes(group_of(sent), p.head_sent_cycle);
@@ -1237,6 +1364,10 @@ package tunja_tb_pkg;
       end
       if (!class_enable[path_class]) begin
         fail($sformatf("probe of disabled class %0d", path_class));
+      end
+      if (!interval_written) begin
+        fail($sformatf("probe of class %0d for group %0d on %s, but PROBE_INTERVAL was not written since reset",
+                       path_class, group, port_name[port]));
       end
       escape = escape_port(dest_x_of(f), dest_y_of(f));
       class_out = class_port(path_class, 0, dest_x_of(f), dest_y_of(f), hop);

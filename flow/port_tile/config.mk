@@ -51,4 +51,10 @@ export SKIP_REPORT_METRICS = 0
 # Four chains on clk.
 export SCAN_CHAINS = clk:0,1,2,3
 
+# clock tree
+# The gates are sized, split and placed before the tree is built, and the ungated branch
+# is delayed to the datapath's arrival after it.
+export FLOW_PRE_CTS_TCL = $(PROJECT_ROOT)/flow/port_tile/cts.tcl
+export FLOW_POST_CTS_TCL = $(PROJECT_ROOT)/flow/port_tile/cts_balance.tcl
+
 include $(PROJECT_ROOT)/flow/common/hooks.mk

@@ -11,6 +11,13 @@ const
   OUT_LOCAL: 0;
   OUT_NETWORK: 1;
 
+  -- service bounds
+  -- A VC refused at its output sees at most NUM_INPUT - 1 grants there
+  -- before its own. A VC that stays eligible waits for at most one such
+  -- turn of each VC of its input, its own included.
+  MAX_PASSED: NUM_INPUT - 1;
+  MAX_WAIT: NUM_VC * NUM_INPUT - 1;
+
 type
   InputId: 0..NUM_INPUT-1;
   InputChoice: 0..NUM_INPUT;
@@ -56,6 +63,8 @@ var
   grant: array [InputId] of Grant;
   round_in: array [InputId] of VcId;
   round_out: array [OutId] of InputId;
+  waited: array [InputId] of array [VcId] of 0..MAX_WAIT;
+  passed: array [InputId] of array [VcId] of 0..MAX_PASSED;
 
   credit: array [VcId] of 0..VC_DEPTH;
   credit_pulse: array [VcId] of boolean;
@@ -380,6 +389,10 @@ startstate "reset"
     undefine grant[i].index;
     undefine grant[i].head;
     round_in[i] := 0;
+    for v: VcId do
+      waited[i][v] := 0;
+      passed[i][v] := 0;
+    end;
   end;
   for o: OutId do
     round_out[o] := 0;
@@ -481,8 +494,46 @@ ruleset arrive_0: VcChoice; arrive_1: VcChoice; drain_0: boolean; drain_1: boole
         next_grant[i].out_vc := offer[i][v].out_vc;
         next_grant[i].index := offer[i][v].index;
         next_grant[i].head := offer[i][v].head;
-        round_in[i] := (v + 1) % NUM_VC;
         round_out[o] := (i + 1) % NUM_INPUT;
+      end;
+    end;
+
+    -- move the input pointers
+    -- A chosen VC that the output stage refused keeps the pointer, so it
+    -- is chosen again while it stays eligible.
+    for i2: InputId do
+      if pick[i2] != NUM_VC then
+        if next_grant[i2].valid then
+          round_in[i2] := (pick[i2] + 1) % NUM_VC;
+        else
+          round_in[i2] := pick[i2];
+        end;
+      end;
+    end;
+
+    -- check the service bounds
+    -- waited counts the edges at which a VC was eligible and not granted.
+    -- passed counts the grants at its output to other requesters since it
+    -- was refused there. Both restart when it is granted or not eligible.
+    for i2: InputId do
+      for v2: VcId do
+        if !offer[i2][v2].eligible | (next_grant[i2].valid & next_grant[i2].vc = v2) then
+          waited[i2][v2] := 0;
+          passed[i2][v2] := 0;
+        else
+          if waited[i2][v2] = MAX_WAIT then
+            error "eligible VC not granted within NUM_VC * NUM_INPUT edges";
+          end;
+          waited[i2][v2] := waited[i2][v2] + 1;
+          if passed[i2][v2] != 0 | pick[i2] = v2 then
+            if winner[offer[i2][v2].out] != NUM_INPUT then
+              if passed[i2][v2] = MAX_PASSED then
+                error "refused VC passed over at its output";
+              end;
+              passed[i2][v2] := passed[i2][v2] + 1;
+            end;
+          end;
+        end;
       end;
     end;
 
@@ -618,6 +669,13 @@ cover "probe granted while the ejection channel is owned"
   eject_owner.owned &
   exists i: InputId do
     grant[i].valid & grant[i].out = OUT_LOCAL & IsProbe(FlitPacket(i, grant[i].vc, grant[i].index))
+  end;
+
+cover "refused VC chosen again"
+  exists i: InputId do
+    exists v: VcId do
+      passed[i][v] != 0
+    end
   end;
 
 cover "two inputs ask for one output"
