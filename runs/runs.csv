@@ -25,3 +25,9 @@ tunja_rtr_cts_4,tunja_rtr,clock tree on place_8,-165.1,-135924.6,-8.1,-,-,9068
 tunja_rtr_route_3,tunja_rtr,global route on cts_4 (131 overflow; stopped),-,-,-,131,-,-
 tunja_rtr_cts_5,tunja_rtr,clock tree on place_8 rebuilt,-172.2,-46846.9,16.9,-,-,9018
 tunja_rtr_route_4,tunja_rtr,final (signoff),-444.1,-136000,-10.9,134,0,9034
+tunja_rtr_place_9,tunja_rtr,place (frozen RTL; rows beside tiles cut; nets buffered at 100 um),-133.3,-32141.1,31.0,-,-,9395
+tunja_rtr_route_check_2,tunja_rtr,global route trial of place_9 (pins M7/M5 over 133 to 150 um; stopped),-,-,-,59,-,-
+tunja_rtr_route_check_3,tunja_rtr,global route trial of place_9 (pins M7 over 133 to 150 um; stopped),-,-,-,60,-,-
+tunja_rtr_route_check_4,tunja_rtr,global route trial of place_9 (pins M7 over two tiles),-,-,-,0,-,-
+tunja_rtr_place_10,tunja_rtr,place (changed RTL),-5.4,-58.4,30.9,-,-,9388
+tunja_rtr_cts_6,tunja_rtr,clock tree with the trunk to the tiles on place_10,-18.2,-173.2,26.5,-,-,9895

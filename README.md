@@ -13,17 +13,24 @@ and the APB registers.
 
 ![Routed top](runs/tunja_rtr_final.png)
 
-The design is not signed off. Both levels are routed to GDS with scan chains
-and have a complete `signoff` run. The tile (99.8 x 61.0 um) fails only on
-setup slack (-21.0 ps, output setup -15.6 ps). The top (die 457.2 x 228.7 um,
-core 455.1 x 226.5 um) passes the DRC, LVS-by-tracing, routing, grid, IR,
-power, equivalence and gate-level checks of `signoff`, and fails on setup
-(-332.8 ps in the allocator's cycle), output setup (-444.1 ps), hold (-10.9 ps
-at FF) and on 862 pins over the slew limit (`tunja_rtr_route_4`). With the
-configuration of commit 3ba9e8c, which lists the top's deliberate constant and
-unread pins and its clock-domain crossings, its second complete run ends
-SIGNOFF OPEN: 26 checks pass and slack, electrical and levels stand in the
-open list. `make signoff` has not been run to its end from a clean checkout.
+The design is not signed off. Both levels were routed to GDS with scan chains
+and had a complete `signoff` run on the RTL frozen at 3b1c7f9: the tile
+(`port_tile_route_3`) failed only on setup slack, and the top
+(`tunja_rtr_route_4`, die 457.2 x 228.7 um) ended SIGNOFF OPEN with slack,
+electrical and levels open. The table below gives those figures.
+
+The RTL has since changed after the freeze, each change with its reason: the
+allocator's cycle (-167.8 ps at placement), the escape VC over express links
+(DR-34), same-column detours (DR-24), the load balancer's weights and draw
+(DR-22, DR-28), APB read-back (DR-23), the probe start (DR-27), the tile's input
+gate (-21.0 ps) and the tiles' scan outputs in functional mode. A review of the
+changed specification found one high fault (DR-43, a starved VC), now fixed. The
+changed top places at -5.4 ps (`tunja_rtr_place_10`, against -133.3 ps for the
+frozen RTL on the same flow), and its global routing of the placed top ends
+without overflow. The changed design has not been routed or signed off yet, and
+the bench's permutation run misses by 1 to 3 flits in 2,000 at the local port's
+output (`signoff/pending`). `make signoff` has not been run to its end from a
+clean checkout.
 
 ## Targets
 
