@@ -356,9 +356,49 @@ proc clock_root { iterm } {
   return "too deep"
 }
 
+# tell whether a net is the test_mode port, through buffers
+proc from_test_mode { net } {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getName] eq "test_mode" } {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" || ![is_buffer $driver] } {
+      return 0
+    }
+    set net [[input_iterm $driver] getNet]
+    if { $net eq "NULL" } {
+      return 0
+    }
+  }
+  return 0
+}
+
+# tell the AND gates that test_mode opens for a chain
+# The tiles' chain ends reach the die's scan outputs through such a gate.
+proc is_test_gate { inst iterm } {
+  if { ![string match AND2* [[$inst getMaster] getName]] } {
+    return 0
+  }
+  foreach other [$inst getITerms] {
+    if { [$other isInputSignal] && $other ne $iterm && [$other getNet] ne "NULL" } {
+      return [from_test_mode [$other getNet]]
+    }
+  }
+  return 0
+}
+
 # find the next element of a chain behind a net
-# Repair can put buffers on a flop's output, so every buffer is followed until a scan
-# input, a tile's scan_in pin or an output port is found. Returns {output port},
+# Repair can put buffers on a flop's output, so every buffer, and the gate that
+# test_mode opens, is followed until a scan input, a tile's scan_in pin or an output
+# port is found. Returns {output port},
 # {flop inst}, {tile inst bit} or an empty list.
 proc chain_link { net depth } {
   foreach out [$net getBTerms] {
@@ -380,7 +420,7 @@ proc chain_link { net depth } {
     if { [$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit] } {
       return [list tile $inst $bit]
     }
-    if { [is_buffer $inst] } {
+    if { [is_buffer $inst] || [is_test_gate $inst $iterm] } {
       lappend buffers $inst
     }
   }

@@ -113,9 +113,34 @@ proc flop_clock { inst } {
   clock_of $net
 }
 
+# tell whether a net is the test_mode port, through buffers
+proc from_test_mode { net } {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getName] eq "test_mode" } {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" || !([string match BUF* [master_of $driver]] || [string match HB* [master_of $driver]]) } {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+    if { $net eq "NULL" } {
+      return 0
+    }
+  }
+  return 0
+}
+
 # list what a scan path net reaches
-# The search passes buffers and inverters and stops at scan inputs of flops and at
-# scan_out ports. Each target is {flop INST PARITY} or {port INDEX PARITY}.
+# The search passes buffers, inverters and the gates that test_mode opens, and stops at
+# scan inputs of flops and at scan_out ports. Each target is {flop INST PARITY} or {port INDEX PARITY}.
 proc scan_targets { net parity } {
   set targets {}
   set front [list [list $net $parity]]
@@ -145,6 +170,13 @@ proc scan_targets { net parity } {
         } elseif { ([string match BUF* $master] || [string match HB* $master]) && $pin eq "A" } {
           set out [[$cell findITerm Y] getNet]
           if { $out ne "NULL" } {
+            lappend next [list $out $odd]
+          }
+        } elseif { [string match AND2* $master] && $pin in {A B} } {
+          # the tiles' chain ends reach scan_out through a gate that test_mode opens
+          set other [$cell findITerm [expr { $pin eq "A" ? "B" : "A" }]]
+          set out [[$cell findITerm Y] getNet]
+          if { [$other getNet] ne "NULL" && [from_test_mode [$other getNet]] && $out ne "NULL" } {
             lappend next [list $out $odd]
           }
         } elseif { [string match INV* $master] && $pin eq "A" } {
