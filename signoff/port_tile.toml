@@ -23,12 +23,6 @@ name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[allow]]
-what = "constant_output"
-names = ["req_escape_port[3]", "req_escape_port[7]", "req_escape_port[11]", "req_escape_port[15]",
-  "req_escape_port[19]", "req_escape_port[23]"]
-reason = "an escape hop is always a mesh link or the local port (ports 0 to 4), so bit 3 of each VC's escape port is 0"
-
-[[allow]]
 what = "unread_input"
 names = ["test_mode"]
 reason = "the tile has no test logic beyond its scan flops and clock gates, which scan_en alone controls; the port keeps the tile's pins equal to the top's"
