@@ -32,3 +32,4 @@ tunja_rtr_route_check_4,tunja_rtr,global route trial of place_9 (pins M7 over tw
 tunja_rtr_place_10,tunja_rtr,place (changed RTL),-5.4,-58.4,30.9,-,-,9388
 tunja_rtr_cts_6,tunja_rtr,clock tree with the trunk to the tiles on place_10,-18.2,-173.2,26.5,-,-,9895
 port_tile_route_6,port_tile,final (signoff; changed RTL and tile clock tree),-13.7,-,-,-,-,3315
+tunja_rtr_route_5,tunja_rtr,global route of cts_6 with repair (unfinished),-,-,-,0,-,-

@@ -26,8 +26,9 @@ allocator's cycle (-167.8 ps at placement), the escape VC over express links
 gate (-21.0 ps) and the tiles' scan outputs in functional mode. A review of the
 changed specification found one high fault (DR-43, a starved VC), now fixed. The
 changed top places at -5.4 ps (`tunja_rtr_place_10`, against -133.3 ps for the
-frozen RTL on the same flow), and its global routing of the placed top ends
-without overflow. The changed design has not been routed or signed off yet, and
+frozen RTL on the same flow). After its clock tree (`tunja_rtr_cts_6`, -18.2 ps)
+its global routing ends without overflow and without `-allow_congestion`, and
+repair on the global routes runs (`tunja_rtr_route_5`, not finished). The changed design has not been routed or signed off yet, and
 the bench's permutation run misses by 1 to 3 flits in 2,000 at the local port's
 output (`signoff/pending`). `make signoff` has not been run to its end from a
 clean checkout.
