@@ -355,17 +355,6 @@ module rtr_allocator
   longint            wait_flits;
   bit                wait_enable;
 
-  initial begin
-    wait_enable = $test$plusargs("alloc_waits");
-    wait_cycles = 0;
-    wait_flits = 0;
-    for (int k = 0; k < 7; k++)
-      wait_count[k] = 0;
-    for (int k = 0; k < 6; k++)
-      port_count[k] = 0;
-    for (int k = 0; k < NUM_PORT; k++)
-      output_count[k] = 0;
-  end
 
   for (genvar o = 0; o < NUM_PORT; o++) begin : g_wait_output
     assign wait_free[o] = NUM_VC'(g_output[o].u_output.free);
@@ -384,7 +373,17 @@ module rtr_allocator
   // per input port). A port counts under its best requester: granted, lost an arbitration,
   // no free output VC, no credit, hidden by the last grant, or empty.
   always_ff @(posedge clk) begin
-    if (wait_enable && rst_n && checks_armed) begin
+    if (!rst_n) begin
+      wait_enable = $test$plusargs("alloc_waits");
+      wait_cycles = 0;
+      wait_flits = 0;
+      for (int k = 0; k < 7; k++)
+        wait_count[k] = 0;
+      for (int k = 0; k < 6; k++)
+        port_count[k] = 0;
+      for (int k = 0; k < NUM_PORT; k++)
+        output_count[k] = 0;
+    end else if (wait_enable && checks_armed) begin
       logic busy;
       logic port_empty;
       logic some_free;

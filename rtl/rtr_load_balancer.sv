@@ -284,7 +284,13 @@ module rtr_load_balancer
     !(lookup_valid && readback_go));
 
   // a claimed port is free at the next edge
+  // Only the check reads this register, so synthesis removes it.
+  logic readback_claim_last;
+
+  always_ff @(posedge clk)
+    readback_claim_last <= rst_n && readback_claim;
+
   readback_bound : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
-    readback_claim |=> readback_go);
+    !readback_claim_last || readback_go);
 
 endmodule
