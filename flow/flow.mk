@@ -34,7 +34,7 @@ flow_stamp = rm -f $(FLOW_BUILD)/$(1)/$(2).*.key && touch $(FLOW_BUILD)/$(1)/$(2
 SCAN_FILES := flow/common/scan.tcl flow/common/hooks/post_floorplan.tcl \
 	flow/common/hooks/post_global_place.tcl
 CTS_FILES := flow/common/hooks/pre_cts.tcl flow/common/hooks/post_cts.tcl flow/common/hooks.mk
-ROUTE_FILES := flow/common/hooks/pre_global_route.tcl
+ROUTE_FILES := flow/common/hooks/pre_global_route.tcl flow/common/hooks/post_global_route.tcl
 FINAL_FILES := flow/common/hooks/pre_final_report.tcl
 
 # report timing, cells and a picture of a stage's database
@@ -188,7 +188,8 @@ TOP_CTS_KEY := $(call flow_hash,$(CTS_FILES) flow/tunja_rtr/cts_memories.tcl \
 # the top it had not finished after 45 minutes at net 73,000 of 75,135 (tunja_rtr_route_6).
 # The top is repaired after detailed routing instead, on extracted wires.
 TOP_ROUTE_STAGE_VARS := SKIP_INCREMENTAL_REPAIR=1
-TOP_ROUTE_KEY := $(call flow_hash,$(ROUTE_FILES) flow/tunja_rtr/route_rules.tcl,$(TOP_CTS_KEY) \
+TOP_ROUTE_KEY := $(call flow_hash,$(ROUTE_FILES) flow/tunja_rtr/route_rules.tcl \
+	flow/tunja_rtr/route_rules_end.tcl,$(TOP_CTS_KEY) \
 	$(TOP_ROUTE_STAGE_VARS))
 TOP_ECO_KEY := $(call flow_hash,$(ECO_FILES),$(TOP_ROUTE_KEY) $(ECO_VARS))
 TOP_FINAL_KEY := $(call flow_hash,$(FINAL_FILES),$(TOP_ECO_KEY))

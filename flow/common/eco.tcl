@@ -81,6 +81,10 @@ foreach net [$block getNets] {
 }
 
 # repair slew and capacitance
+# The level's global-routing set-up of its route stage applies to the changed nets too.
+if { [env_var_exists_and_non_empty FLOW_PRE_GLOBAL_ROUTE_TCL] } {
+  source $::env(FLOW_PRE_GLOBAL_ROUTE_TCL)
+}
 global_route -start_incremental
 puts "eco: repairing slew and capacitance"
 repair_design_helper
@@ -231,6 +235,9 @@ puts "eco: $unrouted nets unrouted"
 
 # route the changed nets globally
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+if { [env_var_exists_and_non_empty FLOW_POST_GLOBAL_ROUTE_TCL] } {
+  source $::env(FLOW_POST_GLOBAL_ROUTE_TCL)
+}
 
 # route in detail
 # The router can stop (DRT-1231) on a pin without an access point, on a net that the

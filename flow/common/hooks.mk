@@ -17,4 +17,5 @@ export FLOW_CTS_SETUP_ITERATIONS = 800
 
 # routing and finish
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/hooks/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/hooks/post_global_route.tcl
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/common/hooks/pre_final_report.tcl

@@ -13,6 +13,15 @@ yosys proc
 memory_collect
 memory_map
 
+# keep each register of the RTL
+# Registers with the same next state are otherwise merged into one under either name
+# (an input stage's last_choice into its arbiter's last_grant), and sign-off's rtl check
+# then failed on 489 registers that depend on them. Kept registers are not removed when
+# nothing reads them either.
+if { [env_var_exists_and_non_empty FLOW_KEEP_REGISTERS] } {
+  setattr -set keep 1 t:\$*dff* t:\$ff
+}
+
 # elaborate and flatten
 set synth_args [concat -flatten [env_var_or_empty SYNTH_ARGS]]
 synth -top $::env(DESIGN_NAME) -run :fine {*}$synth_args

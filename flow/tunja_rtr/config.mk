@@ -24,6 +24,9 @@ export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/common/synth.tcl
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ABC_AREA = 0
+# Registers of the same next state are kept apart, so that every RTL register has its
+# own flop and sign-off's rtl check pairs them by name (flow/common/synth.tcl).
+export FLOW_KEEP_REGISTERS = 1
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export CORNER = WC
 # ABC maps for delay without buffering. Its buffers (4,579 in the top of tunja_rtr_place_5) were sized
@@ -96,6 +99,7 @@ export FLOW_POST_CTS_TCL = $(PROJECT_ROOT)/flow/tunja_rtr/cts_memories_join.tcl 
 # spread over two tiles (tunja_rtr_route_check_4), so congestion is no longer allowed.
 # The route stage skips repair on the global routes (flow/flow.mk).
 export FLOW_PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/tunja_rtr/route_rules.tcl
+export FLOW_POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/tunja_rtr/route_rules_end.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose
 
 include $(PROJECT_ROOT)/flow/common/hooks.mk

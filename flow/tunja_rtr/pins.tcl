@@ -13,12 +13,12 @@ set column_1 [lindex $column_x 1]
 set column_2 [lindex $column_x 2]
 set centre [expr {$die_width / 2}]
 
-# M7 is the only layer over a tile. Global routing finds 4 or 5 tracks a gcell column
-# there and none under the straps, about 4 a um, so the 604 wires of two links are
-# spread over two tiles, 3 a um. Over 133 to 150 um, the wires that found no track ran
-# along the 4 um strip below the tile to the next channel, and the strip overflowed by
-# the south links (tunja_rtr_route_check_2 and _3). Every pin over a tile is on M7, since
-# a pin on M5 can't rise over the tile at all.
+# M7 is the only layer over a tile. The 604 wires of two links are spread over two
+# tiles, 3 a um. With M7 as the top routing layer, global routing gave it no capacity
+# over a tile, only in the gcells at the tile's edge, and the wires ran along the 4 um
+# strip below the tile to the next channel, which overflowed by the south links
+# (tunja_rtr_route_check_2, _3 and _5). route_rules.tcl now opens M7 over the tiles.
+# Every pin over a tile is on M7, since a pin on M5 can't rise over the tile at all.
 
 # north links, over columns 0 and 1
 spread_pins [concat [link_ports mesh_n] [link_ports express_n]] north \

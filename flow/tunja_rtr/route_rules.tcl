@@ -34,3 +34,32 @@ if { [info commands ::flow_stock_repair_antennas] eq "" } {
     ::flow_stock_repair_antennas {*}$args
   }
 }
+
+# Open M7 over the tiles for global routing
+# The tiles' abstract obstructs M1 to M6, and the global router then gives the top
+# routing layer above such a block no capacity either, so with M7 on top the port nets
+# went round the tiles on M2 to M6, 175.6 um a net, and broke the slew limit
+# (tunja_rtr_route_check_5). For global routing, M8 joins the range under a blockage
+# over the whole die, so that M7 is no longer the top layer and keeps its full capacity
+# over the tiles, and no signal takes M8. Before detailed routing the range goes back to
+# M2 to M7 and the blockage is removed (flow_route_close_top_layer).
+proc flow_route_open_top_layer { } {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set ::flow_top_layer_blockage [odb::dbObstruction_create $block \
+    [[ord::get_db_tech] findLayer M8] [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  set_routing_layers -signal M2-M8 -clock M4-M8
+  set_global_routing_layer_adjustment M7 0
+  puts "flow: M8 blocked and taken into the range for global routing, M7 at its full capacity"
+}
+
+proc flow_route_close_top_layer { } {
+  if { [info exists ::flow_top_layer_blockage] } {
+    odb::dbObstruction_destroy $::flow_top_layer_blockage
+    unset ::flow_top_layer_blockage
+  }
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  puts "flow: routing range back to M2 to M7, M8 blockage removed"
+}
+
+flow_route_open_top_layer
