@@ -181,12 +181,21 @@ flat-timing-selftest: $(HIER_CASE_FILES)
 	@echo "selftest: PASS, flat timing passed the good case and failed the bad one on the path from tile to tile"
 
 # The bad case delays the clock pin of tile 3 by about 200 ps, against its neighbour.
+# Both cases hold a clock gate whose clock pin sits four buffers above the flop that
+# drives its enable. That pair must show over 100 ps with the gates and stay out of the
+# judged skew.
 clock-tree-selftest: $(HIER_CASE_FILES)
 	@$(call hier_case,$(HIER_CASE_GOOD_TIMING),clock-tree,$(HIER_DIR)/selftest/clock_tree_good.log,pass)
+	@grep -Eq '^  clk setup skew with clock gates at SS +[1-9][0-9]{2,}\.[0-9] ps' \
+	  $(HIER_DIR)/selftest/clock_tree_good.log || \
+	  { echo "selftest: FAIL, the early clock gate pin did not show in the skew with gates"; exit 1; }
+	@grep -q 'setup skew pair with gates: u_enable_flop/CLK u_deep_gate/CLK' \
+	  $(HIER_DIR)/selftest/clock_tree_good.log || \
+	  { echo "selftest: FAIL, the skew with gates did not name the early clock gate"; exit 1; }
 	@$(call hier_case,$(HIER_CASE_BAD_TIMING),clock-tree,$(HIER_DIR)/selftest/clock_tree_bad.log,fail)
 	@grep -q '^  clk setup skew at SS .*FAIL$$' $(HIER_DIR)/selftest/clock_tree_bad.log || \
 	  { echo "selftest: FAIL, the skew at SS was not failed"; exit 1; }
-	@echo "selftest: PASS, the clock check passed the good case and failed the late tile clock"
+	@echo "selftest: PASS, the clock check passed the early clock gate and failed the late tile clock"
 
 # The bad case has an SLVT chain, six ungated flops a tile, twice the tile rows and wide
 # channels, and each must be failed.

@@ -278,6 +278,7 @@ foreach clock [all_clocks] {
   }
 }
 set arrivals [open $out/arrivals.tsv w]
+set register_arrivals {}
 foreach clock_name $clock_names {
   set count 0
   foreach pin [register_clock_pins [get_clocks $clock_name]] {
@@ -289,6 +290,7 @@ foreach clock_name $clock_names {
       fail "no $clock_name arrival at $name"
     }
     set kind [expr {[is_flop [$pin instance]] ? "flop" : "macro"}]
+    lappend register_arrivals $pin [$early arrival] [$late arrival]
     puts $arrivals [join [list $clock_name [partition $name] $kind $name \
       [ps [$early arrival]] [ps [$late arrival]]] "\t"]
     incr count
@@ -306,45 +308,120 @@ close $arrivals
 # every clock is reported and the report is split by clock. The figure is the gap
 # between launch and capture latency less the common path credit, without uncertainty,
 # because the report adds the hold credit with the wrong sign.
-foreach check {setup hold} {
-  report_clock_skew -$check -digits 2 > $out/skew_$check.rpt
-  set report [open $out/skew_$check.rpt]
-  set lines [split [read $report] "\n"]
-  close $report
-  set found {}
-  foreach line $lines {
-    if { [regexp {^Clock (\S+)$} $line -> clock_name] } {
-      set fields [dict create]
-    } elseif { $line eq "No launch/capture paths found." } {
-      figure ${clock_name}_${check}_skew_ps none
-      lappend found $clock_name
-    } elseif { [regexp {^\s*(-?[\d.]+) (source|target) latency (\S+)} $line -> value field pin] } {
-      dict set fields $field $value
-      dict set fields ${field}_pin $pin
-    } elseif { [regexp {^\s*(-?[\d.]+) (clock uncertainty|CRPR)$} $line -> value field] } {
-      dict set fields $field $value
-    } elseif { [regexp {^\s*(-?[\d.]+) (?:setup|hold) skew$} $line -> total] } {
-      foreach field {source target source_pin target_pin CRPR} {
-        if { ![dict exists $fields $field] } {
-          fail "the $check skew report of $clock_name has no $field line"
+proc measure_skew { suffix } {
+  foreach check {setup hold} {
+    set path $::out/skew_$check$suffix.rpt
+    report_clock_skew -$check -digits 2 > $path
+    set report [open $path]
+    set lines [split [read $report] "\n"]
+    close $report
+    set found {}
+    foreach line $lines {
+      if { [regexp {^Clock (\S+)$} $line -> clock_name] } {
+        set fields [dict create]
+      } elseif { $line eq "No launch/capture paths found." } {
+        figure ${clock_name}_${check}_skew${suffix}_ps none
+        lappend found $clock_name
+      } elseif { [regexp {^\s*(-?[\d.]+) (source|target) latency (\S+)} $line -> value field pin] } {
+        dict set fields $field $value
+        dict set fields ${field}_pin $pin
+      } elseif { [regexp {^\s*(-?[\d.]+) (clock uncertainty|CRPR)$} $line -> value field] } {
+        dict set fields $field $value
+      } elseif { [regexp {^\s*(-?[\d.]+) (?:setup|hold) skew$} $line -> total] } {
+        foreach field {source target source_pin target_pin CRPR} {
+          if { ![dict exists $fields $field] } {
+            fail "the $check skew report of $clock_name has no $field line"
+          }
         }
+        set gap [expr {abs([dict get $fields source] + [dict get $fields target])}]
+        set skew [expr {max(0.0, $gap - abs([dict get $fields CRPR]))}]
+        figure ${clock_name}_${check}_skew${suffix}_ps [format %.1f $skew]
+        figure ${clock_name}_${check}_skew${suffix}_pins "[dict get $fields source_pin] [dict get $fields target_pin]"
+        lappend found $clock_name
+      } elseif { [string trim $line] ne "" && ![regexp {^-+$} $line] } {
+        fail "can't read this line of the $check skew report: $line"
       }
-      set gap [expr {abs([dict get $fields source] + [dict get $fields target])}]
-      set skew [expr {max(0.0, $gap - abs([dict get $fields CRPR]))}]
-      figure ${clock_name}_${check}_skew_ps [format %.1f $skew]
-      figure ${clock_name}_${check}_skew_pins "[dict get $fields source_pin] [dict get $fields target_pin]"
-      lappend found $clock_name
-    } elseif { [string trim $line] ne "" && ![regexp {^-+$} $line] } {
-      fail "can't read this line of the $check skew report: $line"
     }
-  }
-  foreach clock_name $clock_names {
-    if { $clock_name ni $found } {
-      figure ${clock_name}_${check}_skew_ps none
+    foreach clock_name $::clock_names {
+      if { $clock_name ni $found } {
+        figure ${clock_name}_${check}_skew${suffix}_ps none
+      }
     }
   }
 }
-progress "clock skew measured"
+
+# measure with the clock gates' enable checks
+measure_skew _with_gates
+progress "clock skew measured with the clock gates"
+
+# find the clock gates and their checked pins
+# A clock gate checks its enable against its own clock pin but launches nothing from
+# that clock, unlike a flop, a latch or a register file.
+set gate_pins [dict create]
+foreach lib_cell [get_lib_cells */*] {
+  set roles {}
+  set checked {}
+  foreach arc_set [$lib_cell timing_arc_sets] {
+    set role [$arc_set role]
+    lappend roles $role
+    if { $role in {setup hold} } {
+      lappend checked [get_name [$arc_set to]]
+    }
+  }
+  if { [llength $checked] > 0 && "Reg Clk to Q" ni $roles && "Latch En to Q" ni $roles } {
+    dict set gate_pins [get_name $lib_cell] [lsort -unique $checked]
+  }
+}
+
+# cut the clock gates' enable and test pins from their nets
+# report_clock_skew pairs a register with every setup or hold check in its fanout, and a
+# gate's clock pin sits above the registers it gates. set_disable_timing on the check
+# arcs or on the pins leaves those pairs in this OpenSTA's report, so the pins are
+# disconnected. No slack is taken after this.
+set gates 0
+set cut 0
+foreach inst [get_cells -hierarchical *] {
+  set master [get_property $inst ref_name]
+  if { ![dict exists $gate_pins $master] } {
+    continue
+  }
+  incr gates
+  foreach pin [get_pins -of_objects $inst] {
+    if { [get_property $pin lib_pin_name] ni [dict get $gate_pins $master] } {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if { [llength $net] == 1 } {
+      disconnect_pin $net $pin
+      incr cut
+    }
+  }
+}
+figure clock_gates $gates
+figure clock_gate_pins_cut $cut
+progress "$cut enable and test pins cut from $gates clock gates"
+
+# measure between registers only
+# report_clock_skew keeps its pairs across edits in this OpenSTA and can then read freed
+# paths, so a request for no clock clears them first.
+sta::report_clk_skew {} [sta::scenes] setup 0 2
+measure_skew ""
+progress "clock skew measured between registers"
+
+# check that the cut moved no register clock
+set moved {}
+foreach {pin early late} $register_arrivals {
+  set vertex [lindex [$pin vertices] 0]
+  set late_path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  set early_path [sta::vertex_worst_arrival_path_rf $vertex rise min]
+  if { $late_path eq "NULL" || $early_path eq "NULL"
+       || abs([$late_path arrival] - $late) > 1e-15 || abs([$early_path arrival] - $early) > 1e-15 } {
+    lappend moved [get_full_name $pin]
+  }
+}
+if { [llength $moved] > 0 } {
+  fail "cutting the clock gate enables moved [llength $moved] register clock arrivals, such as [lindex $moved 0]"
+}
 
 figure complete 1
 close $figures

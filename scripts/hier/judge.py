@@ -241,6 +241,8 @@ def clock(arguments, pending):
             path = os.path.join(directory, "figures.txt")
             figures = read_figures(path)
             arrivals = read_arrivals(os.path.join(directory, "arrivals.tsv"))
+            table.add(f"clock gates left out of the skew at {tag}",
+                      f"{figures['clock_gates']} gates, {figures['clock_gate_pins_cut']} enable and test pins")
             for name in arguments.clocks:
                 pins = arrivals.get(name)
                 if not pins:
@@ -263,6 +265,14 @@ def clock(arguments, pending):
                     skew = number(figures, key, path)
                     table.add(f"{name} {check} skew at {tag}", ps(skew), f"<= {arguments.skew:.0f} ps",
                               skew <= arguments.skew)
+
+                # show the skew that counts the clock gates' enable checks
+                # A gate's clock pin sits above the registers it gates by design, so this
+                # figure is shown beside the judged one and not judged.
+                for check in ("setup", "hold"):
+                    key = f"{name}_{check}_skew_with_gates_ps"
+                    value = "none" if figures[key] == "none" else ps(number(figures, key, path))
+                    table.add(f"{name} {check} skew with clock gates at {tag}", value)
                 table.add(f"{name} spread over all registers at {tag}", ps(spread))
 
                 # sum up by partition and kind
@@ -273,8 +283,11 @@ def clock(arguments, pending):
                     groups.append((f"{name} at {tag}", partition, kind, len(lates), min(lates), max(lates)))
                 groups.append((f"{name} at {tag}", "latest pin", latest[2], 1, latest[4], latest[4]))
                 groups.append((f"{name} at {tag}", "soonest pin", soonest[2], 1, soonest[3], soonest[3]))
-                if f"{name}_setup_skew_pins" in figures:
-                    groups.append((f"{name} at {tag}", "setup skew pair", figures[f"{name}_setup_skew_pins"], 0, 0, 0))
+                for check in ("setup", "hold"):
+                    for suffix, label in (("", "pair"), ("_with_gates", "pair with gates")):
+                        key = f"{name}_{check}_skew{suffix}_pins"
+                        if key in figures:
+                            groups.append((f"{name} at {tag}", f"{check} skew {label}", figures[key], 0, 0, 0))
     except CantRun as error:
         table.cant_run(str(error))
     table.print()

@@ -13,6 +13,7 @@ UTILIZATION = 0.58
 TILE_FLOPS = 25
 TILES = 4
 CLOCK_BRANCHES = 4
+DEEP_BUFFERS = 4
 
 # The last flop of a tile stands on the ungated branch, as the tile's control state does.
 GATED_FLOPS = TILE_FLOPS - 1
@@ -142,7 +143,7 @@ def tile_design(bad):
 
 
 def top_design():
-    """Four tiles in a chain through the top, with flops at both ends and two APB flops"""
+    """Four tiles in a chain through the top, with end flops, a deep gated pair and APB flops"""
     top = Design("case_top")
     for name, direction in (("clk", "input"), ("pclk", "input"), ("enable", "input"),
                             ("d_in", "input"), ("d_out", "output"), ("p_in", "input"),
@@ -165,6 +166,26 @@ def top_design():
     top.cell("u_last", "DFFHQNx1_ASAP7_75t_R",
              {"CLK": ("flop_clk", "I"), "D": (f"tile_out_{TILES - 1}", "I"), "QN": ("last_q", "O")})
     top.cell("u_out", "BUFx2_ASAP7_75t_R", {"A": ("last_q", "I"), "Y": ("d_out", "O")})
+
+    # gate a deep branch from a register on a balanced ungated branch
+    # The gate's clock pin sits DEEP_BUFFERS stages above both flops, so its enable check
+    # shows well over 100 ps of skew while the flops stay balanced.
+    top.cell("u_deep_gate", "ICGx1_ASAP7_75t_R", {"CLK": ("clk", "I"), "ENA": ("deep_enable", "I"),
+                                                  "SE": ("tie_low", "I"), "GCLK": ("deep_clk_0", "O")})
+    top.cell("u_enable_root_0", "BUFx2_ASAP7_75t_R", {"A": ("clk", "I"), "Y": ("enable_clk_0", "O")})
+    for index in range(DEEP_BUFFERS):
+        top.cell(f"u_deep_buffer_{index}", "BUFx2_ASAP7_75t_R",
+                 {"A": (f"deep_clk_{index}", "I"), "Y": (f"deep_clk_{index + 1}", "O")})
+        top.cell(f"u_enable_root_{index + 1}", "BUFx2_ASAP7_75t_R",
+                 {"A": (f"enable_clk_{index}", "I"), "Y": (f"enable_clk_{index + 1}", "O")})
+    top.cell("u_enable_flop", "DFFHQNx1_ASAP7_75t_R",
+             {"CLK": (f"enable_clk_{DEEP_BUFFERS}", "I"), "D": ("deep_q_delayed", "I"),
+              "QN": ("deep_enable", "O")})
+    top.cell("u_enable_hold", "BUFx2_ASAP7_75t_R", {"A": ("deep_enable", "I"), "Y": ("deep_d", "O")})
+    top.cell("u_deep_flop", "DFFHQNx1_ASAP7_75t_R",
+             {"CLK": (f"deep_clk_{DEEP_BUFFERS}", "I"), "D": ("deep_d", "I"), "QN": ("deep_q", "O")})
+    top.cell("u_deep_hold", "BUFx2_ASAP7_75t_R", {"A": ("deep_q", "I"), "Y": ("deep_q_delayed", "O")})
+
     top.cell("u_apb_flop_0", "DFFHQNx1_ASAP7_75t_R",
              {"CLK": ("pclk", "I"), "D": ("p_in", "I"), "QN": ("apb_q_0", "O")})
     top.cell("u_apb_hold", "BUFx2_ASAP7_75t_R", {"A": ("apb_q_0", "I"), "Y": ("apb_d_1", "O")})
