@@ -59,3 +59,6 @@ tunja_rtr_route_check_9,tunja_rtr,global route trial on cts of route_7 (M8 block
 port_tile_route_11,port_tile,final (make signoff from a clean checkout of 2fba578; sign-off PASS),21.1,0.0,2.9,0,0,3325
 tunja_rtr_route_8,tunja_rtr,final (make signoff from a clean checkout of 2fba578; no repair after routing; rtl fails on register aliases),-130.7,-23650,-11.5,0,0,9903
 tunja_rtr_eco_4,tunja_rtr,eco (2a8bb88) on tunja_rtr_route_8 (hold repaired on the functional SDC first; sign-off figures),-107.4,-10320,-0.9,-,0,-
+tunja_rtr_rtl_check_1,tunja_rtr,synthesis of 2fba578 through sign-off's rtl check alone (FAIL; 489 registers differ),-,-,-,-,-,-
+tunja_rtr_rtl_check_2,tunja_rtr,synthesis of e2e061e with every register kept through sign-off's rtl check alone (PASS),-,-,-,-,-,-
+tunja_rtr_route_check_10,tunja_rtr,route stage of e2e061e on the tree database of route_8 (M7 open over the tiles; 18 slew misses in the flow's global-route report; detailed route stopped),-106.7,-24011,-,0,-,-
