@@ -16,8 +16,7 @@ memory_map
 # keep each register of the RTL
 # Registers with the same next state are otherwise merged into one under either name
 # (an input stage's last_choice into its arbiter's last_grant), and sign-off's rtl check
-# then failed on 489 registers that depend on them. Kept registers are not removed when
-# nothing reads them either.
+# then failed on 489 registers that depend on them.
 if { [env_var_exists_and_non_empty FLOW_KEEP_REGISTERS] } {
   setattr -set keep 1 t:\$*dff* t:\$ff
 }
@@ -46,6 +45,13 @@ tee -o $::env(REPORTS_DIR)/synth_clockgate.txt select -count t:ICGx1_ASAP7_75t_R
 
 # map flops to cells with scan twins
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
+
+# let registers that nothing reads go
+# Mapped flops are no longer merged, so the keep attribute comes off before they are
+# swept.
+if { [env_var_exists_and_non_empty FLOW_KEEP_REGISTERS] } {
+  setattr -unset keep
+}
 opt
 
 # map logic
