@@ -61,4 +61,5 @@ tunja_rtr_route_8,tunja_rtr,final (make signoff from a clean checkout of 2fba578
 tunja_rtr_eco_4,tunja_rtr,eco (2a8bb88) on tunja_rtr_route_8 (hold repaired on the functional SDC first; sign-off figures),-107.4,-10320,-0.9,-,0,-
 tunja_rtr_rtl_check_1,tunja_rtr,synthesis of 2fba578 through sign-off's rtl check alone (FAIL; 489 registers differ),-,-,-,-,-,-
 tunja_rtr_rtl_check_2,tunja_rtr,synthesis of e2e061e with every register kept through sign-off's rtl check alone (PASS),-,-,-,-,-,-
+tunja_rtr_rtl_check_3,tunja_rtr,synthesis of cb3172a (registers kept from merging, unread ones swept) through sign-off's rtl check alone (PASS),-,-,-,-,-,-
 tunja_rtr_route_check_10,tunja_rtr,route stage of e2e061e on the tree database of route_8 (M7 open over the tiles; 18 slew misses in the flow's global-route report; detailed route stopped),-106.7,-24011,-,0,-,-

@@ -30,30 +30,33 @@ synthesized before 771f4d7, lists the same unpartnered arbiter registers.
 Fix
 ---
 
-The top's synthesis keeps every register (``FLOW_KEEP_REGISTERS`` in the top's
-configuration, ``setattr -set keep`` on the flops in ``flow/common/synth.tcl``
-after the arrays are mapped), so no two are merged and none is removed. The
-tile does not set it, and its netlist is unchanged.
+The top's synthesis keeps every register from merging (``FLOW_KEEP_REGISTERS``
+in the top's configuration, ``setattr -set keep`` on the flops in
+``flow/common/synth.tcl`` after the arrays are mapped). In e2e061e the
+attribute stayed on to the end, so 21 flops that nothing reads stayed in the
+netlist too: bits 130 to 132 of the injection lanes' entries and the three low
+bits of the class draw's sum. cb3172a takes the attribute off once the flops
+are mapped to cells, which ``opt_merge`` does not merge, and the unread flops
+are swept. The tile does not set the variable, and its netlist is unchanged.
 
-The check was run (``tunja_rtr_rtl_check_1`` and ``_2``) on the synthesized top alone, with a copy of
-``signoff/tunja_rtr.toml`` whose ``files.synth`` and ``files.odb`` name the
-synthesis outputs (``1_2_yosys.v``, ``1_synth.odb``), by ``signoff run --only
-rtl``. The database before the fix is the synthesis of the clean-checkout build
-of 2fba578, and the one after it is from e2e061e.
+The check was run (``tunja_rtr_rtl_check_1`` to ``_3``) on the synthesized top
+alone, with a copy of ``signoff/tunja_rtr.toml`` whose ``files.synth`` and
+``files.odb`` name the synthesis outputs (``1_2_yosys.v``, ``1_synth.odb``), by
+``signoff run --only rtl``. The database before the fix is the synthesis of the
+clean-checkout build of 2fba578.
 
-===================================  ======================  ======================
-figure                               2fba578                 e2e061e
-===================================  ======================  ======================
-``rtl`` check                        FAIL, 4 of 6 items      PASS, 6 of 6 items
-registers that differ                489 of 6,966            0
-registers without a partner          188 RTL, 133 netlist    0
-flops in the netlist                 7,032                   7,105
-synthesized cell area                32,084.3 um2            32,095.3 um2
-check time                           265 s                   106 s
-===================================  ======================  ======================
+===========================  ====================  ==================  ==================
+figure                       2fba578               e2e061e             cb3172a
+===========================  ====================  ==================  ==================
+``rtl`` check                FAIL, 4 of 6 items    PASS, 6 of 6 items  PASS, 6 of 6 items
+registers that differ        489 of 6,966          0                   0
+registers without a partner  188 RTL, 133 netlist  0                   0
+flops in the netlist         7,032                 7,105               7,084
+unread flops                 0                     21                  0
+synthesized cell area        32,084.3 um2          32,095.3 um2        32,078.8 um2
+check time                   265 s                 106 s               105 s
+===========================  ====================  ==================  ==================
 
-The 73 added flops are the 52 ``last_choice`` bits, 18 bits of the injection
-lanes' entries and three bits of the class draw's sum (named ``low_total``).
-The check on the routed and finished top comes with the next sign-off run of
-the top; the synthesized database has no scan, so the scan ports were not
-compared here.
+The routed top of ``tunja_rtr_route_9`` was built from e2e061e, so it carries
+the 21 unread flops. The synthesized database has no scan, so the scan ports
+were not compared here.
