@@ -63,3 +63,4 @@ tunja_rtr_rtl_check_1,tunja_rtr,synthesis of 2fba578 through sign-off's rtl chec
 tunja_rtr_rtl_check_2,tunja_rtr,synthesis of e2e061e with every register kept through sign-off's rtl check alone (PASS),-,-,-,-,-,-
 tunja_rtr_rtl_check_3,tunja_rtr,synthesis of cb3172a (registers kept from merging, unread ones swept) through sign-off's rtl check alone (PASS),-,-,-,-,-,-
 tunja_rtr_route_check_10,tunja_rtr,route stage of e2e061e on the tree database of route_8 (M7 open over the tiles; 18 slew misses in the flow's global-route report; detailed route stopped),-106.7,-24011,-,0,-,-
+tunja_rtr_cts_11,tunja_rtr,cts (17a83e7) on the placed database of 2fba578's build (register files hung by timing; stage report at SS),-20.9,-197,6.6,-,-,9821
