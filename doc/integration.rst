@@ -147,45 +147,44 @@ the local port are clocked together.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 10 25 35
+   :widths: 40 15 45
 
    * - figure at SS
      - limit
-     - current design
-     - last routed (``tunja_rtr_route_4``)
+     - routed (``tunja_rtr_route_8``)
    * - ``clk`` insertion delay
      - 595 ps
-     - not yet measured
-     - 762.6 ps (434.1 ps at FF)
-   * - ``clk`` setup skew
+     - 548.9 ps (321.1 ps at FF)
+   * - ``clk`` setup skew between registers
      - 100 ps
-     - not yet measured
-     - 271.1 ps (150.5 ps at FF)
+     - 161.8 ps (89.3 ps at FF)
    * - ``clk`` at the tiles' registers
      -
-     - not yet measured
-     - 617 to 687 ps
-   * - ``clk`` at the top's registers
+     - 401.1 to 489.3 ps
+   * - ``clk`` at the top's flip-flops
      -
-     - not yet measured
-     - 620 to 763 ps
-   * - ``pclk`` setup skew
+     - 396.6 to 472.9 ps
+   * - ``clk`` at the top's register files
+     -
+     - 526.6 to 548.9 ps
+   * - ``pclk`` setup skew between registers
      - 100 ps
-     - not yet measured
-     - 111.3 ps
+     - 20.9 ps (8.1 ps at FF)
 
-The routed figures are from ``make clock-tree`` on ``tunja_rtr_route_4``, with
-the top's registers balanced to the tile's latest register through a chain of
-twelve buffers. The current top's tree has a trunk to the tiles instead. With
-placement wires it clocks the top's flip-flops at a mean of 462 ps and the
-tiles' registers at 458 ps, with 224.8 ps of setup skew in the top's own tree
-and the latest clock pin (a weight macro) at 582 ps (``tunja_rtr_cts_6``).
+The figures are from ``make clock-tree`` on the routed databases of
+``tunja_rtr_route_8``. Skew is taken between registers joined by a path, so a
+clock gate's enable check against its own clock pin does not count. With
+those checks counted, the clk setup skew reads 207.1 ps, between an allocator
+flop and a tile's root gate. The worst clk pair is a queue register file
+against an injection-lane flop, because each register file's clock gate hangs
+on a leaf net of the tree. The tree of ``tunja_rtr_cts_11`` hangs the gates by
+timing and clocks the register files within 1 to 68 ps of their flops' mean
+before routing.
 
 The skew that matters at the ports is between the port registers. Every link's
 input and output registers are in the tiles, and the local port's are in the
-top. In the last routed router the tiles' registers spanned 617 to 687 ps and
-the top's 620 to 763 ps. For the current design the skew at the port registers
-is not yet measured.
+top. Sign-off measures this skew at each level against the level's mean clock
+arrival (31.6 ps at the top of ``tunja_rtr_route_8``).
 
 ``pclk`` clocks the APB slave, its end of the handshake and the reset
 synchronizers of its own domain. The router
