@@ -83,8 +83,12 @@ module rtr_eject
   assign read_ptr_next = read_ptr + PTR_W'(buffer_pop);
   assign count_next = count + (PTR_W+1)'(buffer_write) - (PTR_W+1)'(buffer_pop);
 
+  // Write the entry at write_ptr for every data flit, so that the entries' clock gates never
+  // wait for local_out_ready, whose input budget leaves a gate's early clock no time. A flit
+  // that leaves at once is written only while the buffer is empty, into an entry that is
+  // neither counted nor shown.
   always_ff @(posedge clk) begin
-    if (buffer_write)
+    if (eject_data)
       buffer_flit[write_ptr] <= eject_flit;
   end
 
@@ -140,5 +144,11 @@ module rtr_eject
 
   select_follows_count: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     show_buffer == (count != '0) && show == (show_buffer ? BUFFER_DEPTH'(1) << read_ptr : '0));
+
+  write_ptr_follows_count: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    write_ptr == read_ptr + count[PTR_W-1:0]);
+
+  direct_flit_finds_buffer_empty: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    !eject_data || buffer_write || count == '0);
 
 endmodule
