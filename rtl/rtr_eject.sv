@@ -43,6 +43,15 @@ module rtr_eject
   logic                    take;
   logic                    take_channel;
 
+  // selects after an edge with and without a transfer
+  logic [PTR_W:0]          count_if_ready;
+  logic [PTR_W:0]          count_if_stall;
+  logic [PTR_W-1:0]        read_ptr_if_ready;
+  logic                    show_buffer_if_ready;
+  logic                    show_buffer_if_stall;
+  logic [BUFFER_DEPTH-1:0] show_if_ready;
+  logic [BUFFER_DEPTH-1:0] show_if_stall;
+
   // load the ejection register
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -105,15 +114,30 @@ module rtr_eject
     end
   end
 
+  // prepare the selects for both outcomes
+  // local_out_ready only picks one of them in front of the select registers, because it
+  // arrives too late to pass through the count arithmetic.
+  assign count_if_ready = count + (PTR_W+1)'(eject_data && show_buffer) - (PTR_W+1)'(show_buffer);
+  assign count_if_stall = count + (PTR_W+1)'(eject_data);
+  assign read_ptr_if_ready = read_ptr + PTR_W'(show_buffer);
+  assign show_buffer_if_ready = count_if_ready != '0;
+  assign show_buffer_if_stall = count_if_stall != '0;
+
+  always_comb begin
+    for (int i = 0; i < BUFFER_DEPTH; i++) begin
+      show_if_ready[i] = show_buffer_if_ready && read_ptr_if_ready == PTR_W'(i);
+      show_if_stall[i] = show_buffer_if_stall && read_ptr == PTR_W'(i);
+    end
+  end
+
   // choose what local_out shows after this edge
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       show <= '0;
       show_buffer <= 1'b0;
     end else begin
-      show_buffer <= count_next != '0;
-      for (int i = 0; i < BUFFER_DEPTH; i++)
-        show[i] <= count_next != '0 && read_ptr_next == PTR_W'(i);
+      show_buffer <= local_out_ready ? show_buffer_if_ready : show_buffer_if_stall;
+      show <= local_out_ready ? show_if_ready : show_if_stall;
     end
   end
 
