@@ -53,12 +53,12 @@ it.
 | top, clock slew and port skew (`signoff`) | 60 ps at TT, 50 ps | 48.7 ps, 31.6 ps | `tunja_rtr_route_8`, 2fba578 |
 | top, IR drop at the bumps (`signoff`) | 1.9% | 1.06% VDD, 1.19% VSS | `tunja_rtr_route_8`, 2fba578 |
 | top, global routing | no overflow | 0, without `-allow_congestion` | `tunja_rtr_route_8`, 2fba578 |
-| flat timing across the hierarchy | 0 | setup -217.9 ps at SS (allocator's cycle), hold met at SS and -18.5 ps at FF | `make flat-timing` on `tunja_rtr_route_7`, 704ef99 |
+| flat timing across the hierarchy | 0 | setup -175.0 ps at SS (a port into the south express tile's credit register, then `local_out_ready` into the ejection buffer's clock gates), hold met at SS and -2.7 ps at FF on 2 endpoints, with nothing repaired after routing | `make flat-timing` on `tunja_rtr_route_8`, 2fba578 |
 | port throughput, conflict-free permutation | at least 1.0 flit per cycle | 1.000 (2,000 of 2,000 at mesh east, seeds 1 to 7) | bench `test=permutation`, e1477f3 |
 | head latency, pin to pin | at most 6 cycles | 6 | bench `test=zero_load`, e1477f3 |
 | probe to weights | at most 12 cycles | 12 | bench `test=probe`, e1477f3 |
-| coverage of the RTL | 90% of lines and branches | router 95.0% of 1,226 lines and 95.0% of 500 branches; tile 100% | `signoff --only coverage`, e1477f3 and 59d0117 |
-| mutants | every drawn mutant caught or set aside | router 30 of 30, tile 30 of 30 | `signoff --only mutants`, e1477f3 and 59d0117 |
+| coverage of the RTL | 90% of lines and branches | router 95.0% of 1,229 lines and 95.0% of 504 branches; tile 100% | `signoff --only coverage`, 655c6bf and 59d0117 |
+| mutants | every drawn mutant caught or set aside | router 30 of 30 (control 20 of 20; second draw `--seed 2` 29 of 30, control 17 of 20), tile 30 of 30 | `signoff --only mutants`, 655c6bf and 59d0117 |
 | top, die area | at most 107,300 um2 | 105,328 um2 | `tunja_rtr_route_8`, 2fba578 |
 | tile size | about 22,000 cells | 15,718 routed (`VC_DEPTH` 6) | `port_tile_route_2` |
 | top's own size | about 17,000 cells | 63,405 after the clock tree | `tunja_rtr_cts_1` |
@@ -66,10 +66,10 @@ it.
 | channels between tiles | at most 12 um | 9.98 to 10.03 um | `make shares` on `tunja_rtr_route_7`, 704ef99 |
 | SLVT share | at most 35% of cells | tile 8.7%, top 6.1%, whole router 7.8% of 196,881 cells, routed | `make shares` on `tunja_rtr_route_7`, 704ef99 |
 | flops behind clock gates | at least 92% | whole router 95.5% (52,521 of 54,978), routed | `make shares` on `tunja_rtr_route_7`, 704ef99 |
-| insertion delay across the hierarchy | under 595 ps | clk 575.7 ps at SS (a queue macro), 343.2 ps at FF; pclk 386.7 ps | `make clock-tree` on `tunja_rtr_route_7`, 704ef99 |
-| skew across the hierarchy | 100 ps | clk 207.8 ps setup skew at SS (125.3 ps at FF), missed; pclk 110.8 ps at SS, missed, 70.6 ps at FF | `make clock-tree` on `tunja_rtr_route_7`, 704ef99 |
+| insertion delay across the hierarchy | under 595 ps | clk 548.9 ps at SS (a queue register file), 321.1 ps at FF; pclk 323.9 ps | `make clock-tree` on `tunja_rtr_route_8`, 2fba578, with the scripts of c023973 |
+| skew across the hierarchy | 100 ps | between registers: clk 161.8 ps setup skew at SS (queue register file against an injection-lane flop), missed, 89.3 ps at FF; pclk 20.9 ps at SS and 8.1 ps at FF. Counting clock gates' enable checks as well, clk reads 207.1 ps | `make clock-tree` on `tunja_rtr_route_8`, 2fba578, with the scripts of c023973 |
 | static IR drop at 1.25x full load | 3% (1.9% top, 0.5% tile) | both levels pass `signoff ir` at the bump positions; `make ir` at 1.25x full load gives an estimated 2.97% in the top and 3.37% in all, missed | `port_tile_route_3`, `tunja_rtr_route_4` |
-| idle and 25% power against full load | at most 15% and 40% | 19.3% and 63.3%, missed (routed levels, extracted wires) | `make power` on `tunja_rtr_route_4`, 9b725b2 |
+| idle and 25% power against full load | at most 15% and 40% | 13.8%, met, and 62.2%, missed (routed levels, extracted wires) | `make power` on `tunja_rtr_route_7`, 704ef99 |
 | queue macros enabled in idle | under 1% of cycles | 0 of 21,680 cycles | `make queue-idle`, 6ca4b7a |
 | scan chains | 4 a tile, 4 `clk` and 1 `pclk` in the top | all 37 traced and shifted in the routed netlists, both levels pass | `make scan-sim-tile`, `make scan-sim-top` on `tunja_rtr_route_7`, 704ef99 |
 
