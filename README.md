@@ -25,8 +25,11 @@ of 2fba578 (`port_tile_route_11`, `tunja_rtr_route_8`):
   power, clocks, levels and the gate-level runs among them. It misses setup by
   130.7 ps, output setup by 117.2 ps, hold at FF by 11.5 ps and the slew limit
   on 406 pins, because the chain of that run has no repair after routing. Its
-  `rtl` check fails on 489 registers, a cause not yet traced
-  (`runs/tunja_rtr_route_8.rst`).
+  `rtl` check fails on 489 registers, which synthesis had merged with equal
+  registers (an arbiter's last grant and the choice kept beside it, for
+  example). The top's synthesis now keeps every RTL register until flop
+  mapping and then sweeps the unread ones, and `rtl` passes on the synthesized
+  top of cb3172a (`runs/tunja_rtr_rtl_check_1.rst`).
 - The timing ECO after routing (`make top-eco`, now in the chain) took the
   routed top of `tunja_rtr_route_8` to setup -107.4 ps, output setup -92.3 ps,
   hold -0.9 ps at FF on one endpoint and 335 slew misses, routed clean
@@ -49,7 +52,7 @@ it.
 | top, setup at SS after routing (`signoff`) | 0 | -130.7 ps (614 endpoints), output setup -117.2 ps (89 outputs); -107.4 ps and -92.3 ps after the ECO | `tunja_rtr_route_8`, 2fba578; `tunja_rtr_eco_4`, 2a8bb88 |
 | top, hold at SS, TT and FF (`signoff`) | 0 | met at SS and TT, -11.5 ps at FF (41 endpoints, express west input feed-through); -0.9 ps at FF on one endpoint after the ECO | `tunja_rtr_route_8`, 2fba578; `tunja_rtr_eco_4`, 2a8bb88 |
 | top, slew and capacitance (`signoff`) | within Liberty limits | 406 pins over slew at SS (335 after the ECO), capacitance met | `tunja_rtr_route_8`, 2fba578; `tunja_rtr_eco_4` |
-| top, DRC, LVS by tracing, routing, grid, equivalence, gate-level runs (`signoff`) | clean | clean; `rtl` fails on 489 registers (cause not yet proven) | `tunja_rtr_route_8`, 2fba578 |
+| top, DRC, LVS by tracing, routing, grid, equivalence, gate-level runs (`signoff`) | clean | clean; `rtl` fails on 489 merged registers, and passes on the synthesized top of cb3172a (`tunja_rtr_rtl_check_3`) | `tunja_rtr_route_8`, 2fba578 |
 | top, clock slew and port skew (`signoff`) | 60 ps at TT, 50 ps | 48.7 ps, 31.6 ps | `tunja_rtr_route_8`, 2fba578 |
 | top, IR drop at the bumps (`signoff`) | 1.9% | 1.06% VDD, 1.19% VSS | `tunja_rtr_route_8`, 2fba578 |
 | top, global routing | no overflow | 0, without `-allow_congestion` | `tunja_rtr_route_8`, 2fba578 |
