@@ -298,6 +298,9 @@ module tunja_rtr_tb;
         if (!tile_req_more[v] && tile_req_second_tail[v]) begin
           board.fail($sformatf("stand-alone tile: VC %0d reports a second tail with one flit or none", v));
         end
+        if (!tile_req_valid[v] && tile_req_more[v]) begin
+          board.fail($sformatf("stand-alone tile: VC %0d reports more than one flit but none at its front", v));
+        end
       end
     end
   end
@@ -438,6 +441,38 @@ module tunja_rtr_tb;
     @(sample_tick);
     if (tile_req_valid != 6'h00) begin
       board.fail($sformatf("stand-alone tile: VCs %b still hold flits", tile_req_valid));
+    end
+
+    // reset the tile with two flits in every VC
+    // The request register must report every VC empty from the second edge of the reset on, the
+    // register on entry taking the first, and the checks above run through the reset.
+    board.note("stand-alone tile: reset with every VC holding two flits");
+    tile_rx_valid = 1'b1;
+    for (int k = 0; k < 2 * NUM_VC; k++) begin
+      tile_rx_flit = tile_head(k % NUM_VC, 0, 30 + k);
+      wait_cycles(1);
+    end
+    tile_rx_valid = 1'b0;
+    wait_cycles(1);
+    @(sample_tick);
+    if (tile_req_valid != 6'h3f || tile_req_more != 6'h3f) begin
+      board.fail($sformatf("stand-alone tile: two flits in every VC report valid %b and more %b",
+                           tile_req_valid, tile_req_more));
+    end
+    wait_cycles(1);
+    tile_rst_n = 1'b0;
+    wait_cycles(2);
+    @(sample_tick);
+    if (tile_req_valid != 6'h00 || tile_req_more != 6'h00 || tile_rx_credit != 6'h00) begin
+      board.fail($sformatf("stand-alone tile: at the second edge of its reset VCs report valid %b and more %b, credits %b",
+                           tile_req_valid, tile_req_more, tile_rx_credit));
+    end
+    wait_cycles(2);
+    tile_rst_n = 1'b1;
+    wait_cycles(3);
+    @(sample_tick);
+    if (tile_req_valid != 6'h00 || tile_req_more != 6'h00) begin
+      board.fail($sformatf("stand-alone tile: after its reset VCs %b still hold flits", tile_req_valid | tile_req_more));
     end
     board.note("stand-alone tile: done");
     tile_done = 1;
