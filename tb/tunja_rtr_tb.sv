@@ -1556,7 +1556,7 @@ module tunja_rtr_tb;
       end
     end
 
-    // set the estimates of one group per row, the last update of row 5 with class 1 disabled
+    // set the estimates of one group per row, the last two updates of row 5 with class 1 disabled
     board.exact_trip = 1;
     for (int r = 1; r < SHARE_ROWS - 1; r++) begin
       row_estimate = estimate[r];
@@ -1564,6 +1564,11 @@ module tunja_rtr_tb;
     end
     reg_write(REG_CLASS_ENABLE, 32'(enable[5]));
     send_reply(1, SHARE_FIRST_GROUP + 5, 0, estimate[5][0], board.cycle + 2);
+    wait_cycles(30);
+
+    // update the disabled class last
+    // Its estimate of 60 lies below every enabled one, and the best must stay at the enabled 100.
+    send_reply(1, SHARE_FIRST_GROUP + 5, 1, estimate[5][1], board.cycle + 2);
     wait_cycles(30);
     reg_write(REG_CLASS_ENABLE, 32'hf);
     board.exact_trip = 0;
