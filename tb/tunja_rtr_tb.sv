@@ -31,6 +31,9 @@ module tunja_rtr_tb;
   localparam int HOTSPOT_WINDOW = 400;
   localparam int DROPS_NEAR_FULL = 65530;
   localparam int LOCAL_BURSTS = 40;
+  localparam int CONTENTION_ROUNDS = 16;
+  localparam int CONTENTION_SINGLES = 3;
+  localparam int CONTENTION_STREAM = 12;
   localparam int FULL_EJECT_GROUP = 26;
   localparam int FULL_EJECT_REPLIES = 2 * VC_DEPTH + 1;
   localparam int ROUND_ROBIN_LENGTH = 8;
@@ -1001,6 +1004,7 @@ module tunja_rtr_tb;
     $display("FIGURE port_flits_per_cycle %0.4f", lowest);
     hotspots();
     local_bursts();
+    weight_port_contention();
   endtask
 
   // Start short local packets from an empty router again and again under back-pressure.
@@ -1021,6 +1025,54 @@ module tunja_rtr_tb;
       drain(2000);
     end
     board.note($sformatf("%0d local bursts drained, %0d local flits delivered", LOCAL_BURSTS, board.local_delivered));
+  endtask
+
+  // Let a head of lane B win the weight read port while a head of lane A waits for it
+  // Lane A holds a packet for a full mesh_w with single heads of the mesh group behind it, and
+  // lane B is empty. While lane A drains, lane B takes a stream of heads of the express group
+  // at the pins, and once lane B's prefetch fills, its heads wait in the prefetch beside lane A's.
+  // The start of the stream moves by a cycle each round, because the meeting needs exact timing.
+  task automatic weight_port_contention();
+    Packet long_a;
+    Packet long_b;
+    Packet p;
+    Packet last;
+    board.note("lanes A and B at the weight read port");
+    quiet_traffic();
+    for (int lead = 0; lead < CONTENTION_ROUNDS; lead++) begin
+
+      // fill lane A and lane B with a blocked packet each and single heads behind them
+      exhaust_credits(4, 1, 1);
+      exhaust_credits(3, 2, 1);
+      long_a = board.make_packet(0, board.make_head(board.coord_x - 2, board.coord_y, PIN_MESH, 0, 0, 0), 8);
+      board.queue_packet(0, long_a, board.cycle + 1);
+      wait_cycles(12);
+      long_b = board.make_packet(0, board.make_head(board.coord_x, board.coord_y - 2, PIN_MESH, 0, 0, 0), 8);
+      board.queue_packet(0, long_b, board.cycle + 1);
+      wait_cycles(12);
+      for (int k = 0; k < 2 * CONTENTION_SINGLES; k++) begin
+        p = board.make_packet(0, board.make_head(board.coord_x + 1 + k % 3, board.coord_y,
+                                                 k % 2 == 0 ? PIN_MESH : PIN_DETOUR_A, 0, 0, 1), 1);
+        board.queue_packet(0, p, board.cycle + 1);
+      end
+      wait_cycles(2 * CONTENTION_SINGLES + 10);
+
+      // empty lane B
+      board.hold_credits[3] = 0;
+      wait_done(long_b, 200);
+      wait_cycles(30);
+
+      // release lane A and stream express heads into lane B
+      for (int k = 0; k < CONTENTION_STREAM; k++) begin
+        p = board.make_packet(0, board.make_head(board.coord_x + 4 + k % 3, board.coord_y, PIN_EXPRESS, 0, 0, 1), 1);
+        board.queue_packet(0, p, board.cycle + 2 + lead);
+        last = p;
+      end
+      wait_cycles(1);
+      board.hold_credits[4] = 0;
+      wait_done(last, 400);
+      drain(400);
+    end
   endtask
 
   // Send from all nine inputs to one output at a time. The output stage is round robin, so
