@@ -34,6 +34,9 @@ module tunja_rtr_tb;
   localparam int CONTENTION_ROUNDS = 16;
   localparam int CONTENTION_SINGLES = 3;
   localparam int CONTENTION_STREAM = 12;
+  localparam int EQUAL_GROUP = 40;
+  localparam int LANE_B_ROUNDS = 8;
+  localparam int LANE_B_HEADS = 3;
   localparam int FULL_EJECT_GROUP = 26;
   localparam int FULL_EJECT_REPLIES = 2 * VC_DEPTH + 1;
   localparam int ROUND_ROBIN_LENGTH = 8;
@@ -1005,6 +1008,7 @@ module tunja_rtr_tb;
     hotspots();
     local_bursts();
     weight_port_contention();
+    lane_b_draws();
   endtask
 
   // Start short local packets from an empty router again and again under back-pressure.
@@ -1072,6 +1076,61 @@ module tunja_rtr_tb;
       board.hold_credits[4] = 0;
       wait_done(last, 400);
       drain(400);
+    end
+  endtask
+
+  // Draw three heads of lane B in consecutive cycles
+  // Lane A holds a packet for a full mesh_w, and lane B a packet for a full mesh_s with three
+  // single heads of a group with equal weights behind it. Once mesh_s has its credits back,
+  // that packet streams out, the three heads enter the prefetch in consecutive cycles, and
+  // nothing else asks for the weight read port, so they draw in consecutive cycles. A head of
+  // lane B then draws bits 15:14 of the LFSR, and because the LFSR shifts right, the low class
+  // bit of each head must equal the high class bit of the head before it.
+  task automatic lane_b_draws();
+    Packet long_a;
+    Packet long_b;
+    Packet heads [LANE_B_HEADS];
+    board.note("lane B heads drawn in consecutive cycles");
+    quiet_traffic();
+    for (int c = 0; c < NUM_CLASS; c++) begin
+      if (board.weight_low[EQUAL_GROUP][c] != 8 || board.weight_high[EQUAL_GROUP][c] != 8) begin
+        board.fail($sformatf("group %0d no longer has equal weights", EQUAL_GROUP));
+      end
+    end
+    for (int round = 0; round < LANE_B_ROUNDS; round++) begin
+      exhaust_credits(4, 1, 1);
+      exhaust_credits(3, 2, 1);
+
+      // queue the packets, which take lanes A and B by their fill
+      long_a = board.make_packet(0, board.make_head(board.coord_x - 2, board.coord_y, PIN_MESH, 0, 0, 0), 8);
+      board.queue_packet(0, long_a, board.cycle + 1);
+      wait_cycles(12);
+      long_b = board.make_packet(0, board.make_head(board.coord_x, board.coord_y - 2, PIN_MESH, 0, 0, 0), 5);
+      board.queue_packet(0, long_b, board.cycle + 1);
+      wait_cycles(8);
+      for (int k = 0; k < LANE_B_HEADS; k++) begin
+        heads[k] = board.make_packet(0, board.make_head(board.coord_x + 2, board.coord_y + 1, EQUAL_GROUP, 0, 0, 1), 1);
+        board.queue_packet(0, heads[k], board.cycle + 1);
+      end
+      wait_cycles(LANE_B_HEADS + 10);
+
+      // release lane B, then lane A
+      board.hold_credits[3] = 0;
+      for (int k = 0; k < LANE_B_HEADS; k++) begin
+        wait_done(heads[k], 200);
+      end
+      board.hold_credits[4] = 0;
+      drain(400);
+
+      // compare the class bits of neighbouring heads
+      for (int k = 1; k < LANE_B_HEADS; k++) begin
+        if (heads[k].drawn_class % 2 != heads[k - 1].drawn_class / 2) begin
+          board.fail($sformatf("lane B heads drew classes %0d then %0d, not in consecutive cycles of the LFSR",
+                               heads[k - 1].drawn_class, heads[k].drawn_class));
+        end
+      end
+      $display("lane B round %0d: classes %0d %0d %0d", round, heads[0].drawn_class, heads[1].drawn_class,
+               heads[2].drawn_class);
     end
   endtask
 

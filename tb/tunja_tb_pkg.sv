@@ -258,6 +258,7 @@ package tunja_tb_pkg;
     int last_out_cycle;
     int out_port;
     int out_vc;
+    int drawn_class;
     bit detour_hop;
     bit optional;
     int expect_port;
@@ -277,6 +278,7 @@ package tunja_tb_pkg;
       last_out_cycle = -1;
       out_port = -1;
       out_vc = -1;
+      drawn_class = -1;
       detour_hop = 0;
       optional = 0;
       expect_port = -1;
@@ -1247,6 +1249,7 @@ package tunja_tb_pkg;
       if (p.src_port == 0 && p.kind == KIND_DATA) begin
         classes = draw_classes(group_of(sent), p.head_sent_cycle);
         drawn_count[group_of(sent)][path_class]++;
+        p.drawn_class = path_class;
         if (!classes[path_class]) begin
           fail($sformatf("packet %0d from local drew class %0d for group %0d, weights allow %b",
                          p.id, path_class, group_of(sent), classes));
