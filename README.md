@@ -57,8 +57,8 @@ it.
 | port throughput, conflict-free permutation | at least 1.0 flit per cycle | 1.000 (2,000 of 2,000 at mesh east, seeds 1 to 7) | bench `test=permutation`, e1477f3 |
 | head latency, pin to pin | at most 6 cycles | 6 | bench `test=zero_load`, e1477f3 |
 | probe to weights | at most 12 cycles | 12 | bench `test=probe`, e1477f3 |
-| coverage of the RTL | 90% of lines and branches | router 95.0% of 1,229 lines and 95.0% of 504 branches; tile 100% | `signoff --only coverage`, 655c6bf and 59d0117 |
-| mutants | every drawn mutant caught or set aside | router 30 of 30 (control 20 of 20; second draw `--seed 2` 29 of 30, control 17 of 20), tile 30 of 30 | `signoff --only mutants`, 655c6bf and 59d0117 |
+| coverage of the RTL | 90% of lines and branches | router 95.2% of 1,229 lines and 95.2% of 504 branches; tile 100% | `signoff --only coverage`, 36e2ec5 |
+| mutants | every drawn mutant caught or set aside | router 30 of 30 (control 20 of 20), second draw 30 of 30 (control 19 of 20, the survivor a router tile's root clock-gate enable held high, which changes clock power alone); tile 30 of 30 (control 20 of 20) on both draws | `signoff run signoff/NAME.toml --only mutants` and the same with `--seed 2`, both levels, 36e2ec5 |
 | top, die area | at most 107,300 um2 | 105,328 um2 | `tunja_rtr_route_8`, 2fba578 |
 | tile size | about 22,000 cells | 15,718 routed (`VC_DEPTH` 6) | `port_tile_route_2` |
 | top's own size | about 17,000 cells | 63,405 after the clock tree | `tunja_rtr_cts_1` |
