@@ -1031,6 +1031,19 @@ module tunja_rtr_tb;
     board.note($sformatf("%0d local bursts drained, %0d local flits delivered", LOCAL_BURSTS, board.local_delivered));
   endtask
 
+  // Block lane A with a packet for a full mesh_w and lane B with one for a full mesh_s
+  // The packets take lanes A and B by their fill.
+  task automatic block_lanes(input int length_b, input int settle_b, output Packet long_a, output Packet long_b);
+    exhaust_credits(4, 1, 1);
+    exhaust_credits(3, 2, 1);
+    long_a = board.make_packet(0, board.make_head(board.coord_x - 2, board.coord_y, PIN_MESH, 0, 0, 0), 8);
+    board.queue_packet(0, long_a, board.cycle + 1);
+    wait_cycles(12);
+    long_b = board.make_packet(0, board.make_head(board.coord_x, board.coord_y - 2, PIN_MESH, 0, 0, 0), length_b);
+    board.queue_packet(0, long_b, board.cycle + 1);
+    wait_cycles(settle_b);
+  endtask
+
   // Let a head of lane B win the weight read port while a head of lane A waits for it
   // Lane A holds a packet for a full mesh_w with single heads of the mesh group behind it, and
   // lane B is empty. While lane A drains, lane B takes a stream of heads of the express group
@@ -1046,14 +1059,7 @@ module tunja_rtr_tb;
     for (int lead = 0; lead < CONTENTION_ROUNDS; lead++) begin
 
       // fill lane A and lane B with a blocked packet each and single heads behind them
-      exhaust_credits(4, 1, 1);
-      exhaust_credits(3, 2, 1);
-      long_a = board.make_packet(0, board.make_head(board.coord_x - 2, board.coord_y, PIN_MESH, 0, 0, 0), 8);
-      board.queue_packet(0, long_a, board.cycle + 1);
-      wait_cycles(12);
-      long_b = board.make_packet(0, board.make_head(board.coord_x, board.coord_y - 2, PIN_MESH, 0, 0, 0), 8);
-      board.queue_packet(0, long_b, board.cycle + 1);
-      wait_cycles(12);
+      block_lanes(8, 12, long_a, long_b);
       for (int k = 0; k < 2 * CONTENTION_SINGLES; k++) begin
         p = board.make_packet(0, board.make_head(board.coord_x + 1 + k % 3, board.coord_y,
                                                  k % 2 == 0 ? PIN_MESH : PIN_DETOUR_A, 0, 0, 1), 1);
@@ -1098,16 +1104,7 @@ module tunja_rtr_tb;
       end
     end
     for (int round = 0; round < LANE_B_ROUNDS; round++) begin
-      exhaust_credits(4, 1, 1);
-      exhaust_credits(3, 2, 1);
-
-      // queue the packets, which take lanes A and B by their fill
-      long_a = board.make_packet(0, board.make_head(board.coord_x - 2, board.coord_y, PIN_MESH, 0, 0, 0), 8);
-      board.queue_packet(0, long_a, board.cycle + 1);
-      wait_cycles(12);
-      long_b = board.make_packet(0, board.make_head(board.coord_x, board.coord_y - 2, PIN_MESH, 0, 0, 0), 5);
-      board.queue_packet(0, long_b, board.cycle + 1);
-      wait_cycles(8);
+      block_lanes(5, 8, long_a, long_b);
       for (int k = 0; k < LANE_B_HEADS; k++) begin
         heads[k] = board.make_packet(0, board.make_head(board.coord_x + 2, board.coord_y + 1, EQUAL_GROUP, 0, 0, 1), 1);
         board.queue_packet(0, heads[k], board.cycle + 1);
