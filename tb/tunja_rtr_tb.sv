@@ -31,6 +31,12 @@ module tunja_rtr_tb;
   localparam int HOTSPOT_WINDOW = 400;
   localparam int DROPS_NEAR_FULL = 65530;
   localparam int LOCAL_BURSTS = 40;
+  localparam int CONTENTION_ROUNDS = 16;
+  localparam int CONTENTION_SINGLES = 3;
+  localparam int CONTENTION_STREAM = 12;
+  localparam int EQUAL_GROUP = 40;
+  localparam int LANE_B_ROUNDS = 8;
+  localparam int LANE_B_HEADS = 3;
   localparam int FULL_EJECT_GROUP = 26;
   localparam int FULL_EJECT_REPLIES = 2 * VC_DEPTH + 1;
   localparam int ROUND_ROBIN_LENGTH = 8;
@@ -298,6 +304,9 @@ module tunja_rtr_tb;
         if (!tile_req_more[v] && tile_req_second_tail[v]) begin
           board.fail($sformatf("stand-alone tile: VC %0d reports a second tail with one flit or none", v));
         end
+        if (!tile_req_valid[v] && tile_req_more[v]) begin
+          board.fail($sformatf("stand-alone tile: VC %0d reports more than one flit but none at its front", v));
+        end
       end
     end
   end
@@ -438,6 +447,38 @@ module tunja_rtr_tb;
     @(sample_tick);
     if (tile_req_valid != 6'h00) begin
       board.fail($sformatf("stand-alone tile: VCs %b still hold flits", tile_req_valid));
+    end
+
+    // reset the tile with two flits in every VC
+    // The request register must report every VC empty from the second edge of the reset on, the
+    // register on entry taking the first, and the checks above run through the reset.
+    board.note("stand-alone tile: reset with every VC holding two flits");
+    tile_rx_valid = 1'b1;
+    for (int k = 0; k < 2 * NUM_VC; k++) begin
+      tile_rx_flit = tile_head(k % NUM_VC, 0, 30 + k);
+      wait_cycles(1);
+    end
+    tile_rx_valid = 1'b0;
+    wait_cycles(1);
+    @(sample_tick);
+    if (tile_req_valid != 6'h3f || tile_req_more != 6'h3f) begin
+      board.fail($sformatf("stand-alone tile: two flits in every VC report valid %b and more %b",
+                           tile_req_valid, tile_req_more));
+    end
+    wait_cycles(1);
+    tile_rst_n = 1'b0;
+    wait_cycles(2);
+    @(sample_tick);
+    if (tile_req_valid != 6'h00 || tile_req_more != 6'h00 || tile_rx_credit != 6'h00) begin
+      board.fail($sformatf("stand-alone tile: at the second edge of its reset VCs report valid %b and more %b, credits %b",
+                           tile_req_valid, tile_req_more, tile_rx_credit));
+    end
+    wait_cycles(2);
+    tile_rst_n = 1'b1;
+    wait_cycles(3);
+    @(sample_tick);
+    if (tile_req_valid != 6'h00 || tile_req_more != 6'h00) begin
+      board.fail($sformatf("stand-alone tile: after its reset VCs %b still hold flits", tile_req_valid | tile_req_more));
     end
     board.note("stand-alone tile: done");
     tile_done = 1;
@@ -966,6 +1007,8 @@ module tunja_rtr_tb;
     $display("FIGURE port_flits_per_cycle %0.4f", lowest);
     hotspots();
     local_bursts();
+    weight_port_contention();
+    lane_b_draws();
   endtask
 
   // Start short local packets from an empty router again and again under back-pressure.
@@ -986,6 +1029,106 @@ module tunja_rtr_tb;
       drain(2000);
     end
     board.note($sformatf("%0d local bursts drained, %0d local flits delivered", LOCAL_BURSTS, board.local_delivered));
+  endtask
+
+  // Block lane A with a packet for a full mesh_w and lane B with one for a full mesh_s
+  // The packets take lanes A and B by their fill.
+  task automatic block_lanes(input int length_b, input int settle_b, output Packet long_a, output Packet long_b);
+    exhaust_credits(4, 1, 1);
+    exhaust_credits(3, 2, 1);
+    long_a = board.make_packet(0, board.make_head(board.coord_x - 2, board.coord_y, PIN_MESH, 0, 0, 0), 8);
+    board.queue_packet(0, long_a, board.cycle + 1);
+    wait_cycles(12);
+    long_b = board.make_packet(0, board.make_head(board.coord_x, board.coord_y - 2, PIN_MESH, 0, 0, 0), length_b);
+    board.queue_packet(0, long_b, board.cycle + 1);
+    wait_cycles(settle_b);
+  endtask
+
+  // Let a head of lane B win the weight read port while a head of lane A waits for it
+  // Lane A holds a packet for a full mesh_w with single heads of the mesh group behind it, and
+  // lane B is empty. While lane A drains, lane B takes a stream of heads of the express group
+  // at the pins, and once lane B's prefetch fills, its heads wait in the prefetch beside lane A's.
+  // The start of the stream moves by a cycle each round, because the meeting needs exact timing.
+  task automatic weight_port_contention();
+    Packet long_a;
+    Packet long_b;
+    Packet p;
+    Packet last;
+    board.note("lanes A and B at the weight read port");
+    quiet_traffic();
+    for (int lead = 0; lead < CONTENTION_ROUNDS; lead++) begin
+
+      // fill lane A and lane B with a blocked packet each and single heads behind them
+      block_lanes(8, 12, long_a, long_b);
+      for (int k = 0; k < 2 * CONTENTION_SINGLES; k++) begin
+        p = board.make_packet(0, board.make_head(board.coord_x + 1 + k % 3, board.coord_y,
+                                                 k % 2 == 0 ? PIN_MESH : PIN_DETOUR_A, 0, 0, 1), 1);
+        board.queue_packet(0, p, board.cycle + 1);
+      end
+      wait_cycles(2 * CONTENTION_SINGLES + 10);
+
+      // empty lane B
+      board.hold_credits[3] = 0;
+      wait_done(long_b, 200);
+      wait_cycles(30);
+
+      // release lane A and stream express heads into lane B
+      for (int k = 0; k < CONTENTION_STREAM; k++) begin
+        p = board.make_packet(0, board.make_head(board.coord_x + 4 + k % 3, board.coord_y, PIN_EXPRESS, 0, 0, 1), 1);
+        board.queue_packet(0, p, board.cycle + 2 + lead);
+        last = p;
+      end
+      wait_cycles(1);
+      board.hold_credits[4] = 0;
+      wait_done(last, 400);
+      drain(400);
+    end
+  endtask
+
+  // Draw three heads of lane B in consecutive cycles
+  // Lane A holds a packet for a full mesh_w, and lane B a packet for a full mesh_s with three
+  // single heads of a group with equal weights behind it. Once mesh_s has its credits back,
+  // that packet streams out, the three heads enter the prefetch in consecutive cycles, and
+  // nothing else asks for the weight read port, so they draw in consecutive cycles. A head of
+  // lane B then draws bits 15:14 of the LFSR, and because the LFSR shifts right, the low class
+  // bit of each head must equal the high class bit of the head before it.
+  task automatic lane_b_draws();
+    Packet long_a;
+    Packet long_b;
+    Packet heads [LANE_B_HEADS];
+    board.note("lane B heads drawn in consecutive cycles");
+    quiet_traffic();
+    for (int c = 0; c < NUM_CLASS; c++) begin
+      if (board.weight_low[EQUAL_GROUP][c] != 8 || board.weight_high[EQUAL_GROUP][c] != 8) begin
+        board.fail($sformatf("group %0d no longer has equal weights", EQUAL_GROUP));
+      end
+    end
+    for (int round = 0; round < LANE_B_ROUNDS; round++) begin
+      block_lanes(5, 8, long_a, long_b);
+      for (int k = 0; k < LANE_B_HEADS; k++) begin
+        heads[k] = board.make_packet(0, board.make_head(board.coord_x + 2, board.coord_y + 1, EQUAL_GROUP, 0, 0, 1), 1);
+        board.queue_packet(0, heads[k], board.cycle + 1);
+      end
+      wait_cycles(LANE_B_HEADS + 10);
+
+      // release lane B, then lane A
+      board.hold_credits[3] = 0;
+      for (int k = 0; k < LANE_B_HEADS; k++) begin
+        wait_done(heads[k], 200);
+      end
+      board.hold_credits[4] = 0;
+      drain(400);
+
+      // compare the class bits of neighbouring heads
+      for (int k = 1; k < LANE_B_HEADS; k++) begin
+        if (heads[k].drawn_class % 2 != heads[k - 1].drawn_class / 2) begin
+          board.fail($sformatf("lane B heads drew classes %0d then %0d, not in consecutive cycles of the LFSR",
+                               heads[k - 1].drawn_class, heads[k].drawn_class));
+        end
+      end
+      $display("lane B round %0d: classes %0d %0d %0d", round, heads[0].drawn_class, heads[1].drawn_class,
+               heads[2].drawn_class);
+    end
   endtask
 
   // Send from all nine inputs to one output at a time. The output stage is round robin, so
@@ -1521,7 +1664,7 @@ module tunja_rtr_tb;
       end
     end
 
-    // set the estimates of one group per row, the last update of row 5 with class 1 disabled
+    // set the estimates of one group per row, the last two updates of row 5 with class 1 disabled
     board.exact_trip = 1;
     for (int r = 1; r < SHARE_ROWS - 1; r++) begin
       row_estimate = estimate[r];
@@ -1529,6 +1672,11 @@ module tunja_rtr_tb;
     end
     reg_write(REG_CLASS_ENABLE, 32'(enable[5]));
     send_reply(1, SHARE_FIRST_GROUP + 5, 0, estimate[5][0], board.cycle + 2);
+    wait_cycles(30);
+
+    // update the disabled class last
+    // Its estimate of 60 lies below every enabled one, and the best must stay at the enabled 100.
+    send_reply(1, SHARE_FIRST_GROUP + 5, 1, estimate[5][1], board.cycle + 2);
     wait_cycles(30);
     reg_write(REG_CLASS_ENABLE, 32'hf);
     board.exact_trip = 0;
