@@ -61,7 +61,9 @@ tunja_rtr_route_8,tunja_rtr,final (make signoff from a clean checkout of 2fba578
 tunja_rtr_eco_4,tunja_rtr,eco (2a8bb88) on tunja_rtr_route_8 (hold repaired on the functional SDC first; sign-off figures),-107.4,-10320,-0.9,-,0,-
 tunja_rtr_rtl_check_1,tunja_rtr,synthesis of 2fba578 through sign-off's rtl check alone (FAIL; 489 registers differ),-,-,-,-,-,-
 tunja_rtr_rtl_check_2,tunja_rtr,synthesis of e2e061e with every register kept through sign-off's rtl check alone (PASS),-,-,-,-,-,-
-tunja_rtr_rtl_check_3,tunja_rtr,synthesis of cb3172a (registers kept from merging, unread ones swept) through sign-off's rtl check alone (PASS),-,-,-,-,-,-
+tunja_rtr_rtl_check_3,tunja_rtr,synthesis of cb3172a (registers kept from merging; unread ones swept) through sign-off's rtl check alone (PASS),-,-,-,-,-,-
 tunja_rtr_route_check_10,tunja_rtr,route stage of e2e061e on the tree database of route_8 (M7 open over the tiles; 18 slew misses in the flow's global-route report; detailed route stopped),-106.7,-24011,-,0,-,-
 tunja_rtr_cts_11,tunja_rtr,cts (17a83e7) on the placed database of 2fba578's build (register files hung by timing; stage report at SS),-20.9,-197,6.6,-,-,9821
 tunja_rtr_route_9,tunja_rtr,make top-final from a clean checkout of e2e061e (stopped in the ECO stage's detailed route when the machine stopped; global route 0 overflow; detailed route 0 violations; ECO extraction -170.1 ps setup and -60.5 ps hold at FF before repair and -9.1 ps setup after),-9.1,-40600,-,0,0,-
+port_tile_route_12,port_tile,final (make from a clean checkout of 3639bfa beside the top's stages; sign-off PASS),21.1,0.0,2.9,0,0,3325
+tunja_rtr_route_10,tunja_rtr,final (make from a clean checkout of 3639bfa with the ECO in the chain; ECO estimate +3.1 ps before its route and -195.6 ps after; rtl passes),-195.6,-20870,-3.3,0,0,9887

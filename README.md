@@ -14,29 +14,25 @@ and the APB registers.
 The tile is signed off and the top is not. The RTL changed after the freeze at
 3b1c7f9, each change with its reason (allocator cycle, escape VC over express
 links, detours, load balancer and APB read-back findings, tile input gates,
-scan outputs in functional mode, and the idle-VC rule that lets the local port
-feed its output on every cycle). `make signoff` was run from a clean checkout
-of 2fba578 (`port_tile_route_11`, `tunja_rtr_route_8`):
+scan outputs in functional mode, the idle-VC rule that lets the local port
+feed its output on every cycle, and the ejection entry written for every data
+flit). `make` was run from a clean checkout of 3639bfa through both levels,
+the timing ECO, the hand-off views, both sign-off runs and the project's checks
+(`port_tile_route_12`, `tunja_rtr_route_10`, `runs/tunja_rtr_route_10.rst`):
 
 - The tile passes sign-off (`SIGNOFF PASS port_tile`, 28 checks), with setup
   +21.1 ps and hold +2.9 ps.
 - The top (die 105,328 um2) routes with no global-route overflow and no
-  detailed-route violations and passes 26 checks, DRC, LVS, equivalence, IR,
-  power, clocks, levels and the gate-level runs among them. It misses setup by
-  130.7 ps, output setup by 117.2 ps, hold at FF by 11.5 ps and the slew limit
-  on 406 pins, because the chain of that run has no repair after routing. Its
-  `rtl` check fails on 489 registers, which synthesis had merged with equal
-  registers (an arbiter's last grant and the choice kept beside it, for
-  example). The top's synthesis now keeps every RTL register until flop
-  mapping and then sweeps the unread ones, and `rtl` passes on the synthesized
-  top of cb3172a (`runs/tunja_rtr_rtl_check_1.rst`).
-- The timing ECO after routing (`make top-eco`, now in the chain) took the
-  routed top of `tunja_rtr_route_8` to setup -107.4 ps, output setup -92.3 ps,
-  hold -0.9 ps at FF on one endpoint and 335 slew misses, routed clean
-  (`tunja_rtr_eco_4`); it has not yet run inside a complete `make signoff`.
-- The input ports' slew misses come from global routing, which gives M7 no
-  capacity over the tiles, so the port nets go round them on M2 to M6
-  (`tunja_rtr_route_check_5` to `_9`).
+  detailed-route violations. It passes DRC, LVS, equivalence, `rtl`, IR,
+  power, routing, the bench and the gate-level runs. It misses setup by
+  195.6 ps on 285 endpoints in the allocator's output arbiters, output setup
+  by 71.9 ps, hold at FF by 3.3 ps on four endpoints, the slew limit on 95
+  pins and the port skew at SS (68.4 ps against 50 ps).
+- The ECO's repair reached +3.1 ps on its own estimates and -195.6 ps after
+  its route. The same endpoints of the routed top read -6.2 ps with placement
+  estimates, because the band's routed wires carry up to two and a half times
+  the estimated capacitance. Placement therefore does not size these paths
+  for the wires that routing gives them, and that is the next fix.
 
 ## Targets
 
@@ -49,28 +45,28 @@ it.
 | tile, setup at SS after routing (`signoff`) | 0 | +21.1 ps, output setup met | `port_tile_route_11`, 2fba578 |
 | tile, hold at SS, TT and FF, both modes (`signoff`) | 0 | met, +2.9 ps at FF | `port_tile_route_11`, 2fba578 |
 | tile, every sign-off check | SIGNOFF PASS | PASS, 28 checks (gate-level runs, DRC, LVS, equivalence, rtl, IR, power among them) | `port_tile_route_11`, 2fba578 |
-| top, setup at SS after routing (`signoff`) | 0 | -130.7 ps (614 endpoints), output setup -117.2 ps (89 outputs); -107.4 ps and -92.3 ps after the ECO | `tunja_rtr_route_8`, 2fba578; `tunja_rtr_eco_4`, 2a8bb88 |
-| top, hold at SS, TT and FF (`signoff`) | 0 | met at SS and TT, -11.5 ps at FF (41 endpoints, express west input feed-through); -0.9 ps at FF on one endpoint after the ECO | `tunja_rtr_route_8`, 2fba578; `tunja_rtr_eco_4`, 2a8bb88 |
-| top, slew and capacitance (`signoff`) | within Liberty limits | 406 pins over slew at SS (335 after the ECO), capacitance met | `tunja_rtr_route_8`, 2fba578; `tunja_rtr_eco_4` |
-| top, DRC, LVS by tracing, routing, grid, equivalence, gate-level runs (`signoff`) | clean | clean; `rtl` fails on 489 merged registers, and passes on the synthesized top of cb3172a (`tunja_rtr_rtl_check_3`) | `tunja_rtr_route_8`, 2fba578 |
-| top, clock slew and port skew (`signoff`) | 60 ps at TT, 50 ps | 48.7 ps, 31.6 ps | `tunja_rtr_route_8`, 2fba578 |
-| top, IR drop at the bumps (`signoff`) | 1.9% | 1.06% VDD, 1.19% VSS | `tunja_rtr_route_8`, 2fba578 |
-| top, global routing | no overflow | 0, without `-allow_congestion` | `tunja_rtr_route_8`, 2fba578 |
-| flat timing across the hierarchy | 0 | setup -175.0 ps at SS (a port into the south express tile's credit register, then `local_out_ready` into the ejection buffer's clock gates), hold met at SS and -2.7 ps at FF on 2 endpoints, with nothing repaired after routing | `make flat-timing` on `tunja_rtr_route_8`, 2fba578 |
+| top, setup at SS after routing (`signoff`) | 0 | -195.6 ps (285 of 17,366 endpoints, the allocator's output arbiters), output setup -71.9 ps (60 of 1,391 outputs, `u_eject.show` into `local_out_flit`), after the ECO in the chain | `tunja_rtr_route_10`, 3639bfa |
+| top, hold at SS, TT and FF (`signoff`) | 0 | met at SS and TT, -3.3 ps at FF on 4 endpoints (`local_in_flit` into the weight register file's read address) | `tunja_rtr_route_10`, 3639bfa |
+| top, slew and capacitance (`signoff`) | within Liberty limits | 95 pins over slew at SS, 50 at TT, 45 at FF; capacitance met | `tunja_rtr_route_10`, 3639bfa |
+| top, DRC, LVS by tracing, routing, grid, equivalence, `rtl`, gate-level runs (`signoff`) | clean | clean | `tunja_rtr_route_10`, 3639bfa |
+| top, clock slew and port skew (`signoff`) | 60 ps at TT, 50 ps | 46.1 ps; port skew 68.4 ps at SS and 55.8 ps at TT, missed (22 of 2,621 port registers over) | `tunja_rtr_route_10`, 3639bfa |
+| top, IR drop at the bumps (`signoff`) | 1.9% | 1.70% VDD, 1.44% VSS | `tunja_rtr_route_10`, 3639bfa |
+| top, global routing | no overflow | 0, without `-allow_congestion` | `tunja_rtr_route_10`, 3639bfa |
+| flat timing across the hierarchy | 0 | setup -195.6 ps at SS (677 endpoints, the top's own allocator paths; -144.7 ps through a tile pin), hold met at SS and FF (+2.9 ps) | `make flat-timing` on `tunja_rtr_route_10`, 3639bfa |
 | port throughput, conflict-free permutation | at least 1.0 flit per cycle | 1.000 (2,000 of 2,000 at mesh east, seeds 1 to 7) | bench `test=permutation`, e1477f3 |
 | head latency, pin to pin | at most 6 cycles | 6 | bench `test=zero_load`, e1477f3 |
 | probe to weights | at most 12 cycles | 12 | bench `test=probe`, e1477f3 |
 | coverage of the RTL | 90% of lines and branches | router 95.2% of 1,229 lines and 95.2% of 504 branches; tile 100% | `signoff --only coverage`, 36e2ec5 |
 | mutants | every drawn mutant caught or set aside | router 30 of 30 (control 20 of 20), second draw 30 of 30 (control 19 of 20, the survivor a router tile's root clock-gate enable held high, which changes clock power alone); tile 30 of 30 (control 20 of 20) on both draws | `signoff run signoff/NAME.toml --only mutants` and the same with `--seed 2`, both levels, 36e2ec5 |
-| top, die area | at most 107,300 um2 | 105,328 um2 | `tunja_rtr_route_8`, 2fba578 |
+| top, die area | at most 107,300 um2 | 105,328 um2 | `tunja_rtr_route_10`, 3639bfa |
 | tile size | about 22,000 cells | 15,718 routed (`VC_DEPTH` 6) | `port_tile_route_2` |
-| top's own size | about 17,000 cells | 63,405 after the clock tree | `tunja_rtr_cts_1` |
-| tile utilization | 58% | 58.1% routed | `make shares` on `tunja_rtr_route_7`, 704ef99 |
-| channels between tiles | at most 12 um | 9.98 to 10.03 um | `make shares` on `tunja_rtr_route_7`, 704ef99 |
-| SLVT share | at most 35% of cells | tile 8.7%, top 6.1%, whole router 7.8% of 196,881 cells, routed | `make shares` on `tunja_rtr_route_7`, 704ef99 |
-| flops behind clock gates | at least 92% | whole router 95.5% (52,521 of 54,978), routed | `make shares` on `tunja_rtr_route_7`, 704ef99 |
-| insertion delay across the hierarchy | under 595 ps | clk 548.9 ps at SS (a queue register file), 321.1 ps at FF; pclk 323.9 ps | `make clock-tree` on `tunja_rtr_route_8`, 2fba578, with the scripts of c023973 |
-| skew across the hierarchy | 100 ps | between registers: clk 161.8 ps setup skew at SS (queue register file against an injection-lane flop), missed, 89.3 ps at FF; pclk 20.9 ps at SS and 8.1 ps at FF. Counting clock gates' enable checks as well, clk reads 207.1 ps | `make clock-tree` on `tunja_rtr_route_8`, 2fba578, with the scripts of c023973 |
+| top's own size | about 17,000 cells | 69,197 after the clock tree, 69,706 after the ECO | `tunja_rtr_route_10`, 3639bfa |
+| tile utilization | 58% | 58.0% routed | `make shares` on `tunja_rtr_route_10`, 3639bfa |
+| channels between tiles | at most 12 um | 9.98 to 10.03 um | `make shares` on `tunja_rtr_route_10`, 3639bfa |
+| SLVT share | at most 35% of cells | tile 8.8%, top 7.1%, whole router 8.2% of 195,725 cells, routed | `make shares` on `tunja_rtr_route_10`, 3639bfa |
+| flops behind clock gates | at least 92% | whole router 95.5% (52,465 of 54,964), routed | `make shares` on `tunja_rtr_route_10`, 3639bfa |
+| insertion delay across the hierarchy | under 595 ps | clk 550.8 ps at SS (the estimate register file), 336.1 ps at FF; pclk 222.1 ps | `make clock-tree` on `tunja_rtr_route_10`, 3639bfa |
+| skew across the hierarchy | 100 ps | between registers: clk 115.2 ps setup and 132.9 ps hold skew at SS (register files against injection-lane flops), missed, 78.6 and 88.5 ps at FF; pclk 24.3 ps at SS and 9.6 ps at FF. Counting clock gates' enable checks as well, clk reads 240.1 ps | `make clock-tree` on `tunja_rtr_route_10`, 3639bfa |
 | static IR drop at 1.25x full load | 3% (1.9% top, 0.5% tile) | both levels pass `signoff ir` at the bump positions; `make ir` at 1.25x full load gives an estimated 2.97% in the top and 3.37% in all, missed | `port_tile_route_3`, `tunja_rtr_route_4` |
 | idle and 25% power against full load | at most 15% and 40% | 13.8%, met, and 62.2%, missed (routed levels, extracted wires) | `make power` on `tunja_rtr_route_7`, 704ef99 |
 | queue macros enabled in idle | under 1% of cycles | 0 of 21,680 cycles | `make queue-idle`, 6ca4b7a |
@@ -78,14 +74,13 @@ it.
 
 Open items stand in `signoff/pending`, each with its best figure and cause.
 Closed: the tile's sign-off, the bench at both levels with its coverage and
-mutants, the top's routing, DRC, LVS, equivalence, gate-level runs, clock
-checks and IR at the bumps, global routing without overflow, the insertion
-delay, the floorplan targets and scan insertion. Open: the top's
-setup, hold and slew after routing (the ECO stage is in the chain but not yet
-through a complete `make signoff`), its `rtl` check, the clk and pclk skew across the hierarchy, flat timing, the allocator's
-50 ps margin at placement, the IR drop at 1.25 times full load (an estimate)
-and the two power ratios, which rest on a full load of 0.549 flits a port a
-cycle.
+mutants, the top's routing, DRC, LVS, equivalence, `rtl`, gate-level runs and
+IR at the bumps, global routing without overflow, the insertion delay, the
+pclk skew, flat hold, the floorplan targets and scan insertion. Open: the
+top's setup, hold and slew after routing, its port skew, the clk skew across
+the hierarchy, flat setup, the allocator's 50 ps margin at placement, the IR
+drop at 1.25 times full load (an estimate) and the partial-load power ratio,
+which rests on a full load of 0.549 flits a port a cycle.
 
 ## RTL freeze
 
