@@ -118,3 +118,11 @@ PROJECT_CHECKS_REST
 =====================  ==================================================================
 
 Nothing in this run was repaired by hand.
+
+Pictures
+--------
+
+``runs/tunja_rtr_place.png``, ``runs/tunja_rtr_cts.png`` and
+``runs/tunja_rtr_final.png`` are the pictures that the flow
+(``flow/common/picture.tcl``) draws of this run's placed, clock-tree and
+final databases.
