@@ -64,7 +64,9 @@ and after its detailed route and a fresh extraction::
 The routed database was timed twice in one session, with the extracted SPEF and
 then with placement estimates, on the same 30 worst endpoints. The endpoints
 that read -195.6, -193.8 and -192.4 ps with the SPEF read -6.2, -4.7 and
--3.4 ps with the estimates. The layout is the same in both, so the gap is the
+-3.4 ps with the estimates, and the whole top reads -27.0 ps (TNS -0.26 ns)
+with the estimates against -195.6 ps (TNS -22.3 ns) with the SPEF, in the
+functional mode at SS. The layout is the same in both, so the gap is the
 estimate. The ECO reads placement estimates ahead of the SPEF, so that the nets
 that it creates or changes have wires, and its +3.1 ps rests on those estimates
 for every net that it touched. Which nets the resizer estimated again after
