@@ -113,10 +113,15 @@ Project checks
 =====================  ==================================================================
 check                  result on ``tunja_rtr_route_10``
 =====================  ==================================================================
-flat-timing            setup -195.6 ps at SS (TNS -31.2 ns, 677 endpoints), hold met at SS and FF (+2.9 ps at FF); fails because the two FF hold rows of the pending list now pass
+flat-timing            setup -195.6 ps at SS (TNS -31.2 ns, 677 endpoints), hold met at SS and FF (+2.9 ps at FF); fails because the two FF hold rows of the pending list now pass, and those rows are removed
 clock-tree             clk insertion 550.8 ps at SS and 336.1 ps at FF, met; clk skew between registers 115.2 ps setup and 132.9 ps hold at SS, missed, 78.6 and 88.5 ps at FF; pclk 24.3 ps
 shares                 passes (SLVT 8.2% of 195,725 cells, gated flops 95.5%, tile utilization 58.0%, channels 9.98 to 10.03 um)
-PROJECT_CHECKS_REST
+power                  idle 14.12% of full load, met; partial 63.02%, missed; full load 79.8 mW at TT, 8.4 mW of it register-file estimates
+queue-idle             0 of 21,740 idle cycles with a queue macro enabled, met
+scan-sim-top           37 chains shifted through the routed netlist, 78,569 bits compared, no mismatch, passes
+scan-sim-tile          4 chains, 6,395 bits compared, passes
+xcheck                 no control signal unknown in 598 cycles, passes
+ir                     estimate at 1.25 times full load: top 3.07% VDD and 2.83% VSS against 2.375%, with the tile's own drop 3.44% and 3.27% against 3%, missed; tile 0.37% and 0.44%, met
 =====================  ==================================================================
 
 Nothing in this run was repaired by hand.
@@ -127,4 +132,8 @@ Pictures
 ``runs/tunja_rtr_place.png``, ``runs/tunja_rtr_cts.png`` and
 ``runs/tunja_rtr_final.png`` are the pictures that the flow
 (``flow/common/picture.tcl``) draws of this run's placed, clock-tree and
-final databases.
+final databases. ``runs/tunja_rtr_ir_VDD.png``, ``runs/tunja_rtr_ir_VSS.png``,
+``runs/port_tile_ir_VDD.png`` and ``runs/port_tile_ir_VSS.png`` are the maps
+that ``make ir`` (``scripts/ir/ir.py``) draws at 1.25 times full load. The
+top's worst drop lies on the register-file macros in the west of the band,
+whose power is an estimate.

@@ -67,10 +67,11 @@ it.
 | flops behind clock gates | at least 92% | whole router 95.5% (52,465 of 54,964), routed | `make shares` on `tunja_rtr_route_10`, 3639bfa |
 | insertion delay across the hierarchy | under 595 ps | clk 550.8 ps at SS (the estimate register file), 336.1 ps at FF; pclk 222.1 ps | `make clock-tree` on `tunja_rtr_route_10`, 3639bfa |
 | skew across the hierarchy | 100 ps | between registers: clk 115.2 ps setup and 132.9 ps hold skew at SS (register files against injection-lane flops), missed, 78.6 and 88.5 ps at FF; pclk 24.3 ps at SS and 9.6 ps at FF. Counting clock gates' enable checks as well, clk reads 240.1 ps | `make clock-tree` on `tunja_rtr_route_10`, 3639bfa |
-| static IR drop at 1.25x full load | 3% (1.9% top, 0.5% tile) | both levels pass `signoff ir` at the bump positions; `make ir` at 1.25x full load gives an estimated 2.97% in the top and 3.37% in all, missed | `port_tile_route_3`, `tunja_rtr_route_4` |
-| idle and 25% power against full load | at most 15% and 40% | 13.8%, met, and 62.2%, missed (routed levels, extracted wires) | `make power` on `tunja_rtr_route_7`, 704ef99 |
-| queue macros enabled in idle | under 1% of cycles | 0 of 21,680 cycles | `make queue-idle`, 6ca4b7a |
-| scan chains | 4 a tile, 4 `clk` and 1 `pclk` in the top | all 37 traced and shifted in the routed netlists, both levels pass | `make scan-sim-tile`, `make scan-sim-top` on `tunja_rtr_route_7`, 704ef99 |
+| static IR drop at 1.25x full load | 3% (1.9% top, 0.5% tile) | both levels pass `signoff ir` at the bump positions; `make ir` at 1.25x full load gives an estimated 3.07% VDD in the top and 3.44% in all, missed; the tile's own 0.37% passes | `make ir` on `tunja_rtr_route_10`, 3639bfa |
+| idle and 25% power against full load | at most 15% and 40% | 14.1%, met, and 63.0%, missed (routed levels, extracted wires; full load 79.8 mW, 8.4 mW of it register-file estimates) | `make power` on `tunja_rtr_route_10`, 3639bfa |
+| queue macros enabled in idle | under 1% of cycles | 0 of 21,740 cycles | `make queue-idle` on `tunja_rtr_route_10`, 3639bfa |
+| scan chains | 4 a tile, 4 `clk` and 1 `pclk` in the top | all 37 traced and shifted in the routed netlists (78,569 bits compared in the top), both levels pass | `make scan-sim-tile`, `make scan-sim-top` on `tunja_rtr_route_10`, 3639bfa |
+| control outputs after reset, four-state | none unknown | none unknown in 598 cycles | `make xcheck` on 3639bfa |
 
 Open items stand in `signoff/pending`, each with its best figure and cause.
 Closed: the tile's sign-off, the bench at both levels with its coverage and
