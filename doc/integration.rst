@@ -8,14 +8,10 @@ a local port to its compute cluster. It comes as one hard block, the top
 The function is given in the specification (*Tunja-RTR specification*), and
 every port and register in the interface document (*Tunja-RTR interface*).
 
-Every figure below names the run that made it, and two versions of the design
-appear. The last routed router was built from the RTL frozen for sign-off
-(``port_tile_route_3`` and ``tunja_rtr_route_4``). The current design has the
-RTL changed after the freeze. Its tile is routed (``port_tile_route_6``), and
-its top is placed and has its clock tree (``tunja_rtr_place_10`` and
-``tunja_rtr_cts_6``) but is not routed yet. A figure that has not been measured
-on the current design is marked "not yet measured". Neither version is signed
-off.
+Every figure below names the run that made it. Unless a figure says
+otherwise, it comes from the router built from a clean checkout of 3639bfa
+(``port_tile_route_12`` and ``tunja_rtr_route_10``). The tile is signed off
+and the top is not.
 
 Placing the router
 ------------------
@@ -23,13 +19,11 @@ Placing the router
 Outline and orientation
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The last routed router is a rectangle of 457.2 x 228.7 um
-(``tunja_rtr_route_4``). Its tiles stand in two rows of four, the north row in
-R0 and the south row mirrored (MX), around a band of 98.7 um that holds the
-top's logic (``tunja_rtr_place_6``). The outline is derived from the tile's
-width, and the current tile is 6,115.7 um2 against 6,089 um2 before
-(``port_tile_route_6``), so the current outline is not yet measured. The
-specification limits the router's area to 107,300 um2.
+The router is a rectangle of 458.9 x 229.5 um, 105,328 um2 against the
+specification's limit of 107,300 um2 (``tunja_rtr_route_10``). Its tiles
+(100.2 x 61.0 um) stand in two rows of four, the north row in R0 and the south
+row mirrored (MX), around a band that holds the top's logic. The outline is
+derived from the tile's width.
 
 Place every router in R0. The link ports are named after the edge they stand
 on, and y in ``COORD`` grows to the north, so a router that is mirrored or
@@ -151,40 +145,40 @@ the local port are clocked together.
 
    * - figure at SS
      - limit
-     - routed (``tunja_rtr_route_8``)
+     - routed (``tunja_rtr_route_10``)
    * - ``clk`` insertion delay
      - 595 ps
-     - 548.9 ps (321.1 ps at FF)
+     - 550.8 ps (336.1 ps at FF)
    * - ``clk`` setup skew between registers
      - 100 ps
-     - 161.8 ps (89.3 ps at FF)
+     - 115.2 ps (78.6 ps at FF)
    * - ``clk`` at the tiles' registers
      -
-     - 401.1 to 489.3 ps
+     - 436.7 to 512.2 ps
    * - ``clk`` at the top's flip-flops
      -
-     - 396.6 to 472.9 ps
+     - 424.3 to 534.7 ps
    * - ``clk`` at the top's register files
      -
-     - 526.6 to 548.9 ps
+     - 459.0 to 550.8 ps
    * - ``pclk`` setup skew between registers
      - 100 ps
-     - 20.9 ps (8.1 ps at FF)
+     - 24.3 ps (9.6 ps at FF)
 
 The figures are from ``make clock-tree`` on the routed databases of
-``tunja_rtr_route_8``. Skew is taken between registers joined by a path, so a
+``tunja_rtr_route_10``. Skew is taken between registers joined by a path, so a
 clock gate's enable check against its own clock pin does not count. With
-those checks counted, the clk setup skew reads 207.1 ps, between an allocator
-flop and a tile's root gate. The worst clk pair is a queue register file
-against an injection-lane flop, because each register file's clock gate hangs
-on a leaf net of the tree. The tree of ``tunja_rtr_cts_11`` hangs the gates by
-timing and clocks the register files within 1 to 68 ps of their flops' mean
-before routing.
+those checks counted, the clk setup skew reads 240.1 ps, between an allocator
+flop and a tile's root gate. The worst clk pair is still a queue register file
+against an injection-lane flop. Each register file's clock gate now hangs by
+timing on a tree net within 70 um, which brought the skew down from 161.8 ps
+(``tunja_rtr_route_8``) but not yet within 100 ps.
 
 The skew that matters at the ports is between the port registers. Every link's
 input and output registers are in the tiles, and the local port's are in the
 top. Sign-off measures this skew at each level against the level's mean clock
-arrival (31.6 ps at the top of ``tunja_rtr_route_8``).
+arrival. The top of ``tunja_rtr_route_10`` reads 68.4 ps at SS against the
+50 ps limit, 22 of its 2,621 port registers over, and 48.9 ps at FF.
 
 ``pclk`` clocks the APB slave, its end of the handshake and the reset
 synchronizers of its own domain. The router
@@ -222,31 +216,30 @@ arcs of both routers and your wire, not from the budgets.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 8 27 35
+   :widths: 40 10 50
 
    * - figure at SS, after routing
      - limit
-     - current design
-     - last routed
+     - ``port_tile_route_12``, ``tunja_rtr_route_10``
    * - top, output setup at the die pins
      - 0
-     - not yet measured
-     - -444.1 ps on 10 outputs of ``local_out_flit`` (``tunja_rtr_route_4``)
+     - -71.9 ps on 60 outputs, ``local_out_flit``
    * - top, setup
      - 0
-     - not yet measured
-     - -332.8 ps, the allocator's cycle (``tunja_rtr_route_4``)
+     - -195.6 ps on 285 endpoints, the allocator's output arbiters
+   * - top, hold at FF
+     - 0
+     - -3.3 ps on 4 endpoints
    * - tile, output setup
      - 0
-     - met (``port_tile_route_6``)
-     - -15.6 ps (``port_tile_route_3``)
+     - met
    * - tile, setup
      - 0
-     - -13.7 ps (``port_tile_route_6``)
-     - -21.0 ps (``port_tile_route_3``)
+     - +21.1 ps
 
-The current top, with placement wires and its clock tree, reads -18.2 ps of
-setup and +26.5 ps of hold (``tunja_rtr_cts_6``).
+The top is not signed off, so until it is, take the Liberty views of the
+router as a view of a design that still misses its own paths. The tile's
+views are signed off.
 
 Resets
 ------
@@ -311,28 +304,22 @@ have only an inverted output, so a bit leaves a chain of *n* flip-flops inverted
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 25 35
+   :widths: 50 50
 
    * - figure
-     - current design
-     - earlier runs
+     - ``tunja_rtr_route_10``
    * - tile chain length
-     - not yet measured
-     - 1,485 and 1,486 flip-flops (``port_tile_cts_1``)
+     - 1,496 and 1,497 flip-flops
    * - top chain length, ``clk``
-     - not yet measured
-     - 1,772 and 1,773 flip-flops (``tunja_rtr_place_5``)
+     - 1,753 and 1,754 flip-flops
    * - top chain length, ``pclk``
-     - not yet measured
-     - 70 flip-flops (``tunja_rtr_place_5``)
+     - 70 flip-flops
    * - all 37 chains shifted in the routed netlist (``make scan-sim-top``)
-     - not yet measured
-     - pass, 3,646 cycles (``tunja_rtr_route_4``)
+     - pass, 3,608 cycles, 78,569 bits compared
    * - shift power
-     - not yet measured
-     - not yet measured
+     - not measured
 
-The longest of these chains (1,773 flip-flops) shifts in about 18 us at 100 MHz.
+The longest of these chains (1,754 flip-flops) shifts in about 18 us at 100 MHz.
 The specification estimates shift power at about 60% of full-load power, since
 every clock gate is open in shift.
 
@@ -358,35 +345,28 @@ bank's bump, and its flip-flop arrays see the worst drop.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 50 50
 
    * - figure
-     - current design
-     - last routed
+     - ``tunja_rtr_route_10``
    * - ``signoff`` IR at the simulated load
-     - not yet measured
-     - pass at both levels (``port_tile_route_3``, ``tunja_rtr_route_4``)
+     - pass at both levels (top 1.70% VDD and 1.44% VSS)
    * - ``make ir`` at 1.25 x full load, top
-     - not yet measured
-     - 2.97% VDD and 2.94% VSS, estimate (``tunja_rtr_route_4``)
+     - 3.07% VDD and 2.83% VSS, estimate
    * - ``make ir`` at 1.25 x full load, both levels
-     - not yet measured
-     - 3.37%, estimate (``tunja_rtr_route_4``)
+     - 3.44% VDD and 3.27% VSS, estimate
    * - full-load power at TT (``make power``)
-     - not yet measured
-     - 63.68 mW (``tunja_rtr_route_4``)
+     - 79.8 mW, 8.4 mW of it register-file estimates
    * - idle power at TT
-     - not yet measured
-     - 11.47 mW (``tunja_rtr_route_4``)
+     - 10.8 mW
    * - 25% load power at TT
-     - not yet measured
-     - 36.35 mW (``tunja_rtr_route_4``)
+     - 48.1 mW
 
 The figures of ``make ir`` are estimates, because they take the register files
-at 3 mW per 64 x 64 and 4 mW per 128 x 64 macro at one access per cycle. On the
-last routed router the drop at 1.25 times full load misses the limit. Until the
-current design is measured, plan the supply at the bumps for 1.25 times
-63.68 mW, about 80 mW a router.
+at fixed figures times their measured accesses per cycle. The drop at 1.25
+times full load misses the limit, with its worst point on the register-file
+macros in the west of the band. Plan the supply at the bumps for 1.25 times
+79.8 mW, about 100 mW a router.
 
 Software bring-up
 -----------------
