@@ -21,7 +21,11 @@ The verdicts::
 The top's ``rtl`` failed only on its pending row, which the run's checkout
 still held and which nothing fails under now, and ``clocks`` failed on the
 port skew, which had no pending row. Both rows were put right, and the run
-with ``--record`` that followed is listed below.
+with ``--record`` that followed on the same databases gives::
+
+  SIGNOFF OPEN tunja_rtr (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its 18 figures stand in ``runs/signoff.csv``.
 
 The tile (``port_tile_route_12``) is the same layout as ``port_tile_route_11``,
 with setup +21.1 ps and hold +2.9 ps.
