@@ -22,12 +22,13 @@ the timing ECO, the hand-off views, both sign-off runs and the project's checks
 
 - The tile passes sign-off (`SIGNOFF PASS port_tile`, 28 checks), with setup
   +21.1 ps and hold +2.9 ps.
-- The top (die 105,328 um2) routes with no global-route overflow and no
-  detailed-route violations. It passes DRC, LVS, equivalence, `rtl`, IR,
-  power, routing, the bench and the gate-level runs. It misses setup by
-  195.6 ps on 285 endpoints in the allocator's output arbiters, output setup
-  by 71.9 ps, hold at FF by 3.3 ps on four endpoints, the slew limit on 95
-  pins and the port skew at SS (68.4 ps against 50 ps).
+- The top (die 105,328 um2) is not signed off (`SIGNOFF OPEN tunja_rtr`, 26
+  checks passed, open: slack, clocks, electrical). It routes with no
+  global-route overflow and no detailed-route violations and passes DRC, LVS,
+  equivalence, `rtl`, IR, power, routing, the bench and the gate-level runs.
+  It misses setup by 195.6 ps on 285 endpoints in the allocator's output
+  arbiters, output setup by 71.9 ps, hold at FF by 3.3 ps on four endpoints,
+  the slew limit on 95 pins and the port skew at SS (68.4 ps against 50 ps).
 - The ECO's repair reached +3.1 ps on its own estimates and -195.6 ps after
   its route. The same endpoints of the routed top read -6.2 ps with placement
   estimates, because the band's routed wires carry up to two and a half times
