@@ -74,7 +74,10 @@ functional mode at SS. The layout is the same in both, so the gap is the
 estimate. The ECO reads placement estimates ahead of the SPEF, so that the nets
 that it creates or changes have wires, and its +3.1 ps rests on those estimates
 for every net that it touched. Which nets the resizer estimated again after
-sizing was not traced.
+sizing was not traced. In a session on the routed database, a ``replace_cell``
+of the driver of ``net28616`` kept the net's extracted 34.3 fF, and
+``repair_timing`` in that session crashed in the global router's
+``addDirtyNet`` (signal 11) before its first move, so the question stays open.
 
 On the worst path the gap sits on a few wires in the band. Three of them:
 
