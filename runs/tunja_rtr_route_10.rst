@@ -110,9 +110,14 @@ from -117.2 ps). Hold at FF misses by 3.3 ps on four endpoints, from
 ``local_in_flit[19]`` into the weight register file's ``raddr_in[5]``. The slew
 misses are the allocator's band nets above and repeaters behind the input
 ports. The port skew at SS rose to 68.4 ps (22 of 2,621 port registers over,
-``u_inject.lane_flits[0][5]`` at 518.6 ps against a mean of 450.2 ps). Its
-cause has not been traced. It appeared with the register-file clock change
-(17a83e7), which also shortened the clk skew between registers.
+``u_inject.lane_flits[0][5]`` at 518.6 ps against a mean of 450.2 ps). That
+register hangs on the tree of the top's registers, which passes three delay
+buffers (``delaybuf_33_clk`` to ``delaybuf_35_clk``) and five levels of clock
+buffers to ``clkbuf_leaf_27_clk_regs``, a leaf of six flops and a dummy load
+(``clkload55``). The delay buffers balance the band against the tiles, so the
+local port's registers on this branch are clocked late. The miss appeared
+with the register-file clock change (17a83e7), which also shortened the clk
+skew between registers.
 
 Project checks
 --------------
