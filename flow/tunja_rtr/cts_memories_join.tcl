@@ -209,7 +209,7 @@ foreach pair $::flow_memory_gates {
 
   # note the gate's delay and its earliest clock
   set gate_arrival [flow_arrival $gate_pin]
-  dict set gate_plans [$gate getName] [dict create memory_pin $memory_pin \
+  dict set gate_plans [$gate getName] [dict create sink_pin $memory_pin \
     target [dict get $memory_targets $memory_name] \
     gate_delay [expr {[flow_arrival $memory_pin] - $gate_arrival}] \
     earliest [expr {$gate_arrival - max(0.0, $setup_slack - $setup_margin)}] \
@@ -228,20 +228,23 @@ proc flow_gate_arrival { net x y } {
   expr {$driver_arrival + 0.17e-12 * $distance + 1.7e-15 * $distance * $distance}
 }
 
-# hang a gate on the net that clocks its memory nearest its target
-# Nets more than 70 um away are passed over, so that the branch stays short enough for
-# its placement estimate to hold. A gate moves only if the new net promises to halve
-# its miss, and of two nets that promise about the same the nearer one wins.
-proc flow_hang_gate { gate_clock clock_net plan } {
-  lassign [[$gate_clock getInst] getLocation] x y
-  set current [$gate_clock getNet]
-  set current_error [expr {abs([flow_arrival [dict get $plan memory_pin]] - [dict get $plan target])}]
+# hang a clock driver on the net that clocks its sink nearest its target
+# The driver's input pin moves to one of the nets, and the plan gives the sink pin whose
+# clock counts, its target arrival, the driver's delay from input to sink, the offset of
+# the estimate and the earliest arrival allowed at the input. Nets farther than the reach
+# are passed over, so that the branch stays short enough for its placement estimate to
+# hold. A driver moves only if the new net promises to halve its miss, and of two nets
+# that promise about the same the nearer one wins.
+proc flow_hang_driver { input nets reach plan } {
+  lassign [[$input getInst] getLocation] x y
+  set current [$input getNet]
+  set current_error [expr {abs([flow_arrival [dict get $plan sink_pin]] - [dict get $plan target])}]
   set best $current
   set best_error 1e12
   set best_score 1e12
-  foreach net [flow_buffered_nets $clock_net] {
+  foreach net $nets {
     set distance [ord::dbu_to_microns [flow_driver_distance $net $x $y]]
-    if { $distance > 70.0 } {
+    if { $distance > $reach } {
       continue
     }
     set arrival [flow_gate_arrival $net $x $y]
@@ -260,49 +263,61 @@ proc flow_hang_gate { gate_clock clock_net plan } {
   if { $best == $current || $best_error > $current_error / 2 } {
     return 0
   }
-  $gate_clock connect $best
+  $input connect $best
   return 1
 }
 
-# hang the gates, then move those that missed once more
-# The second pass corrects each gate by its first miss, which holds what the estimate
-# leaves out, such as the slower edge at the gate and the added load on the driver.
-set tolerance 10e-12
-foreach round {1 2} {
-  set moved 0
-  foreach pair $::flow_memory_gates {
-    lassign $pair gate_clock clock_net
-    set name [[$gate_clock getInst] getName]
-    set plan [dict get $gate_plans $name]
-    if { $round == 2 } {
-      lassign [[$gate_clock getInst] getLocation] x y
-      set arrival [expr {[flow_gate_arrival [$gate_clock getNet] $x $y] + [dict get $plan gate_delay]}]
-      set miss [expr {[flow_arrival [dict get $plan memory_pin]] - [dict get $plan target]}]
-      if { abs($miss) <= $tolerance } {
-        continue
+# hang clock drivers in two passes
+# Each entry of the dictionary holds a driver's input pin, its candidate nets, its reach
+# and its plan. The second pass corrects each driver by its first miss, which holds what
+# the estimate leaves out, such as the slower edge at the driver and the added load on
+# the net. The plans come back with their offsets.
+proc flow_hang_drivers { drivers tolerance what } {
+  foreach round {1 2} {
+    set moved 0
+    dict for {name entry} $drivers {
+      lassign $entry input nets reach plan
+      if { $round == 2 } {
+        lassign [[$input getInst] getLocation] x y
+        set arrival [expr {[flow_gate_arrival [$input getNet] $x $y] + [dict get $plan gate_delay]}]
+        set sink_arrival [flow_arrival [dict get $plan sink_pin]]
+        if { abs($sink_arrival - [dict get $plan target]) <= $tolerance } {
+          continue
+        }
+        dict set plan offset [expr {$sink_arrival - $arrival}]
+        dict set drivers $name [list $input $nets $reach $plan]
       }
-      dict set plan offset [expr {[flow_arrival [dict get $plan memory_pin]] - $arrival}]
-      dict set gate_plans $name $plan
+      incr moved [flow_hang_driver $input $nets $reach $plan]
     }
-    incr moved [flow_hang_gate $gate_clock $clock_net $plan]
+    puts "flow: pass $round moved $moved $what"
+    if { $moved } {
+      flow_time_tree
+    }
   }
-  puts "flow: pass $round moved $moved register-file gates"
-  if { $moved } {
-    flow_time_tree
-  }
+  return $drivers
 }
+
+# hang the register-file gates within 70 um
+set gate_entries {}
+foreach pair $::flow_memory_gates {
+  lassign $pair gate_clock clock_net
+  set name [[$gate_clock getInst] getName]
+  dict set gate_entries $name [list $gate_clock [flow_buffered_nets $clock_net] 70.0 \
+    [dict get $gate_plans $name]]
+}
+set gate_entries [flow_hang_drivers $gate_entries 10e-12 "register-file gates"]
 
 # report where the register files landed
 foreach pair $::flow_memory_gates {
   lassign $pair gate_clock clock_net
   set name [[$gate_clock getInst] getName]
-  set plan [dict get $gate_plans $name]
+  set plan [lindex [dict get $gate_entries $name] 3]
   set net [$gate_clock getNet]
   lassign [[$gate_clock getInst] getLocation] x y
   puts [format "flow: gate %s on %s, %.1f um away, clocks its memory at %.1f ps for flops at\
     %.1f ps (setup slack %.1f ps on its leaf)" $name [$net getName] \
     [ord::dbu_to_microns [flow_driver_distance $net $x $y]] \
-    [expr {[flow_arrival [dict get $plan memory_pin]] * 1e12}] \
+    [expr {[flow_arrival [dict get $plan sink_pin]] * 1e12}] \
     [expr {[dict get $plan target] * 1e12}] [expr {[dict get $plan setup_slack] * 1e12}]]
 }
 

@@ -3,10 +3,15 @@
 # The band's tree reaches the local port's registers, which stand at the west end of the
 # band, through its longest branches, and tunja_rtr_route_10 clocked 22 of them up to
 # 68.4 ps after the mean at SS (u_inject.lane_flits on clknet_leaf_25 to _27 of
-# clk_regs). Each ungated flop on a port path whose clock the estimate puts more than
-# 25 ps from the mean of the top's flops is hung on the buffered net of the band's tree,
-# within 80 um, that clocks it nearest the mean. cts_trunk.tcl sources this file last,
-# once its trunk stands, and the procedures of cts_memories_join.tcl are used.
+# clk_regs). cts_trunk.tcl sources this file last, once its trunk stands, and the
+# procedures of cts_memories_join.tcl are used.
+#
+# Each ungated flop on a port path whose clock the estimate puts more than 25 ps from the
+# mean of the top's flops joins a group of such flops on its leaf net within 20 um, and
+# each group gets a clock buffer of its own at its centre. The buffer is then hung on the
+# net of the band's tree, within 80 um, that clocks its flops nearest the mean. Hung
+# there without a buffer, 23 flops took their clock over up to 80 um of wire and reached
+# 98.6 ps of clock-pin slew at TT against 60 ps (tunja_rtr_route_11).
 
 set block [ord::get_db_block]
 set band_net [$block findNet clk_trunk_band_out]
@@ -15,6 +20,8 @@ if { $band_net == "NULL" } {
 }
 set ::port_tolerance 25e-12
 set ::port_reach 80.0
+set ::port_group_reach 20.0
+set ::port_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 
 # ungated nets of the band's tree, and the flops on them
 set tree_nets [flow_buffered_nets $band_net]
@@ -63,96 +70,111 @@ foreach pin $port_pins {
   dict set port_flops $name $clock_iterm
 }
 
-# hang a flop on the net that clocks it nearest the mean
-# A flop moves only if the new net promises to halve its miss; of two nets that promise
-# about the same, the nearer one wins.
-proc flow_hang_port_flop { clock_iterm tree_nets mean offset } {
-  lassign [[$clock_iterm getInst] getLocation] x y
-  set current [$clock_iterm getNet]
-  set current_error [expr {abs([flow_arrival [flow_pin $clock_iterm]] - $mean)}]
-  set best $current
-  set best_error 1e12
-  set best_score 1e12
-  foreach net $tree_nets {
-    set distance [ord::dbu_to_microns [flow_driver_distance $net $x $y]]
-    if { $distance > $::port_reach } {
-      continue
-    }
-    set arrival [flow_gate_arrival $net $x $y]
+# count the flops on port paths later and earlier than the tolerance, and the worst
+proc flow_port_spread { port_flops mean } {
+  set late 0
+  set early 0
+  set worst 0.0
+  dict for {name clock_iterm} $port_flops {
+    set arrival [flow_arrival [flow_pin $clock_iterm]]
     if { $arrival eq {} } {
       continue
     }
-    set error [expr {abs($arrival + $offset - $mean)}]
-    set score [expr {$error + 0.05e-12 * $distance}]
-    if { $score < $best_score } {
-      set best $net
-      set best_error $error
-      set best_score $score
+    set worst [expr {max($worst, abs($arrival - $mean))}]
+    if { $arrival > $mean + $::port_tolerance } {
+      incr late
+    } elseif { $arrival < $mean - $::port_tolerance } {
+      incr early
     }
   }
-  if { $best == $current || $best_error > $current_error / 2 } {
-    return 0
-  }
-  $clock_iterm connect $best
-  return 1
+  list $late $early $worst
 }
-
-# two passes; the second corrects each flop by its first miss
-set offsets {}
-set late 0
-set early 0
-dict for {name clock_iterm} $port_flops {
-  set arrival [flow_arrival [flow_pin $clock_iterm]]
-  if { $arrival eq {} } {
-    continue
-  }
-  if { $arrival > $mean + $::port_tolerance } {
-    incr late
-  } elseif { $arrival < $mean - $::port_tolerance } {
-    incr early
-  }
-}
+lassign [flow_port_spread $port_flops $mean] late early worst
 puts [format "flow: %d flops on port paths, mean of the top's flops %.1f ps, %d later and %d\
   earlier than %.0f ps from it" [dict size $port_flops] [expr {$mean * 1e12}] $late $early \
   [expr {$::port_tolerance * 1e12}]]
-foreach round {1 2} {
-  set moved 0
-  dict for {name clock_iterm} $port_flops {
-    set arrival [flow_arrival [flow_pin $clock_iterm]]
-    if { $arrival eq {} || abs($arrival - $mean) <= $::port_tolerance } {
-      continue
-    }
-    set offset 0.0
-    if { $round == 2 && [dict exists $offsets $name] } {
-      lassign [[$clock_iterm getInst] getLocation] x y
-      set offset [expr {$arrival - [flow_gate_arrival [$clock_iterm getNet] $x $y]}]
-    }
-    if { [flow_hang_port_flop $clock_iterm $tree_nets $mean $offset] } {
-      dict set offsets $name 1
-      incr moved
+
+# group the flops that miss by leaf net and place
+# A group takes a flop within the reach of its first flop, along both axes together.
+set groups {}
+dict for {name clock_iterm} $port_flops {
+  set arrival [flow_arrival [flow_pin $clock_iterm]]
+  if { $arrival eq {} || abs($arrival - $mean) <= $::port_tolerance } {
+    continue
+  }
+  lassign [[$clock_iterm getInst] getLocation] x y
+  set net_name [[$clock_iterm getNet] getName]
+  set joined 0
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    lassign [lindex $groups $index] group_net seed_x seed_y members
+    if { $group_net eq $net_name && [ord::dbu_to_microns [expr {abs($x - $seed_x) + \
+           abs($y - $seed_y)}]] <= $::port_group_reach } {
+      lset groups $index 3 [concat $members [list $clock_iterm]]
+      set joined 1
+      break
     }
   }
-  puts "flow: pass $round moved $moved flops on port paths"
-  if { $moved } {
-    flow_time_tree
+  if { !$joined } {
+    lappend groups [list $net_name $x $y [list $clock_iterm]]
   }
 }
 
-# report the spread that is left
-set late 0
-set early 0
-set worst 0.0
-dict for {name clock_iterm} $port_flops {
-  set arrival [flow_arrival [flow_pin $clock_iterm]]
-  if { $arrival eq {} } {
-    continue
+# give each group a buffer at its centre, on the flops' present net
+set buffers {}
+set index 0
+foreach group $groups {
+  lassign $group net_name seed_x seed_y members
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach clock_iterm $members {
+    lassign [$clock_iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
   }
-  set worst [expr {max($worst, abs($arrival - $mean))}]
-  if { $arrival > $mean + $::port_tolerance } {
-    incr late
-  } elseif { $arrival < $mean - $::port_tolerance } {
-    incr early
+  set count [llength $members]
+  set output [trunk_buffer clk_port_$index $::port_master \
+    [trunk_microns [expr {$sum_x / $count}]] [trunk_microns [expr {$sum_y / $count}]] \
+    [$block findNet $net_name]]
+  foreach clock_iterm $members {
+    $clock_iterm connect $output
   }
+  lappend buffers [list [$block findInst clk_port_$index] $members]
+  incr index
 }
-puts [format "flow: flops on port paths within %.1f ps of the mean, %d later and %d earlier\
-  than %.0f ps from it" [expr {$worst * 1e12}] $late $early [expr {$::port_tolerance * 1e12}]]
+flow_time_tree
+
+# hang each buffer on the net that clocks its flops nearest the mean
+# The flop of the group whose clock is nearest the group's mean stands for the group.
+set entries {}
+foreach pair $buffers {
+  lassign $pair buffer members
+  set member_arrivals [lmap clock_iterm $members { flow_arrival [flow_pin $clock_iterm] }]
+  set group_mean [expr {[tcl::mathop::+ {*}$member_arrivals] / [llength $member_arrivals]}]
+  set sink {}
+  foreach clock_iterm $members arrival $member_arrivals {
+    if { $sink eq {} || abs($arrival - $group_mean) < abs($sink_arrival - $group_mean) } {
+      set sink [flow_pin $clock_iterm]
+      set sink_arrival $arrival
+    }
+  }
+  set input [$buffer findITerm A]
+  dict set entries [$buffer getName] [list $input $tree_nets $::port_reach [dict create \
+    sink_pin $sink target $mean \
+    gate_delay [expr {$sink_arrival - [flow_arrival [flow_pin $input]]}] \
+    earliest 0.0 offset 0.0]]
+}
+flow_hang_drivers $entries 10e-12 "buffers of port-path flops"
+
+# report the groups and the spread that is left
+foreach pair $buffers {
+  lassign $pair buffer members
+  set input [$buffer findITerm A]
+  lassign [$buffer getLocation] x y
+  puts [format "flow: %s drives %d flops from %s, %.1f um away" [$buffer getName] \
+    [llength $members] [[$input getNet] getName] \
+    [ord::dbu_to_microns [flow_driver_distance [$input getNet] $x $y]]]
+}
+lassign [flow_port_spread $port_flops $mean] late early worst
+puts [format "flow: %d buffers for port-path flops; flops on port paths within %.1f ps of\
+  the mean, %d later and %d earlier than %.0f ps from it" [llength $buffers] \
+  [expr {$worst * 1e12}] $late $early [expr {$::port_tolerance * 1e12}]]
