@@ -58,9 +58,9 @@ valid and six credit bits each way), spread evenly over its stretch.
      - south
      - x = 219.5 um, alone
      - M7
-   * - ``mesh_s_*``, ``express_s_*``
+   * - ``express_s_*``, ``mesh_s_*``
      - south
-     - x = 231 to 435 um
+     - x = 231 to 435 um, the express link in the west half (over its own tile)
      - M7
    * - ``mesh_e_*``, ``express_e_*``
      - east

@@ -10,18 +10,35 @@ ECO_VARS ?= SETUP_SLACK_MARGIN=3
 ECO_FILES := flow/common/eco_extract.tcl flow/common/eco.tcl flow/eco.mk
 
 # repair the timing of a routed level and route the changes
-# Each round starts from route.odb and writes eco.odb beside it. The parasitics are
-# extracted in a session of their own first.
-# $(1) level, $(2) level variables
-flow_eco = rm -rf $(FLOW_BUILD)/$(1)/eco.odb $(FLOW_BUILD)/$(1)/eco_spef && \
+# Each round reads the routes of the one before and writes its own database; the parasitics
+# are extracted in a session of their own first. The repair estimates the nets that it
+# changes, and those estimates fell short of their routes: the top's round read +3.2 ps
+# on its estimate and -51.3 ps on its new routes (tunja_rtr_route_11), and -80.3 ps on
+# tunja_rtr_route_12's. A second round
+# therefore repairs what the first one's routes left, on their extracted wires, and makes
+# no change where they met.
+ECO_ROUNDS := 1 2
+
+# one round
+# $(1) level, $(2) level variables, $(3) round, $(4) database read, $(5) database written
+flow_eco_round = rm -rf $(FLOW_BUILD)/$(1)/eco_spef && \
 	$(call flow_orfs,$(1),run,$(2) $(ECO_VARS) \
-	  RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract \
-	  FLOW_ODB=$(FLOW_ROOT)/$(FLOW_BUILD)/$(1)/route.odb \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract_$(3) \
+	  FLOW_ODB=$(FLOW_ROOT)/$(FLOW_BUILD)/$(1)/$(4) \
 	  FLOW_SPEF_DIR=$(FLOW_ROOT)/$(FLOW_BUILD)/$(1)/eco_spef) && \
 	$(call flow_orfs,$(1),run,$(2) $(ECO_VARS) \
-	  RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  FLOW_ODB=$(FLOW_ROOT)/$(FLOW_BUILD)/$(1)/route.odb \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco_$(3) \
+	  FLOW_ODB=$(FLOW_ROOT)/$(FLOW_BUILD)/$(1)/$(4) \
 	  FLOW_SPEF_DIR=$(FLOW_ROOT)/$(FLOW_BUILD)/$(1)/eco_spef \
-	  FLOW_ECO_ODB=$(FLOW_ROOT)/$(FLOW_BUILD)/$(1)/eco.odb) && \
-	test -f $(FLOW_BUILD)/$(1)/eco.odb && \
-	cp $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/base/eco.log $(FLOW_BUILD)/$(1)/eco.log
+	  FLOW_ECO_ODB=$(FLOW_ROOT)/$(FLOW_BUILD)/$(1)/$(5)) && \
+	test -f $(FLOW_BUILD)/$(1)/$(5) && \
+	cp $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/base/eco_$(3).log $(FLOW_BUILD)/$(1)/eco_$(3).log
+
+# all rounds, from route.odb to eco.odb, with eco.log holding the rounds' logs in turn
+# $(1) level, $(2) level variables
+flow_eco = rm -rf $(FLOW_BUILD)/$(1)/eco*.odb $(FLOW_BUILD)/$(1)/eco*.log && \
+	cp $(FLOW_BUILD)/$(1)/route.odb $(FLOW_BUILD)/$(1)/eco_0.odb && \
+	$(foreach round,$(ECO_ROUNDS),$(call flow_eco_round,$(1),$(2),$(round),eco_$(shell \
+	  expr $(round) - 1).odb,eco_$(round).odb) && ) \
+	cp $(FLOW_BUILD)/$(1)/eco_$(lastword $(ECO_ROUNDS)).odb $(FLOW_BUILD)/$(1)/eco.odb && \
+	cat $(foreach round,$(ECO_ROUNDS),$(FLOW_BUILD)/$(1)/eco_$(round).log) > $(FLOW_BUILD)/$(1)/eco.log

@@ -19,6 +19,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 # missed by 71.9 ps (tunja_rtr_route_10). The round may size scan flops up.
 unset_dont_use [get_lib_cells */SDFH*]
 
+# remove the fill
+# The fill goes before any parasitics are estimated or read. Removed after them, on a
+# database that an earlier round had routed, it left the estimator's state inconsistent,
+# and repair_design stopped at once with EST-0104 (tunja_rtr_route_12's second round);
+# removed first, the same database repaired (a scratch trial on that round's input).
+remove_fillers
+
 # read one SPEF for each corner
 # Read once for both corners, the SPEF times the fast corner's hold a few ps off.
 # Placement estimates come first, so that nets which the repair creates or changes get
@@ -115,8 +122,6 @@ puts [format "eco: the %d nets of violating setup paths carry %.2f times their e
   $path_nets $wire_ratio $wire_scale]
 eco_set_wire_rc [expr {$wire_resistance * $wire_scale}] [expr {$wire_capacitance * $wire_scale}]
 
-# remove the fill
-remove_fillers
 
 # record cells and net pins
 proc net_pins { net } {

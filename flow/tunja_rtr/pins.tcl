@@ -34,7 +34,13 @@ spread_pins $west_ports south 4.0 [expr {$trunk - 2.0}] M7
 spread_pins clk south [expr {$trunk - 0.5}] [expr {$trunk + 0.5}] M7
 
 # south links, from the centre line over columns 2 and 3 to the fuse keep-out
-spread_pins [concat [link_ports mesh_s] [link_ports express_s]] south \
+# The express link comes first, over its own tile in column 2, and the mesh link over
+# column 3. In the other order the express pins stood over u_tile_express_e, their nets
+# turned west along the band to reach their tile's pins, and the link's inputs were the
+# worst class after routing (-52.0 ps at u_tile_express_s/rx_flit, tunja_rtr_route_11),
+# while the mesh link, which has 150 ps more budget, had +143.5 ps on the global routes
+# of that run's tree.
+spread_pins [concat [link_ports express_s] [link_ports mesh_s]] south \
   [expr {$centre + 2.0}] [expr {$die_width - $keepout - 2.0}] M7
 
 # east and west links, at the height of the band
