@@ -70,3 +70,5 @@ tunja_rtr_route_10,tunja_rtr,final (make from a clean checkout of 3639bfa with t
 tunja_rtr_route_check_11,tunja_rtr,global route trials on the tree of route_10 (M4 to M6 derated 5% and critical nets first at 30%; -154.5 ps with the platform derating),-31.0,-2751,-,0,-,-
 tunja_rtr_cts_12,tunja_rtr,cts (1c5795f) on the placed database of route_10 (local-port flops hung near the mean clock; stage report at SS),-10.8,-60,18.3,-,-,9849
 tunja_rtr_route_11,tunja_rtr,final (the top from the tree on at 99dc881 on the placement of route_10: port flops near the mean; M4 to M6 derated 5%; ECO at 1.18 times the estimated wire; ECO estimate +3.2 ps and -51.3 ps after its route),-52.0,-2665,-3.2,0,0,9900
+tunja_rtr_cts_13,tunja_rtr,cts (441153c) on the placed database of route_10 (a clock buffer for each group of late port-path flops; stage report at SS),-4.5,-20,18.3,-,-,-
+tunja_rtr_route_12,tunja_rtr,route and ECO round 1 (441153c; ECO figures on the round's own routes; round 2 stopped with EST-0104; the run stopped with its machine in the finishing stage),-80.3,-2430,-2.0,0,0,-
