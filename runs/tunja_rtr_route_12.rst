@@ -1,5 +1,5 @@
 Top from the clock tree on: a clock buffer for each group of port flops (stopped after the ECO)
-==============================================================================================
+===============================================================================================
 
 The top's stages from the clock tree on were run at 441153c with two changes
 against ``tunja_rtr_route_11``:
