@@ -143,27 +143,63 @@ foreach group $groups {
 }
 flow_time_tree
 
-# hang each buffer on the net that clocks its flops nearest the mean
+# plans to hang each buffer on the net that clocks its flops nearest the mean
 # The flop of the group whose clock is nearest the group's mean stands for the group.
-set entries {}
-foreach pair $buffers {
-  lassign $pair buffer members
-  set member_arrivals [lmap clock_iterm $members { flow_arrival [flow_pin $clock_iterm] }]
-  set group_mean [expr {[tcl::mathop::+ {*}$member_arrivals] / [llength $member_arrivals]}]
-  set sink {}
-  foreach clock_iterm $members arrival $member_arrivals {
-    if { $sink eq {} || abs($arrival - $group_mean) < abs($sink_arrival - $group_mean) } {
-      set sink [flow_pin $clock_iterm]
-      set sink_arrival $arrival
+proc flow_port_entries { buffers tree_nets mean reach } {
+  set entries {}
+  foreach pair $buffers {
+    lassign $pair buffer members
+    set member_arrivals [lmap clock_iterm $members { flow_arrival [flow_pin $clock_iterm] }]
+    set group_mean [expr {[tcl::mathop::+ {*}$member_arrivals] / [llength $member_arrivals]}]
+    set sink {}
+    foreach clock_iterm $members arrival $member_arrivals {
+      if { $sink eq {} || abs($arrival - $group_mean) < abs($sink_arrival - $group_mean) } {
+        set sink [flow_pin $clock_iterm]
+        set sink_arrival $arrival
+      }
     }
+    set input [$buffer findITerm A]
+    dict set entries [$buffer getName] [list $input $tree_nets $reach [dict create \
+      sink_pin $sink target $mean \
+      gate_delay [expr {$sink_arrival - [flow_arrival [flow_pin $input]]}] \
+      earliest 0.0 offset 0.0]]
   }
-  set input [$buffer findITerm A]
-  dict set entries [$buffer getName] [list $input $tree_nets $::port_reach [dict create \
-    sink_pin $sink target $mean \
-    gate_delay [expr {$sink_arrival - [flow_arrival [flow_pin $input]]}] \
-    earliest 0.0 offset 0.0]]
+  return $entries
 }
-flow_hang_drivers $entries 10e-12 "buffers of port-path flops"
+flow_hang_drivers [flow_port_entries $buffers $tree_nets $mean $::port_reach] 10e-12 \
+  "buffers of port-path flops"
+
+# move each buffer halfway to its net's driver
+# Hung at their groups' centres, tunja_rtr_route_12's buffers took their clock over 40 to
+# 76 um of wire from their nets' drivers, and their inputs saw 37.9 to 117.8 ps of slew at
+# SS, against the 60 ps that sign-off allows clock pins at TT (a scratch check of that
+# run's tree). A buffer more than 30 um from its net's driver moves halfway to it, so that
+# it drives half of that wire itself, and may then be hung again on a net whose driver
+# stands within 30 um of its new place. The flops stay where they are. The midpoint of two
+# places in the band is in the band; the stage's detailed placement legalizes it.
+set ::port_near 30.0
+set moved 0
+foreach pair $buffers {
+  set buffer [lindex $pair 0]
+  set net [[$buffer findITerm A] getNet]
+  lassign [$buffer getLocation] x y
+  if { [ord::dbu_to_microns [flow_driver_distance $net $x $y]] <= $::port_near } {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  $buffer setLocation [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
+  incr moved
+}
+puts "flow: moved $moved buffers of port-path flops halfway to their nets' drivers"
+if { $moved } {
+  flow_time_tree
+  flow_hang_drivers [flow_port_entries $buffers $tree_nets $mean $::port_near] 10e-12 \
+    "moved buffers of port-path flops"
+}
 
 # report the groups and the spread that is left
 foreach pair $buffers {
