@@ -305,6 +305,13 @@ if { [env_var_exists_and_non_empty FLOW_POST_GLOBAL_ROUTE_TCL] } {
   source $::env(FLOW_POST_GLOBAL_ROUTE_TCL)
 }
 
+# keep the repaired and globally routed database
+# The detailed route below can fail where the repair succeeded: tunja_rtr_route_13's
+# first round stopped on DRT-1231 and its second call in the same session held at
+# 16,214 violations. This copy lets a route be tried again from here, in a session of
+# its own, without the hour of repair before it.
+write_db [file rootname $::env(FLOW_ECO_ODB)]_repaired.odb
+
 # route in detail
 # The router can stop (DRT-1231) on a pin without an access point, on a net that the
 # round did not touch, when an old wire meets the pin where the new pin access has no
