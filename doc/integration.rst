@@ -12,7 +12,10 @@ Every figure below names the run that made it. Unless a figure says
 otherwise, it comes from the router built from a clean checkout of 3639bfa
 (``port_tile_route_12`` and ``tunja_rtr_route_10``). The clocking figures and
 the port timing come from ``tunja_rtr_route_11``, the top's stages from the
-clock tree on, run again at 99dc881 on that placement. The tile is signed off
+clock tree on, run again at 99dc881 on that placement, and the clocking
+figures from ``tunja_rtr_route_13``, both levels built from an empty build
+folder at 815bd93, whose top was finished without its ECO (the ECO's route did
+not converge; the ECO repairs data paths only). The tile is signed off
 and the top is not.
 
 Placing the router
@@ -147,35 +150,36 @@ the local port are clocked together.
 
    * - figure at SS
      - limit
-     - routed (``tunja_rtr_route_11``)
+     - routed (``tunja_rtr_route_13``)
    * - ``clk`` insertion delay
      - 595 ps
-     - 542.3 ps (329.0 ps at FF)
+     - 515.4 ps (311.5 ps at FF)
    * - ``clk`` setup skew between registers
      - 100 ps
-     - 99.0 ps (64.2 ps at FF); hold skew 127.6 ps (80.0 ps at FF)
+     - 79.5 ps (53.1 ps at FF); hold skew 102.3 ps (63.5 ps at FF)
    * - ``clk`` at the tiles' registers
      -
-     - 435.5 to 504.3 ps
+     - 416.6 to 488.9 ps
    * - ``clk`` at the top's flip-flops
      -
-     - 418.6 to 518.8 ps
+     - 393.3 to 476.0 ps
    * - ``clk`` at the top's register files
      -
-     - 449.2 to 542.3 ps
+     - 422.4 to 515.4 ps
    * - ``pclk`` setup skew between registers
      - 100 ps
-     - 23.2 ps (9.0 ps at FF)
+     - 20.6 ps (7.0 ps at FF)
 
 The figures are from ``make clock-tree`` on the routed databases of
-``tunja_rtr_route_11``. Skew is taken between registers joined by a path, so a
+``tunja_rtr_route_13``. Skew is taken between registers joined by a path, so a
 clock gate's enable check against its own clock pin does not count. With
-those checks counted, the clk setup skew reads 230.0 ps, between an allocator
+those checks counted, the clk setup skew reads 203.4 ps, between an allocator
 flop and a tile's root gate. The worst clk pairs are a queue register file
 against an injection-lane flop (setup) and an injection-lane flop against the
 weight register file (hold). Each register file's clock gate hangs by timing
 on a tree net within 70 um, which brought the setup skew down from 161.8 ps
-(``tunja_rtr_route_8``) to within 100 ps, but not the hold skew.
+(``tunja_rtr_route_8``) to within 100 ps, but not the hold skew, which is
+102.3 ps.
 
 The skew that matters at the ports is between the port registers. Every link's
 input and output registers are in the tiles, and the local port's are in the
@@ -183,8 +187,10 @@ top. Sign-off measures this skew at each level against the level's mean clock
 arrival. The top of ``tunja_rtr_route_10`` read 68.4 ps at SS against the
 50 ps limit. In ``tunja_rtr_route_11`` the tree stage hangs the local port's
 late flops on earlier nets of the band's tree, and sign-off's port skew
-passes; those 23 flops' clock pins then miss the 60 ps slew limit at TT (up to
-98.6 ps), which stays open.
+passes; those 23 flops' clock pins then missed the 60 ps slew limit at TT (up
+to 98.6 ps). Since ``tunja_rtr_route_13`` each group of such flops has a clock
+buffer of its own, standing within 39 um of its tree net's driver, and
+sign-off passes both the port skew and the clock-pin slew.
 
 ``pclk`` clocks the APB slave, its end of the handshake and the reset
 synchronizers of its own domain. The router

@@ -72,3 +72,5 @@ tunja_rtr_cts_12,tunja_rtr,cts (1c5795f) on the placed database of route_10 (loc
 tunja_rtr_route_11,tunja_rtr,final (the top from the tree on at 99dc881 on the placement of route_10: port flops near the mean; M4 to M6 derated 5%; ECO at 1.18 times the estimated wire; ECO estimate +3.2 ps and -51.3 ps after its route),-52.0,-2665,-3.2,0,0,9900
 tunja_rtr_cts_13,tunja_rtr,cts (441153c) on the placed database of route_10 (a clock buffer for each group of late port-path flops; stage report at SS),-4.5,-20,18.3,-,-,-
 tunja_rtr_route_12,tunja_rtr,route and ECO round 1 (441153c; ECO figures on the round's own routes; round 2 stopped with EST-0104; the run stopped with its machine in the finishing stage),-80.3,-2430,-2.0,0,0,-
+port_tile_route_13,port_tile,final (make from an empty build folder at 815bd93; sign-off PASS),21.1,0.0,2.9,0,0,3325
+tunja_rtr_route_13,tunja_rtr,route (make from an empty build folder at 815bd93: express south pins over their own tile; port clock buffers near their drivers; ECO stopped in its detailed route after DRT-1231; sign-off figures of the routed top without its ECO; finished outside the chain),-72.4,-4326,-5.4,0,0,9771

@@ -16,32 +16,39 @@ The tile is signed off and the top is not. The RTL changed after the freeze at
 links, detours, load balancer and APB read-back findings, tile input gates,
 scan outputs in functional mode, the idle-VC rule that lets the local port
 feed its output on every cycle, and the ejection entry written for every data
-flit). `make` was run from a clean checkout of 3639bfa through both levels
-(`port_tile_route_12`, `tunja_rtr_route_10`), and the top's stages from the
-clock tree on were run again at 99dc881 on that placement
-(`tunja_rtr_route_11`, `runs/tunja_rtr_route_11.rst`):
+flit).
+
+The latest build ran both levels from an empty build folder at 815bd93
+(`port_tile_route_13`, `tunja_rtr_route_13`, `runs/tunja_rtr_route_13.rst`):
 
 - The tile passes sign-off (`SIGNOFF PASS port_tile`, 28 checks), with setup
   +21.1 ps and hold +2.9 ps.
-- The top (die 105,328 um2) is not signed off (`SIGNOFF FAIL tunja_rtr`, 25
-  checks passed; open: slack, clocks, electrical; failed: levels, because the
-  tile's own sign-off ran in the build of `tunja_rtr_route_10` and not in this
-  one, whose tile GDS is a copy of it). It routes with no global-route
-  overflow and no detailed-route violations, and passes DRC, LVS, equivalence,
-  `rtl`, IR, power, routing, the bench and the gate-level runs. It misses setup
-  by 52.0 ps on 125 endpoints, led by an express input's path through the top
-  to a tile pin, output setup by 22.3 ps, hold at FF by 3.2 ps on two
-  endpoints, the slew limit on 70 pins, and the clock-pin slew limit on the 23
-  local-port flops that the tree stage now hangs near the mean clock arrival
-  (the port skew, 68.4 ps on `tunja_rtr_route_10`, passes).
-- The allocator's paths, which missed by 195.6 ps on `tunja_rtr_route_10`, no
-  longer lead. Their routes had detoured round the band's centre, where the
-  platform's derating left M2 to M4 full. Global routing now derates M4 to M6
-  by 5% (-154.5 ps to -31.0 ps on the same tree's global routes,
-  `runs/tunja_rtr_route_check_11.rst`), and the ECO times the nets that it
-  changes at the wire ratio that it measures on the routed database (1.18).
-  The ECO's estimate (+3.2 ps) and its route (-51.3 ps) still part by 54.5 ps,
-  against 198.7 ps before.
+- The top routes with no global-route overflow and no detailed-route
+  violations. Its express south pins now stand over their own tile, which
+  halved the total negative slack before repair (-4.49 ns against -8.87 ns on
+  `tunja_rtr_route_12`) and took the express inputs off the top of the list,
+  and its port-path clock buffers stand near their drivers. Its ECO stage did
+  not finish: the detailed route stopped on a pin without an access point
+  (DRT-1231), and the second call in the same session held at 16,214
+  violations, so the chain has no finished top at 815bd93.
+- The routed top before its ECO, finished outside the flow's chain and signed
+  off into a folder of its own, reads setup -72.4 ps at SS (the allocator's
+  switch arbiters), output setup -30.2 ps, hold -5.4 ps at FF (no hold repair
+  without the ECO), and slew over the limit on 50 pins at SS. It passes DRC,
+  LVS, equivalence, `rtl`, IR at the bumps, power, routing, the bench, the
+  gate-level runs, the levels check and, for the first time, the clock-pin
+  slew and the port skew (`SIGNOFF FAIL tunja_rtr`: 26 passed; failed: clocks,
+  on its pending row, which is now removed, and record; open: slack,
+  electrical). These figures are of a top that the flow does not produce.
+
+The best complete top is still `tunja_rtr_route_11` (the top's stages from the
+clock tree on at 99dc881 on the placement of `tunja_rtr_route_10`,
+`runs/tunja_rtr_route_11.rst`): `SIGNOFF FAIL tunja_rtr`, setup -52.0 ps on
+125 endpoints after its ECO, output setup -22.3 ps, hold -3.2 ps at FF on two
+endpoints, 70 slew misses and 23 clock pins over the clock slew limit; it
+passes DRC, LVS, equivalence, `rtl`, IR at the bumps, power, routing, the bench
+and the gate-level runs. The table below gives each target's figure from the
+run named beside it.
 
 ## Targets
 
@@ -51,17 +58,17 @@ it.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| tile, setup at SS after routing (`signoff`) | 0 | +21.1 ps, output setup met | `port_tile_route_11`, 2fba578 |
-| tile, hold at SS, TT and FF, both modes (`signoff`) | 0 | met, +2.9 ps at FF | `port_tile_route_11`, 2fba578 |
-| tile, every sign-off check | SIGNOFF PASS | PASS, 28 checks (gate-level runs, DRC, LVS, equivalence, rtl, IR, power among them) | `port_tile_route_11`, 2fba578 |
+| tile, setup at SS after routing (`signoff`) | 0 | +21.1 ps, output setup met | `port_tile_route_13`, 815bd93 |
+| tile, hold at SS, TT and FF, both modes (`signoff`) | 0 | met, +2.9 ps at FF | `port_tile_route_13`, 815bd93 |
+| tile, every sign-off check | SIGNOFF PASS | PASS, 28 checks (gate-level runs, DRC, LVS, equivalence, rtl, IR, power among them) | `port_tile_route_13`, 815bd93 |
 | top, setup at SS after routing (`signoff`) | 0 | -52.0 ps (125 of 17,366 endpoints, TNS -2.67 ns; the worst an express input's path through the top to a tile pin, `express_s_rx_flit[135]`), output setup -22.3 ps (5 of 1,391 outputs, `u_eject.show_buffer_reg` into `local_out_flit`), after the ECO in the chain | `tunja_rtr_route_11`, 99dc881 |
 | top, hold at SS, TT and FF (`signoff`) | 0 | met at SS and TT, -3.2 ps at FF on 2 endpoints (`local_in_flit[91]` into an injection lane's input register) | `tunja_rtr_route_11`, 99dc881 |
-| top, slew and capacitance (`signoff`) | within Liberty limits | 70 pins over slew at SS, 38 at TT, 37 at FF; capacitance met | `tunja_rtr_route_11`, 99dc881 |
+| top, slew and capacitance (`signoff`) | within Liberty limits | 70 pins over slew at SS, 38 at TT, 37 at FF after the ECO (`tunja_rtr_route_11`, 99dc881); 50, 12 and 10 before the ECO, the worst the input buffer of `express_s_rx_flit[126]` (`tunja_rtr_route_13` before its ECO, 815bd93); capacitance met | both runs |
 | top, DRC, LVS by tracing, routing, grid, equivalence, `rtl`, gate-level runs (`signoff`) | clean | clean | `tunja_rtr_route_11`, 99dc881 |
-| top, clock slew and port skew (`signoff`) | 60 ps at TT, 50 ps | clock slew 98.6 ps on 23 of 7,084 clock pins at TT, missed (the local port's flops that the tree stage hung near the mean clock arrival); port skew met | `tunja_rtr_route_11`, 99dc881 |
+| top, clock slew and port skew (`signoff`) | 60 ps at TT, 50 ps | both met (the port-path clock buffers moved halfway to their tree nets' drivers; 98.6 ps on 23 clock pins at TT on `tunja_rtr_route_11`) | `tunja_rtr_route_13` before its ECO, 815bd93 |
 | top, IR drop at the bumps (`signoff`) | 1.9% | 1.66% VDD, 1.41% VSS | `tunja_rtr_route_11`, 99dc881 |
-| top, global routing | no overflow | 0, without `-allow_congestion` (M4 to M6 derated by 5%) | `tunja_rtr_route_11`, 99dc881 |
-| flat timing across the hierarchy | 0 | setup -99.5 ps at SS (335 endpoints, 333 across a tile boundary, express inputs into the tiles' VC 0 write registers), hold met at SS and FF (+2.9 ps) | `make flat-timing` on `tunja_rtr_route_11`, 99dc881 |
+| top, global routing | no overflow | 0, without `-allow_congestion` (M4 to M6 derated by 5%), 1,515,397 um | `tunja_rtr_route_13`, 815bd93 |
+| flat timing across the hierarchy | 0 | setup -99.5 ps at SS (335 endpoints, 333 across a tile boundary, express inputs into the tiles' VC 0 write registers), hold met at SS and FF (+2.9 ps) after the ECO (`make flat-timing` on `tunja_rtr_route_11`, 99dc881); setup -91.2 ps (`express_n_rx_flit[119]` into its tile), hold -5.4 ps at FF before the ECO (`make flat-timing` on `tunja_rtr_route_13` before its ECO, 815bd93) | both runs |
 | port throughput, conflict-free permutation | at least 1.0 flit per cycle | 1.000 (2,000 of 2,000 at mesh east, seeds 1 to 7) | bench `test=permutation`, e1477f3 |
 | head latency, pin to pin | at most 6 cycles | 6 | bench `test=zero_load`, e1477f3 |
 | probe to weights | at most 12 cycles | 12 | bench `test=probe`, e1477f3 |
@@ -69,13 +76,13 @@ it.
 | mutants | every drawn mutant caught or set aside | router 30 of 30 (control 20 of 20), second draw 30 of 30 (control 19 of 20, the survivor a router tile's root clock-gate enable held high, which changes clock power alone); tile 30 of 30 (control 20 of 20) on both draws | `signoff run signoff/NAME.toml --only mutants` and the same with `--seed 2`, both levels, 36e2ec5 |
 | top, die area | at most 107,300 um2 | 105,328 um2 | `tunja_rtr_route_10`, 3639bfa |
 | tile size | about 22,000 cells | 15,718 routed (`VC_DEPTH` 6) | `port_tile_route_2` |
-| top's own size | about 17,000 cells | 69,468 after the clock tree, 69,796 after the ECO | `tunja_rtr_route_11`, 99dc881 |
-| tile utilization | 58% | 58.0% routed | `make shares` on `tunja_rtr_route_11`, 99dc881 |
-| channels between tiles | at most 12 um | 9.98 to 10.03 um | `make shares` on `tunja_rtr_route_11`, 99dc881 |
-| SLVT share | at most 35% of cells | tile 8.8%, top 7.7%, whole router 8.4% of 195,815 cells, routed | `make shares` on `tunja_rtr_route_11`, 99dc881 |
-| flops behind clock gates | at least 92% | whole router 95.5% (52,465 of 54,964), routed | `make shares` on `tunja_rtr_route_11`, 99dc881 |
-| insertion delay across the hierarchy | under 595 ps | clk 542.3 ps at SS (the estimate register file), 329.0 ps at FF; pclk 201.2 ps | `make clock-tree` on `tunja_rtr_route_11`, 99dc881 |
-| skew across the hierarchy | 100 ps | between registers: clk 99.0 ps setup skew at SS, met, and 127.6 ps hold skew (an injection-lane flop against the weight register file), missed, 64.2 and 80.0 ps at FF; pclk 23.2 ps at SS and 9.0 ps at FF. Counting clock gates' enable checks as well, clk reads 230.0 ps | `make clock-tree` on `tunja_rtr_route_11`, 99dc881 |
+| top's own size | about 17,000 cells | 69,264 after the clock tree | `tunja_rtr_route_13`, 815bd93 |
+| tile utilization | 58% | 58.0% routed | `make shares` on `tunja_rtr_route_13` before its ECO, 815bd93 |
+| channels between tiles | at most 12 um | 9.98 to 10.03 um | `make shares` on `tunja_rtr_route_13` before its ECO, 815bd93 |
+| SLVT share | at most 35% of cells | tile 8.8%, top 6.2%, whole router 7.9% of 195,283 cells, routed | `make shares` on `tunja_rtr_route_13` before its ECO, 815bd93 |
+| flops behind clock gates | at least 92% | whole router 95.5% (52,465 of 54,964), routed | `make shares` on `tunja_rtr_route_13` before its ECO, 815bd93 |
+| insertion delay across the hierarchy | under 595 ps | clk 515.4 ps at SS (the estimate register file), 311.5 ps at FF; pclk 198.2 ps | `make clock-tree` on `tunja_rtr_route_13` before its ECO, 815bd93 |
+| skew across the hierarchy | 100 ps | between registers: clk 79.5 ps setup skew at SS, met, and 102.3 ps hold skew (an injection-lane flop against the weight register file), missed, 53.1 and 63.5 ps at FF; pclk 20.6 ps and 0.3 ps at SS. Counting clock gates' enable checks as well, clk reads 203.4 ps | `make clock-tree` on `tunja_rtr_route_13` before its ECO, 815bd93 |
 | static IR drop at 1.25x full load | 3% (1.9% top, 0.5% tile) | both levels pass `signoff ir` at the bump positions; `make ir` at 1.25x full load gives an estimated 3.11% VDD in the top and 3.48% in all, missed; the tile's own 0.37% passes | `make ir` on `tunja_rtr_route_11`, 99dc881 |
 | idle and 25% power against full load | at most 15% and 40% | 14.2%, met, and 63.0%, missed (routed levels, extracted wires; full load 79.8 mW, 8.4 mW of it register-file estimates) | `make power` on `tunja_rtr_route_11`, 99dc881 |
 | queue macros enabled in idle | under 1% of cycles | 0 of 21,740 cycles | `make queue-idle` on `tunja_rtr_route_11`, 99dc881 |
@@ -86,12 +93,13 @@ Open items stand in `signoff/pending`, each with its best figure and cause.
 Closed: the tile's sign-off, the bench at both levels with its coverage and
 mutants, the top's routing, DRC, LVS, equivalence, `rtl`, gate-level runs and
 IR at the bumps, global routing without overflow, the insertion delay, the
-pclk skew, the top's port skew, the clk setup skew between registers, flat
-hold, the floorplan targets and scan insertion. Open: the top's setup, hold,
-slew and clock-pin slew after routing, the clk hold skew across the hierarchy,
-flat setup, the allocator's 50 ps margin at placement, the IR
-drop at 1.25 times full load (an estimate) and the partial-load power ratio,
-which rests on a full load of 0.549 flits a port a cycle.
+pclk skew, the top's port skew and clock-pin slew, the clk setup skew between
+registers, the floorplan targets and scan insertion. Open: the top's setup,
+hold and slew after routing, with an ECO stage that must route its changes to
+the end, the clk hold skew across the hierarchy (102.3 ps), flat setup, the
+allocator's 50 ps margin at placement, the IR drop at 1.25 times full load (an
+estimate) and the partial-load power ratio, which rests on a full load of
+0.549 flits a port a cycle.
 
 ## RTL freeze
 
