@@ -194,7 +194,11 @@ The project's checks on the same databases
   (TNS -21.7 ps), which the ECO's hold repair would have taken.
 - ``make shares``: passes (SLVT 7.9% of 195,283 cells, 95.5% of flops gated,
   tile utilization 58.0%, channels 9.98 to 10.03 um).
-- ``make scan-sim-tile`` and ``make xcheck``: pass.
+- ``make scan-sim-top``: passes, 37 chains traced and shifted in the routed
+  netlists, 78,569 bits compared, no mismatch (4,065 s). ``make
+  scan-sim-tile`` and ``make xcheck`` pass.
+- ``make power``, ``make queue-idle`` and ``make ir`` were not run on this
+  build; their figures stay those of ``tunja_rtr_route_11``.
 
 Picture
 -------

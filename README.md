@@ -29,7 +29,7 @@ The latest build ran both levels from an empty build folder at 815bd93
   `tunja_rtr_route_12`) and took the express inputs off the top of the list,
   and its port-path clock buffers stand near their drivers. Its ECO stage did
   not finish: the detailed route stopped on a pin without an access point
-  (DRT-1231), and the second call in the same session held at 16,214
+  (DRT-1231), and the second call in the same OpenROAD session held at 16,214
   violations, so the chain has no finished top at 815bd93.
 - The routed top before its ECO, finished outside the flow's chain and signed
   off into a folder of its own, reads setup -72.4 ps at SS (the allocator's
@@ -86,7 +86,7 @@ it.
 | static IR drop at 1.25x full load | 3% (1.9% top, 0.5% tile) | both levels pass `signoff ir` at the bump positions; `make ir` at 1.25x full load gives an estimated 3.11% VDD in the top and 3.48% in all, missed; the tile's own 0.37% passes | `make ir` on `tunja_rtr_route_11`, 99dc881 |
 | idle and 25% power against full load | at most 15% and 40% | 14.2%, met, and 63.0%, missed (routed levels, extracted wires; full load 79.8 mW, 8.4 mW of it register-file estimates) | `make power` on `tunja_rtr_route_11`, 99dc881 |
 | queue macros enabled in idle | under 1% of cycles | 0 of 21,740 cycles | `make queue-idle` on `tunja_rtr_route_11`, 99dc881 |
-| scan chains | 4 a tile, 4 `clk` and 1 `pclk` in the top | all 37 traced and shifted in the routed netlists (78,569 bits compared in the top), both levels pass | `make scan-sim-tile` on `tunja_rtr_route_10`, 3639bfa; `make scan-sim-top` on `tunja_rtr_route_11`, 99dc881 |
+| scan chains | 4 a tile, 4 `clk` and 1 `pclk` in the top | all 37 traced and shifted in the routed netlists (78,569 bits compared in the top), both levels pass | `make scan-sim-tile` and `make scan-sim-top` on `tunja_rtr_route_13` (the top before its ECO), 815bd93 |
 | control outputs after reset, four-state | none unknown | none unknown in 598 cycles | `make xcheck` on 99dc881 |
 
 Open items stand in `signoff/pending`, each with its best figure and cause.
