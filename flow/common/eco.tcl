@@ -285,6 +285,11 @@ if { [env_var_exists_and_non_empty FLOW_POST_GLOBAL_ROUTE_TCL] } {
   source $::env(FLOW_POST_GLOBAL_ROUTE_TCL)
 }
 
+# give port nets that detour over the tiles straight guides (eco_ports.tcl)
+source $::env(PROJECT_ROOT)/flow/common/eco_ports.tcl
+set straightened [eco_straighten_port_nets 10000 $::env(OBJECTS_DIR)/eco_ports.guide]
+puts "eco: [llength $straightened] port nets unrouted for straight routes"
+
 # keep the repaired and globally routed database
 # If the route below stops on a pin without an access point, the round routes this copy
 # again in a session of its own (eco_route.tcl, flow/eco.mk): a second call in the session
