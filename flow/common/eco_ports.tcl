@@ -23,12 +23,19 @@ proc eco_gcell_size { } {
 }
 
 # the length of a net's global route, counting each guide box past its first gcell
+# A box that stands on several layers (a via stack, or the row of a straight guide) counts
+# once.
 proc eco_guide_length { net } {
   set gcell [eco_gcell_size]
-  set length 0
+  set boxes [dict create]
   foreach guide [$net getGuides] {
     set box [$guide getBox]
-    set span [expr {max([$box dx], [$box dy])}]
+    dict set boxes "[$box xMin] [$box yMin] [$box xMax] [$box yMax]" 1
+  }
+  set length 0
+  foreach box [dict keys $boxes] {
+    lassign $box x0 y0 x1 y1
+    set span [expr {max($x1 - $x0, $y1 - $y0)}]
     if { $span > $gcell } {
       incr length [expr {$span - $gcell}]
     }
