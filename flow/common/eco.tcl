@@ -130,6 +130,12 @@ if { [env_var_exists_and_non_empty FLOW_PRE_GLOBAL_ROUTE_TCL] } {
   source $::env(FLOW_PRE_GLOBAL_ROUTE_TCL)
 }
 global_route -start_incremental
+
+# move flops that stand far from their leaf clock buffer to a nearer leaf (eco_clock.tcl)
+source $::env(PROJECT_ROOT)/flow/common/eco_clock.tcl
+puts "eco: [eco_rehang_far_flops 60000] flops moved to a nearer leaf clock buffer"
+report_slack "after moving far flops"
+
 puts "eco: repairing slew and capacitance"
 repair_design_helper
 report_slack "after repair_design"
