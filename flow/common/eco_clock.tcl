@@ -7,10 +7,9 @@
 # its buffer. The ECO leaves routed clock nets alone, so such a flop is moved here to the
 # nearest leaf buffer of the same branch (the leaf nets of one branch end in the same
 # name, such as _clk_regs, and are balanced to one another). The repair that follows
-# times the flop on its new clock, and both leaf nets are routed again, since their pins
-# changed.
+# times the flop on its new clock, and both leaf nets are routed again.
 
-# Returns the number of flops moved to another leaf.
+# Returns the names of the leaf nets that lost or gained a flop.
 proc eco_rehang_far_flops { limit } {
   set block [ord::get_db_block]
   set leaves [dict create]
@@ -19,7 +18,7 @@ proc eco_rehang_far_flops { limit } {
       dict lappend leaves $branch $inst
     }
   }
-  set moved 0
+  set changed {}
   foreach inst [$block getInsts] {
     if { ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]] } {
       continue
@@ -63,7 +62,7 @@ proc eco_rehang_far_flops { limit } {
     puts [format "eco: %s/CLK moved from %s (%.1f um) to %s (%.1f um)" [$inst getName] \
       [$net getName] [expr {$distance / 1000.0}] [$new_net getName] \
       [expr {$nearest_distance / 1000.0}]]
-    incr moved
+    lappend changed [$net getName] [$new_net getName]
   }
-  return $moved
+  return [lsort -unique $changed]
 }
