@@ -21,16 +21,16 @@ tunja_rtr,bench_full_load_flits_per_cycle,0.549
 tunja_rtr,bench_head_latency_cycles,6
 tunja_rtr,bench_port_flits_per_cycle,1
 tunja_rtr,bench_probe_update_cycles,12
-tunja_rtr,cell_area_um2,9917.24
+tunja_rtr,cell_area_um2,10066.5
 tunja_rtr,core_area_um2,103846
 tunja_rtr,die_area_um2,105328
 tunja_rtr,excepted_endpoints,264
 tunja_rtr,exceptions,16
-tunja_rtr,hold_slack_ns,-0.003155
+tunja_rtr,hold_slack_ns,0.006883
 tunja_rtr,max_delays_ns,1
 tunja_rtr,period_ns,1
-tunja_rtr,power_mw,25.5308
-tunja_rtr,setup_slack_ns,-0.052007
-tunja_rtr,synth_cells,46591
-tunja_rtr,timed_endpoints,37546
-tunja_rtr,wire_length_um,1.39642e+06
+tunja_rtr,power_mw,53.9578
+tunja_rtr,setup_slack_ns,-0.013545
+tunja_rtr,synth_cells,48757
+tunja_rtr,timed_endpoints,37762
+tunja_rtr,wire_length_um,1.3839e+06
