@@ -80,3 +80,5 @@ tunja_rtr_route_check_13,tunja_rtr,global route trial on the tree database of tu
 tunja_rtr_place_15,tunja_rtr,place (variant with the freed output VC registered one-hot; not kept),-22.4,-498,30.2,-,-,9764
 tunja_rtr_route_14,tunja_rtr,route (1cf15ee: one-hot output-VC register and merged buffer pairs; sign-off figures of the routed top without its ECO; finished outside the chain),-86.4,-5475,-5.7,0,0,10012
 tunja_rtr_eco_6,tunja_rtr,ECO round 1 on the routed database of tunja_rtr_route_14 (repair +3.0 ps on its estimate; route in a new session after the repair session was killed for memory; figures on the flow extraction after its route; round 2 not run),-30.5,-436,6.5,-,0,-
+tunja_rtr_eco_7,tunja_rtr,ECO round 1 on the routed database of tunja_rtr_route_14 with straight guides for 389 detoured port nets (5bdea79; figures on the flow extraction after its route),-17.6,-281,0.4,-,0,-
+tunja_rtr_eco_7,tunja_rtr,"ECO round 2, then finish and sign-off --record (SIGNOFF OPEN: slack -13.5 ps on 31 endpoints and one clock pin at 74.4 ps at TT; figures on the flow extraction after its route)",-13.5,-103,6.9,-,0,10066

@@ -9,64 +9,44 @@ at 1.0 GHz as eight hard port tiles (`port_tile`) and a top (`tunja_rtr`) with
 the crossbar, the allocator, the injection and ejection port, the load balancer
 and the APB registers.
 
-![Routed top](runs/tunja_rtr_final.png)
+![Routed top](runs/tunja_rtr_eco_7.png)
 
 The tile is signed off and the top is not. The RTL changed after the freeze at
 3b1c7f9, each change with its reason (allocator cycle, escape VC over express
 links, detours, load balancer and APB read-back findings, tile input gates,
 scan outputs in functional mode, the idle-VC rule that lets the local port
-feed its output on every cycle, and the ejection entry written for every data
-flit).
+feed its output on every cycle, the ejection entry written for every data
+flit, and the one-hot output-VC register).
 
-The latest build ran both levels from an empty build folder at 815bd93
-(`port_tile_route_13`, `tunja_rtr_route_13`, `runs/tunja_rtr_route_13.rst`):
+The latest build is `tunja_rtr_eco_7` (`runs/tunja_rtr_eco_7.rst`): `make
+signoff` at 5bdea79, which reused the stages of `port_tile_route_13` and
+`tunja_rtr_route_14` up to the top's detailed route (their inputs are
+unchanged) and ran the top's ECO, both rounds of it, in the chain for the
+first time:
 
 - The tile passes sign-off (`SIGNOFF PASS port_tile`, 28 checks), with setup
   +21.1 ps and hold +2.9 ps.
-- The top routes with no global-route overflow and no detailed-route
-  violations. Its express south pins now stand over their own tile, which
-  halved the total negative slack before repair (-4.49 ns against -8.87 ns on
-  `tunja_rtr_route_12`) and took the express inputs off the top of the list,
-  and its port-path clock buffers stand near their drivers. Its ECO stage did
-  not finish: the detailed route stopped on a pin without an access point
-  (DRT-1231), and the second call in the same OpenROAD session held at 16,214
-  violations, so the chain has no finished top at 815bd93.
-- The routed top before its ECO, finished outside the flow's chain and signed
-  off into a folder of its own, reads setup -72.4 ps at SS (the allocator's
-  switch arbiters), output setup -30.2 ps, hold -5.4 ps at FF (no hold repair
-  without the ECO), and slew over the limit on 50 pins at SS. It passes DRC,
-  LVS, equivalence, `rtl`, IR at the bumps, power, routing, the bench, the
-  gate-level runs, the levels check and, for the first time, the clock-pin
-  slew and the port skew (`SIGNOFF FAIL tunja_rtr`: 26 passed; failed: clocks,
-  on its pending row, which is now removed, and record; open: slack,
-  electrical). These figures are of a top that the flow does not produce.
+- The top reads `SIGNOFF OPEN tunja_rtr`: 27 checks pass, and slack and
+  clocks are open, each on its row of `signoff/pending`. Setup misses by
+  13.5 ps on 31 of 17,474 endpoints (TNS -0.095 ns), the allocator's paths
+  into `grant_out_vc`; output setup by 7.2 ps on one output; hold is met at
+  every corner (+6.9 ps); every slew and capacitance item passes; one clock
+  pin (`grant_vc[22]_reg/CLK`) reads 74.4 ps of slew at TT against 60 ps.
+  DRC, LVS, equivalence, `rtl`, IR at the bumps, power, routing, the bench, the
+  gate-level runs, coverage and mutants pass.
+- The gain over `tunja_rtr_route_11` (-52.0 ps, 70 slew pins, hold missed)
+  comes from straight routes for the link ports: 314 port nets over the tiles
+  had detoured round them in global routing (express_n_rx_flit[119]: 190.4 um
+  of wire for 65.9 um), and the ECO now gives such nets guides down their M7
+  column (5bdea79). On the ECO's routes 1 of 1,522 such nets is more than
+  10 um longer than the distance between its pins.
+- Three ECO changes came after that run and have not been run through a
+  round's route: a guide box counts once across its layers when a detour is
+  judged (4c48279), and a flop that stands far from its leaf clock buffer
+  moves to the nearest leaf of its branch, which is the fix for the clock pin
+  above (2e67424, 807fef9).
 
-A later build of the top alone, at 1cf15ee (`tunja_rtr_route_14`,
-`runs/tunja_rtr_route_14.rst`), added an allocator register that holds each
-input's output VC one bit a VC, and merged the buffer pairs that legalization
-leaves side by side after placement. Before its ECO the routed top read
-setup -86.4 ps at SS (198 endpoints), worse than `tunja_rtr_route_13`; its
-ECO's first round then repaired to +3.0 ps on its estimate and read -30.5 ps
-(TNS -0.44 ns), hold +6.5 ps and 26 slew misses on its own extracted routes
-(`tunja_rtr_eco_6`), the worst endpoint a link input's wire, no longer the
-allocator. The register therefore stays (2a995c6). The ECO now routes in its
-repair session and, after a stop on a pin without an access point, in new
-sessions that unroute the pin's net and then every signal net (858ca37); on
-`tunja_rtr_route_14` the new session routed the round to 0 violations. That
-top, finished by hand after the first round and judged by `signoff --only
-slack,electrical,clocks` (a partial run), reads setup -30.4 ps on 56
-endpoints, output setup -13.1 ps on 2, hold met at every corner and 26 slew
-pins at SS, the best top so far; its second ECO round and a full sign-off were
-not run, so the chain still has no signed-off top with its ECO.
-
-The best complete top is still `tunja_rtr_route_11` (the top's stages from the
-clock tree on at 99dc881 on the placement of `tunja_rtr_route_10`,
-`runs/tunja_rtr_route_11.rst`): `SIGNOFF FAIL tunja_rtr`, setup -52.0 ps on
-125 endpoints after its ECO, output setup -22.3 ps, hold -3.2 ps at FF on two
-endpoints, 70 slew misses and 23 clock pins over the clock slew limit; it
-passes DRC, LVS, equivalence, `rtl`, IR at the bumps, power, routing, the bench
-and the gate-level runs. The table below gives each target's figure from the
-run named beside it.
+The table below gives each target's figure from the run named beside it.
 
 ## Targets
 
@@ -79,14 +59,14 @@ it.
 | tile, setup at SS after routing (`signoff`) | 0 | +21.1 ps, output setup met | `port_tile_route_13`, 815bd93 |
 | tile, hold at SS, TT and FF, both modes (`signoff`) | 0 | met, +2.9 ps at FF | `port_tile_route_13`, 815bd93 |
 | tile, every sign-off check | SIGNOFF PASS | PASS, 28 checks (gate-level runs, DRC, LVS, equivalence, rtl, IR, power among them) | `port_tile_route_13`, 815bd93 |
-| top, setup at SS after routing (`signoff`) | 0 | -52.0 ps (125 of 17,366 endpoints, TNS -2.67 ns; the worst an express input's path through the top to a tile pin, `express_s_rx_flit[135]`), output setup -22.3 ps (5 of 1,391 outputs, `u_eject.show_buffer_reg` into `local_out_flit`), after the ECO in the chain | `tunja_rtr_route_11`, 99dc881 |
-| top, hold at SS, TT and FF (`signoff`) | 0 | met at SS and TT, -3.2 ps at FF on 2 endpoints (`local_in_flit[91]` into an injection lane's input register) | `tunja_rtr_route_11`, 99dc881 |
-| top, slew and capacitance (`signoff`) | within Liberty limits | 70 pins over slew at SS, 38 at TT, 37 at FF after the ECO (`tunja_rtr_route_11`, 99dc881); 50, 12 and 10 before the ECO, the worst the input buffer of `express_s_rx_flit[126]` (`tunja_rtr_route_13` before its ECO, 815bd93); capacitance met | both runs |
-| top, DRC, LVS by tracing, routing, grid, equivalence, `rtl`, gate-level runs (`signoff`) | clean | clean | `tunja_rtr_route_11`, 99dc881 |
-| top, clock slew and port skew (`signoff`) | 60 ps at TT, 50 ps | both met (the port-path clock buffers moved halfway to their tree nets' drivers; 98.6 ps on 23 clock pins at TT on `tunja_rtr_route_11`) | `tunja_rtr_route_13` before its ECO, 815bd93 |
-| top, IR drop at the bumps (`signoff`) | 1.9% | 1.66% VDD, 1.41% VSS | `tunja_rtr_route_11`, 99dc881 |
-| top, global routing | no overflow | 0, without `-allow_congestion` (M4 to M6 derated by 5%), 1,515,397 um | `tunja_rtr_route_13`, 815bd93 |
-| flat timing across the hierarchy | 0 | setup -99.5 ps at SS (335 endpoints, 333 across a tile boundary, express inputs into the tiles' VC 0 write registers), hold met at SS and FF (+2.9 ps) after the ECO (`make flat-timing` on `tunja_rtr_route_11`, 99dc881); setup -91.2 ps (`express_n_rx_flit[119]` into its tile), hold -5.4 ps at FF before the ECO (`make flat-timing` on `tunja_rtr_route_13` before its ECO, 815bd93) | both runs |
+| top, setup at SS after routing (`signoff`) | 0 | -13.5 ps (31 of 17,474 endpoints, TNS -0.095 ns; the allocator into `grant_out_vc[3]`), output setup -7.2 ps (1 of 1,391 outputs, `u_eject.show[10]` into `local_out_flit[109]`), after the ECO's two rounds in the chain | `tunja_rtr_eco_7`, 5bdea79 |
+| top, hold at SS, TT and FF (`signoff`) | 0 | met in both modes at every corner, +6.9 ps | `tunja_rtr_eco_7`, 5bdea79 |
+| top, slew and capacitance (`signoff`) | within Liberty limits | met at SS, TT and FF (70, 38 and 37 slew pins over on `tunja_rtr_route_11` after its ECO) | `tunja_rtr_eco_7`, 5bdea79 |
+| top, DRC, LVS by tracing, routing, grid, equivalence, `rtl`, gate-level runs (`signoff`) | clean | clean | `tunja_rtr_eco_7`, 5bdea79 |
+| top, clock slew and port skew (`signoff`) | 60 ps at TT, 50 ps | port skew met; clock slew missed on one pin, `grant_vc[22]_reg/CLK` at 74.4 ps at TT, 91.1 um from its leaf buffer (fix committed in 807fef9, not yet run) | `tunja_rtr_eco_7`, 5bdea79 |
+| top, IR drop at the bumps (`signoff`) | 1.9% | 1.14% VDD, 1.21% VSS | `tunja_rtr_eco_7`, 5bdea79 |
+| top, global routing | no overflow | 0, without `-allow_congestion` (M4 to M6 derated by 5%), 1,536,283 um | `tunja_rtr_route_14`, 1cf15ee |
+| flat timing across the hierarchy | 0 | setup -42.9 ps at SS (231 endpoints, TNS -2.07 ns; `scan_in[5]` into a tile's scan input, then the allocator into the tiles' request registers at -30.7 ps), hold met at SS and FF (+2.9 ps at FF) | `make flat-timing` on `tunja_rtr_eco_7`, 5bdea79 |
 | port throughput, conflict-free permutation | at least 1.0 flit per cycle | 1.000 (2,000 of 2,000 at mesh east, seeds 1 to 7) | bench `test=permutation`, e1477f3 |
 | head latency, pin to pin | at most 6 cycles | 6 | bench `test=zero_load`, e1477f3 |
 | probe to weights | at most 12 cycles | 12 | bench `test=probe`, e1477f3 |
@@ -94,30 +74,30 @@ it.
 | mutants | every drawn mutant caught or set aside | router 30 of 30 (control 20 of 20), second draw 30 of 30 (control 19 of 20, the survivor a router tile's root clock-gate enable held high, which changes clock power alone); tile 30 of 30 (control 20 of 20) on both draws | `signoff run signoff/NAME.toml --only mutants` and the same with `--seed 2`, both levels, 36e2ec5 |
 | top, die area | at most 107,300 um2 | 105,328 um2 | `tunja_rtr_route_10`, 3639bfa |
 | tile size | about 22,000 cells | 15,718 routed (`VC_DEPTH` 6) | `port_tile_route_2` |
-| top's own size | about 17,000 cells | 69,264 after the clock tree | `tunja_rtr_route_13`, 815bd93 |
-| tile utilization | 58% | 58.0% routed | `make shares` on `tunja_rtr_route_13` before its ECO, 815bd93 |
-| channels between tiles | at most 12 um | 9.98 to 10.03 um | `make shares` on `tunja_rtr_route_13` before its ECO, 815bd93 |
-| SLVT share | at most 35% of cells | tile 8.8%, top 6.2%, whole router 7.9% of 195,283 cells, routed | `make shares` on `tunja_rtr_route_13` before its ECO, 815bd93 |
-| flops behind clock gates | at least 92% | whole router 95.5% (52,465 of 54,964), routed | `make shares` on `tunja_rtr_route_13` before its ECO, 815bd93 |
-| insertion delay across the hierarchy | under 595 ps | clk 515.4 ps at SS (the estimate register file), 311.5 ps at FF; pclk 198.2 ps | `make clock-tree` on `tunja_rtr_route_13` before its ECO, 815bd93 |
-| skew across the hierarchy | 100 ps | between registers: clk 79.5 ps setup skew at SS, met, and 102.3 ps hold skew (an injection-lane flop against the weight register file), missed, 53.1 and 63.5 ps at FF; pclk 20.6 ps and 0.3 ps at SS. Counting clock gates' enable checks as well, clk reads 203.4 ps | `make clock-tree` on `tunja_rtr_route_13` before its ECO, 815bd93 |
+| top's own size | about 17,000 cells | 71,557 after the ECO | `tunja_rtr_eco_7`, 5bdea79 |
+| tile utilization | 58% | 58.0% routed | `make shares` on `tunja_rtr_eco_7`, 5bdea79 |
+| channels between tiles | at most 12 um | 9.98 to 10.03 um | `make shares` on `tunja_rtr_eco_7`, 5bdea79 |
+| SLVT share | at most 35% of cells | tile 8.8%, top 6.1%, whole router 7.8% of 197,576 cells, routed | `make shares` on `tunja_rtr_eco_7`, 5bdea79 |
+| flops behind clock gates | at least 92% | whole router 95.4% (52,465 of 55,018), routed | `make shares` on `tunja_rtr_eco_7`, 5bdea79 |
+| insertion delay across the hierarchy | under 595 ps | clk 538.4 ps at SS (the injection queue's register file), 331.0 ps at FF; pclk 198.6 ps | `make clock-tree` on `tunja_rtr_eco_7`, 5bdea79 |
+| skew across the hierarchy | 100 ps | between registers: clk 92.5 ps setup skew at SS, met, and 155.3 ps hold skew (an injection-lane flop against the injection queue's write clock), missed, 60.4 and 99.1 ps at FF; pclk 19.6 ps and 0.8 ps at SS. Counting clock gates' enable checks as well, clk reads 213.0 ps | `make clock-tree` on `tunja_rtr_eco_7`, 5bdea79 |
 | static IR drop at 1.25x full load | 3% (1.9% top, 0.5% tile) | both levels pass `signoff ir` at the bump positions; `make ir` at 1.25x full load gives an estimated 3.11% VDD in the top and 3.48% in all, missed; the tile's own 0.37% passes | `make ir` on `tunja_rtr_route_11`, 99dc881 |
 | idle and 25% power against full load | at most 15% and 40% | 14.2%, met, and 63.0%, missed (routed levels, extracted wires; full load 79.8 mW, 8.4 mW of it register-file estimates) | `make power` on `tunja_rtr_route_11`, 99dc881 |
 | queue macros enabled in idle | under 1% of cycles | 0 of 21,740 cycles | `make queue-idle` on `tunja_rtr_route_11`, 99dc881 |
-| scan chains | 4 a tile, 4 `clk` and 1 `pclk` in the top | all 37 traced and shifted in the routed netlists (78,569 bits compared in the top), both levels pass | `make scan-sim-tile` and `make scan-sim-top` on `tunja_rtr_route_13` (the top before its ECO), 815bd93 |
+| scan chains | 4 a tile, 4 `clk` and 1 `pclk` in the top | all 37 traced and shifted in the routed netlists (79,477 bits compared in the top), both levels pass | `make scan-sim-tile` and `make scan-sim-top` on `tunja_rtr_eco_7`, 5bdea79 |
 | control outputs after reset, four-state | none unknown | none unknown in 598 cycles | `make xcheck` on 99dc881 |
 
 Open items stand in `signoff/pending`, each with its best figure and cause.
 Closed: the tile's sign-off, the bench at both levels with its coverage and
-mutants, the top's routing, DRC, LVS, equivalence, `rtl`, gate-level runs and
-IR at the bumps, global routing without overflow, the insertion delay, the
-pclk skew, the top's port skew and clock-pin slew, the clk setup skew between
-registers, the floorplan targets and scan insertion. Open: the top's setup,
-hold and slew after routing, with an ECO stage that must route its changes to
-the end, the clk hold skew across the hierarchy (102.3 ps), flat setup, the
-allocator's 50 ps margin at placement, the IR drop at 1.25 times full load (an
-estimate) and the partial-load power ratio, which rests on a full load of
-0.549 flits a port a cycle.
+mutants, the top's routing, DRC, LVS, equivalence, `rtl`, gate-level runs, IR
+at the bumps, hold and slew after the ECO, global routing without overflow,
+the insertion delay, the pclk skew, the top's port skew, the clk setup skew
+between registers, the floorplan targets and scan insertion. Open: the top's
+setup (-13.5 ps) and output setup (-7.2 ps) after the ECO, one clock pin over
+the TT slew limit, the clk hold skew across the hierarchy (155.3 ps), flat
+setup (-42.9 ps), the allocator's 50 ps margin at placement, the IR drop at
+1.25 times full load (an estimate) and the partial-load power ratio, which
+rests on a full load of 0.549 flits a port a cycle.
 
 ## RTL freeze
 
