@@ -10,12 +10,11 @@ every port and register in the interface document (*Tunja-RTR interface*).
 
 Every figure below names the run that made it. Unless a figure says
 otherwise, it comes from the router built from a clean checkout of 3639bfa
-(``port_tile_route_12`` and ``tunja_rtr_route_10``). The clocking figures and
-the port timing come from ``tunja_rtr_route_11``, the top's stages from the
-clock tree on, run again at 99dc881 on that placement, and the clocking
-figures from ``tunja_rtr_route_13``, both levels built from an empty build
-folder at 815bd93, whose top was finished without its ECO (the ECO's route did
-not converge; the ECO repairs data paths only). The tile is signed off
+(``port_tile_route_12`` and ``tunja_rtr_route_10``). The port timing comes
+from ``tunja_rtr_route_11``, the top's stages from the clock tree on, run again
+at 99dc881 on that placement, and the clocking figures from ``tunja_rtr_eco_7``: the top of ``tunja_rtr_route_14`` (built at
+1cf15ee on the tile of ``port_tile_route_13``) after its ECO's two rounds in
+the chain at 5bdea79 (the ECO repairs data paths only). The tile is signed off
 and the top is not.
 
 Placing the router
@@ -150,36 +149,35 @@ the local port are clocked together.
 
    * - figure at SS
      - limit
-     - routed (``tunja_rtr_route_13``)
+     - routed (``tunja_rtr_eco_7``)
    * - ``clk`` insertion delay
      - 595 ps
-     - 515.4 ps (311.5 ps at FF)
+     - 538.4 ps (331.0 ps at FF)
    * - ``clk`` setup skew between registers
      - 100 ps
-     - 79.5 ps (53.1 ps at FF); hold skew 102.3 ps (63.5 ps at FF)
+     - 92.5 ps (60.4 ps at FF); hold skew 155.3 ps (99.1 ps at FF)
    * - ``clk`` at the tiles' registers
      -
-     - 416.6 to 488.9 ps
+     - 417.5 to 489.3 ps
    * - ``clk`` at the top's flip-flops
      -
-     - 393.3 to 476.0 ps
+     - 394.0 to 492.9 ps
    * - ``clk`` at the top's register files
      -
-     - 422.4 to 515.4 ps
+     - 426.7 to 538.4 ps
    * - ``pclk`` setup skew between registers
      - 100 ps
-     - 20.6 ps (7.0 ps at FF)
+     - 19.6 ps (7.1 ps at FF)
 
 The figures are from ``make clock-tree`` on the routed databases of
-``tunja_rtr_route_13``. Skew is taken between registers joined by a path, so a
-clock gate's enable check against its own clock pin does not count. With
-those checks counted, the clk setup skew reads 203.4 ps, between an allocator
-flop and a tile's root gate. The worst clk pairs are a queue register file
-against an injection-lane flop (setup) and an injection-lane flop against the
-weight register file (hold). Each register file's clock gate hangs by timing
-on a tree net within 70 um, which brought the setup skew down from 161.8 ps
-(``tunja_rtr_route_8``) to within 100 ps, but not the hold skew, which is
-102.3 ps.
+``tunja_rtr_eco_7`` (the tree of ``tunja_rtr_route_14``, which the ECO leaves
+as it is). Skew is taken between registers joined by a path, so a clock gate's
+enable check against its own clock pin does not count. With those checks
+counted, the clk setup skew reads 213.0 ps. The worst clk hold pair is an
+injection-lane flop against the write clock of the injection queue's register
+file, which is the latest clock pin. Each register file's clock gate hangs by
+timing on a tree net, which brought the setup skew down from 161.8 ps
+(``tunja_rtr_route_8``) to within 100 ps, but not the hold skew.
 
 The skew that matters at the ports is between the port registers. Every link's
 input and output registers are in the tiles, and the local port's are in the
@@ -190,7 +188,10 @@ late flops on earlier nets of the band's tree, and sign-off's port skew
 passes; those 23 flops' clock pins then missed the 60 ps slew limit at TT (up
 to 98.6 ps). Since ``tunja_rtr_route_13`` each group of such flops has a clock
 buffer of its own, standing within 39 um of its tree net's driver, and
-sign-off passes both the port skew and the clock-pin slew.
+sign-off passes the port skew (48.9 ps at SS on ``tunja_rtr_eco_7``). One
+clock pin inside the top, ``grant_vc[22]_reg/CLK``, still reads 74.4 ps of
+slew at TT against 60 ps on that run: its flop stands 91.1 um from its leaf
+buffer.
 
 ``pclk`` clocks the APB slave, its end of the handshake and the reset
 synchronizers of its own domain. The router
