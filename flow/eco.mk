@@ -8,8 +8,7 @@
 # 6,850 violations (tunja_rtr_route_11).
 ECO_VARS ?= SETUP_SLACK_MARGIN=3
 ECO_FILES := flow/common/eco_extract.tcl flow/common/eco.tcl flow/common/eco_timing.tcl \
-  flow/common/eco_route.tcl flow/common/eco_ports.tcl flow/common/eco_clock.tcl \
-  flow/eco.mk
+  flow/common/eco_route.tcl flow/common/eco_ports.tcl flow/eco.mk
 
 # repair the timing of a routed level and route the changes
 # Each round reads the routes of the one before and writes its own database; the parasitics

@@ -26,21 +26,6 @@ unset_dont_use [get_lib_cells */SDFH*]
 # removed first, the same database repaired (a scratch trial on that round's input).
 remove_fillers
 
-# start the incremental global route
-# It routes every net that changes from here on. The level's global-routing set-up of
-# its route stage applies to the changed nets too.
-if { [env_var_exists_and_non_empty FLOW_PRE_GLOBAL_ROUTE_TCL] } {
-  source $::env(FLOW_PRE_GLOBAL_ROUTE_TCL)
-}
-global_route -start_incremental
-
-# move flops that stand far from their leaf clock buffer to a nearer leaf (eco_clock.tcl)
-# Before any parasitics: moved after the SPEF had been read, repair_design stopped at
-# once with EST-0104 (a scratch third round on tunja_rtr_eco_7's database).
-source $::env(PROJECT_ROOT)/flow/common/eco_clock.tcl
-set rehung_nets [eco_rehang_far_flops 60000]
-puts "eco: [llength $rehung_nets] leaf clock nets changed for flops far from their buffer"
-
 # read one SPEF for each corner
 # Read once for both corners, the SPEF times the fast corner's hold a few ps off.
 # Placement estimates come first, so that nets which the repair creates or changes get
@@ -140,7 +125,11 @@ foreach net [$block getNets] {
 }
 
 # repair slew and capacitance
-
+# The level's global-routing set-up of its route stage applies to the changed nets too.
+if { [env_var_exists_and_non_empty FLOW_PRE_GLOBAL_ROUTE_TCL] } {
+  source $::env(FLOW_PRE_GLOBAL_ROUTE_TCL)
+}
+global_route -start_incremental
 puts "eco: repairing slew and capacitance"
 repair_design_helper
 report_slack "after repair_design"
@@ -217,8 +206,7 @@ set removed [expr {[dict size $cells] - ([llength [$block getInsts]] - $added)}]
 puts "eco: $added cells added, $removed removed, $resized resized, $swapped Vt swaps, $rewired nets rewired"
 
 # keep the routed database when nothing changed
-if { $added == 0 && $removed == 0 && $resized == 0 && $swapped == 0 && $rewired == 0
-     && [llength $rehung_nets] == 0 } {
+if { $added == 0 && $removed == 0 && $resized == 0 && $swapped == 0 && $rewired == 0 } {
   puts "eco: no change, copying $::env(FLOW_ODB) to $::env(FLOW_ECO_ODB)"
   file copy -force $::env(FLOW_ODB) $::env(FLOW_ECO_ODB)
   puts "eco: done in [expr {[clock seconds] - $start}] s"
@@ -276,8 +264,7 @@ foreach net [$block getNets] {
     continue
   }
   set touched [expr {![dict exists $pins [$net getName]]
-    || [dict get $pins [$net getName]] ne [net_pins $net]
-    || [$net getName] in $rehung_nets}]
+    || [dict get $pins [$net getName]] ne [net_pins $net]}]
   foreach iterm [$net getITerms] {
     if { [dict exists $changed_cells [[$iterm getInst] getName]] } {
       set touched 1
