@@ -177,22 +177,24 @@ the tile view's input budget. The link inputs, which led before (-91.2 ps on
 10.03 um). The clk hold skew is the write clock of ``u_inject.u_queue_ram_0``
 (538.4 ps) against an injection-lane flop, as on ``tunja_rtr_route_14``.
 
-Changes made after this run, not yet run in a round
----------------------------------------------------
+Changes made after this run
+---------------------------
 
 - 4c48279: each guide box counts once across its layers when a port net's
   detour is judged (see above).
-- 2e67424 and 807fef9: each round moves a flop that stands more than 60 um
-  from its leaf clock buffer to the nearest leaf buffer of its branch
-  (``flow/common/eco_clock.tcl``); on this run's database that is
-  ``grant_vc[22]_reg``, from ``clknet_leaf_44_clk_regs`` (91.1 um) to
-  ``clknet_leaf_42_clk_regs`` (7.3 um). A scratch third round on this run's
-  database, with the move after the parasitics had been read, stopped at once
-  in ``repair_design`` with EST-0104 (also with the timer's own
-  ``connect_pin``); with the incremental global route started first and the
-  move made before the parasitics, a scratch session ran the round past
-  ``repair_design``. The round's global and detailed route with the move have
-  not been run.
+- 2e67424 and 807fef9, taken out again in 9ffa50a: each round moved a flop
+  that stands more than 60 um from its leaf clock buffer to the nearest leaf
+  buffer of its branch (on this run's database ``grant_vc[22]_reg``, from
+  ``clknet_leaf_44_clk_regs`` at 91.1 um to ``clknet_leaf_42_clk_regs`` at
+  7.3 um). A scratch third round on this run's database, with the move after
+  the parasitics had been read, stopped at once in ``repair_design`` with
+  EST-0104 (also with the timer's own ``connect_pin``). With the incremental
+  global route started first and the move made before the parasitics, a
+  scratch third round repaired to +3.5 ps on its estimate (4 cells added, 6
+  resized, 13 Vt swaps, 37 nets rewired) but reported 0 nets unrouted, while
+  its repaired database held 104 signal nets without wires (the chain's second
+  round: 110 unrouted). The cause is not traced, so the move is out of the
+  flow; the clock pin stays open.
 
 Open
 ----
@@ -200,7 +202,7 @@ Open
 - Setup: the allocator's paths into ``grant_out_vc`` (-13.5 ps); each round's
   repair reads 17 to 21 ps better on its estimate than on its own routes.
 - Output setup ``local_out_flit[109]`` (-7.2 ps).
-- The one clock pin over the TT slew limit (fix committed, not run).
+- The one clock pin over the TT slew limit (the ECO-level move is out again).
 - Flat setup across the tile boundary (-42.9 ps), clk hold skew at the
   register files (155.3 ps), and from earlier runs the IR drop at 1.25 times
   full load (an estimate) and the partial-load power ratio.

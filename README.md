@@ -40,11 +40,11 @@ first time:
   of wire for 65.9 um), and the ECO now gives such nets guides down their M7
   column (5bdea79). On the ECO's routes 1 of 1,522 such nets is more than
   10 um longer than the distance between its pins.
-- Three ECO changes came after that run and have not been run through a
-  round's route: a guide box counts once across its layers when a detour is
-  judged (4c48279), and a flop that stands far from its leaf clock buffer
-  moves to the nearest leaf of its branch, which is the fix for the clock pin
-  above (2e67424, 807fef9).
+- One ECO change came after that run and has not been run in a round: a guide
+  box counts once across its layers when a detour is judged (4c48279). A move
+  of the far flop behind the clock pin above to the nearest leaf buffer was
+  tried in a scratch third round and taken out again (9ffa50a), since that
+  round's unrouted-net count no longer added up (`runs/tunja_rtr_eco_7.rst`).
 
 The table below gives each target's figure from the run named beside it.
 
@@ -63,7 +63,7 @@ it.
 | top, hold at SS, TT and FF (`signoff`) | 0 | met in both modes at every corner, +6.9 ps | `tunja_rtr_eco_7`, 5bdea79 |
 | top, slew and capacitance (`signoff`) | within Liberty limits | met at SS, TT and FF (70, 38 and 37 slew pins over on `tunja_rtr_route_11` after its ECO) | `tunja_rtr_eco_7`, 5bdea79 |
 | top, DRC, LVS by tracing, routing, grid, equivalence, `rtl`, gate-level runs (`signoff`) | clean | clean | `tunja_rtr_eco_7`, 5bdea79 |
-| top, clock slew and port skew (`signoff`) | 60 ps at TT, 50 ps | port skew met; clock slew missed on one pin, `grant_vc[22]_reg/CLK` at 74.4 ps at TT, 91.1 um from its leaf buffer (fix committed in 807fef9, not yet run) | `tunja_rtr_eco_7`, 5bdea79 |
+| top, clock slew and port skew (`signoff`) | 60 ps at TT, 50 ps | port skew met; clock slew missed on one pin, `grant_vc[22]_reg/CLK` at 74.4 ps at TT, 91.1 um from its leaf buffer | `tunja_rtr_eco_7`, 5bdea79 |
 | top, IR drop at the bumps (`signoff`) | 1.9% | 1.14% VDD, 1.21% VSS | `tunja_rtr_eco_7`, 5bdea79 |
 | top, global routing | no overflow | 0, without `-allow_congestion` (M4 to M6 derated by 5%), 1,536,283 um | `tunja_rtr_route_14`, 1cf15ee |
 | flat timing across the hierarchy | 0 | setup -42.9 ps at SS (231 endpoints, TNS -2.07 ns; `scan_in[5]` into a tile's scan input, then the allocator into the tiles' request registers at -30.7 ps), hold met at SS and FF (+2.9 ps at FF) | `make flat-timing` on `tunja_rtr_eco_7`, 5bdea79 |
