@@ -193,7 +193,12 @@ Changes made after this run
   scratch third round repaired to +3.5 ps on its estimate (4 cells added, 6
   resized, 13 Vt swaps, 37 nets rewired) but reported 0 nets unrouted, while
   its repaired database held 104 signal nets without wires (the chain's second
-  round: 110 unrouted). The cause is not traced, so the move is out of the
+  round: 110 unrouted). Its detailed route still ended with 0 violations
+  (823 in the first pass), and its own extraction read -18.9 ps (TNS
+  -0.053 ns) at ``grant_out_vc[3]_reg``, hold +5.9 ps, 0 slew, against
+  -13.5 ps (TNS -0.10 ns) after round 2: a third round lowered the TNS and not
+  the worst slack. It was not signed off, so its clock-pin slew is not known.
+  The cause of the unrouted count is not traced, so the move is out of the
   flow; the clock pin stays open.
 
 Open
