@@ -177,6 +177,16 @@ the tile view's input budget. The link inputs, which led before (-91.2 ps on
 10.03 um). The clk hold skew is the write clock of ``u_inject.u_queue_ram_0``
 (538.4 ps) against an injection-lane flop, as on ``tunja_rtr_route_14``.
 
+``make power``, ``make queue-idle`` and ``make ir`` followed in
+``signoff_all.sh`` on the same databases: standard-cell power at TT reads
+10.82 mW idle, 47.47 mW partial and 79.26 mW at full load, so idle is 14.19%
+of full load (passes, 15%) and the partial run 62.45% (fails, 40%; the full
+load carries 0.549 flits a port a cycle); the queue macros are enabled in 0 of
+21,740 idle cycles (passes). ``make ir`` at 1.25 times full load (estimates,
+with the register files at their measured access rates) reads 2.286% VDD and
+2.557% VSS in the top against 2.375% (VSS fails), the tile's own 0.374% and
+0.441% against 0.625%, and 2.660% VDD and 2.999% VSS in all against 3%.
+
 Changes made after this run
 ---------------------------
 
