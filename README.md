@@ -81,9 +81,9 @@ it.
 | flops behind clock gates | at least 92% | whole router 95.4% (52,465 of 55,018), routed | `make shares` on `tunja_rtr_eco_7`, 5bdea79 |
 | insertion delay across the hierarchy | under 595 ps | clk 538.4 ps at SS (the injection queue's register file), 331.0 ps at FF; pclk 198.6 ps | `make clock-tree` on `tunja_rtr_eco_7`, 5bdea79 |
 | skew across the hierarchy | 100 ps | between registers: clk 92.5 ps setup skew at SS, met, and 155.3 ps hold skew (an injection-lane flop against the injection queue's write clock), missed, 60.4 and 99.1 ps at FF; pclk 19.6 ps and 0.8 ps at SS. Counting clock gates' enable checks as well, clk reads 213.0 ps | `make clock-tree` on `tunja_rtr_eco_7`, 5bdea79 |
-| static IR drop at 1.25x full load | 3% (1.9% top, 0.5% tile) | both levels pass `signoff ir` at the bump positions; `make ir` at 1.25x full load gives an estimated 3.11% VDD in the top and 3.48% in all, missed; the tile's own 0.37% passes | `make ir` on `tunja_rtr_route_11`, 99dc881 |
-| idle and 25% power against full load | at most 15% and 40% | 14.2%, met, and 63.0%, missed (routed levels, extracted wires; full load 79.8 mW, 8.4 mW of it register-file estimates) | `make power` on `tunja_rtr_route_11`, 99dc881 |
-| queue macros enabled in idle | under 1% of cycles | 0 of 21,740 cycles | `make queue-idle` on `tunja_rtr_route_11`, 99dc881 |
+| static IR drop at 1.25x full load | 3% (1.9% top, 0.5% tile) | both levels pass `signoff ir` at the bump positions; `make ir` at 1.25x full load gives an estimated 2.557% VSS in the top against 2.375%, missed (2.286% VDD passes), and 2.999% VSS and 2.660% VDD in all; the tile's own 0.44% passes | `make ir` on `tunja_rtr_eco_7`, 5bdea79 |
+| idle and 25% power against full load | at most 15% and 40% | 14.19%, met, and 62.45%, missed (routed levels, extracted wires; full load 79.26 mW) | `make power` on `tunja_rtr_eco_7`, 5bdea79 |
+| queue macros enabled in idle | under 1% of cycles | 0 of 21,740 cycles | `make queue-idle` on `tunja_rtr_eco_7`, 5bdea79 |
 | scan chains | 4 a tile, 4 `clk` and 1 `pclk` in the top | all 37 traced and shifted in the routed netlists (79,477 bits compared in the top), both levels pass | `make scan-sim-tile` and `make scan-sim-top` on `tunja_rtr_eco_7`, 5bdea79 |
 | control outputs after reset, four-state | none unknown | none unknown in 598 cycles | `make xcheck` on 99dc881 |
 
