@@ -184,7 +184,7 @@ TOP_PLACE_KEY := $(call flow_hash,flow/tunja_rtr/place_wires.tcl flow/tunja_rtr/
 	place $(TOP_FLOOR_KEY))
 TOP_CTS_KEY := $(call flow_hash,$(CTS_FILES) flow/tunja_rtr/cts_memories.tcl \
 	flow/tunja_rtr/cts_memories_join.tcl flow/tunja_rtr/cts_tiles.tcl \
-	flow/tunja_rtr/cts_trunk.tcl flow/tunja_rtr/cts_ports.tcl,$(TOP_PLACE_KEY) $(TILE_ABSTRACT_KEY))
+	flow/tunja_rtr/cts_trunk.tcl flow/tunja_rtr/cts_ports.tcl flow/tunja_rtr/cts_far_flops.tcl,$(TOP_PLACE_KEY) $(TILE_ABSTRACT_KEY))
 # Repair on the global routes re-routes globally for every buffer that it adds, and at
 # the top it had not finished after 45 minutes at net 73,000 of 75,135 (tunja_rtr_route_6).
 # The top is repaired after detailed routing instead, on extracted wires. The global router

@@ -94,7 +94,7 @@ export SCAN_CHAINS = clk:32,33,34,35 pclk:36
 export FLOW_PRE_CTS_TCL = $(PROJECT_ROOT)/flow/tunja_rtr/cts_memories.tcl \
 	$(PROJECT_ROOT)/flow/tunja_rtr/cts_tiles.tcl
 export FLOW_POST_CTS_TCL = $(PROJECT_ROOT)/flow/tunja_rtr/cts_memories_join.tcl \
-	$(PROJECT_ROOT)/flow/tunja_rtr/cts_trunk.tcl
+	$(PROJECT_ROOT)/flow/tunja_rtr/cts_trunk.tcl $(PROJECT_ROOT)/flow/tunja_rtr/cts_far_flops.tcl
 
 # routing
 # Global routing ends without overflow once the pins over the tiles are on M7 and
