@@ -446,11 +446,14 @@ entries that remain after the pop of the same edge, and on a tie the lane that
 is not the one last served wins. A flit from the local input register goes
 straight into its lane's prefetch when that lane's half is empty, no read of
 the lane is in flight, and the prefetch has room after the pop of that edge.
-Each lane therefore holds 67 flits, 64 in its half and 3 in its prefetch.
+Each lane therefore holds 67 flits, 64 in its half and 3 in its prefetch. With
+nothing leaving, ``local_in`` takes 67 flits for each lane, the one in the local
+input register included.
 
 The local port clears ``probe`` and ``reply`` on every flit it takes, so the
 cluster cannot send a probe. A head that arrives with ``detoured`` set is routed
-as class mesh.
+as class mesh in this router. It keeps ``detoured`` and carries its drawn class,
+so the next routers route it by the table for detoured heads.
 
 The metadata of an entry holds the output ports that route compute gives for
 each class and for the escape output, computed when the flit enters the queue,
@@ -529,35 +532,42 @@ Load balancer
 
 **Probes.** For each enabled class, the probe generator sends one probe every
 ``PROBE_INTERVAL`` cycles. All four classes probe the same group at each
-interval, and the group steps from 0 to 63 and round again. A probe goes to the
+interval, and the group steps from 0 to 63 and round again. It steps at every
+interval, also when no class is enabled. A probe goes to the
 router named by the group's ``PROBE_TARGET`` register. It is a single flit with
 ``probe`` set, ``reply`` clear, its class in the sideband, and these payload
 fields beside ``dest_x``, ``dest_y`` and ``group``:
 
-======= ======== ===================================
+======= ======== ==============================================================================
 bits    field    meaning
-======= ======== ===================================
-35:20   stamp    timestamp counter when the probe's grant is registered
+======= ======== ==============================================================================
+35:20   stamp    timestamp counter in the cycle after the edge that registers the probe's grant
 42:36   src_x    x of the sending router
 49:43   src_y    y of the sending router
-======= ======== ===================================
+======= ======== ==============================================================================
+
+Payload bits 127:50 and the reserved bits of a probe are 0, and so is
+``detoured`` until the probe's detour hop.
 
 A probe that is still waiting when its class is due again is kept, and the new
 one is skipped. ``PROBE_INTERVAL`` of 0 stops the generator, though probes
 already due are still sent. ``PROBE_INTERVAL`` is 0 after reset, so no probe is
 sent until software writes it, which it must do only after it has set ``COORD``
 and the ``PROBE_TARGET`` of every group. A new ``PROBE_INTERVAL`` takes effect
-one cycle after it is written, and the first probes (group 0) are due then, or
-in the first cycle after initialization when it is written earlier. Classes
+one cycle after it is written, and the first probes are due then, or in the
+first cycle after initialization when it is written earlier. A write does not
+reset the group, so the first probes after reset are for group 0, and probes
+that resume after ``PROBE_INTERVAL`` was 0 are for the next group. Classes
 that are due together are sent round robin.
 
 **Turnaround.** A probe that reaches its destination is turned round there as a
 reply: destination and source are swapped, ``reply`` is set, and class, group
 and stamp are kept. ``detoured`` is cleared, so that the reply makes its own
 detour, and payload bits 127:50 and the reserved bits are 0. The turnaround
-holds one reply, and a probe that arrives in the cycle in which the held reply
-is granted replaces it and is not counted. A probe that arrives while
-it is full is dropped and counted in ``PROBE_DROPS``.
+holds one reply. A probe in the ejection register in cycle *n* replaces a held
+reply whose grant was registered at edge *n*, and is not counted. Any other
+probe that arrives while a reply is held, one in cycle *n*\ -1 for example, is
+dropped and counted in ``PROBE_DROPS``.
 
 **Estimates.** The load balancer takes every reply in the cycle it is ejected,
 except one that a register read-back displaces (see APB registers).
