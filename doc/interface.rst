@@ -47,7 +47,8 @@ port                            dir   width  description
 D is one of ``n``, ``e``, ``s`` and ``w``. Transfers follow the rules of the
 specification's sections on flits and links. A ``local_in`` transfer takes
 place at an edge where ``local_in_valid`` and ``local_in_ready`` are both high,
-and a ``local_out`` transfer likewise. ``local_out_valid`` stays high and
+and a ``local_out`` transfer likewise. The ``vc`` field of a ``local_in`` flit is
+ignored, even when it is 6 or 7. ``local_out_valid`` stays high and
 ``local_out_flit`` stable until the transfer, unless the core reset takes hold
 first (specification, *Clocks, modes and resets*). Up to two packets can be interleaved on
 ``local_out``. Their flits carry the ejection channel (0 or 1) in the ``vc``
@@ -153,9 +154,10 @@ Registers
 ---------
 
 Registers are 32 bits wide at word addresses. Fields not listed read as 0 and
-ignore writes. RW registers are reset by ``rst_n`` only. A write to a
-read-only register is ignored. An access to an address not listed completes
-with ``apb_pslverr`` set, reads 0 and changes nothing.
+ignore writes. RW registers are reset by ``rst_n`` only. A write to a read-only
+register is ignored and completes without ``apb_pslverr``. An access to an
+address not listed completes with ``apb_pslverr`` set, reads 0 and changes
+nothing.
 
 ========== ===================== ==== ========== ==========================================
 address    name                  type reset      fields
@@ -174,10 +176,11 @@ address    name                  type reset      fields
 0x600+8g   ``WEIGHT[g]``         RO   0x00080008 3:0 class 0, 19:16 class 1 (at +0); class 2 and 3 (at +4)
 ========== ===================== ==== ========== ==========================================
 
-``FLITS_OUT`` counts every flit that leaves an output, probes and replies
-included, and for port 0 also those taken by the turnaround, dropped probes
-included, and the load balancer. ``PROBE_INTERVAL`` is 0 after reset, so the
-router sends no probe until you write it. Write ``COORD`` and every
+``FLITS_OUT`` counts a flit when it is loaded into the output register of its
+port, for port 0 the ejection register. Probes and replies are counted, so port
+0 also counts those that the turnaround and the load balancer take, dropped
+probes included. ``PROBE_INTERVAL`` is 0 after reset, so the router sends no
+probe until you write it. Write ``COORD`` and every
 ``PROBE_TARGET`` first, because the first probes (group 0) are due one cycle
 after the write, or in the first cycle after initialization if you write it
 earlier. ``WEIGHT`` shows the weights that the last update of the group wrote,
@@ -253,8 +256,10 @@ Where requests meet
    * - APB access during the ``clk`` reset
      - Completes at once with ``apb_pslverr``.
    * - APB access in the first ``pclk`` cycles after ``rst_n`` ends
-     - Completes with ``apb_pslverr`` until the ``pclk`` side has seen the end
-       of the reset, 2 to 3 ``pclk`` cycles after the ``clk`` logic leaves it.
+     - An access whose setup phase is sampled at the first or second ``pclk``
+       edge after ``rst_n`` rises completes at once with ``apb_pslverr``. At the
+       third edge either may happen, and from the fourth on it completes
+       normally.
    * - ``presetn`` during a write
      - The write takes effect when its request has already crossed, and not
        otherwise.
