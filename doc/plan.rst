@@ -569,8 +569,7 @@ reply whose grant was registered at edge *n*, and is not counted. Any other
 probe that arrives while a reply is held, one in cycle *n*\ -1 for example, is
 dropped and counted in ``PROBE_DROPS``.
 
-**Estimates.** The load balancer takes every reply in the cycle it is ejected,
-except one that a register read-back displaces (see APB registers).
+**Estimates.** The load balancer takes every reply in the cycle it is ejected.
 The round trip is the timestamp counter in that cycle minus the reply's stamp,
 modulo 2^16, limited to 4,095. The group's estimate *e* for the reply's class
 is updated to *e* + floor((*r* - *e*) / 8), where *r* is the round trip. The
