@@ -337,17 +337,17 @@ Floorplan, timing budgets, power, scan, memories and resets were not covered.
    * - DR-49
      - A local head that arrives with ``detoured`` set keeps the bit while its class is rewritten, so a class 2 head can follow neither the mesh nor the detour path.
      - low
-     - Open. Clearing ``detoured`` on every flit that the local port takes is the fix.
+     - Fixed. The head keeps ``detoured`` and its drawn class, and only this router routes it as class mesh, so the next routers route it by the table for detoured heads (Injection).
      - none
    * - DR-50
      - The turnaround's replacement rule is not tied to edges, and one reading loses the held reply.
      - low
-     - Open in the text.
+     - Fixed in the text. A probe in the ejection register in cycle n replaces a held reply whose grant was registered at edge n, and a probe in the cycle before is dropped and counted (Turnaround).
      - ``probe``
    * - DR-51
      - The effect of rewriting ``PROBE_INTERVAL`` on the group sequence is not stated; rewriting it often could keep high groups from being probed.
      - low
-     - Open in the text.
+     - Fixed in the text. The group steps at every interval, also with no class enabled, and a write of ``PROBE_INTERVAL`` does not reset it (Probes).
      - none
    * - DR-52
      - ``CLASS_ENABLE`` resets to all classes, so local packets take detour classes at reset weights before any probe, and ``local_in_ready`` rises before the coordinates are written.
@@ -362,7 +362,7 @@ Floorplan, timing budgets, power, scan, memories and resets were not covered.
    * - DR-54
      - The outcome of a read-back that meets pending updates or initialization is not stated.
      - low
-     - Open in the text.
+     - Fixed in the text. The group steps at every interval, also with no class enabled, and a write of ``PROBE_INTERVAL`` does not reset it (Probes).
      - none
    * - DR-55
      - "Updated from these registers in the next cycle" can be read so that a credit is used twice.
