@@ -73,48 +73,52 @@ Ports of ``port_tile``
 The tile's ports join it to the top. The link ports take the names of the
 die's link, without the prefix.
 
-======================= ===== ====== ===============================================
-port                    dir   width  description
-======================= ===== ====== ===============================================
-``clk``                 in    1      core clock
-``rst_n``               in    1      synchronous reset from the top, registered again on entry
-``scan_en``             in    1      scan shift enable
-``test_mode``           in    1      test mode
-``scan_in``             in    4      scan chain inputs
-``scan_out``            out   4      scan chain outputs
-``rx_flit``             in    144    link input
-``rx_valid``            in    1      link input valid
-``rx_credit``           out   6      credit pulse for a flit that left its VC buffer
-``tx_flit``             out   144    link output (output register)
-``tx_valid``            out   1      link output valid
-``tx_credit``           in    6      credit pulse from the partner
-``cfg_coord_x``         in    7      router x (register ``COORD``)
-``cfg_coord_y``         in    7      router y
-``cfg_express_span``    in    4      express span (register ``EXPRESS_SPAN``)
-``cfg_link_disable``    in    8      link disable mask, bit *i* for port *i* + 1
-``req_valid``           out   6      VC *v* has a flit at its front
-``req_head``            out   6      that flit is a head (or single)
-``req_tail``            out   6      that flit is a tail (or single)
-``req_more``            out   6      more than one flit is buffered
-``req_second_tail``     out   6      the second flit is a tail (or single)
-``req_probe``           out   6      the front flit is a probe or a reply
-``req_port``            out   6x4    class output of the front head
-``req_escape_port``     out   6x4    escape output of the front head
-``grant_valid``         in    1      pop a flit into the switch register at the next edge
-``grant_vc``            in    3      input VC to pop
-``grant_out_vc``        in    3      output VC, written into the flit's ``vc`` field
-``grant_escape``        in    1      the head took its escape output
-``switch_flit``         out   144    switch register, to the crossbar
-``xbar_flit``           in    144    crossbar output for this port
-``xbar_valid``          in    1      load the output register at the next edge
-``credit_pulse``        out   6      registered ``tx_credit``
-``cg_root_en``          in    2      root gate enables: bit 0 source grant, bit 1 destination
-======================= ===== ====== ===============================================
+=========================== ===== ====== ===============================================
+port                        dir   width  description
+=========================== ===== ====== ===============================================
+``clk``                     in    1      core clock
+``rst_n``                   in    1      synchronous reset from the top, registered again on entry
+``scan_en``                 in    1      scan shift enable
+``test_mode``               in    1      test mode
+``scan_in``                 in    4      scan chain inputs
+``scan_out``                out   4      scan chain outputs
+``rx_flit``                 in    144    link input
+``rx_valid``                in    1      link input valid
+``rx_credit``               out   6      credit pulse for a flit that left its VC buffer
+``tx_flit``                 out   144    link output (output register)
+``tx_valid``                out   1      link output valid
+``tx_credit``               in    6      credit pulse from the partner
+``cfg_coord_x``             in    7      router x (register ``COORD``)
+``cfg_coord_y``             in    7      router y
+``cfg_express_span``        in    4      express span (register ``EXPRESS_SPAN``)
+``cfg_link_disable``        in    8      link disable mask, bit *i* for port *i* + 1
+``req_valid``               out   6      VC *v* has a flit at its front
+``req_head``                out   6      that flit is a head (or single)
+``req_tail``                out   6      that flit is a tail (or single)
+``req_more``                out   6      more than one flit is buffered
+``req_second_tail``         out   6      the second flit is a tail (or single)
+``req_probe``               out   6      the front flit is a probe or a reply
+``req_port``                out   6x4    class output of the front head
+``req_escape_port``         out   6x4    escape output of the front head
+``req_second_head``         out   6      the second flit is a head (or single)
+``req_second_probe``        out   6      the second flit is a probe or a reply
+``req_second_port``         out   6x4    class output of the second flit, if a head
+``req_second_escape_port``  out   6x4    escape output of the second flit, if a head
+``grant_valid``             in    1      pop a flit into the switch register at the next edge
+``grant_vc``                in    3      input VC to pop
+``grant_out_vc``            in    3      output VC, written into the flit's ``vc`` field
+``grant_escape``            in    1      the head took its escape output
+``switch_flit``             out   144    switch register, to the crossbar
+``xbar_flit``               in    144    crossbar output for this port
+``xbar_valid``              in    1      load the output register at the next edge
+``credit_pulse``            out   6      registered ``tx_credit``
+``cg_root_en``              in    2      root gate enables: bit 0 source grant, bit 1 destination
+=========================== ===== ====== ===============================================
 
 The request register is loaded at every edge with the state after that edge's
 write and pop. ``req_head``, ``req_tail``, ``req_probe``, ``req_port`` and
-``req_escape_port`` are 0 while ``req_valid`` is low, and ``req_second_tail`` is
-0 while ``req_more`` is low. ``grant_*`` are the top's grant registers, so a grant
+``req_escape_port`` are 0 while ``req_valid`` is low, and every ``req_second_*``
+field is 0 while ``req_more`` is low. ``grant_*`` are the top's grant registers, so a grant
 registered at edge *n* pops its flit at edge *n*\ +1, and the flit is in the
 destination's output register at edge *n*\ +2 (``xbar_valid`` high in cycle
 *n*\ +1). The detour flag of a head is set when the head's stored class output

@@ -106,10 +106,10 @@ Timing at the pins (cycle *n* is the clock period after edge *n*):
 A credit therefore comes back 8 cycles after the grant that used it (grant,
 switch register, output register, the partner's input register, buffer write,
 grant, switch register with ``rx_credit``, our credit register). One VC streams
-at most 6 flits in 8 cycles, and a little less when it carries several
-packets, because a VC whose tail was granted waits a cycle. A port reaches one flit per cycle when two or more
-packets to its output are in flight on different VCs. The allocator interleaves
-flits of different output VCs, and a head may take any free VC, so that
+at most 6 flits in 8 cycles, so a port moves one flit per cycle while packets
+to its output are in flight on two or more output VCs. The allocator interleaves
+flits of different output VCs, a head may take any free VC, and a head behind a
+tail on the same input VC can be granted in the cycle after the tail, so that
 happens whenever traffic allows.
 
 Routing
@@ -288,8 +288,9 @@ A tile holds, in order:
 
 The request register reports, for each VC, the state after the writes and
 pops of its own edge: whether a flit is at the front, whether it is a head and
-whether it is a tail, its class and escape outputs, whether more than one flit
-is buffered, and whether the second flit is a tail. A pop at an edge is made by
+whether it is a tail, its class and escape outputs, and whether more than one
+flit is buffered. It reports the second flit in the same way: whether it is a
+head, a tail or a probe, and its class and escape outputs. A pop at an edge is made by
 the grant registered at the edge before, so the report never shows the flit of
 that grant. It does show the flit of the grant registered at the same edge,
 which pops one edge later: the report is one cycle old for the allocator.
@@ -319,11 +320,14 @@ its cycle. A VC at an input is eligible when:
   latter), and
 * for any other flit, the output VC that its packet owns has a credit.
 
-The report is one cycle old, so a VC that was granted at the last edge is
-judged as follows. If the granted flit was a tail, the VC is not eligible in
-this cycle. Otherwise it is eligible only when more than one flit was buffered,
-and the flit it now offers is the second, whose tail flag the report carries.
-That flit belongs to the same packet, so its route is the owned output VC.
+The report is one cycle old, so a VC that was granted at the last edge still
+shows the granted flit, and it offers the second flit of its report instead.
+If the granted flit was not a tail, the second is offered only when more than
+one flit was buffered. It belongs to the same packet, so its route is the owned
+output VC. If the granted flit was a tail, the second is offered only when it is
+a head, and it is judged as any head, by its own class output, escape output
+and probe flag. A VC can therefore be granted in every cycle, also from one
+packet to the next.
 
 At its class output a granted head takes the lowest idle VC, one that is
 free and has all its credits back (all 8 entries, for an ejection channel).

@@ -26,6 +26,10 @@ module port_tile
   output logic [NUM_VC-1:0]            req_probe,
   output logic [NUM_VC-1:0][PORT_W-1:0] req_port,
   output logic [NUM_VC-1:0][PORT_W-1:0] req_escape_port,
+  output logic [NUM_VC-1:0]            req_second_head,
+  output logic [NUM_VC-1:0]            req_second_probe,
+  output logic [NUM_VC-1:0][PORT_W-1:0] req_second_port,
+  output logic [NUM_VC-1:0][PORT_W-1:0] req_second_escape_port,
   input  logic                         grant_valid,
   input  logic [VC_W-1:0]              grant_vc,
   input  logic [VC_W-1:0]              grant_out_vc,
@@ -124,7 +128,11 @@ module port_tile
       .req_second_tail(req_second_tail[v]),
       .req_probe(req_probe[v]),
       .req_port(req_port[v]),
-      .req_escape_port(req_escape_port[v])
+      .req_escape_port(req_escape_port[v]),
+      .req_second_head(req_second_head[v]),
+      .req_second_probe(req_second_probe[v]),
+      .req_second_port(req_second_port[v]),
+      .req_second_escape_port(req_second_escape_port[v])
     );
   end
 

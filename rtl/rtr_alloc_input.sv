@@ -14,6 +14,10 @@ module rtr_alloc_input
   input  logic [NUM_VC-1:0]        req_probe,
   input  logic [NUM_VC-1:0][3:0]   req_port,
   input  logic [NUM_VC-1:0][3:0]   req_escape_port,
+  input  logic [NUM_VC-1:0]        req_second_head,
+  input  logic [NUM_VC-1:0]        req_second_probe,
+  input  logic [NUM_VC-1:0][3:0]   req_second_port,
+  input  logic [NUM_VC-1:0][3:0]   req_second_escape_port,
   input  logic [NUM_PORT-1:0]      class_free,
   input  logic [NUM_PORT-1:0]      escape_free,
   input  logic [NUM_VC-1:0]        credit_ready [NUM_PORT],
@@ -38,9 +42,13 @@ module rtr_alloc_input
   logic                last_tail;
   logic [NUM_VC-1:0]   just_granted;
   logic [NUM_VC-1:0]   just_granted_body;
+  logic [NUM_VC-1:0]   just_granted_tail;
   logic [NUM_VC-1:0]   offer_valid;
   logic [NUM_VC-1:0]   offer_head;
   logic [NUM_VC-1:0]   offer_tail;
+  logic [NUM_VC-1:0]   head_probe;
+  logic [PORT_W-1:0]   head_port [NUM_VC];
+  logic [PORT_W-1:0]   head_escape_port [NUM_VC];
   logic [NUM_PORT-1:0] class_onehot [NUM_VC];
   logic [NUM_PORT-1:0] escape_onehot [NUM_VC];
   logic [NUM_PORT-1:0] local_open [NUM_VC];
@@ -67,20 +75,31 @@ module rtr_alloc_input
   end
 
   // apply the one-cycle-old report rule
-  // A VC granted at the last edge still shows the granted flit. It may offer its second
-  // flit, which belongs to the same packet and so is never a head.
+  // A VC granted at the last edge still shows the granted flit, so it offers its second
+  // flit. After a body flit the second belongs to the same packet. After a tail it can only
+  // be the head of the next packet, and it is offered only as a head.
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
-      if (just_granted[v]) begin
-        offer_valid[v] = just_granted_body[v] && req_more[v];
-        offer_tail[v] = req_second_tail[v];
-      end else begin
+      if (just_granted_body[v])
+        offer_valid[v] = req_more[v];
+      else if (just_granted_tail[v])
+        offer_valid[v] = req_second_head[v];
+      else
         offer_valid[v] = req_valid[v];
-        offer_tail[v] = req_tail[v];
-      end
-      offer_head[v] = !just_granted[v] && req_head[v];
+      offer_tail[v] = just_granted[v] ? req_second_tail[v] : req_tail[v];
+      offer_head[v] = just_granted[v] ? last_tail && req_second_head[v] : req_head[v];
       if (v >= NUM_REQ)
         offer_valid[v] = 1'b0;
+    end
+  end
+
+  // select the fields of the offered head
+  // The select comes from registers, so the head checks below wait only on the tile pins.
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      head_probe[v] = just_granted[v] ? req_second_probe[v] : req_probe[v];
+      head_port[v] = just_granted[v] ? req_second_port[v] : req_port[v];
+      head_escape_port[v] = just_granted[v] ? req_second_escape_port[v] : req_escape_port[v];
     end
   end
 
@@ -99,14 +118,15 @@ module rtr_alloc_input
 
   assign just_granted = last_choice & {NUM_VC{last_granted}};
   assign just_granted_body = last_choice & {NUM_VC{last_granted && !last_tail}};
+  assign just_granted_tail = last_choice & {NUM_VC{last_granted && last_tail}};
 
   // check the outputs of a head
   // A probe or reply for the local port needs neither an ejection channel nor a count.
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
-      class_onehot[v] = NUM_PORT'(1) << req_port[v];
-      escape_onehot[v] = NUM_PORT'(1) << req_escape_port[v];
-      local_open[v] = NUM_PORT'(req_probe[v]);
+      class_onehot[v] = NUM_PORT'(1) << head_port[v];
+      escape_onehot[v] = NUM_PORT'(1) << head_escape_port[v];
+      local_open[v] = NUM_PORT'(head_probe[v]);
       class_ok[v] = |(class_onehot[v] & (class_free | local_open[v]));
       escape_ok[v] = |(escape_onehot[v] & (escape_free | local_open[v]));
     end
@@ -147,12 +167,12 @@ module rtr_alloc_input
         target_vc_onehot[v] = route_vc_onehot[v];
       end else if (class_ok[v]) begin
         target[v] = class_onehot[v];
-        target_port[v] = req_port[v];
-        target_vc[v] = lowest_vc[req_port[v]];
-        target_vc_onehot[v] = lowest_vc_onehot[req_port[v]];
+        target_port[v] = head_port[v];
+        target_vc[v] = lowest_vc[head_port[v]];
+        target_vc_onehot[v] = lowest_vc_onehot[head_port[v]];
       end else begin
         target[v] = escape_onehot[v];
-        target_port[v] = req_escape_port[v];
+        target_port[v] = head_escape_port[v];
         target_vc[v] = '0;
         target_vc_onehot[v] = NUM_VC'(1);
       end
@@ -211,7 +231,7 @@ module rtr_alloc_input
         win_port = win_port | target_port[v];
         win_head = win_head | offer_head[v];
         win_tail = win_tail | offer_tail[v];
-        win_probe = win_probe | (offer_head[v] && req_probe[v]);
+        win_probe = win_probe | (offer_head[v] && head_probe[v]);
         win_escape = win_escape | (offer_head[v] && !class_ok[v]);
       end
     end

@@ -12,6 +12,10 @@ module rtr_allocator
   input  logic [5:0]       req_probe [9],
   input  logic [5:0][3:0]  req_port [9],
   input  logic [5:0][3:0]  req_escape_port [9],
+  input  logic [5:0]       req_second_head [9],
+  input  logic [5:0]       req_second_probe [9],
+  input  logic [5:0][3:0]  req_second_port [9],
+  input  logic [5:0][3:0]  req_second_escape_port [9],
   input  logic [5:0]       credit_pulse [9],
   input  logic [1:0]       eject_free,
   output logic             grant_valid [9],
@@ -88,6 +92,10 @@ module rtr_allocator
       .req_probe(req_probe[i]),
       .req_port(req_port[i]),
       .req_escape_port(req_escape_port[i]),
+      .req_second_head(req_second_head[i]),
+      .req_second_probe(req_second_probe[i]),
+      .req_second_port(req_second_port[i]),
+      .req_second_escape_port(req_second_escape_port[i]),
       .class_free(class_free),
       .escape_free(escape_free),
       .credit_ready(credit_ready),
@@ -364,6 +372,9 @@ module rtr_allocator
   logic [NUM_VC-1:0] wait_head [NUM_PORT];
   logic [NUM_VC-1:0] wait_eligible [NUM_PORT];
   logic [NUM_VC-1:0] wait_choice [NUM_PORT];
+  logic [NUM_VC-1:0] wait_probe [NUM_PORT];
+  logic [PORT_W-1:0] wait_port [NUM_PORT][NUM_VC];
+  logic [PORT_W-1:0] wait_escape_port [NUM_PORT][NUM_VC];
   longint            wait_count [7];
   longint            port_count [6];
   longint            output_count [NUM_PORT];
@@ -381,6 +392,12 @@ module rtr_allocator
     assign wait_head[i] = g_input[i].u_input.offer_head;
     assign wait_eligible[i] = g_input[i].u_input.eligible;
     assign wait_choice[i] = g_input[i].u_input.choice;
+    assign wait_probe[i] = g_input[i].u_input.head_probe;
+
+    for (genvar v = 0; v < NUM_VC; v++) begin : g_vc
+      assign wait_port[i][v] = g_input[i].u_input.head_port[v];
+      assign wait_escape_port[i][v] = g_input[i].u_input.head_escape_port[v];
+    end
   end
 
   // classify each requester and each input port
@@ -422,12 +439,12 @@ module rtr_allocator
           for (int v = 0; v < NUM_VC; v++) begin
             if (req_valid[i][v]) begin
               port_empty = 1'b0;
-              class_port = int'(req_port[i][v]);
-              escape_port = int'(req_escape_port[i][v]);
+              class_port = int'(wait_port[i][v]);
+              escape_port = int'(wait_escape_port[i][v]);
               some_free = (class_port < NUM_PORT && (wait_free[class_port] & ~NUM_VC'(class_port != 0))
                            != '0 && !(i != 0 && v == 0 && escape_port != 0))
                           || (escape_port < NUM_PORT && escape_port != 0 && wait_free[escape_port][0])
-                          || req_probe[i][v];
+                          || wait_probe[i][v];
               if (!wait_offer[i][v])
                 cause = 5;
               else if (wait_choice[i][v] && granted[i])

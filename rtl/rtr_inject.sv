@@ -27,6 +27,9 @@ module rtr_inject
   output logic [1:0]           lane_req_second_tail,
   output logic [1:0][PORT_W-1:0] lane_req_port,
   output logic [1:0][PORT_W-1:0] lane_req_escape_port,
+  output logic [1:0]           lane_req_second_head,
+  output logic [1:0][PORT_W-1:0] lane_req_second_port,
+  output logic [1:0][PORT_W-1:0] lane_req_second_escape_port,
 
   input  logic [FLIT_W-1:0]    probe_flit,
   input  logic                 probe_detour_hop,
@@ -392,6 +395,9 @@ module rtr_inject
       .req_second_tail(lane_req_second_tail[l]),
       .req_port(lane_req_port[l]),
       .req_escape_port(lane_req_escape_port[l]),
+      .req_second_head(lane_req_second_head[l]),
+      .req_second_port(lane_req_second_port[l]),
+      .req_second_escape_port(lane_req_second_escape_port[l]),
       .pop(lane_pop[l]),
       .front_flit(lane_front_flit[l]),
       .front_detour_hop(lane_front_detour_hop[l])

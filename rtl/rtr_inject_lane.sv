@@ -39,6 +39,9 @@ module rtr_inject_lane
   output logic                req_second_tail,
   output logic [PORT_W-1:0]   req_port,
   output logic [PORT_W-1:0]   req_escape_port,
+  output logic                req_second_head,
+  output logic [PORT_W-1:0]   req_second_port,
+  output logic [PORT_W-1:0]   req_second_escape_port,
   input  logic                pop,
   output logic [FLIT_W-1:0]   front_flit,
   output logic                front_detour_hop
@@ -108,6 +111,9 @@ module rtr_inject_lane
   logic              req_second_tail_next;
   logic [PORT_W-1:0] req_port_next;
   logic [PORT_W-1:0] req_escape_port_next;
+  logic              req_second_head_next;
+  logic [PORT_W-1:0] req_second_port_next;
+  logic [PORT_W-1:0] req_second_escape_port_next;
 
   function automatic index_t step(input index_t index);
     step = (index == 2'd2) ? 2'd0 : index + 2'd1;
@@ -301,6 +307,10 @@ module rtr_inject_lane
     logic               front_ready;
     logic               front_valid;
     logic [PORT_W-1:0]  front_port;
+    logic               second_filled;
+    logic               second_drawing;
+    logic               second_ready;
+    logic [PORT_W-1:0]  second_port;
 
     count_after = {1'b0, held_after_pop} + {2'b00, fill};
     front = pop ? step(head_ptr) : head_ptr;
@@ -323,6 +333,16 @@ module rtr_inject_lane
     req_second_tail_next = (count_after >= 3'd2) && is_tail(second_next_flit);
     req_port_next = req_head_next ? front_port : '0;
     req_escape_port_next = req_head_next ? entry_route[front][RT_ESCAPE +: PORT_W] : '0;
+
+    // a second head is reported only after its class is drawn, as at the front
+    second_filled = fill && (second == tail_ptr);
+    second_drawing = draw_pending && (draw_entry == second);
+    second_ready = !second_filled && (entry_drawn[second] || second_drawing);
+    second_port = second_drawing ? drawn_port : class_port(entry_route[second][RT_HOP_A-1:0], entry_class[second]);
+
+    req_second_head_next = req_more_next && is_head(second_next_flit) && second_ready;
+    req_second_port_next = req_second_head_next ? second_port : '0;
+    req_second_escape_port_next = req_second_head_next ? entry_route[second][RT_ESCAPE +: PORT_W] : '0;
   end
 
   always_ff @(posedge clk) begin
@@ -334,6 +354,9 @@ module rtr_inject_lane
       req_second_tail <= 1'b0;
       req_port <= '0;
       req_escape_port <= '0;
+      req_second_head <= 1'b0;
+      req_second_port <= '0;
+      req_second_escape_port <= '0;
     end else begin
       req_valid <= req_valid_next;
       req_head <= req_head_next;
@@ -342,6 +365,9 @@ module rtr_inject_lane
       req_second_tail <= req_second_tail_next;
       req_port <= req_port_next;
       req_escape_port <= req_escape_port_next;
+      req_second_head <= req_second_head_next;
+      req_second_port <= req_second_port_next;
+      req_second_escape_port <= req_second_escape_port_next;
     end
   end
 

@@ -20,7 +20,11 @@ module rtr_vc_buffer
   output logic              req_second_tail,
   output logic              req_probe,
   output logic [PORT_W-1:0] req_port,
-  output logic [PORT_W-1:0] req_escape_port
+  output logic [PORT_W-1:0] req_escape_port,
+  output logic              req_second_head,
+  output logic              req_second_probe,
+  output logic [PORT_W-1:0] req_second_port,
+  output logic [PORT_W-1:0] req_second_escape_port
 );
 
   localparam int COUNT_W = $clog2(VC_DEPTH + 1);
@@ -58,9 +62,9 @@ module rtr_vc_buffer
   report_t             front_stay;
   report_t             front_popped;
   report_t             front_next;
-  logic                second_tail_stay;
-  logic                second_tail_popped;
-  logic                second_tail_next;
+  report_t             second_stay;
+  report_t             second_popped;
+  report_t             second_next;
   logic                valid_next;
   logic                more_next;
 
@@ -142,16 +146,17 @@ module rtr_vc_buffer
   // Build the cases with and without a pop first, because the pop arrives late from the top.
   assign front_stay = (count != 0) ? first_report : write_report;
   assign front_popped = (count >= 2) ? second_report : write_report;
-  assign second_tail_stay = (count >= 2) ? second_report.tail : write_report.tail;
-  assign second_tail_popped = (count >= 3) ? third_report.tail : write_report.tail;
+  assign second_stay = (count >= 2) ? second_report : write_report;
+  assign second_popped = (count >= 3) ? third_report : write_report;
 
   assign front_next = pop ? front_popped : front_stay;
-  assign second_tail_next = pop ? second_tail_popped : second_tail_stay;
+  assign second_next = pop ? second_popped : second_stay;
   assign valid_next = count_next != 0;
   assign more_next = count_next >= 2;
 
   // register the report
-  // Clear the fields behind an empty front to keep unwritten entries away from the allocator.
+  // Clear the fields behind an empty front or second entry to keep unwritten entries away
+  // from the allocator.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_valid <= 1'b0;
@@ -162,15 +167,23 @@ module rtr_vc_buffer
       req_probe <= 1'b0;
       req_port <= '0;
       req_escape_port <= '0;
+      req_second_head <= 1'b0;
+      req_second_probe <= 1'b0;
+      req_second_port <= '0;
+      req_second_escape_port <= '0;
     end else begin
       req_valid <= valid_next;
       req_head <= valid_next && front_next.head;
       req_tail <= valid_next && front_next.tail;
       req_more <= more_next;
-      req_second_tail <= more_next && second_tail_next;
+      req_second_tail <= more_next && second_next.tail;
       req_probe <= valid_next && front_next.probe;
       req_port <= valid_next ? front_next.port : '0;
       req_escape_port <= valid_next ? front_next.escape_port : '0;
+      req_second_head <= more_next && second_next.head;
+      req_second_probe <= more_next && second_next.probe;
+      req_second_port <= more_next ? second_next.port : '0;
+      req_second_escape_port <= more_next ? second_next.escape_port : '0;
     end
   end
 

@@ -109,6 +109,10 @@ module tunja_rtr
   logic [5:0]      req_probe [NUM_PORT];
   logic [5:0][3:0] req_port [NUM_PORT];
   logic [5:0][3:0] req_escape_port [NUM_PORT];
+  logic [5:0]      req_second_head [NUM_PORT];
+  logic [5:0]      req_second_probe [NUM_PORT];
+  logic [5:0][3:0] req_second_port [NUM_PORT];
+  logic [5:0][3:0] req_second_escape_port [NUM_PORT];
   logic [5:0]      credit_pulse [NUM_PORT];
   logic [1:0]      eject_free;
 
@@ -134,6 +138,9 @@ module tunja_rtr
   logic [1:0]      lane_req_second_tail;
   logic [1:0][3:0] lane_req_port;
   logic [1:0][3:0] lane_req_escape_port;
+  logic [1:0]      lane_req_second_head;
+  logic [1:0][3:0] lane_req_second_port;
+  logic [1:0][3:0] lane_req_second_escape_port;
   logic [1:0]      lb_req_valid;
   logic [1:0][3:0] lb_req_port;
   logic [1:0][3:0] lb_req_escape_port;
@@ -220,6 +227,10 @@ module tunja_rtr
     .req_probe(req_probe[1]),
     .req_port(req_port[1]),
     .req_escape_port(req_escape_port[1]),
+    .req_second_head(req_second_head[1]),
+    .req_second_probe(req_second_probe[1]),
+    .req_second_port(req_second_port[1]),
+    .req_second_escape_port(req_second_escape_port[1]),
     .grant_valid(grant_valid[1]),
     .grant_vc(grant_vc[1]),
     .grant_out_vc(grant_out_vc[1]),
@@ -257,6 +268,10 @@ module tunja_rtr
     .req_probe(req_probe[2]),
     .req_port(req_port[2]),
     .req_escape_port(req_escape_port[2]),
+    .req_second_head(req_second_head[2]),
+    .req_second_probe(req_second_probe[2]),
+    .req_second_port(req_second_port[2]),
+    .req_second_escape_port(req_second_escape_port[2]),
     .grant_valid(grant_valid[2]),
     .grant_vc(grant_vc[2]),
     .grant_out_vc(grant_out_vc[2]),
@@ -294,6 +309,10 @@ module tunja_rtr
     .req_probe(req_probe[3]),
     .req_port(req_port[3]),
     .req_escape_port(req_escape_port[3]),
+    .req_second_head(req_second_head[3]),
+    .req_second_probe(req_second_probe[3]),
+    .req_second_port(req_second_port[3]),
+    .req_second_escape_port(req_second_escape_port[3]),
     .grant_valid(grant_valid[3]),
     .grant_vc(grant_vc[3]),
     .grant_out_vc(grant_out_vc[3]),
@@ -331,6 +350,10 @@ module tunja_rtr
     .req_probe(req_probe[4]),
     .req_port(req_port[4]),
     .req_escape_port(req_escape_port[4]),
+    .req_second_head(req_second_head[4]),
+    .req_second_probe(req_second_probe[4]),
+    .req_second_port(req_second_port[4]),
+    .req_second_escape_port(req_second_escape_port[4]),
     .grant_valid(grant_valid[4]),
     .grant_vc(grant_vc[4]),
     .grant_out_vc(grant_out_vc[4]),
@@ -368,6 +391,10 @@ module tunja_rtr
     .req_probe(req_probe[5]),
     .req_port(req_port[5]),
     .req_escape_port(req_escape_port[5]),
+    .req_second_head(req_second_head[5]),
+    .req_second_probe(req_second_probe[5]),
+    .req_second_port(req_second_port[5]),
+    .req_second_escape_port(req_second_escape_port[5]),
     .grant_valid(grant_valid[5]),
     .grant_vc(grant_vc[5]),
     .grant_out_vc(grant_out_vc[5]),
@@ -405,6 +432,10 @@ module tunja_rtr
     .req_probe(req_probe[6]),
     .req_port(req_port[6]),
     .req_escape_port(req_escape_port[6]),
+    .req_second_head(req_second_head[6]),
+    .req_second_probe(req_second_probe[6]),
+    .req_second_port(req_second_port[6]),
+    .req_second_escape_port(req_second_escape_port[6]),
     .grant_valid(grant_valid[6]),
     .grant_vc(grant_vc[6]),
     .grant_out_vc(grant_out_vc[6]),
@@ -442,6 +473,10 @@ module tunja_rtr
     .req_probe(req_probe[7]),
     .req_port(req_port[7]),
     .req_escape_port(req_escape_port[7]),
+    .req_second_head(req_second_head[7]),
+    .req_second_probe(req_second_probe[7]),
+    .req_second_port(req_second_port[7]),
+    .req_second_escape_port(req_second_escape_port[7]),
     .grant_valid(grant_valid[7]),
     .grant_vc(grant_vc[7]),
     .grant_out_vc(grant_out_vc[7]),
@@ -479,6 +514,10 @@ module tunja_rtr
     .req_probe(req_probe[8]),
     .req_port(req_port[8]),
     .req_escape_port(req_escape_port[8]),
+    .req_second_head(req_second_head[8]),
+    .req_second_probe(req_second_probe[8]),
+    .req_second_port(req_second_port[8]),
+    .req_second_escape_port(req_second_escape_port[8]),
     .grant_valid(grant_valid[8]),
     .grant_vc(grant_vc[8]),
     .grant_out_vc(grant_out_vc[8]),
@@ -500,6 +539,10 @@ module tunja_rtr
   assign req_probe[0] = {2'b00, 2'b11, 2'b00};
   assign req_port[0] = {8'd0, lb_req_port, lane_req_port};
   assign req_escape_port[0] = {8'd0, lb_req_escape_port, lane_req_escape_port};
+  assign req_second_head[0] = {2'b00, 2'b00, lane_req_second_head};
+  assign req_second_probe[0] = 6'd0;
+  assign req_second_port[0] = {8'd0, 8'd0, lane_req_second_port};
+  assign req_second_escape_port[0] = {8'd0, 8'd0, lane_req_second_escape_port};
   assign credit_pulse[0] = 6'd0;
 
   // allocator and crossbar
@@ -514,6 +557,10 @@ module tunja_rtr
     .req_probe(req_probe),
     .req_port(req_port),
     .req_escape_port(req_escape_port),
+    .req_second_head(req_second_head),
+    .req_second_probe(req_second_probe),
+    .req_second_port(req_second_port),
+    .req_second_escape_port(req_second_escape_port),
     .credit_pulse(credit_pulse),
     .eject_free(eject_free),
     .grant_valid(grant_valid),
@@ -554,6 +601,9 @@ module tunja_rtr
     .lane_req_second_tail(lane_req_second_tail),
     .lane_req_port(lane_req_port),
     .lane_req_escape_port(lane_req_escape_port),
+    .lane_req_second_head(lane_req_second_head),
+    .lane_req_second_port(lane_req_second_port),
+    .lane_req_second_escape_port(lane_req_second_escape_port),
     .probe_flit(probe_flit),
     .probe_detour_hop(probe_detour_hop),
     .reply_flit(reply_flit),
