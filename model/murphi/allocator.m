@@ -189,27 +189,33 @@ begin
   end;
   k := popped[i][v];
 
-  -- Offer the second flit after a granted non-tail. The report gives only
-  -- its tail flag, so it takes the route that its packet owns.
+  -- Offer the second flit of a VC granted at the last edge. After a tail
+  -- it is the next packet's head, which the report describes in full, so
+  -- it is judged below as any head. After any other flit it belongs to the
+  -- same packet and takes the route that its packet owns.
   if grant[i].valid & grant[i].vc = v then
-    if IsTail(i, v, k) | Buffered(i, v) < 2 then
+    if Buffered(i, v) < 2 then
       return offer;
     end;
-    offer.index := k + 1;
-    offer.out := grant[i].out;
-    offer.head := false;
-    if offer.out = OUT_LOCAL then
-      offer.out_vc := 0;
-      offer.eligible := Owns(eject_owner, i, v) & eject_free > 0;
-      return offer;
-    end;
-    for w: VcId do
-      if Owns(owner[w], i, v) then
-        offer.out_vc := w;
-        offer.eligible := CreditSeen(w) > 0;
+    if IsTail(i, v, k) then
+      k := k + 1;
+    else
+      offer.index := k + 1;
+      offer.out := grant[i].out;
+      offer.head := false;
+      if offer.out = OUT_LOCAL then
+        offer.out_vc := 0;
+        offer.eligible := Owns(eject_owner, i, v) & eject_free > 0;
+        return offer;
       end;
+      for w: VcId do
+        if Owns(owner[w], i, v) then
+          offer.out_vc := w;
+          offer.eligible := CreditSeen(w) > 0;
+        end;
+      end;
+      return offer;
     end;
-    return offer;
   end;
 
   p := FlitPacket(i, v, k);
@@ -660,6 +666,11 @@ invariant "one grant per output"
 cover "VC granted at the last edge offers its second flit"
   exists i: InputId do
     grant[i].valid & Eligible(i, grant[i].vc)
+  end;
+
+cover "VC whose tail was granted at the last edge offers the next head"
+  exists i: InputId do
+    grant[i].valid & IsTail(i, grant[i].vc, grant[i].index) & Eligible(i, grant[i].vc)
   end;
 
 cover "head takes the escape VC from VC 1"
