@@ -288,12 +288,12 @@ edge after ``rst_n`` rises          what happens
 =================================== ===============================================
 
 After ``rst_n`` falls, the top is held in reset from the third ``clk`` edge and
-the tiles from the fourth. ``local_out_valid`` and ``local_in_ready`` are low
-from the third edge and ``tx_valid`` and ``rx_credit`` from the fourth, and every
-flit in the router is lost. At power-on the outputs are undefined until those
-edges, because the synchronizers start in an unknown state. The full rules,
-including the outcome of an access that a reset cuts, are in the specification
-(*Tunja-RTR specification*, section Clocks, modes and resets).
+the tiles from the fourth. ``local_in_ready`` is low from the second edge,
+``local_out_valid`` from the third and ``tx_valid`` and ``rx_credit`` from the
+fourth, and every flit in the router is lost. At power-on the outputs are
+undefined until those edges, because the synchronizers start in an unknown
+state. The full rules, including the outcome of an access that a reset cuts,
+are in the specification (*Tunja-RTR specification*, section Clocks, modes and resets).
 
 Scan and test mode
 ------------------

@@ -249,11 +249,12 @@ Where requests meet
        closed the link still takes it. Set these three registers only while the
        router is idle.
    * - ``rst_n`` falls while flits are in flight
-     - Every flit in the router is lost, also one taken at the edge at which
-       the logic behind its port enters reset (the third ``clk`` edge for
-       ``local_in``, the fourth for a link's ``rx``). ``local_out_valid`` falls
-       at the third edge without a transfer, and the credits return to
-       ``VC_DEPTH``.
+     - Every flit in the router is lost, also one that a link's ``rx`` delivers
+       at the fourth ``clk`` edge, at which its tile enters reset.
+       ``local_in_ready`` falls at the second edge, so no ``local_in`` transfer
+       completes at the third, at which the top's logic enters reset.
+       ``local_out_valid`` falls at the third edge without a transfer, and the
+       credits return to ``VC_DEPTH``.
    * - APB access during the ``clk`` reset
      - Completes at once with ``apb_pslverr``.
    * - APB access in the first ``pclk`` cycles after ``rst_n`` ends

@@ -707,9 +707,10 @@ entry, on its ungated clock.
   edge, and the 64 cycles of initialization start at that edge.
 * After ``rst_n`` falls, the top's ``clk`` logic is first held in reset at the
   third rising edge of ``clk`` and each tile at the fourth, and until then the
-  router runs on. ``local_out_valid`` and ``local_in_ready`` are low from the
-  third edge and ``tx_valid`` and ``rx_credit`` from the fourth, until the
-  reset ends. At power-on the outputs are undefined before these edges, because
+  router runs on. ``local_in_ready`` is low from the second edge, so no flit
+  is taken at the third. ``local_out_valid`` is low from the third edge and
+  ``tx_valid`` and ``rx_credit`` from the fourth, until the reset ends. At
+  power-on the outputs are undefined before these edges, because
   the synchronizers and each tile's reset register start in an unknown state.
 * ``rst_n`` alone resets the whole router and its registers. Flits in the
   router are lost, credits return to ``VC_DEPTH``, and ``tx_valid``,

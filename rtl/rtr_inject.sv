@@ -108,6 +108,7 @@ module rtr_inject
 
   // ready and switch register inputs
   logic                ready_next;
+  logic                ready_held;
   logic [FLIT_W-1:0]   switch_next;
 
   // weight read and draw
@@ -195,10 +196,14 @@ module rtr_inject
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      local_in_ready <= 1'b0;
+      ready_held <= 1'b0;
     else
-      local_in_ready <= ready_next;
+      ready_held <= ready_next;
   end
+
+  // The register clears only at the edge at which this logic enters reset. Gate it with
+  // the reset to avoid taking a flit at that edge that the reset then drops.
+  assign local_in_ready = ready_held && rst_n;
 
   // compute the route at enqueue
   rtr_route_compute u_route (
@@ -321,7 +326,8 @@ module rtr_inject
   // local_in_valid and the type bit is settled early, so those two only steer the last mux in front of the macro.
   assign pin_distance = lane_held_next[next_lane];
   assign other_distance = lane_weight_distance[!next_lane];
-  assign pin_open = local_in_ready && lane_bypass_open[next_lane] && !lane_prefetch_request[next_lane];
+  // The ungated ready register keeps the reset net off the macro address. A read in reset is harmless.
+  assign pin_open = ready_held && lane_bypass_open[next_lane] && !lane_prefetch_request[next_lane];
   assign pin_wins = pin_open && (!lane_prefetch_request[!next_lane] || pin_distance < other_distance
                                  || (pin_distance == other_distance && weight_last_lane != next_lane));
   assign pin_head = local_in_valid && local_in_flit[SB_TYPE_LSB];
