@@ -36,7 +36,7 @@ module xcheck_tb;
   localparam int CHECK_PSLVERR = CHECK_LOCAL_IN_READY + 5;
   localparam int CHECK_PRDATA = CHECK_LOCAL_IN_READY + 6;
   localparam int NUM_TOP_CHECK = CHECK_LOCAL_IN_READY + 7;
-  localparam int TILE_CHECKS = 15;
+  localparam int TILE_CHECKS = 19;
   localparam int CHECK_CONFIG = NUM_TOP_CHECK + NUM_LINK * TILE_CHECKS;
   localparam int NUM_CHECK = CHECK_CONFIG + 5;
 
@@ -294,6 +294,10 @@ module xcheck_tb;
       check_known(slot + 9, {tile, ".grant_valid"}, FLIT_W'(dut.grant_valid[port]));
       check_known(slot + 10, {tile, ".xbar_valid"}, FLIT_W'(dut.xbar_valid[port]));
       check_known(slot + 11, {tile, ".cg_root_en"}, FLIT_W'(dut.cg_root_en[port]));
+      check_known(slot + 15, {tile, ".req_second_head"}, FLIT_W'(dut.req_second_head[port]));
+      check_known(slot + 16, {tile, ".req_second_probe"}, FLIT_W'(dut.req_second_probe[port]));
+      check_known(slot + 17, {tile, ".req_second_port"}, FLIT_W'(dut.req_second_port[port]));
+      check_known(slot + 18, {tile, ".req_second_escape_port"}, FLIT_W'(dut.req_second_escape_port[port]));
 
       // check the grant fields only with their valid
       if (dut.grant_valid[port] === 1'b1) begin
