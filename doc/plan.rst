@@ -551,6 +551,15 @@ one cycle after it is written, and the first probes (group 0) are due then, or
 in the first cycle after initialization when it is written earlier. Classes
 that are due together are sent round robin.
 
+Each class keeps its waiting probe in a slot of its own, so a probe whose
+output has no free VC or no credit holds up no other class. The generator is
+one requester of the allocator and offers one waiting probe at a time. Whether
+that probe can leave is known only to the allocator, so after every cycle
+without a grant the offer moves to the next waiting class, round robin. A
+probe that can leave is therefore offered at least every fourth cycle, and
+while the probe of one class waits, every other enabled class still sends one
+probe every ``PROBE_INTERVAL`` cycles.
+
 **Turnaround.** A probe that reaches its destination is turned round there as a
 reply: destination and source are swapped, ``reply`` is set, and class, group
 and stamp are kept. ``detoured`` is cleared, so that the reply makes its own

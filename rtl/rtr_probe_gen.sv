@@ -39,31 +39,38 @@ module rtr_probe_gen
   logic [3:0]  enqueue;
   logic        pick;
   logic [1:0]  pick_class;
-  logic        pick_found;
   logic [1:0]  last_class;
 
   logic        lookup_valid;
   logic [1:0]  lookup_class;
   logic [5:0]  lookup_group;
-  logic        lookup_advance;
 
   logic        route_valid;
   logic [1:0]  route_class;
   logic [5:0]  route_group;
   logic [6:0]  route_dest_x;
   logic [6:0]  route_dest_y;
-  logic        route_advance;
+
+  logic [3:0]  waiting;
+  logic [5:0]  waiting_group [4];
+  logic [6:0]  waiting_dest_x [4];
+  logic [6:0]  waiting_dest_y [4];
+  logic [3:0]  waiting_port [4];
+  logic [3:0]  waiting_escape_port [4];
+  logic [3:0]  waiting_hop;
+  logic [3:0]  arriving;
+  logic [3:0]  kept;
+  logic [3:0]  candidate;
+  logic [1:0]  offer_base;
+  logic        offer_found;
+  logic [1:0]  offer_class;
 
   logic        request_valid;
   logic [1:0]  request_class;
-  logic [5:0]  request_group;
-  logic [6:0]  request_dest_x;
-  logic [6:0]  request_dest_y;
   logic [3:0]  request_port;
   logic [3:0]  request_escape_port;
-  logic        request_hop;
-  logic        request_pop;
-  logic        request_free;
+  logic [1:0]  sent_class;
+  logic        sent;
 
   logic [3:0]  mesh_port;
   logic [3:0]  escape_port;
@@ -106,12 +113,8 @@ module rtr_probe_gen
     end
   end
 
-  // request pipeline handshakes
-  assign request_pop = grant_valid && grant_vc == PROBE_VC;
-  assign request_free = !request_valid || request_pop;
-  assign route_advance = route_valid && request_free;
-  assign lookup_advance = lookup_valid && (!route_valid || route_advance);
-  assign pick = pick_found && (!lookup_valid || lookup_advance);
+  // A grant of this cycle sends the probe offered in the last one.
+  assign sent = grant_valid && grant_vc == PROBE_VC;
 
   // A class with a probe anywhere between its queue bit and its grant is busy, so its new probe is skipped.
   always_comb begin
@@ -119,22 +122,29 @@ module rtr_probe_gen
       busy[c] = queued[c]
              || (lookup_valid && lookup_class == 2'(c))
              || (route_valid && route_class == 2'(c))
-             || (request_valid && request_class == 2'(c) && !request_pop);
+             || kept[c];
       enqueue[c] = interval_due && cfg_class_enable[c] && !busy[c];
     end
   end
 
-  // choose the next queued class, round robin after the last one
-  always_comb begin
-    pick_found = 1'b0;
-    pick_class = last_class;
+  // find the first set class after a base class, round robin
+  function automatic logic [2:0] first_after(input logic [3:0] classes, input logic [1:0] base);
+    logic       found;
+    logic [1:0] first;
+
+    found = 1'b0;
+    first = base;
     for (int step = 1; step <= NUM_CLASS; step++) begin
-      if (!pick_found && queued[2'(last_class + 2'(step))]) begin
-        pick_found = 1'b1;
-        pick_class = 2'(last_class + 2'(step));
+      if (!found && classes[2'(base + 2'(step))]) begin
+        found = 1'b1;
+        first = 2'(base + 2'(step));
       end
     end
-  end
+    return {found, first};
+  endfunction
+
+  // choose the next queued class, round robin after the last one
+  assign {pick, pick_class} = first_after(queued, last_class);
 
   // queue due probes per class
   always_ff @(posedge clk) begin
@@ -164,7 +174,7 @@ module rtr_probe_gen
     if (!rst_n) begin
       lookup_valid <= 1'b0;
     end else begin
-      lookup_valid <= pick || (lookup_valid && !lookup_advance);
+      lookup_valid <= pick;
     end
   end
 
@@ -183,12 +193,12 @@ module rtr_probe_gen
     if (!rst_n) begin
       route_valid <= 1'b0;
     end else begin
-      route_valid <= lookup_advance || (route_valid && !route_advance);
+      route_valid <= lookup_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (lookup_advance) begin
+    if (lookup_valid) begin
       route_class <= lookup_class;
       route_group <= lookup_group;
       route_dest_x <= probe_target_x;
@@ -236,45 +246,110 @@ module rtr_probe_gen
     endcase
   end
 
-  // request register, popped by its grant
+  // hold one waiting probe per class
+  // A class's slot is always empty when its probe arrives from route compute, because the
+  // class stays busy until its grant, so the pipeline never stalls.
+  always_comb begin
+    for (int c = 0; c < NUM_CLASS; c++) begin
+      arriving[c] = route_valid && route_class == 2'(c);
+      kept[c] = waiting[c] && !(sent && sent_class == 2'(c));
+    end
+  end
+
+  assign candidate = arriving | kept;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting <= '0;
+    end else begin
+      waiting <= candidate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NUM_CLASS; c++) begin
+      if (arriving[c]) begin
+        waiting_group[c] <= route_group;
+        waiting_dest_x[c] <= route_dest_x;
+        waiting_dest_y[c] <= route_dest_y;
+        waiting_port[c] <= class_port;
+        waiting_escape_port[c] <= escape_port;
+        waiting_hop[c] <= class_hop;
+      end
+    end
+  end
+
+  // choose the probe to offer next
+  // Only the allocator knows whether an output has a free VC and a credit, so the offer moves
+  // to the next waiting class after every cycle without a grant, and a probe that cannot leave
+  // holds up the others for at most one cycle in turn. In a grant cycle the allocator hides the
+  // offer, so an offer that changed at the grant's edge is kept for one more cycle.
+  assign offer_base = (sent && request_class != sent_class) ? request_class - 2'd1 : request_class;
+  assign {offer_found, offer_class} = first_after(candidate, offer_base);
+
+  // request register, loaded at every edge
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_valid <= 1'b0;
+      request_class <= '0;
+      sent_class <= '0;
     end else begin
-      request_valid <= route_advance || (request_valid && !request_pop);
+      request_valid <= offer_found;
+      request_class <= offer_class;
+      sent_class <= request_class;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (route_advance) begin
-      request_class <= route_class;
-      request_group <= route_group;
-      request_dest_x <= route_dest_x;
-      request_dest_y <= route_dest_y;
+    if (arriving[offer_class]) begin
       request_port <= class_port;
       request_escape_port <= escape_port;
-      request_hop <= class_hop;
+    end else begin
+      request_port <= waiting_port[offer_class];
+      request_escape_port <= waiting_escape_port[offer_class];
     end
   end
 
-  // build the probe flit
-  // The stamp follows the counter, so the switch register takes the value of the grant cycle.
+  // build the probe flit of the last offer
+  // The offer may move on at the grant's edge, so the flit comes from the slot of the class
+  // offered in the cycle before. The stamp follows the counter, so the switch register takes
+  // the value of the grant cycle.
   always_comb begin
     probe_flit = '0;
-    probe_flit[HD_DEST_X_LSB +: COORD_W] = request_dest_x;
-    probe_flit[HD_DEST_Y_LSB +: COORD_W] = request_dest_y;
-    probe_flit[HD_GROUP_LSB +: GROUP_W] = request_group;
+    probe_flit[HD_DEST_X_LSB +: COORD_W] = waiting_dest_x[sent_class];
+    probe_flit[HD_DEST_Y_LSB +: COORD_W] = waiting_dest_y[sent_class];
+    probe_flit[HD_GROUP_LSB +: GROUP_W] = waiting_group[sent_class];
     probe_flit[PR_STAMP_LSB +: STAMP_W] = timestamp;
     probe_flit[PR_SRC_X_LSB +: COORD_W] = cfg_coord_x;
     probe_flit[PR_SRC_Y_LSB +: COORD_W] = cfg_coord_y;
     probe_flit[SB_TYPE_LSB +: 2] = FLIT_SINGLE;
-    probe_flit[SB_CLASS_LSB +: 2] = request_class;
+    probe_flit[SB_CLASS_LSB +: 2] = sent_class;
     probe_flit[SB_PROBE_BIT] = 1'b1;
   end
 
   assign probe_req_valid = request_valid;
   assign probe_req_port = request_port;
   assign probe_req_escape_port = request_escape_port;
-  assign probe_detour_hop = request_hop;
+  assign probe_detour_hop = waiting_hop[sent_class];
+
+  // arm the checks
+  // Check only after three edges in a row in reset, because a random start state can hold
+  // the reset synchronizers low for up to two. Only the assertions read this logic, so
+  // synthesis removes it, and its initial values matter only in simulation.
+  logic [2:0] reset_history = 3'b111;
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[1:0], rst_n};
+    if (reset_history == 3'b000)
+      checks_armed <= 1'b1;
+  end
+
+  // check the waiting slots
+  arrival_finds_slot_empty : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    !route_valid || !waiting[route_class]);
+
+  grant_sends_waiting_probe : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    !sent || waiting[sent_class]);
 
 endmodule
