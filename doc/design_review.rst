@@ -165,7 +165,7 @@ column says what the specification now does, or why nothing was changed yet.
    * - DR-23
      - APB reads of ``WEIGHT`` and ``ESTIMATE`` can wait without bound under full local load or a short probe interval.
      - medium
-     - Fixed with a cost. ``WEIGHT`` is read from a copy kept beside the estimates, and a read-back that has waited 8 ``clk`` cycles takes the estimate macro's port. The reply ejected in that cycle is dropped and counted nowhere, so under a reply in every cycle the estimate update does not accept every probe, as the requirements ask. The drop is open.
+     - Fixed. ``WEIGHT`` is read from a copy kept beside the estimates. A read-back shares the estimate macro's port with a lookup whose word is forwarded, and after 8 ``clk`` cycles it claims the port while a register beside the lookup stage holds that cycle's reply for one cycle, so every reply is applied in order. The wait exceeds 8 cycles only while replies have arrived in every cycle since the last claim.
      - ``apb``
    * - DR-24
      - A detour to a destination in the same column steps sideways and straight back, so it gives no new path.

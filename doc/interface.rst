@@ -57,7 +57,9 @@ without a transfer.
 A register access completes in its fourth access cycle (three wait states).
 A read of ``ESTIMATE`` or ``WEIGHT`` takes 3 more ``clk`` cycles and waits at
 most 8 more for the estimate macro (specification, *APB registers*), so it
-completes in its fourth to sixth access cycle. ``apb_pready`` is low and
+completes in its fourth to sixth access cycle. It waits longer only when a
+reply for the router has been ejected in every cycle since an earlier read
+claimed the macro, and then until the first cycle without one. ``apb_pready`` is low and
 ``apb_prdata`` and ``apb_pslverr`` are 0 outside the completing cycle. An
 access refused because of the core reset completes without wait states. An access to an address not
 listed takes the same time. Bits 15:12 and 31:28 of ``ESTIMATE`` read as 0.
@@ -198,7 +200,8 @@ Where requests meet
    * - APB read of ``ESTIMATE`` or ``WEIGHT`` and the update pipeline on the
        estimate macro
      - The update pipeline reads first. A read that has waited 8 ``clk`` cycles
-       takes the port, and the reply ejected in its 8th cycle is dropped.
+       takes the port. The reply ejected in its 8th cycle and the replies
+       right behind it are applied one cycle late, and none is lost.
    * - APB read of ``WEIGHT`` and an injection weight read
      - No conflict. ``WEIGHT`` reads the copy of the weights in the estimate
        macro.

@@ -569,7 +569,8 @@ is granted replaces it and is not counted. A probe that arrives while
 it is full is dropped and counted in ``PROBE_DROPS``.
 
 **Estimates.** The load balancer takes every reply in the cycle it is ejected,
-except one that a register read-back displaces (see APB registers).
+or one cycle later while a register read-back holds replies back (see APB
+registers).
 The round trip is the timestamp counter in that cycle minus the reply's stamp,
 modulo 2^16, limited to 4,095. The group's estimate *e* for the reply's class
 is updated to *e* + floor((*r* - *e*) / 8), where *r* is the round trip. The
@@ -658,12 +659,23 @@ A read of ``ESTIMATE`` or ``WEIGHT`` reads the estimate macro (``WEIGHT`` from
 the copy of the weights), so injection's weight reads never delay it. The
 update pipeline's lookup stage reads that macro for every reply and goes first.
 The read-back takes the port in the first cycle in which the lookup stage holds
-no reply. If it has waited 8 cycles of ``clk``, the reply in the ejection
-register in its 8th cycle of waiting is dropped, the lookup stage is empty in
-the 9th, and the read-back takes the port then. A read-back thus waits at most
-8 cycles. A dropped reply changes no estimate and no weight and is not counted.
-A reply can be lost only when replies arrived in each of the 8 cycles before it,
-and at most one is lost for each read-back.
+no reply, or holds one for the group of a reply ahead of it in the pipeline,
+whose macro word forwarding replaces anyway. If it has waited 8 cycles of
+``clk``, it claims the port. The reply in the ejection register in its 8th
+cycle of waiting is then held in a register beside the lookup stage, the lookup
+stage is empty in the 9th cycle, and the read-back takes the port then. The
+held reply enters the lookup stage in the next cycle, ahead of the reply then
+ejected, which takes its place in the register. This goes on until a cycle
+brings no reply, so no reply is lost and the order of arrival is kept. A held
+reply keeps the round trip of its ejection cycle, and it and the replies behind
+it write the macros one cycle later than stated under Update latency.
+
+A read-back thus waits at most 8 cycles, unless the register still holds a
+reply when it has waited 8 cycles. That needs a reply in every cycle since an
+earlier read-back claimed the port. The read-back then claims the port in the
+first cycle in which no reply is ejected. Replies answer the router's own
+probes, of which at most one leaves in two cycles, so such a run of replies
+always ends.
 
 Latency
 -------

@@ -9,8 +9,11 @@ module rtr_estimate_update
   input  logic [15:0]  timestamp,
   input  logic [143:0] eject_flit,
   input  logic         eject_valid,
-  input  logic         reply_block,
+  input  logic         reply_hold,
+  output logic         reply_arriving,
+  output logic         reply_held,
   output logic         lookup_valid,
+  output logic         lookup_forwarded,
   output logic [5:0]   lookup_group,
   input  logic [63:0]  estimate_read_data,
   output logic         update_write_en,
@@ -25,6 +28,10 @@ module rtr_estimate_update
   localparam int WEIGHT_MAX = 15;
 
   logic                     reply_in;
+  logic                     lookup_load;
+  logic [5:0]               held_group;
+  logic [1:0]               held_class;
+  logic [STAMP_W-1:0]       held_trip;
   logic [STAMP_W-1:0]       trip_raw;
   logic [EST_W-1:0]         trip_limited;
 
@@ -69,15 +76,39 @@ module rtr_estimate_update
   logic [WORD_W-1:0]        written_word;
 
   // take replies once the macros are initialized
-  // A read-back that has waited its limit for the estimate port blocks the reply of this cycle,
-  // so that the lookup stage leaves the port free at the next edge. That reply is lost.
-  assign reply_in = eject_valid && eject_flit[SB_PROBE_BIT] && eject_flit[SB_REPLY_BIT] && init_done && !reply_block;
+  assign reply_in = eject_valid && eject_flit[SB_PROBE_BIT] && eject_flit[SB_REPLY_BIT] && init_done;
+  assign reply_arriving = reply_in;
 
   // measure the round trip
   // The subtraction and the limit to 12 bits take one stage each, so the path from the
   // ejection register holds only the 16-bit subtraction.
   assign trip_raw = timestamp - eject_flit[PR_STAMP_LSB +: STAMP_W];
   assign trip_limited = (lookup_trip > STAMP_W'(TRIP_LIMIT)) ? TRIP_LIMIT : lookup_trip[EST_W-1:0];
+
+  // hold a reply while a read-back takes the macro port
+  // A read-back that has waited its limit keeps the lookup stage empty for one edge, so the
+  // reply of that cycle waits here with its round trip already measured. Every reply behind
+  // it passes through this register until a cycle brings no reply. The load balancer never
+  // claims the port while the register is full and a new reply arrives.
+  assign lookup_load = !reply_hold && (reply_held || reply_in);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reply_held <= 1'b0;
+    end else if (reply_hold) begin
+      reply_held <= reply_held || reply_in;
+    end else begin
+      reply_held <= reply_held && reply_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reply_in && (reply_hold || reply_held)) begin
+      held_group <= eject_flit[HD_GROUP_LSB +: GROUP_W];
+      held_class <= eject_flit[SB_CLASS_LSB +: 2];
+      held_trip <= trip_raw;
+    end
+  end
 
   // stage valid bits
   always_ff @(posedge clk) begin
@@ -88,7 +119,7 @@ module rtr_estimate_update
       write_valid <= 1'b0;
       written_valid <= 1'b0;
     end else begin
-      lookup_valid <= reply_in;
+      lookup_valid <= lookup_load;
       fetch_valid <= lookup_valid;
       update_valid <= fetch_valid;
       write_valid <= update_valid;
@@ -97,13 +128,28 @@ module rtr_estimate_update
   end
 
   // lookup stage, addresses the estimate macro
+  // A held reply is older than the one in the ejection register and goes first.
   always_ff @(posedge clk) begin
-    if (reply_in) begin
-      lookup_group <= eject_flit[HD_GROUP_LSB +: GROUP_W];
-      lookup_class <= eject_flit[SB_CLASS_LSB +: 2];
-      lookup_trip <= trip_raw;
+    if (lookup_load) begin
+      if (reply_held) begin
+        lookup_group <= held_group;
+        lookup_class <= held_class;
+        lookup_trip <= held_trip;
+      end else begin
+        lookup_group <= eject_flit[HD_GROUP_LSB +: GROUP_W];
+        lookup_class <= eject_flit[SB_CLASS_LSB +: 2];
+        lookup_trip <= trip_raw;
+      end
     end
   end
+
+  // find a lookup whose macro word forwarding will replace
+  // The group of a reply ahead of it reaches the fetch stage as a newer word, so the macro
+  // read of this cycle is not needed and a read-back may take the port.
+  assign lookup_forwarded = lookup_valid
+                         && ((fetch_valid && fetch_group == lookup_group)
+                          || (update_valid && update_group == lookup_group)
+                          || (write_valid && write_group == lookup_group));
 
   // fetch stage, the macro word arrives
   always_ff @(posedge clk) begin
@@ -306,6 +352,10 @@ module rtr_estimate_update
     if (reset_history == 3'b000)
       checks_armed <= 1'b1;
   end
+
+  // a claim never meets a full hold register and a new reply
+  hold_never_overflows : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    !(reply_hold && reply_held && reply_in));
 
   // check the forwarding against the last three writes
   // The macro returns the old word when it is read at the edge of a write, so a write

@@ -48,7 +48,10 @@ module rtr_load_balancer
   logic [5:0]  init_write_group;
 
   logic        lookup_valid;
+  logic        lookup_forwarded;
   logic [5:0]  lookup_group;
+  logic        reply_arriving;
+  logic        reply_held;
   logic        update_write_en;
   logic [5:0]  update_write_group;
   logic [63:0] estimate_write_data;
@@ -149,8 +152,11 @@ module rtr_load_balancer
     .timestamp(timestamp),
     .eject_flit(eject_flit),
     .eject_valid(eject_valid),
-    .reply_block(readback_claim),
+    .reply_hold(readback_claim),
+    .reply_arriving(reply_arriving),
+    .reply_held(reply_held),
     .lookup_valid(lookup_valid),
+    .lookup_forwarded(lookup_forwarded),
     .lookup_group(lookup_group),
     .estimate_read_data(estimate_read_data),
     .update_write_en(update_write_en),
@@ -162,17 +168,21 @@ module rtr_load_balancer
   // read-back arbitration
   // ESTIMATE and WEIGHT both read the estimate macro, which keeps a copy of the weights in
   // the spare bits of its fields. A new request is held off in the acknowledge cycle because
-  // the register file drops it one edge later.
+  // the register file drops it one edge later. The read-back shares the port with a lookup
+  // whose word is forwarded anyway. After its wait limit it claims the port for the next
+  // cycle, and the update pipeline holds that cycle's reply instead of dropping it.
   assign readback_ready = readback_req && !readback_pending && !readback_ack;
-  assign readback_go = readback_ready && !lookup_valid;
-  assign readback_claim = readback_ready && !readback_go && readback_wait == 3'(READBACK_WAIT_LIMIT - 1);
+  assign readback_go = readback_ready && (!lookup_valid || lookup_forwarded);
+  assign readback_claim = readback_ready && !readback_go && readback_wait == 3'(READBACK_WAIT_LIMIT - 1)
+                       && !(reply_held && reply_arriving);
 
-  // count the cycles that a read-back waits for the port
+  // count the cycles that a read-back waits for the port, up to the limit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       readback_wait <= '0;
     end else if (readback_ready && !readback_go) begin
-      readback_wait <= readback_wait + 3'd1;
+      if (readback_wait != 3'(READBACK_WAIT_LIMIT - 1))
+        readback_wait <= readback_wait + 3'd1;
     end else begin
       readback_wait <= '0;
     end
@@ -210,7 +220,7 @@ module rtr_load_balancer
 
   // estimate macro ports
   assign estimate_read_en = lookup_valid || readback_go;
-  assign estimate_read_addr = lookup_valid ? lookup_group : readback_group;
+  assign estimate_read_addr = readback_go ? readback_group : lookup_group;
   assign estimate_write_en = init_write_en || update_write_en;
   assign estimate_write_addr = init_done ? update_write_group : init_write_group;
   assign estimate_write_word = init_done ? estimate_write_data : ESTIMATE_INIT;
@@ -281,7 +291,7 @@ module rtr_load_balancer
     !(init_write_en && update_write_en));
 
   single_estimate_read : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
-    !(lookup_valid && readback_go));
+    !(lookup_valid && !lookup_forwarded && readback_go));
 
   // a claimed port is free at the next edge
   // Only the check reads this register, so synthesis removes it.
