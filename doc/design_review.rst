@@ -103,7 +103,7 @@ held for the plan, and each is fixed in the specification.
    * - DR-14
      - A VC holding two single-flit packets for different outputs was granted twice from a one-cycle-old report, so the second packet left by the first one's port, and a body then tail never freed its output VC.
      - high
-     - The request reports whether the second flit is a tail, and a VC is not granted in the cycle after its tail's grant. A granted non-tail offers the second flit of the same packet on the owned output VC.
+     - The request reports the second flit as well. A granted non-tail offers the second flit of the same packet on the owned output VC, and a granted tail offers the second flit only if it is a head, checked on its own outputs like any head.
      - ``single_vc``
    * - DR-15
      - With one injection queue, back-to-back 6-flit local packets reached only 6 flits in 9 cycles, because one output VC of depth 5 waited for its first credit.
