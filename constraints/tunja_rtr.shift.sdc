@@ -16,10 +16,15 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The register files have a typical view only, so they carry a 10% derate.
+# register files
+# They have a typical view only, and the kit's slow corner is about 1.5 times slower than
+# its typical one. Their late delays and setup checks are scaled by 1.5 at every corner,
+# which gives 327 ps from rclk to rdata_out and 75 ps of setup. Early delays keep a 10%
+# derate, and hold checks stay at the view's figure.
 set register_files [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
 set_timing_derate -early 0.90 -cell_delay $register_files
-set_timing_derate -late 1.10 -cell_delay $register_files
+set_timing_derate -late 1.50 -cell_delay $register_files
+set_timing_derate -late 1.50 -cell_check $register_files
 
 # Hold the router in shift. Every clock gate is open and every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
