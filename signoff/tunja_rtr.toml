@@ -2,6 +2,11 @@ include = ["signoff/tunja_rtr.limits.toml", "signoff/bumps.toml"]
 design = "designs/tunja_rtr.json"
 patience = 4
 
+# The tile's timing views. A whole run reads the routed tile's, and CI's early run the
+# placed tile's, which make tile-early writes (-D tile_views=build/flow/port_tile/early).
+[vars]
+tile_views = "build/flow/port_tile"
+
 [files]
 synth = "build/flow/tunja_rtr/synth.v"
 odb = "build/flow/tunja_rtr/final.odb"
@@ -27,7 +32,7 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 name = "port_tile"
 lef = "build/flow/port_tile/port_tile.lef"
 gds = "build/flow/port_tile/final.gds"
-lib = { slow = "build/flow/port_tile/port_tile_slow.lib", fast = "build/flow/port_tile/port_tile_fast.lib", typical = "build/flow/port_tile/port_tile_typical.lib" }
+lib = { slow = "$tile_views/port_tile_slow.lib", fast = "$tile_views/port_tile_fast.lib", typical = "$tile_views/port_tile_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
