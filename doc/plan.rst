@@ -817,10 +817,23 @@ All are 1R1W with a registered read: the address is taken at a rising edge and
 the data follows in the next cycle. A read and a write of the same word at one
 edge return the old word. Each sits behind the wrapper ``rtr_ram_1r1w``, with a
 behavioural model of the project's own, because the kit's model has a single
-port. The macros have a typical timing view only and carry a 10% derate.
-Their arcs are budgeted at 1.5 times the typical figures (about 330 ps from
-clock to read data), because the kit's slow corner is that much slower than its
-typical one and the derate does not cover it.
+port.
+
+The macros have a typical timing view only, and the kit's slow corner is about
+1.5 times slower than its typical one. The constraints of both modes therefore
+scale the macros' late delays and setup checks by 1.5 at every corner. Early
+delays keep a 10% derate, and the hold check is timed at the view's figure.
+
+============================ ======= ======
+arc                          view    timed
+============================ ======= ======
+``rclk`` to ``rdata_out``    218 ps  327 ps
+setup at ``rclk``, ``wclk``  50 ps   75 ps
+hold at ``rclk``, ``wclk``   50 ps   50 ps
+============================ ======= ======
+
+These figures are estimates, and so is every slack of a path that starts or
+ends at a macro, until the kit has a slow-corner view of the register files.
 
 Floorplan
 ---------
@@ -932,7 +945,7 @@ Timing budgets
 ================================================== ============
 path                                               budget at SS
 ================================================== ============
-``local_in`` pins to weight macro address          400 ps in, 400 ps injection, 100 ps load balancer and wire, 50 ps setup
+``local_in`` pins to weight macro address          400 ps in, 400 ps injection, 75 ps wire, 75 ps setup (estimate), 30 ps uncertainty, 20 ps margin
 crossbar, switch register to tile pin              150 ps
 crossbar, tile pin through the top to tile pin     450 ps
 crossbar, tile pin to output register with setup   180 ps
@@ -944,6 +957,10 @@ request and credit registers to tile pin           150 ps
 configuration pins of a tile                       arrive by 400 ps
 reset pin of a tile                                arrives by 600 ps
 ================================================== ============
+
+The weight macro's read address passes no logic in the load balancer, so the
+share after the injection port's multiplexer is wire alone. At 75 ps it leaves
+the path 20 ps of margin with the macro's setup at its estimate.
 
 The tile budgets exclude clock uncertainty. The tile's own 30 ps of setup
 uncertainty is taken from them again, so a switch register has 120 ps to its
