@@ -63,6 +63,7 @@ module tunja_rtr_tb;
   int release_edge;
   real pclk_phase;
   string test_name;
+  string tests [$];
   int seed;
 
   logic clk;
@@ -516,10 +517,15 @@ module tunja_rtr_tb;
     #(period_ns * (0.2 + 0.006 * real'($urandom % 100)));
   endtask
 
-  // Assert the chosen resets for a length, then let the clk logic leave reset
+  // Assert the chosen resets at a random point of a clk cycle
   task automatic pulse_reset(bit core, bit apb, real length_ns);
-    int release_cycle;
     mid_cycle();
+    assert_reset(core, apb, length_ns);
+  endtask
+
+  // Assert the chosen resets for a length, then let the clk logic leave reset
+  task automatic assert_reset(bit core, bit apb, real length_ns);
+    int release_cycle;
     if (core) begin
       rst_n = 1'b0;
       board.reset_fall = board.cycle;
@@ -657,6 +663,7 @@ module tunja_rtr_tb;
       board.vc0_percent[p] = 0;
       board.probe_percent[p] = 0;
       board.max_active[p] = 2;
+      board.vc_pick[p] = VC_PICK_USUAL;
       board.hold_credits[p] = 0;
       board.free_escape[p] = 0;
     end
@@ -2616,6 +2623,311 @@ module tunja_rtr_tb;
     end
   endtask
 
+  // Each input sends to its own output, straight through the router
+  localparam int STRAIGHT [NUM_PORT] = '{0, 3, 4, 1, 2, 7, 8, 5, 6};
+  localparam int PERMUTATION_WARMUP = 400;
+  localparam int PERMUTATION_WINDOW = 2000;
+
+  task automatic test_tail_then_head();
+    setup_router(64, 64, 4, 8'h00, 0);
+    pin_all();
+    heads_behind_tails();
+    straight_permutations();
+  endtask
+
+  // Send a head on the VC of the tail before it, in the next cycle, into an otherwise empty
+  // input. The head must leave in the cycle after the tail.
+  task automatic heads_behind_tails();
+    Packet first;
+    Packet second;
+    int at;
+    board.note("heads right behind a tail on one VC");
+    for (int src = 1; src < NUM_PORT; src++) begin
+      for (int length = 1; length <= 3; length += 2) begin
+        first = aimed_packet(src, STRAIGHT[src], length);
+        second = aimed_packet(src, STRAIGHT[src], 1);
+        first.force_vc = 1;
+        second.force_vc = 1;
+        first.expect_port = STRAIGHT[src];
+        second.expect_port = STRAIGHT[src];
+        at = board.cycle + 2;
+        board.queue_packet(src, first, at);
+        board.queue_packet(src, second, at + length);
+        wait_done(second, 60);
+        if (first.head_sent_cycle != at || second.head_sent_cycle != at + length) begin
+          board.fail($sformatf("%s VC 1: flits sent from cycle %0d and %0d, planned %0d and %0d", port_name[src],
+                               first.head_sent_cycle, second.head_sent_cycle, at, at + length));
+        end
+        if (first.head_out_cycle != at + LINK_HEAD_LATENCY || second.head_out_cycle != first.last_out_cycle + 1) begin
+          board.fail($sformatf("%s VC 1: a %0d-flit packet sent from cycle %0d and a head right behind it left %s in cycles %0d to %0d and %0d, the head expected in cycle %0d",
+                               port_name[src], length, at, port_name[STRAIGHT[src]], first.head_out_cycle,
+                               first.last_out_cycle, second.head_out_cycle, at + length + LINK_HEAD_LATENCY));
+        end
+        wait_cycles(4);
+      end
+    end
+    drain(200);
+  endtask
+
+  // Run the permutation with the local port sent to itself, to mesh_e and to express_n, and
+  // with upstream routers that pick VCs as this one does or at random. Every output must move
+  // a flit in every cycle of the window.
+  task automatic straight_permutations();
+    int target [NUM_PORT];
+    int local_target [4] = '{0, 2, 5, 0};
+    int pick [4] = '{VC_PICK_IDLE_FIRST, VC_PICK_RANDOM, VC_PICK_IDLE_FIRST, VC_PICK_RANDOM};
+    int open_packets [4] = '{2, 2, NUM_VC, NUM_VC};
+    int out_start [NUM_PORT];
+    int in_start [NUM_PORT];
+    int moved;
+    string line;
+    for (int phase = 0; phase < 4; phase++) begin
+      target = STRAIGHT;
+      if (local_target[phase] != 0) begin
+        target[0] = local_target[phase];
+        target[STRAIGHT[local_target[phase]]] = 0;
+      end
+      for (int p = 0; p < NUM_PORT; p++) begin
+        board.gen_rate[p] = 100;
+        board.gen_target[p] = target[p];
+        board.max_active[p] = open_packets[phase];
+        board.vc_pick[p] = pick[phase];
+      end
+      board.gen_group[0] = local_target[phase] == 5 ? PIN_EXPRESS : PIN_MESH;
+      board.note($sformatf("permutation with local to %s, %s VC choice upstream, up to %0d open packets a link",
+                           port_name[target[0]], pick[phase] == VC_PICK_RANDOM ? "random" : "lowest idle",
+                           open_packets[phase]));
+      wait_cycles(PERMUTATION_WARMUP);
+      for (int p = 0; p < NUM_PORT; p++) begin
+        out_start[p] = board.flits_out[p];
+        in_start[p] = board.flits_in[p];
+      end
+      wait_cycles(PERMUTATION_WINDOW);
+
+      // compare every output with the window
+      line = "";
+      for (int p = 0; p < NUM_PORT; p++) begin
+        moved = board.flits_out[p] - out_start[p];
+        line = {line, $sformatf(" %s %0d/%0d", port_name[p], board.flits_in[p] - in_start[p], moved)};
+        if (moved < PERMUTATION_WINDOW) begin
+          board.fail($sformatf("output %s moved %0d flits in %0d cycles, with no output in conflict",
+                               port_name[p], moved, PERMUTATION_WINDOW));
+        end
+      end
+      $display("flits in/out in %0d cycles:%s", PERMUTATION_WINDOW, line);
+      drain(2000);
+    end
+    quiet_traffic();
+  endtask
+
+  // Let rst_n fall at points spread over a clk cycle while local_in offers a flit in every
+  // cycle. The local partner judges local_in_ready in every cycle, so this run only shows
+  // the three cycles after each fall and checks that the resets met transfers.
+  localparam int ENTRY_RESETS = 8;
+
+  task automatic test_reset_entry();
+    real phase;
+    bit ready [3];
+    bit valid [3];
+    int missed;
+    setup_router(64, 64, 4, 8'h00, 0);
+    board.gen_rate[0] = 100;
+    board.gen_target[0] = 0;
+    board.gen_min_len[0] = 1;
+    board.gen_max_len[0] = 8;
+    missed = 0;
+    for (int k = 0; k < ENTRY_RESETS; k++) begin
+      wait_cycles(random_range(60, 120));
+      phase = 0.05 + 0.85 * real'(k) / real'(ENTRY_RESETS - 1);
+      fork
+        begin
+          @(posedge clk);
+          #(period_ns * phase);
+          assert_reset(1, 0, 40.0);
+        end
+        begin
+          @(negedge rst_n);
+          for (int c = 0; c < 3; c++) begin
+            @(sample_tick);
+            ready[c] = local_in_ready === 1'b1;
+            valid[c] = local_in_valid === 1'b1;
+          end
+        end
+      join
+      $display("rst_n fell at %0.2f of a cycle: local_in_valid %0d%0d%0d, local_in_ready %0d%0d%0d in cycles 0 to 2",
+               phase, valid[0], valid[1], valid[2], ready[0], ready[1], ready[2]);
+      if (!valid[1] || !ready[1]) begin
+        missed++;
+      end
+      wait_init();
+    end
+    if (missed == ENTRY_RESETS) begin
+      board.fail($sformatf("none of %0d resets met a local_in transfer in cycle 1, so the case was not reached",
+                           ENTRY_RESETS));
+    end
+    drain(2000);
+  endtask
+
+  // Probes of every class while the express_e partner holds its credits. The router sits at
+  // (2, 10) and every PROBE_TARGET lies in its row, from 2 to 3 spans east, so class 0 leaves
+  // on mesh_e, class 1 on express_e and the detour classes on mesh_n and mesh_s.
+  localparam int PROBE_ROUNDS_BEFORE = 10;
+  localparam int PROBE_ROUNDS_BLOCKED = 20;
+
+  task automatic test_probe_blocked();
+    for (int span = 2; span <= 5; span++) begin
+      probes_with_express_full(span, span == 2 ? 12 : (span == 3 ? 40 : random_range(13, 39)));
+    end
+  endtask
+
+  task automatic probes_with_express_full(int span, int interval);
+    int express_before;
+    int window_start;
+    int window_end;
+    int count [NUM_CLASS];
+    int last [NUM_CLASS];
+    int longest [NUM_CLASS];
+    int c;
+    setup_router(2, 10, span, 8'h00, 0);
+    for (int g = 0; g < NUM_GROUP; g++) begin
+      reg_write(REG_PROBE_TARGET + 12'(4 * g), 32'(2 + 2 * span + g % (span + 1)) | (32'd10 << 8));
+    end
+    board.note($sformatf("probes at span %0d every %0d cycles", span, interval));
+    reg_write(REG_PROBE_INTERVAL, 32'(interval));
+    wait_cycles(PROBE_ROUNDS_BEFORE * interval);
+
+    // hold the credits of express_e and use them up with data from express_w
+    board.hold_credits[6] = 1;
+    board.max_active[8] = NUM_VC;
+    board.gen_target[8] = 6;
+    board.gen_rate[8] = 100;
+    wait_cycles(80);
+    board.gen_rate[8] = 0;
+    wait_cycles(20);
+
+    // count the probes of each class while express_e stays full
+    express_before = board.flits_out[6];
+    window_start = board.cycle;
+    wait_cycles(PROBE_ROUNDS_BLOCKED * interval);
+    window_end = board.cycle;
+    if (board.flits_out[6] != express_before) begin
+      board.fail($sformatf("express_e sent %0d flits while its partner held every credit",
+                           board.flits_out[6] - express_before));
+    end
+    for (int k = 0; k < NUM_CLASS; k++) begin
+      count[k] = 0;
+      last[k] = window_start;
+      longest[k] = 0;
+    end
+    foreach (board.probe_log_cycle[i]) begin
+      if (board.probe_log_cycle[i] >= window_start && board.probe_log_cycle[i] < window_end) begin
+        c = board.probe_log_class[i];
+        count[c]++;
+        longest[c] = board.probe_log_cycle[i] - last[c] > longest[c] ? board.probe_log_cycle[i] - last[c] : longest[c];
+        last[c] = board.probe_log_cycle[i];
+      end
+    end
+    $display("span %0d, interval %0d, express_e full for %0d intervals: probes of classes 0 to 3 %0d %0d %0d %0d",
+             span, interval, PROBE_ROUNDS_BLOCKED, count[0], count[1], count[2], count[3]);
+    for (int k = 0; k < NUM_CLASS; k++) begin
+      longest[k] = window_end - last[k] > longest[k] ? window_end - last[k] : longest[k];
+      if (k != 1 && (count[k] < PROBE_ROUNDS_BLOCKED - 1 || longest[k] > interval + 8)) begin
+        board.fail($sformatf("class %0d sent %0d probes in %0d intervals of %0d cycles while the class 1 probe waited for express_e, longest gap %0d cycles",
+                             k, count[k], PROBE_ROUNDS_BLOCKED, interval, longest[k]));
+      end
+    end
+
+    // return the credits and stop the probes
+    board.hold_credits[6] = 0;
+    board.max_active[8] = 2;
+    board.gen_target[8] = -1;
+    reg_write(REG_PROBE_INTERVAL, 0);
+    drain(2000);
+  endtask
+
+  // Read ESTIMATE or WEIGHT while one link streams a reply for each group, one a cycle. The
+  // stream reaches the ejection register from 0 to 10 cycles after the read begins, so the
+  // read-back meets it. Every reply must update its group and every read must keep its length.
+  localparam int STREAM_LEADS = 11;
+
+  task automatic test_reply_stream();
+    int lost;
+    setup_router(64, 64, 4, 8'h00, 0);
+    lost = 0;
+    for (int lead = 0; lead < STREAM_LEADS; lead++) begin
+      readback_during_stream(lead, lost);
+    end
+    $display("read-back during a reply stream: %0d of %0d replies lost over %0d reads", lost,
+             STREAM_LEADS * NUM_GROUP, STREAM_LEADS);
+    drain(300);
+  endtask
+
+  task automatic readback_during_stream(int lead, inout int lost);
+    Packet reply;
+    Packet last;
+    int port;
+    int path_class;
+    int trip;
+    int group;
+    int first_eject;
+    int psel_cycle;
+    int read_cycles;
+    int field;
+    int applied;
+    logic [11:0] address;
+    logic [31:0] data;
+    port = 1 + lead % 8;
+    path_class = lead % NUM_CLASS;
+    trip = lead / NUM_CLASS % 2 == 0 ? 500 : 3500;
+    group = (7 * lead + 3) % NUM_GROUP;
+    address = (lead % 2 == 0 ? REG_ESTIMATE : REG_WEIGHT) + 12'(8 * group + 4 * (lead / 2 % 2));
+
+    // the read's setup phase starts 1 ns after the next pclk edge, 11 clk cycles from here
+    @(posedge pclk);
+    first_eject = board.cycle + 11 + lead;
+    for (int g = 0; g < NUM_GROUP; g++) begin
+      reply = board.make_reply_here(port, path_class, g, board.timestamp(first_eject + g) - trip);
+      reply.force_vc = 1 + g % (NUM_VC - 1);
+      board.queue_packet(port, reply, first_eject + g - LINK_HEAD_LATENCY);
+      last = reply;
+    end
+    fork
+      reg_read(address, data);
+      begin
+        @(posedge apb_psel);
+        psel_cycle = board.cycle;
+      end
+    join
+    read_cycles = u_apb.last_cycles;
+    while (last.head_sent_cycle < 0) begin
+      wait_cycles(1);
+    end
+    if (last.head_sent_cycle != first_eject + NUM_GROUP - 1 - LINK_HEAD_LATENCY) begin
+      board.fail($sformatf("%s streamed %0d replies in %0d cycles", port_name[port], NUM_GROUP,
+                           last.head_sent_cycle - (first_eject - LINK_HEAD_LATENCY) + 1));
+    end
+    wait_cycles(30);
+
+    // read back the class of every group against the model
+    applied = 0;
+    for (int g = 0; g < NUM_GROUP; g++) begin
+      reg_read(REG_ESTIMATE + 12'(8 * g + 4 * (path_class / 2)), data);
+      field = int'(data[16 * (path_class % 2) +: 12]);
+      if (field < board.est_low[g][path_class] || field > board.est_high[g][path_class]) begin
+        board.fail($sformatf("read-back %0d: ESTIMATE of group %0d class %0d reads %0d after its reply, model gives %0d to %0d, so the reply was lost",
+                             lead, g, path_class, field, board.est_low[g][path_class], board.est_high[g][path_class]));
+        board.est_low[g][path_class] = field;
+        board.est_high[g][path_class] = field;
+        board.update_weights(g);
+        lost++;
+      end else begin
+        applied++;
+      end
+    end
+    $display("read-back %0d of %h began %0d cycles before the stream on %s, took %0d pclk cycles, %0d of %0d replies applied",
+             lead, address, first_eject - psel_cycle, port_name[port], read_cycles, applied, NUM_GROUP);
+  endtask
+
   // Resets in mid-traffic and in each cycle of an APB transfer
   task automatic test_reset(bit core, bit apb);
     logic [31:0] data;
@@ -2762,6 +3074,31 @@ module tunja_rtr_tb;
     drain(3000);
   endtask
 
+  // Split a list of tests at its commas
+  function automatic void split_tests(string list, ref string names [$]);
+    int from;
+    from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+  endfunction
+
+  // Drain the router, put the bench's settings back and apply both resets
+  task automatic restart(string next);
+    drain(3000);
+    quiet_traffic();
+    board.reply_slack = 1;
+    board.exact_trip = 0;
+    board.exact_credit = 0;
+    board.strict_route = 0;
+    board.watch_port = -1;
+    board.note($sformatf("both resets before test %s", next));
+    pulse_reset(1, 1, 40.0);
+  endtask
+
   // main sequence
 
   initial begin
@@ -2836,25 +3173,36 @@ module tunja_rtr_tb;
                     apb_pslverr, scan_out})) begin
       board.fail("an output is unknown after reset");
     end
-    if (test_name != "apb" && test_name != "probe") begin
-      wait_init();
-    end
 
-    case (test_name)
-      "workload": test_workload();
-      "partial": test_partial();
-      "permutation": test_permutation();
-      "zero_load": test_zero_load();
-      "probe": test_probe();
-      "idle": test_idle();
-      "reset_core": test_reset(1, 0);
-      "reset_apb": test_reset(0, 1);
-      "reset_both": test_reset(1, 1);
-      "apb": test_apb();
-      "single_vc": test_single_vc();
-      "routing": test_routing();
-      default: board.fail($sformatf("unknown test %s", test_name));
-    endcase
+    // run the listed tests in turn, each after both resets
+    split_tests(test_name, tests);
+    foreach (tests[k]) begin
+      if (k > 0) begin
+        restart(tests[k]);
+      end
+      if (tests[k] != "apb" && tests[k] != "probe") begin
+        wait_init();
+      end
+      case (tests[k])
+        "workload": test_workload();
+        "partial": test_partial();
+        "permutation": test_permutation();
+        "zero_load": test_zero_load();
+        "probe": test_probe();
+        "idle": test_idle();
+        "reset_core": test_reset(1, 0);
+        "reset_apb": test_reset(0, 1);
+        "reset_both": test_reset(1, 1);
+        "apb": test_apb();
+        "single_vc": test_single_vc();
+        "routing": test_routing();
+        "tail_then_head": test_tail_then_head();
+        "reset_entry": test_reset_entry();
+        "probe_blocked": test_probe_blocked();
+        "reply_stream": test_reply_stream();
+        default: board.fail($sformatf("unknown test %s", tests[k]));
+      endcase
+    end
     finish_run();
   end
 

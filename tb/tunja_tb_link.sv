@@ -75,7 +75,17 @@ module tunja_tb_link
     if (free.size() == 0) begin
       return -1;
     end
-    if (board.gen_rate[port] > 0 && board.gen_target[port] < 0) begin
+
+    // take the lowest idle VC, one with every credit back, as a Tunja-RTR does
+    if (board.vc_pick[port] == VC_PICK_IDLE_FIRST) begin
+      foreach (free[k]) begin
+        if (credit[free[k]] == VC_DEPTH) begin
+          return free[k];
+        end
+      end
+    end
+    if (board.vc_pick[port] == VC_PICK_RANDOM ||
+        (board.vc_pick[port] == VC_PICK_USUAL && board.gen_rate[port] > 0 && board.gen_target[port] < 0)) begin
       return free[random_range(0, free.size() - 1)];
     end
     return free[0];

@@ -67,7 +67,10 @@ module tunja_tb_local
       disable check;
     end
 
-    if (in_ready === 1'b1 && board.ready_quiet(now)) begin
+    if (in_ready === 1'b1 && board.ready_quiet(now) && now < board.reset_fall + TOP_RESET_EDGE) begin
+      board.fail($sformatf("local_in_ready high in cycle %0d after rst_n fell, so a flit is taken at edge %0d, at which the clk logic is in reset",
+                           now - board.reset_fall, now - board.reset_fall + 1));
+    end else if (in_ready === 1'b1 && board.ready_quiet(now)) begin
       board.fail("local_in_ready high during reset or initialization");
     end else if (in_ready !== 1'b1 && board.ready_owed(now)) begin
       board.fail($sformatf("local_in_ready low with %0d local flits in the router",

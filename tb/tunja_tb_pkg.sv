@@ -53,6 +53,15 @@ package tunja_tb_pkg;
   localparam int TOP_RESET_EDGE = 3;
   localparam int TILE_RESET_EDGE = 4;
 
+  // local_in_ready must be low in the cycle before the top's reset edge, so that no flit is
+  // taken at the edge at which the logic behind the port is already in reset
+  localparam int READY_FALL_EDGE = TOP_RESET_EDGE - 1;
+
+  // how a link partner picks the VC of a new packet
+  localparam int VC_PICK_USUAL = 0;
+  localparam int VC_PICK_IDLE_FIRST = 1;
+  localparam int VC_PICK_RANDOM = 2;
+
   // packet kinds
   localparam int KIND_DATA = 0;
   localparam int KIND_PROBE = 1;
@@ -393,6 +402,7 @@ package tunja_tb_pkg;
     int vc0_percent [NUM_PORT];
     int probe_percent [NUM_PORT];
     int max_active [NUM_PORT];
+    int vc_pick [NUM_PORT];
     int reuse_min;
     int reuse_max;
     int credit_extra_percent;
@@ -498,6 +508,7 @@ package tunja_tb_pkg;
         vc0_percent[p] = 0;
         probe_percent[p] = 0;
         max_active[p] = 2;
+        vc_pick[p] = VC_PICK_USUAL;
         hold_credits[p] = 0;
         free_escape[p] = 0;
       end
@@ -595,7 +606,7 @@ package tunja_tb_pkg;
 
     // Compare against t0 only once it is set, because t0 + 64 overflows while it is NO_CYCLE
     function automatic bit ready_quiet(int now);
-      return now >= reset_fall + TOP_RESET_EDGE && (t0 == NO_CYCLE || now < t0 + 64);
+      return now >= reset_fall + READY_FALL_EDGE && (t0 == NO_CYCLE || now < t0 + 64);
     endfunction
 
     // Room in both lanes, so local_in_ready must be high
