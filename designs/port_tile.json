@@ -57,15 +57,15 @@
   "instance": "dut.u_tile_express_e",
   "plusargs": [
    "+test=workload",
-   "+test=permutation",
+   "+test=permutation,tail_then_head",
    "+test=zero_load",
-   "+test=probe",
+   "+test=probe,probe_blocked",
    "+test=partial",
    "+test=idle",
-   "+test=reset_core",
+   "+test=reset_core,reset_entry",
    "+test=reset_apb",
    "+test=reset_both",
-   "+test=apb",
+   "+test=apb,reply_stream",
    "+test=single_vc",
    "+test=routing"
   ]

@@ -68,15 +68,15 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=permutation",
+   "+test=permutation,tail_then_head",
    "+test=zero_load",
-   "+test=probe",
+   "+test=probe,probe_blocked",
    "+test=partial",
    "+test=idle",
-   "+test=reset_core",
+   "+test=reset_core,reset_entry",
    "+test=reset_apb",
    "+test=reset_both",
-   "+test=apb",
+   "+test=apb,reply_stream",
    "+test=single_vc",
    "+test=routing"
   ]
