@@ -2625,7 +2625,10 @@ module tunja_rtr_tb;
 
   // Each input sends to its own output, straight through the router
   localparam int STRAIGHT [NUM_PORT] = '{0, 3, 4, 1, 2, 7, 8, 5, 6};
-  localparam int PERMUTATION_WARMUP = 400;
+  // The partners spread their flits over up to six open packets, and the local output has
+  // two ejection channels, so packets for it wait in the input buffers for up to about
+  // 1,700 cycles before that output settles.
+  localparam int PERMUTATION_WARMUP = 4000;
   localparam int PERMUTATION_WINDOW = 2000;
 
   task automatic test_tail_then_head();
@@ -2773,6 +2776,7 @@ module tunja_rtr_tb;
   // on mesh_e, class 1 on express_e and the detour classes on mesh_n and mesh_s.
   localparam int PROBE_ROUNDS_BEFORE = 10;
   localparam int PROBE_ROUNDS_BLOCKED = 20;
+  localparam int PROBE_QUIET_ROUNDS = 10;
 
   task automatic test_probe_blocked();
     for (int span = 2; span <= 5; span++) begin
@@ -2782,6 +2786,7 @@ module tunja_rtr_tb;
 
   task automatic probes_with_express_full(int span, int interval);
     int express_before;
+    bit quiet;
     int window_start;
     int window_end;
     int count [NUM_CLASS];
@@ -2804,6 +2809,20 @@ module tunja_rtr_tb;
     wait_cycles(80);
     board.gen_rate[8] = 0;
     wait_cycles(20);
+
+    // wait until express_e sends nothing for two intervals
+    // The fill can leave credits on a VC, the escape VC among them, which class 1 probes then
+    // use up one an interval, so the window starts once express_e is quiet.
+    quiet = 0;
+    for (int round = 0; round < PROBE_QUIET_ROUNDS && !quiet; round++) begin
+      express_before = board.flits_out[6];
+      wait_cycles(2 * interval);
+      quiet = board.flits_out[6] == express_before;
+    end
+    if (!quiet) begin
+      board.fail($sformatf("express_e still sent flits %0d intervals after its partner held every credit",
+                           2 * PROBE_QUIET_ROUNDS));
+    end
 
     // count the probes of each class while express_e stays full
     express_before = board.flits_out[6];
