@@ -82,3 +82,5 @@ tunja_rtr_route_14,tunja_rtr,route (1cf15ee: one-hot output-VC register and merg
 tunja_rtr_eco_6,tunja_rtr,ECO round 1 on the routed database of tunja_rtr_route_14 (repair +3.0 ps on its estimate; route in a new session after the repair session was killed for memory; figures on the flow extraction after its route; round 2 not run),-30.5,-436,6.5,-,0,-
 tunja_rtr_eco_7,tunja_rtr,ECO round 1 on the routed database of tunja_rtr_route_14 with straight guides for 389 detoured port nets (5bdea79; figures on the flow extraction after its route),-17.6,-281,0.4,-,0,-
 tunja_rtr_eco_7,tunja_rtr,"ECO round 2, then finish and sign-off --record (SIGNOFF OPEN: slack -13.5 ps on 31 endpoints and one clock pin at 74.4 ps at TT; figures on the flow extraction after its route)",-13.5,-103,6.9,-,0,10066
+port_tile_route_14,port_tile,"final (make from an empty build folder at c918c75, with the second-flit report; sign-off FAIL: output setup -8.95 ps on switch_flit[44], die 6,334.6 um2 against 6,200)",-8.3,-8.3,20.4,0,0,3445
+tunja_rtr_route_15,tunja_rtr,"route (make from an empty build folder at c918c75: the RTL repairs, register files at 1.5 times; figures of the ECO's extraction before its repair; the session ended in the ECO's first round)",-168.2,-13272,-15.2,0,0,-

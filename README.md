@@ -9,44 +9,65 @@ at 1.0 GHz as eight hard port tiles (`port_tile`) and a top (`tunja_rtr`) with
 the crossbar, the allocator, the injection and ejection port, the load balancer
 and the APB registers.
 
-![Routed top](runs/tunja_rtr_eco_7.png)
+![Routed top before its ECO](runs/tunja_rtr_route_15.png)
 
-The tile is signed off and the top is not. The RTL changed after the freeze at
-3b1c7f9, each change with its reason (allocator cycle, escape VC over express
-links, detours, load balancer and APB read-back findings, tile input gates,
-scan outputs in functional mode, the idle-VC rule that lets the local port
-feed its output on every cycle, the ejection entry written for every data
-flit, and the one-hot output-VC register).
+Neither level is signed off. The RTL changed after the freeze at 3b1c7f9, each
+change with its reason (allocator cycle, escape VC over express links,
+detours, load balancer and APB read-back findings, tile input gates, scan
+outputs in functional mode, the idle-VC rule that lets the local port feed its
+output on every cycle, the ejection entry written for every data flit, the
+one-hot output-VC register, and four repairs after `tunja_rtr_eco_7`):
 
-The latest build is `tunja_rtr_eco_7` (`runs/tunja_rtr_eco_7.rst`): `make
-signoff` at 5bdea79, which reused the stages of `port_tile_route_13` and
-`tunja_rtr_route_14` up to the top's detailed route (their inputs are
-unchanged) and ran the top's ECO, both rounds of it, in the chain for the
-first time:
+- A head waiting behind a granted tail on the same VC is offered in the next
+  cycle. Each tile VC and each injection lane reports the flit behind its
+  front in full (`req_second_head`, `req_second_probe`, `req_second_port`,
+  `req_second_escape_port`), so the tile has 60 more pins.
+- `local_in_ready` falls at the second edge of a reset, so no flit is taken
+  at the edge at which the top enters reset.
+- The probe generator keeps one waiting probe a class, so a class whose
+  output has no credit no longer stops the others.
+- A register read-back that claims the estimate macro holds that cycle's reply
+  for a cycle instead of dropping it.
 
-- The tile passes sign-off (`SIGNOFF PASS port_tile`, 28 checks), with setup
-  +21.1 ps and hold +2.9 ps.
-- The top reads `SIGNOFF OPEN tunja_rtr`: 27 checks pass, and slack and
-  clocks are open, each on its row of `signoff/pending`. Setup misses by
-  13.5 ps on 31 of 17,474 endpoints (TNS -0.095 ns), the allocator's paths
-  into `grant_out_vc`; output setup by 7.2 ps on one output; hold is met at
-  every corner (+6.9 ps); every slew and capacitance item passes; one clock
-  pin (`grant_vc[22]_reg/CLK`) reads 74.4 ps of slew at TT against 60 ps.
-  DRC, LVS, equivalence, `rtl`, IR at the bumps, power, routing, the bench, the
-  gate-level runs, coverage and mutants pass.
-- The gain over `tunja_rtr_route_11` (-52.0 ps, 70 slew pins, hold missed)
-  comes from straight routes for the link ports: 314 port nets over the tiles
-  had detoured round them in global routing (express_n_rx_flit[119]: 190.4 um
-  of wire for 65.9 um), and the ECO now gives such nets guides down their M7
-  column (5bdea79). On the ECO's routes 1 of 1,522 such nets is more than
-  10 um longer than the distance between its pins.
-- One ECO change came after that run and has not been run in a round: a guide
-  box counts once across its layers when a detour is judged (4c48279). A move
-  of the far flop behind the clock pin above to the nearest leaf buffer was
-  tried in a scratch third round and taken out again (9ffa50a), since that
-  round's unrouted-net count no longer added up (`runs/tunja_rtr_eco_7.rst`).
+The register files are now timed at 1.5 times their typical arcs at SS, delay
+and setup check both, so every slack on a path that starts or ends at a
+register file is an estimate.
 
-The table below gives each target's figure from the run named beside it.
+The latest build is `tunja_rtr_route_15` (`runs/tunja_rtr_route_15.rst`):
+both levels from an empty build folder at c918c75, up to the top's ECO, in
+which the session ended.
+
+- The tile (`port_tile_route_14`) misses sign-off on two items: output setup
+  by 8.95 ps on `switch_flit[44]`, and its die, 6,334.6 um2 against 6,200 um2,
+  since the second-flit report added 4.2% of cells at the same utilization.
+  The top's die follows it, 108,726 um2 against 107,300 um2. Every other tile
+  check passes.
+- The top's timing is worse than before the repairs at every stage: -59.7 ps
+  at placement (was -11.2 ps), -32.0 ps after the tree (was -15.0 ps) and
+  -168.2 ps on the routed database before the ECO's repair (was -86.4 ps),
+  all on the allocator, whose output-VC choice now reads the head fields
+  through the new first-or-second select. Global routing ends without
+  overflow and detailed routing with 0 violations.
+- Known weakness: with `local_in` sending to one output at a flit per cycle,
+  the local port as an input still loses 1 to 5 cycles in 20,000 in some
+  seeds, because one injection lane alone can't hold a flit ready for every
+  cycle (the class of a head behind a tail is drawn too late, and one output
+  VC moves at most 6 flits in 8 cycles). The bench's `tail_then_head` run,
+  seed 1, passes. A five-entry prefetch removed about two thirds of those
+  cycles in a trial and was not taken.
+
+The last complete build, before the repairs, is `tunja_rtr_eco_7`
+(`runs/tunja_rtr_eco_7.rst`, `make signoff` at 5bdea79, register files at 1.1
+times): `SIGNOFF PASS port_tile` and `SIGNOFF OPEN tunja_rtr` with 27 checks
+passing, setup -13.5 ps on 31 of 17,474 endpoints, output setup -7.2 ps, hold
++6.9 ps, and one clock pin at 74.4 ps of slew at TT against 60 ps. The tree
+stage now moves a flop more than 60 um from its leaf buffer to the nearest
+leaf of its branch (330ce71); `tunja_rtr_route_15` had no such flop.
+
+The table below gives each target's figure from the run named beside it. Rows
+from `tunja_rtr_eco_7` and `port_tile_route_13` describe the RTL before the
+four repairs, and their top timing rests on register files timed at 1.1 times
+typical (estimates).
 
 ## Targets
 
@@ -56,9 +77,9 @@ it.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| tile, setup at SS after routing (`signoff`) | 0 | +21.1 ps, output setup met | `port_tile_route_13`, 815bd93 |
+| tile, setup at SS after routing (`signoff`) | 0 | output setup -8.95 ps on 1 of 449 outputs (`switch_flit[44]`), missed; +21.1 ps before the repairs (`port_tile_route_13`, 815bd93) | `port_tile_route_14`, c918c75 |
 | tile, hold at SS, TT and FF, both modes (`signoff`) | 0 | met, +2.9 ps at FF | `port_tile_route_13`, 815bd93 |
-| tile, every sign-off check | SIGNOFF PASS | PASS, 28 checks (gate-level runs, DRC, LVS, equivalence, rtl, IR, power among them) | `port_tile_route_13`, 815bd93 |
+| tile, every sign-off check | SIGNOFF PASS | FAIL, 25 passed (gate-level runs, DRC, LVS, equivalence, rtl, IR, power among them); slack, the die area and the record failed; PASS with 28 checks before the repairs (`port_tile_route_13`, 815bd93) | `port_tile_route_14`, c918c75 |
 | top, setup at SS after routing (`signoff`) | 0 | -13.5 ps (31 of 17,474 endpoints, TNS -0.095 ns; the allocator into `grant_out_vc[3]`), output setup -7.2 ps (1 of 1,391 outputs, `u_eject.show[10]` into `local_out_flit[109]`), after the ECO's two rounds in the chain | `tunja_rtr_eco_7`, 5bdea79 |
 | top, hold at SS, TT and FF (`signoff`) | 0 | met in both modes at every corner, +6.9 ps | `tunja_rtr_eco_7`, 5bdea79 |
 | top, slew and capacitance (`signoff`) | within Liberty limits | met at SS, TT and FF (70, 38 and 37 slew pins over on `tunja_rtr_route_11` after its ECO) | `tunja_rtr_eco_7`, 5bdea79 |
@@ -67,12 +88,12 @@ it.
 | top, IR drop at the bumps (`signoff`) | 1.9% | 1.14% VDD, 1.21% VSS | `tunja_rtr_eco_7`, 5bdea79 |
 | top, global routing | no overflow | 0, without `-allow_congestion` (M4 to M6 derated by 5%), 1,536,283 um | `tunja_rtr_route_14`, 1cf15ee |
 | flat timing across the hierarchy | 0 | setup -42.9 ps at SS (231 endpoints, TNS -2.07 ns; `scan_in[5]` into a tile's scan input, then the allocator into the tiles' request registers at -30.7 ps), hold met at SS and FF (+2.9 ps at FF) | `make flat-timing` on `tunja_rtr_eco_7`, 5bdea79 |
-| port throughput, conflict-free permutation | at least 1.0 flit per cycle | 1.000 (2,000 of 2,000 at mesh east, seeds 1 to 7) | bench `test=permutation`, e1477f3 |
+| port throughput, conflict-free permutation | at least 1.0 flit per cycle | 1.000, 2,000 of 2,000 at every output in four settings after 4,000 cycles of warm-up, seed 1; the local port as an input loses 1 to 5 cycles in 20,000 in 4 of 6 other seeds (a known weakness, above) | bench `test=permutation,tail_then_head`, 7bc961c |
 | head latency, pin to pin | at most 6 cycles | 6 | bench `test=zero_load`, e1477f3 |
 | probe to weights | at most 12 cycles | 12 | bench `test=probe`, e1477f3 |
 | coverage of the RTL | 90% of lines and branches | router 95.2% of 1,229 lines and 95.2% of 504 branches; tile 100% | `signoff --only coverage`, 36e2ec5 |
 | mutants | every drawn mutant caught or set aside | router 30 of 30 (control 20 of 20), second draw 30 of 30 (control 19 of 20, the survivor a router tile's root clock-gate enable held high, which changes clock power alone); tile 30 of 30 (control 20 of 20) on both draws | `signoff run signoff/NAME.toml --only mutants` and the same with `--seed 2`, both levels, 36e2ec5 |
-| top, die area | at most 107,300 um2 | 105,328 um2 | `tunja_rtr_route_10`, 3639bfa |
+| top, die area | at most 107,300 um2 | 108,726 um2, missed (the tile grew); 105,328 um2 before the repairs (`tunja_rtr_route_10`, 3639bfa) | `tunja_rtr_route_15`, c918c75 |
 | tile size | about 22,000 cells | 15,718 routed (`VC_DEPTH` 6) | `port_tile_route_2` |
 | top's own size | about 17,000 cells | 71,557 after the ECO | `tunja_rtr_eco_7`, 5bdea79 |
 | tile utilization | 58% | 58.0% routed | `make shares` on `tunja_rtr_eco_7`, 5bdea79 |
@@ -88,16 +109,16 @@ it.
 | control outputs after reset, four-state | none unknown | none unknown in 598 cycles | `make xcheck` on 99dc881 |
 
 Open items stand in `signoff/pending`, each with its best figure and cause.
-Closed: the tile's sign-off, the bench at both levels with its coverage and
-mutants, the top's routing, DRC, LVS, equivalence, `rtl`, gate-level runs, IR
-at the bumps, hold and slew after the ECO, global routing without overflow,
-the insertion delay, the pclk skew, the top's port skew, the clk setup skew
-between registers, the floorplan targets and scan insertion. Open: the top's
-setup (-13.5 ps) and output setup (-7.2 ps) after the ECO, one clock pin over
-the TT slew limit, the clk hold skew across the hierarchy (155.3 ps), flat
-setup (-42.9 ps), the allocator's 50 ps margin at placement, the IR drop at
-1.25 times full load (an estimate) and the partial-load power ratio, which
-rests on a full load of 0.549 flits a port a cycle.
+Closed on the current RTL: the bench at both levels, global and detailed
+routing of both levels, and every tile sign-off check but slack, the die area
+and the record. Open: the tile's output setup (-8.95 ps) and both dies (the
+second-flit report's area), the top's timing after the repairs (-168.2 ps
+before its ECO, not yet repaired or signed off), the local port's residual
+idle cycles as an input, and from `tunja_rtr_eco_7`, on the RTL before the
+repairs: one clock pin over the TT slew limit, the clk hold skew across the
+hierarchy (155.3 ps), flat setup (-42.9 ps), the IR drop at 1.25 times full
+load (an estimate) and the partial-load power ratio, which rests on a full
+load of 0.549 flits a port a cycle.
 
 ## RTL freeze
 
@@ -115,7 +136,7 @@ Each flow stage is redone only when the content of its inputs changes.
 | command | what it does |
 |---|---|
 | `.ci/run` | the checks of every landing: bench, coverage, mutants, the reset check, both levels to placement, floorplan and scan |
-| `make bench` | the testbench on the RTL through `signoff` (twelve runs) |
+| `make bench` | the testbench on the RTL through `signoff` (twelve entries holding sixteen runs) |
 | `make verify` | the testbench with mutants and coverage |
 | `make xcheck` | a four-state Icarus run in which no control output may be unknown after reset |
 | `make tile-place`, `tile-cts`, `tile-route`, `tile-final`, `tile-abstract` | the tile through each stage, then its LEF and Liberty for each corner |
