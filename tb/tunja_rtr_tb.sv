@@ -241,6 +241,10 @@ module tunja_rtr_tb;
   logic [5:0]   tile_req_tail;
   logic [5:0]   tile_req_more;
   logic [5:0]   tile_req_second_tail;
+  logic [5:0]   tile_req_second_head;
+  logic [5:0]   tile_req_second_probe;
+  logic [5:0][3:0] tile_req_second_port;
+  logic [5:0][3:0] tile_req_second_escape_port;
   logic [5:0]   tile_req_probe;
   logic [5:0][3:0] tile_req_port;
   logic [5:0][3:0] tile_req_escape_port;
@@ -277,6 +281,10 @@ module tunja_rtr_tb;
     .req_tail(tile_req_tail),
     .req_more(tile_req_more),
     .req_second_tail(tile_req_second_tail),
+    .req_second_head(tile_req_second_head),
+    .req_second_probe(tile_req_second_probe),
+    .req_second_port(tile_req_second_port),
+    .req_second_escape_port(tile_req_second_escape_port),
     .req_probe(tile_req_probe),
     .req_port(tile_req_port),
     .req_escape_port(tile_req_escape_port),
@@ -302,8 +310,11 @@ module tunja_rtr_tb;
                                v, tile_req_head[v], tile_req_tail[v], tile_req_probe[v], tile_req_port[v],
                                tile_req_escape_port[v]));
         end
-        if (!tile_req_more[v] && tile_req_second_tail[v]) begin
-          board.fail($sformatf("stand-alone tile: VC %0d reports a second tail with one flit or none", v));
+        if (!tile_req_more[v] && (tile_req_second_tail[v] || tile_req_second_head[v] || tile_req_second_probe[v] ||
+                                  tile_req_second_port[v] != 4'h0 || tile_req_second_escape_port[v] != 4'h0)) begin
+          board.fail($sformatf("stand-alone tile: VC %0d has one flit or none but reports a second flit with head %b, tail %b, probe %b, port %0d, escape port %0d",
+                               v, tile_req_second_head[v], tile_req_second_tail[v], tile_req_second_probe[v],
+                               tile_req_second_port[v], tile_req_second_escape_port[v]));
         end
         if (!tile_req_valid[v] && tile_req_more[v]) begin
           board.fail($sformatf("stand-alone tile: VC %0d reports more than one flit but none at its front", v));
@@ -397,6 +408,16 @@ module tunja_rtr_tb;
       end
       wait_cycles(1);
 
+      // check the report of the second head, which is now in the buffer too
+      @(sample_tick);
+      if (!tile_req_more[v] || !tile_req_second_head[v] || !tile_req_second_tail[v] || tile_req_second_probe[v] ||
+          tile_req_second_port[v] != 4'(class_port) || tile_req_second_escape_port[v] != 4'(TILE_MESH_PORT)) begin
+        board.fail($sformatf("stand-alone tile: second detour %s head on VC %0d reports more %b, head %b, tail %b, probe %b, port %0d, escape port %0d, expected port %0d and escape port %0d",
+                             path_class == 2 ? "A" : "B", v, tile_req_more[v], tile_req_second_head[v],
+                             tile_req_second_tail[v], tile_req_second_probe[v], tile_req_second_port[v],
+                             tile_req_second_escape_port[v], class_port, TILE_MESH_PORT));
+      end
+
       out_vc = 1 + v % (NUM_VC - 1);
       tile_grant(v, out_vc, 1'b0, 2'b01, loaded);
       tile_expect($sformatf("detour head on VC %0d granted its class output", v), loaded,
@@ -462,9 +483,15 @@ module tunja_rtr_tb;
     tile_rx_valid = 1'b0;
     wait_cycles(1);
     @(sample_tick);
-    if (tile_req_valid != 6'h3f || tile_req_more != 6'h3f) begin
-      board.fail($sformatf("stand-alone tile: two flits in every VC report valid %b and more %b",
-                           tile_req_valid, tile_req_more));
+    if (tile_req_valid != 6'h3f || tile_req_more != 6'h3f || tile_req_second_head != 6'h3f) begin
+      board.fail($sformatf("stand-alone tile: two flits in every VC report valid %b, more %b and second head %b",
+                           tile_req_valid, tile_req_more, tile_req_second_head));
+    end
+    for (int v = 0; v < NUM_VC; v++) begin
+      if (tile_req_second_port[v] != 4'(TILE_MESH_PORT) || tile_req_second_escape_port[v] != 4'(TILE_MESH_PORT)) begin
+        board.fail($sformatf("stand-alone tile: second mesh head on VC %0d reports port %0d and escape port %0d, expected %0d",
+                             v, tile_req_second_port[v], tile_req_second_escape_port[v], TILE_MESH_PORT));
+      end
     end
     wait_cycles(1);
     tile_rst_n = 1'b0;
