@@ -45,7 +45,6 @@ module rtr_vc_buffer
   logic [VC_DEPTH-1:0] entry_detour_hop;
 
   logic [VC_DEPTH-1:0] read_select;
-  logic [VC_DEPTH-1:0] second_select;
   logic [VC_DEPTH-1:0] third_select;
   logic [VC_DEPTH-1:0] write_select;
   logic [INDEX_W-1:0]  read_index;
@@ -59,14 +58,13 @@ module rtr_vc_buffer
   report_t             second_report;
   report_t             third_report;
   report_t             write_report;
+  report_t             written_report;
   report_t             front_stay;
   report_t             front_popped;
   report_t             front_next;
   report_t             second_stay;
   report_t             second_popped;
   report_t             second_next;
-  logic                valid_next;
-  logic                more_next;
 
   // store flit and route
   always_ff @(posedge gated_clk) begin
@@ -105,8 +103,7 @@ module rtr_vc_buffer
     end
   end
 
-  assign second_select = {read_select[VC_DEPTH-2:0], read_select[VC_DEPTH-1]};
-  assign third_select = {second_select[VC_DEPTH-2:0], second_select[VC_DEPTH-1]};
+  assign third_select = {read_select[VC_DEPTH-3:0], read_select[VC_DEPTH-1:VC_DEPTH-2]};
 
   // gather route and report fields per entry
   for (genvar i = 0; i < VC_DEPTH; i++) begin : g_entry
@@ -124,14 +121,16 @@ module rtr_vc_buffer
 
   assign front_detour_hop = |(read_select & entry_detour_hop);
 
-  // read the first three reports
+  // take front and second from the report register
+  // The register holds the first two entries whenever they are buffered, so only the third
+  // entry is read from the array.
+  assign first_report = {req_probe, req_head, req_tail, req_port, req_escape_port};
+  assign second_report = {req_second_probe, req_second_head, req_second_tail, req_second_port, req_second_escape_port};
+
+  // read the third report
   always_comb begin
-    first_report = '0;
-    second_report = '0;
     third_report = '0;
     for (int i = 0; i < VC_DEPTH; i++) begin
-      first_report = first_report | ({$bits(report_t){read_select[i]}} & entry_report[i]);
-      second_report = second_report | ({$bits(report_t){second_select[i]}} & entry_report[i]);
       third_report = third_report | ({$bits(report_t){third_select[i]}} & entry_report[i]);
     end
   end
@@ -144,19 +143,20 @@ module rtr_vc_buffer
 
   // build front and second after the edge
   // Build the cases with and without a pop first, because the pop arrives late from the top.
-  assign front_stay = (count != 0) ? first_report : write_report;
-  assign front_popped = (count >= 2) ? second_report : write_report;
-  assign second_stay = (count >= 2) ? second_report : write_report;
-  assign second_popped = (count >= 3) ? third_report : write_report;
+  // An empty front or second entry comes out as 0 from the write enable and the count, so the
+  // register needs no clear behind the pop. The count selects the cases rather than req_valid
+  // and req_more, to keep load off the registers that drive the pins.
+  assign written_report = write_en ? write_report : '0;
+
+  assign front_stay = (count != 0) ? first_report : written_report;
+  assign front_popped = (count >= 2) ? second_report : written_report;
+  assign second_stay = (count >= 2) ? second_report : ((count != 0) ? written_report : '0);
+  assign second_popped = (count >= 3) ? third_report : ((count >= 2) ? written_report : '0);
 
   assign front_next = pop ? front_popped : front_stay;
   assign second_next = pop ? second_popped : second_stay;
-  assign valid_next = count_next != 0;
-  assign more_next = count_next >= 2;
 
   // register the report
-  // Clear the fields behind an empty front or second entry to keep unwritten entries away
-  // from the allocator.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_valid <= 1'b0;
@@ -172,18 +172,18 @@ module rtr_vc_buffer
       req_second_port <= '0;
       req_second_escape_port <= '0;
     end else begin
-      req_valid <= valid_next;
-      req_head <= valid_next && front_next.head;
-      req_tail <= valid_next && front_next.tail;
-      req_more <= more_next;
-      req_second_tail <= more_next && second_next.tail;
-      req_probe <= valid_next && front_next.probe;
-      req_port <= valid_next ? front_next.port : '0;
-      req_escape_port <= valid_next ? front_next.escape_port : '0;
-      req_second_head <= more_next && second_next.head;
-      req_second_probe <= more_next && second_next.probe;
-      req_second_port <= more_next ? second_next.port : '0;
-      req_second_escape_port <= more_next ? second_next.escape_port : '0;
+      req_valid <= count_next != 0;
+      req_head <= front_next.head;
+      req_tail <= front_next.tail;
+      req_more <= count_next >= 2;
+      req_second_tail <= second_next.tail;
+      req_probe <= front_next.probe;
+      req_port <= front_next.port;
+      req_escape_port <= front_next.escape_port;
+      req_second_head <= second_next.head;
+      req_second_probe <= second_next.probe;
+      req_second_port <= second_next.port;
+      req_second_escape_port <= second_next.escape_port;
     end
   end
 
