@@ -41,7 +41,10 @@ which the session ended.
   by 8.95 ps on `switch_flit[44]`, and its die, 6,334.6 um2 against 6,200 um2,
   since the second-flit report added 4.2% of cells at the same utilization.
   The top's die follows it, 108,726 um2 against 107,300 um2. Every other tile
-  check passes.
+  check passes. After the run, a8f967f builds the report from its own register
+  and reads only the third entry, which brings the synthesized tile back to
+  2,545.1 um2 and its outline to 6,115.7 um2 (`make tile-floorplan`); it has
+  not been built further.
 - The top's timing is worse than before the repairs at every stage: -59.7 ps
   at placement (was -11.2 ps), -32.0 ps after the tree (was -15.0 ps) and
   -168.2 ps on the routed database before the ECO's repair (was -86.4 ps),
