@@ -88,8 +88,36 @@ from 69,254 to 77,478 after the tree. Where the 8,000 cells went (repair
 buffers on the allocator, the probe generator's four slots, the read-back's
 holding register) was not traced.
 
-The ECO's first round was in its sizing pass when the session ended; its
-figures after repair and after its route were not reached.
+The ECO's first round read, on its own estimate::
+
+  eco: before, setup -168.2 ps (tns -13272.1 ps), hold -15.2 ps, 12 slew and 0 capacitance misses
+  eco: after sizing, setup -34.2 ps (tns -1066.8 ps), hold -15.2 ps, 0 slew and 0 capacitance misses
+
+It was in its buffering pass when the session ended, so its figures after
+repair and after its route were not reached.
+
+A trace of the five worst paths on the routed database (SS, extracted) found
+them all starting at ``u_alloc.grant_probe[1]_reg``: the ejection output's
+taken VC (633 to 808 ps), the output stage's pick of ``lowest_vc_onehot[0]``
+(808 to 1,082 ps), its broadcast to the nine input stages over a BUFx10 and a
+BUFx6f (1,082 to 1,297 ps, 165.5 ps in the second buffer and its wire, 69
+loads where the RTL needs 54), and the input stage's select of
+``target_vc_onehot`` (seven cells, 296 ps). That path family led on
+``tunja_rtr_route_14`` as well (-86.4 ps into ``grant_out_vc``). The allocator
+synthesized alone at both commits has the same gate depth on it (44 levels
+from ``grant_probe`` to ``grant_out_onehot``, 32 from ``credit_pulse`` to a
+switch arbiter); the change added depth only on arcs from the new select's
+registers (``last_tail`` to ``grant_out_onehot``, 19 to 31 levels), which do
+not lead. On the routed top the grant net that feeds both the select and the
+tiles' ``grant_valid`` pins now has 39 to 83 loads for each input, and those
+pins miss by up to 68.8 ps (``u_tile_express_w``). The loss is put down to
+that fanout, the broadcast's extra loads and the larger outline together; the
+old netlist was not at hand to split it. Two candidates stand for the next
+build, neither tried in a layout: the head's output VC taken from the
+output's pick without the class check's select (one mux level off each of
+those paths, with an assertion that an output with no open class VC picks VC
+0), and a copy of the grant for the input stage, so that the tile pins keep
+their old load.
 
 What was not run
 ----------------
@@ -98,3 +126,8 @@ The top's ECO, finishing stage, views, sign-off and the project's own checks
 (flat timing, clock tree, scan, power, IR, shares) were not run on this
 build, and the tile's ECO stage is not in the chain. The picture
 (``runs/tunja_rtr_route_15.png``) shows the routed top before its ECO.
+
+After the run, a8f967f builds the tile's report from its own register and
+reads only the third entry from the buffer, which brings the synthesized tile
+to 2,545.1 um2 and its outline back to 100.224 x 61.020 um (6,115.7 um2) at
+``make tile-floorplan``; it has not been built further.
