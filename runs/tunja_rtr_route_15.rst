@@ -92,8 +92,10 @@ The ECO's first round read, on its own estimate::
 
   eco: before, setup -168.2 ps (tns -13272.1 ps), hold -15.2 ps, 12 slew and 0 capacitance misses
   eco: after sizing, setup -34.2 ps (tns -1066.8 ps), hold -15.2 ps, 0 slew and 0 capacitance misses
+  eco: after buffering, setup -47.7 ps (tns -163.5 ps), hold -15.2 ps, 0 slew and 0 capacitance misses
 
-It was in its buffering pass when the session ended, so its figures after
+Buffering took the total down and the worst endpoint up, as the estimate saw
+it. The round was repairing hold when the session ended, so its figures after
 repair and after its route were not reached.
 
 A trace of the five worst paths on the routed database (SS, extracted) found
