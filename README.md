@@ -95,7 +95,7 @@ it.
 | head latency, pin to pin | at most 6 cycles | 6 | bench `test=zero_load`, e1477f3 |
 | probe to weights | at most 12 cycles | 12 | bench `test=probe`, e1477f3 |
 | coverage of the RTL | 90% of lines and branches | router 95.2% of 1,229 lines and 95.2% of 504 branches; tile 100% | `signoff --only coverage`, 36e2ec5 |
-| mutants | every drawn mutant caught or set aside | router 30 of 30 (control 20 of 20), second draw 30 of 30 (control 19 of 20, the survivor a router tile's root clock-gate enable held high, which changes clock power alone); tile 30 of 30 (control 20 of 20) on both draws | `signoff run signoff/NAME.toml --only mutants` and the same with `--seed 2`, both levels, 36e2ec5 |
+| mutants | every drawn mutant caught or set aside | router on the repaired RTL: 30 of 30 (control 19 of 20; the survivor inverts one `route_port_onehot` bit in the mesh west input's owned-VC credit check, and still wants a test); before the repairs 30 of 30 (control 20 of 20), second draw 30 of 30 (control 19 of 20), tile 30 of 30 (control 20 of 20) on both draws at 36e2ec5 | `signoff run signoff/tunja_rtr.toml --only lock,design,bench,mutants,coverage`, 9f092c4 |
 | top, die area | at most 107,300 um2 | 108,726 um2, missed (the tile grew); 105,328 um2 before the repairs (`tunja_rtr_route_10`, 3639bfa) | `tunja_rtr_route_15`, c918c75 |
 | tile size | about 22,000 cells | 15,718 routed (`VC_DEPTH` 6) | `port_tile_route_2` |
 | top's own size | about 17,000 cells | 71,557 after the ECO | `tunja_rtr_eco_7`, 5bdea79 |
