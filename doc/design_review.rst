@@ -362,7 +362,7 @@ Floorplan, timing budgets, power, scan, memories and resets were not covered.
    * - DR-54
      - The outcome of a read-back that meets pending updates or initialization is not stated.
      - low
-     - Fixed in the text. The group steps at every interval, also with no class enabled, and a write of ``PROBE_INTERVAL`` does not reset it (Probes).
+     - Fixed in the text. A read returns the word that the last update of the group wrote, the old or the new word when an update writes it in the same cycle, and during initialization the word as it then stands (interface, *Registers* and *Where requests meet*).
      - none
    * - DR-55
      - "Updated from these registers in the next cycle" can be read so that a credit is used twice.
