@@ -10,7 +10,6 @@ module rtr_estimate_update
   input  logic [143:0] eject_flit,
   input  logic         eject_valid,
   input  logic         reply_hold,
-  output logic         reply_arriving,
   output logic         reply_held,
   output logic         lookup_valid,
   output logic         lookup_forwarded,
@@ -28,7 +27,8 @@ module rtr_estimate_update
   localparam int WEIGHT_MAX = 15;
 
   logic                     reply_in;
-  logic                     lookup_load;
+  logic [5:0]               reply_group;
+  logic                     fetch_load;
   logic [5:0]               held_group;
   logic [1:0]               held_class;
   logic [STAMP_W-1:0]       held_trip;
@@ -36,13 +36,26 @@ module rtr_estimate_update
   logic [EST_W-1:0]         trip_limited;
 
   logic                     fetch_valid;
+  logic                     fetch_skip;
   logic [5:0]               fetch_group;
   logic [1:0]               fetch_class;
-  logic [EST_W-1:0]         fetch_trip;
-  logic [1:0]               lookup_class;
-  logic [STAMP_W-1:0]       lookup_trip;
+  logic [STAMP_W-1:0]       fetch_trip;
   logic [WORD_W-1:0]        fetch_word;
   logic [WORD_W-1:0]        macro_word;
+
+  logic                     align_valid;
+  logic [5:0]               align_group;
+  logic [1:0]               align_class;
+  logic [EST_W-1:0]         align_trip;
+  logic [WORD_W-1:0]        align_word;
+  logic [WORD_W-1:0]        aligned_word;
+
+  logic                     source_valid;
+  logic                     source_skip;
+  logic [5:0]               source_group;
+  logic [1:0]               source_class;
+  logic [EST_W-1:0]         source_trip;
+  logic [WORD_W-1:0]        source_word;
 
   logic                     update_valid;
   logic [5:0]               update_group;
@@ -77,86 +90,84 @@ module rtr_estimate_update
 
   // take replies once the macros are initialized
   assign reply_in = eject_valid && eject_flit[SB_PROBE_BIT] && eject_flit[SB_REPLY_BIT] && init_done;
-  assign reply_arriving = reply_in;
+  assign reply_group = eject_flit[HD_GROUP_LSB +: GROUP_W];
 
   // measure the round trip
   // The subtraction and the limit to 12 bits take one stage each, so the path from the
   // ejection register holds only the 16-bit subtraction.
   assign trip_raw = timestamp - eject_flit[PR_STAMP_LSB +: STAMP_W];
-  assign trip_limited = (lookup_trip > STAMP_W'(TRIP_LIMIT)) ? TRIP_LIMIT : lookup_trip[EST_W-1:0];
+  assign trip_limited = (fetch_trip > STAMP_W'(TRIP_LIMIT)) ? TRIP_LIMIT : fetch_trip[EST_W-1:0];
 
   // hold a reply while a read-back takes the macro port
-  // A read-back that has waited its limit keeps the lookup stage empty for one edge, so the
-  // reply of that cycle waits here with its round trip already measured. Every reply behind
-  // it passes through this register until a cycle brings no reply. The load balancer never
-  // claims the port while the register is full and a new reply arrives.
-  assign lookup_load = !reply_hold && (reply_held || reply_in);
-
+  // A read-back that claims the port in a reply's ejection cycle moves that reply here with
+  // its round trip already measured, and the reply reads the macro one cycle later. Every
+  // reply behind it passes through this register until a cycle brings no reply. The load
+  // balancer never claims the port while the register is full.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reply_held <= 1'b0;
-    end else if (reply_hold) begin
-      reply_held <= reply_held || reply_in;
     end else begin
-      reply_held <= reply_held && reply_in;
+      reply_held <= reply_in && (reply_held || reply_hold);
     end
   end
 
   always_ff @(posedge clk) begin
     if (reply_in && (reply_hold || reply_held)) begin
-      held_group <= eject_flit[HD_GROUP_LSB +: GROUP_W];
+      held_group <= reply_group;
       held_class <= eject_flit[SB_CLASS_LSB +: 2];
       held_trip <= trip_raw;
     end
   end
 
+  // address the estimate macro
+  // A reply reads the macro from the ejection register in its own cycle, or from the hold
+  // register one cycle later. A held reply is older than the one in the ejection register
+  // and goes first.
+  assign lookup_valid = reply_held || reply_in;
+  assign lookup_group = reply_held ? held_group : reply_group;
+  assign fetch_load = reply_held || (reply_in && !reply_hold);
+
+  // find a lookup whose macro word forwarding will replace
+  // A reply in the fetch to write stages is at most four cycles older, and its newer word
+  // reaches this one by forwarding, so the macro read of this cycle is not needed and a
+  // read-back may take the port.
+  assign lookup_forwarded = lookup_valid
+                         && ((fetch_valid && fetch_group == lookup_group)
+                          || (align_valid && align_group == lookup_group)
+                          || (update_valid && update_group == lookup_group)
+                          || (write_valid && write_group == lookup_group));
+
   // stage valid bits
+  // A held reply skips the align stage, so every reply reaches the update stage three
+  // cycles after its ejection.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lookup_valid <= 1'b0;
       fetch_valid <= 1'b0;
+      align_valid <= 1'b0;
       update_valid <= 1'b0;
       write_valid <= 1'b0;
       written_valid <= 1'b0;
     end else begin
-      lookup_valid <= lookup_load;
-      fetch_valid <= lookup_valid;
-      update_valid <= fetch_valid;
+      fetch_valid <= fetch_load;
+      align_valid <= fetch_valid && !fetch_skip;
+      update_valid <= source_valid;
       write_valid <= update_valid;
       written_valid <= write_valid;
     end
   end
 
-  // lookup stage, addresses the estimate macro
-  // A held reply is older than the one in the ejection register and goes first.
-  always_ff @(posedge clk) begin
-    if (lookup_load) begin
-      if (reply_held) begin
-        lookup_group <= held_group;
-        lookup_class <= held_class;
-        lookup_trip <= held_trip;
-      end else begin
-        lookup_group <= eject_flit[HD_GROUP_LSB +: GROUP_W];
-        lookup_class <= eject_flit[SB_CLASS_LSB +: 2];
-        lookup_trip <= trip_raw;
-      end
-    end
-  end
-
-  // find a lookup whose macro word forwarding will replace
-  // The group of a reply ahead of it reaches the fetch stage as a newer word, so the macro
-  // read of this cycle is not needed and a read-back may take the port.
-  assign lookup_forwarded = lookup_valid
-                         && ((fetch_valid && fetch_group == lookup_group)
-                          || (update_valid && update_group == lookup_group)
-                          || (write_valid && write_group == lookup_group));
-
   // fetch stage, the macro word arrives
   always_ff @(posedge clk) begin
-    if (lookup_valid) begin
+    if (fetch_load) begin
+      fetch_skip <= reply_held;
       fetch_group <= lookup_group;
-      fetch_class <= lookup_class;
-      fetch_trip <= trip_limited;
+      if (reply_held) begin
+        fetch_class <= held_class;
+        fetch_trip <= held_trip;
+      end else begin
+        fetch_class <= eject_flit[SB_CLASS_LSB +: 2];
+        fetch_trip <= trip_raw;
+      end
     end
   end
 
@@ -178,23 +189,46 @@ module rtr_estimate_update
     end
   end
 
+  // align stage, for replies that read the macro in their ejection cycle
+  always_ff @(posedge clk) begin
+    if (fetch_valid && !fetch_skip) begin
+      align_group <= fetch_group;
+      align_class <= fetch_class;
+      align_trip <= trip_limited;
+      align_word <= fetch_word;
+    end
+  end
+
+  // forward the write that was in the update stage during the fetch
+  assign aligned_word = (write_valid && write_group == align_group) ? write_word : align_word;
+
+  // pick the reply that enters the update stage
+  // The align stage and a held reply in the fetch stage never hold a reply at once, because
+  // both would have been ejected in the same cycle.
+  assign source_skip = fetch_valid && fetch_skip;
+  assign source_valid = align_valid || source_skip;
+  assign source_group = source_skip ? fetch_group : align_group;
+  assign source_class = source_skip ? fetch_class : align_class;
+  assign source_trip = source_skip ? trip_limited : align_trip;
+  assign source_word = source_skip ? fetch_word : aligned_word;
+
   // The reply now in the update stage will be in the write stage next cycle, so its
   // group is compared here and the selects of the update stage leave registers.
-  assign next_bypass = update_valid && update_group == fetch_group;
+  assign next_bypass = update_valid && update_group == source_group;
 
   // Select bits from bit 0 up: keep the held field, keep the bypassed field, smooth the held
   // field, smooth the bypassed field. Exactly one is set for each class.
   always_ff @(posedge clk) begin
-    if (fetch_valid) begin
+    if (source_valid) begin
       for (int c = 0; c < NUM_CLASS; c++) begin
-        update_select[c] <= {next_bypass && fetch_class == 2'(c),
-                             !next_bypass && fetch_class == 2'(c),
-                             next_bypass && fetch_class != 2'(c),
-                             !next_bypass && fetch_class != 2'(c)};
+        update_select[c] <= {next_bypass && source_class == 2'(c),
+                             !next_bypass && source_class == 2'(c),
+                             next_bypass && source_class != 2'(c),
+                             !next_bypass && source_class != 2'(c)};
       end
-      update_group <= fetch_group;
-      update_trip <= fetch_trip;
-      update_word <= fetch_word;
+      update_group <= source_group;
+      update_trip <= source_trip;
+      update_word <= source_word;
     end
   end
 
@@ -353,13 +387,21 @@ module rtr_estimate_update
       checks_armed <= 1'b1;
   end
 
-  // a claim never meets a full hold register and a new reply
+  // a claim never meets a full hold register
   hold_never_overflows : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
-    !(reply_hold && reply_held && reply_in));
+    !(reply_hold && reply_held));
 
-  // check the forwarding against the last three writes
+  // one reply enters the update stage an edge
+  single_update_source : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    !(align_valid && source_skip));
+
+  // every reply is written four cycles after its ejection, in order
+  reply_on_time : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    write_valid == $past(reply_in, 4) && (!write_valid || write_group == $past(reply_group, 4)));
+
+  // check the forwarding against the last four writes
   // The macro returns the old word when it is read at the edge of a write, so a write
-  // up to two edges older than the update reaches it only through the forwarding path.
+  // up to three edges older than the update reaches it only through the forwarding path.
   forward_newest : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !(update_valid && write_valid && write_group == update_group)
     || base_word == write_word);
@@ -373,5 +415,12 @@ module rtr_estimate_update
       && !($past(write_valid, 1) && $past(write_group, 1) == update_group)
       && $past(write_valid, 2) && $past(write_group, 2) == update_group)
     || base_word == $past(write_word, 2));
+
+  forward_fourth : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    !(update_valid && !(write_valid && write_group == update_group)
+      && !($past(write_valid, 1) && $past(write_group, 1) == update_group)
+      && !($past(write_valid, 2) && $past(write_group, 2) == update_group)
+      && $past(write_valid, 3) && $past(write_group, 3) == update_group)
+    || base_word == $past(write_word, 3));
 
 endmodule

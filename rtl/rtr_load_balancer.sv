@@ -50,7 +50,6 @@ module rtr_load_balancer
   logic        lookup_valid;
   logic        lookup_forwarded;
   logic [5:0]  lookup_group;
-  logic        reply_arriving;
   logic        reply_held;
   logic        update_write_en;
   logic [5:0]  update_write_group;
@@ -73,9 +72,10 @@ module rtr_load_balancer
   logic [63:0] weight_ram_data;
 
   logic        readback_ready;
+  logic        readback_due;
   logic        readback_go;
   logic        readback_claim;
-  logic [2:0]  readback_wait;
+  logic [3:0]  readback_wait;
   logic        readback_pending;
   logic        readback_from_weight;
   logic [63:0] readback_weight_word;
@@ -153,7 +153,6 @@ module rtr_load_balancer
     .eject_flit(eject_flit),
     .eject_valid(eject_valid),
     .reply_hold(readback_claim),
-    .reply_arriving(reply_arriving),
     .reply_held(reply_held),
     .lookup_valid(lookup_valid),
     .lookup_forwarded(lookup_forwarded),
@@ -169,20 +168,21 @@ module rtr_load_balancer
   // ESTIMATE and WEIGHT both read the estimate macro, which keeps a copy of the weights in
   // the spare bits of its fields. A new request is held off in the acknowledge cycle because
   // the register file drops it one edge later. The read-back shares the port with a lookup
-  // whose word is forwarded anyway. After its wait limit it claims the port for the next
-  // cycle, and the update pipeline holds that cycle's reply instead of dropping it.
+  // whose word is forwarded anyway. After its wait limit it claims the port, and the update
+  // pipeline holds that cycle's reply for one cycle instead of dropping it. A held reply has
+  // no later cycle to read in, so the port is never claimed from it.
   assign readback_ready = readback_req && !readback_pending && !readback_ack;
-  assign readback_go = readback_ready && (!lookup_valid || lookup_forwarded);
-  assign readback_claim = readback_ready && !readback_go && readback_wait == 3'(READBACK_WAIT_LIMIT - 1)
-                       && !(reply_held && reply_arriving);
+  assign readback_due = readback_wait == 4'(READBACK_WAIT_LIMIT);
+  assign readback_go = readback_ready && (!lookup_valid || lookup_forwarded || (readback_due && !reply_held));
+  assign readback_claim = readback_go && lookup_valid && !lookup_forwarded;
 
   // count the cycles that a read-back waits for the port, up to the limit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       readback_wait <= '0;
     end else if (readback_ready && !readback_go) begin
-      if (readback_wait != 3'(READBACK_WAIT_LIMIT - 1))
-        readback_wait <= readback_wait + 3'd1;
+      if (!readback_due)
+        readback_wait <= readback_wait + 4'd1;
     end else begin
       readback_wait <= '0;
     end
@@ -290,17 +290,13 @@ module rtr_load_balancer
   single_write : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !(init_write_en && update_write_en));
 
+  // A read-back takes the port only from a reply in the ejection register, which then waits
+  // in the hold register.
   single_estimate_read : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
-    !(lookup_valid && !lookup_forwarded && readback_go));
+    !$past(readback_go && lookup_valid && !lookup_forwarded) || (reply_held && !$past(reply_held)));
 
-  // a claimed port is free at the next edge
-  // Only the check reads this register, so synthesis removes it.
-  logic readback_claim_last;
-
-  always_ff @(posedge clk)
-    readback_claim_last <= rst_n && readback_claim;
-
+  // a read-back that has waited its limit takes the port unless a held reply reads
   readback_bound : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
-    !readback_claim_last || readback_go);
+    !(readback_ready && readback_due) || readback_go || reply_held);
 
 endmodule
