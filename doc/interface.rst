@@ -207,8 +207,9 @@ Where requests meet
    * - APB read of ``ESTIMATE`` or ``WEIGHT`` and the update pipeline on the
        estimate macro
      - The update pipeline reads first. A read that has waited 8 ``clk`` cycles
-       takes the port. The reply ejected in its 8th cycle and the replies
-       right behind it are applied one cycle late, and none is lost.
+       takes the port in the 9th. Every reply is applied in order, none is
+       lost, and each writes the macros at the edge of the specification's
+       *Update latency*.
    * - APB read of ``WEIGHT`` and an injection weight read
      - No conflict. ``WEIGHT`` reads the copy of the weights in the estimate
        macro.

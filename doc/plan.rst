@@ -591,9 +591,7 @@ reply whose grant was registered at edge *n*, and is not counted. Any other
 probe that arrives while a reply is held, one in cycle *n*\ -1 for example, is
 dropped and counted in ``PROBE_DROPS``.
 
-**Estimates.** The load balancer takes every reply in the cycle it is ejected,
-or one cycle later while a register read-back holds replies back (see APB
-registers).
+**Estimates.** The load balancer takes every reply in the cycle it is ejected.
 The round trip is the timestamp counter in that cycle minus the reply's stamp,
 modulo 2^16, limited to 4,095. The group's estimate *e* for the reply's class
 is updated to *e* + floor((*r* - *e*) / 8), where *r* is the round trip. The
@@ -680,24 +678,23 @@ The registers are listed in the interface document.
 
 A read of ``ESTIMATE`` or ``WEIGHT`` reads the estimate macro (``WEIGHT`` from
 the copy of the weights), so injection's weight reads never delay it. The
-update pipeline's lookup stage reads that macro for every reply and goes first.
-The read-back takes the port in the first cycle in which the lookup stage holds
-no reply, or holds one for the group of a reply ahead of it in the pipeline,
-whose macro word forwarding replaces anyway. If it has waited 8 cycles of
-``clk``, it claims the port. The reply in the ejection register in its 8th
-cycle of waiting is then held in a register beside the lookup stage, the lookup
-stage is empty in the 9th cycle, and the read-back takes the port then. The
-held reply enters the lookup stage in the next cycle, ahead of the reply then
-ejected, which takes its place in the register. This goes on until a cycle
-brings no reply, so no reply is lost and the order of arrival is kept. A held
-reply keeps the round trip of its ejection cycle, and it and the replies behind
-it write the macros one cycle later than stated under Update latency.
+update pipeline reads that macro for every reply, addressed from the ejection
+register in the reply's own cycle, and goes first. The read-back takes the port
+in the first cycle in which no reply reads it, or the reply is for the group of
+a reply ahead of it in the pipeline, whose macro word forwarding replaces
+anyway. If it has waited 8 cycles of ``clk``, it claims the port in the 9th.
+The reply ejected in that cycle is then held in a register and reads the macro
+one cycle later. The held reply goes first, and every reply ejected while the
+register is full takes its place there, until a cycle brings no reply. No reply
+is lost and the order of arrival is kept. A held reply keeps the round trip of
+its ejection cycle and skips one register stage of the pipeline, so it writes
+the macros at the edge stated under Update latency.
 
 A read-back thus waits at most 8 cycles, unless the register still holds a
-reply when it has waited 8 cycles. That needs a reply in every cycle since an
-earlier read-back claimed the port. The read-back then claims the port in the
-first cycle in which no reply is ejected. Replies answer the router's own
-probes, of which at most one leaves in two cycles, so such a run of replies
+reply in its 9th cycle. That needs a reply in every cycle since an earlier
+read-back claimed the port. The read-back then takes the port in the cycle
+after the first cycle in which no reply is ejected. Replies answer the router's
+own probes, of which at most one leaves in two cycles, so such a run of replies
 always ends.
 
 Latency
