@@ -165,7 +165,7 @@ column says what the specification now does, or why nothing was changed yet.
    * - DR-23
      - APB reads of ``WEIGHT`` and ``ESTIMATE`` can wait without bound under full local load or a short probe interval.
      - medium
-     - Fixed. ``WEIGHT`` is read from a copy kept beside the estimates. A read-back shares the estimate macro's port with a lookup whose word is forwarded, and after 8 ``clk`` cycles it claims the port while a register beside the lookup stage holds that cycle's reply for one cycle, so every reply is applied in order. The wait exceeds 8 cycles only while replies have arrived in every cycle since the last claim.
+     - Fixed. ``WEIGHT`` is read from a copy kept beside the estimates. A read-back shares the estimate macro's port with a lookup whose word is forwarded, and after 8 ``clk`` cycles it claims the port. The reply of that cycle reads the macro a cycle later from a hold register and skips a pipeline stage, so every reply is applied in order and on time. The wait exceeds 8 cycles only while replies have arrived in every cycle since the last claim.
      - ``apb``
    * - DR-24
      - A detour to a destination in the same column steps sideways and straight back, so it gives no new path.
