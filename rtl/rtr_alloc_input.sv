@@ -23,6 +23,7 @@ module rtr_alloc_input
   input  logic [NUM_VC-1:0]        credit_ready [NUM_PORT],
   input  logic [VC_W-1:0]          lowest_vc [NUM_PORT],
   input  logic [NUM_VC-1:0]        lowest_vc_onehot [NUM_PORT],
+  input  logic [NUM_VC-1:0]        vc_open [NUM_PORT],
   input  logic                     last_granted,
   output logic [NUM_PORT-1:0]      out_request,
   output logic [VC_W-1:0]          win_vc,
@@ -55,6 +56,7 @@ module rtr_alloc_input
   logic [NUM_VC-1:0]   class_ok;
   logic [NUM_VC-1:0]   escape_ok;
   logic [NUM_VC-1:0]   escape_only;
+  logic [NUM_VC-1:0]   same_vc_open;
   logic [PORT_W-1:0]   route_port [NUM_VC];
   logic [VC_W-1:0]     route_vc [NUM_VC];
   logic [NUM_PORT-1:0] route_port_onehot [NUM_VC];
@@ -163,6 +165,17 @@ module rtr_alloc_input
       escape_only[v] = !LOCAL && v == 0 && !escape_onehot[v][PORT_LOCAL];
   end
 
+  // keep the VC number of a link head
+  // A head on VC 1 to 5 takes the output VC of its own number when that VC is open, because
+  // an input holds almost no backlog at one flit per cycle and a packet keeps pace only on an
+  // output VC whose credit loop is as far along as its input VC's. The test sees this cycle's
+  // credit pulses, but it feeds only the grant's VC fields and the route record, never the
+  // arbiters.
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++)
+      same_vc_open[v] = !LOCAL && v != 0 && vc_open[head_port[v]][v];
+  end
+
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
       if (offer_head[v])
@@ -178,8 +191,16 @@ module rtr_alloc_input
       end else begin
         target[v] = class_ok[v] ? class_onehot[v] : escape_onehot[v];
         target_port[v] = class_ok[v] ? head_port[v] : head_escape_port[v];
-        target_vc[v] = escape_only[v] ? '0 : lowest_vc[head_port[v]];
-        target_vc_onehot[v] = escape_only[v] ? NUM_VC'(1) : lowest_vc_onehot[head_port[v]];
+        if (escape_only[v]) begin
+          target_vc[v] = '0;
+          target_vc_onehot[v] = NUM_VC'(1);
+        end else if (same_vc_open[v]) begin
+          target_vc[v] = VC_W'(v);
+          target_vc_onehot[v] = NUM_VC'(1) << v;
+        end else begin
+          target_vc[v] = lowest_vc[head_port[v]];
+          target_vc_onehot[v] = lowest_vc_onehot[head_port[v]];
+        end
       end
     end
   end
@@ -243,8 +264,8 @@ module rtr_alloc_input
   end
 
   // record the route of a head
-  // A head on its class output takes the lowest open class VC, and a head on its escape
-  // output takes VC 0. The route is written in every cycle in which the VC offers a head,
+  // A head on its class output takes an open class VC, and a head on its escape output
+  // takes VC 0. The route is written in every cycle in which the VC offers a head,
   // granted or not, so the record waits on neither stage. The last write is the one at
   // the head's grant, and the VC offers no head again until its tail has been granted.
   always_ff @(posedge clk) begin

@@ -13,7 +13,8 @@ module rtr_alloc_output
   output logic              escape_free,
   output logic [NUM_VC-1:0] credit_ready,
   output logic [VC_W-1:0]   lowest_vc,
-  output logic [NUM_VC-1:0] lowest_vc_onehot
+  output logic [NUM_VC-1:0] lowest_vc_onehot,
+  output logic [NUM_VC-1:0] vc_open
 );
 
   // Port 0 has two ejection channels in place of link VCs. Either may take a head, and
@@ -61,16 +62,20 @@ module rtr_alloc_output
 
   assign credit_ready = NUM_VC'(ready);
 
+  // open link VCs for the input stages
+  // The ejection channels have no numbers of their own to match an input VC, so port 0
+  // reports none.
+  assign vc_open = EJECT ? '0 : NUM_VC'(open);
+
   // summarize the class VCs and the escape VC
   assign class_free = |open[NUM_OUT-1:FIRST_CLASS];
   assign escape_free = EJECT ? 1'b0 : open[0];
 
   // pick the class VC for a head
   // Take the lowest idle VC, one that is free with all its credits back, and the lowest open
-  // VC only when none is idle. A packet that starts on a VC that the packet before it has
-  // drained stalls within a few flits, and the output then falls idle whenever the other
-  // injection lane has no flit ready. The idle flags come from registers only, which keeps
-  // the late credit pulse off the select.
+  // VC only when none is idle. A link head whose own VC number is open here takes that VC
+  // instead (rtr_alloc_input). The idle flags come from registers only, which keeps the late
+  // credit pulse off the select.
   for (genvar w = 0; w < NUM_OUT; w++) begin : g_idle
     assign idle[w] = free[w] && count_now[w][DEPTH-1];
   end

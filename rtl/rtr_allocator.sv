@@ -32,6 +32,7 @@ module rtr_allocator
   logic [NUM_VC-1:0]      credit_ready [NUM_PORT];
   logic [VC_W-1:0]        lowest_vc [NUM_PORT];
   logic [NUM_VC-1:0]      lowest_vc_onehot [NUM_PORT];
+  logic [NUM_VC-1:0]      vc_open [NUM_PORT];
   logic [NUM_PORT-1:0]    out_request [NUM_PORT];
   logic [VC_W-1:0]        win_vc [NUM_PORT];
   logic [VC_W-1:0]        win_out_vc [NUM_PORT];
@@ -75,7 +76,8 @@ module rtr_allocator
       .escape_free(escape_free[o]),
       .credit_ready(credit_ready[o]),
       .lowest_vc(lowest_vc[o]),
-      .lowest_vc_onehot(lowest_vc_onehot[o])
+      .lowest_vc_onehot(lowest_vc_onehot[o]),
+      .vc_open(vc_open[o])
     );
   end
 
@@ -103,6 +105,7 @@ module rtr_allocator
       .credit_ready(credit_ready),
       .lowest_vc(lowest_vc),
       .lowest_vc_onehot(lowest_vc_onehot),
+      .vc_open(vc_open),
       .last_granted(stage_granted[i]),
       .out_request(out_request[i]),
       .win_vc(win_vc[i]),
