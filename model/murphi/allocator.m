@@ -250,8 +250,22 @@ begin
     error "body flit without an owned output VC";
   end;
 
-  -- heads take the lowest free adaptive VC, else the escape VC
+  -- heads keep their own VC number when that VC is free with a credit, else
+  -- take the lowest idle adaptive VC, else the lowest free one with a credit,
+  -- else the escape VC
   if v != 0 then
+    if !owner[v].owned & CreditSeen(v) > 0 then
+      offer.out_vc := v;
+      offer.eligible := true;
+      return offer;
+    end;
+    for w: VcId do
+      if w != 0 & !owner[w].owned & credit[w] = VC_DEPTH then
+        offer.out_vc := w;
+        offer.eligible := true;
+        return offer;
+      end;
+    end;
     for w: VcId do
       if w != 0 & !owner[w].owned & CreditSeen(w) > 0 then
         offer.out_vc := w;
