@@ -691,6 +691,8 @@ module tunja_rtr_tb;
       board.probe_percent[p] = 0;
       board.max_active[p] = 2;
       board.vc_pick[p] = VC_PICK_USUAL;
+      board.flit_pick[p] = FLIT_PICK_TURNS;
+      board.stream_state[p] = 0;
       board.hold_credits[p] = 0;
       board.free_escape[p] = 0;
     end
@@ -2722,6 +2724,15 @@ module tunja_rtr_tb;
     pin_all();
     heads_behind_tails();
     straight_permutations();
+
+    // reset both domains, so that the rate phases start from the same state in every build
+    board.note("both resets before the rate phases");
+    pulse_reset(1, 1, 40.0);
+    wait_init();
+    setup_router(64, 64, 4, 8'h00, 0);
+    pin_all();
+    link_rate_permutations();
+    local_rate_permutation();
   endtask
 
   // Send a head on the VC of the tail before it, in the next cycle, into an otherwise empty
@@ -2768,46 +2779,163 @@ module tunja_rtr_tb;
     int open_packets [4] = '{2, 2, NUM_VC, NUM_VC};
     int out_start [NUM_PORT];
     int in_start [NUM_PORT];
-    int moved;
-    string line;
+    bit judged [NUM_PORT];
     for (int phase = 0; phase < 4; phase++) begin
-      target = STRAIGHT;
-      if (local_target[phase] != 0) begin
-        target[0] = local_target[phase];
-        target[STRAIGHT[local_target[phase]]] = 0;
-      end
-      for (int p = 0; p < NUM_PORT; p++) begin
-        board.gen_rate[p] = 100;
-        board.gen_target[p] = target[p];
-        board.max_active[p] = open_packets[phase];
-        board.vc_pick[p] = pick[phase];
-      end
-      board.gen_group[0] = local_target[phase] == 5 ? PIN_EXPRESS : PIN_MESH;
+      start_permutation(local_target[phase], open_packets[phase], pick[phase], target);
       board.note($sformatf("permutation with local to %s, %s VC choice upstream, up to %0d open packets a link",
                            port_name[target[0]], pick[phase] == VC_PICK_RANDOM ? "random" : "lowest idle",
                            open_packets[phase]));
       wait_cycles(PERMUTATION_WARMUP);
-      for (int p = 0; p < NUM_PORT; p++) begin
-        out_start[p] = board.flits_out[p];
-        in_start[p] = board.flits_in[p];
-      end
+      mark_window(out_start, in_start);
       wait_cycles(PERMUTATION_WINDOW);
-
-      // compare every output with the window
-      line = "";
       for (int p = 0; p < NUM_PORT; p++) begin
-        moved = board.flits_out[p] - out_start[p];
-        line = {line, $sformatf(" %s %0d/%0d", port_name[p], board.flits_in[p] - in_start[p], moved)};
-        if (moved < PERMUTATION_WINDOW) begin
-          board.fail($sformatf("output %s moved %0d flits in %0d cycles, with no output in conflict",
-                               port_name[p], moved, PERMUTATION_WINDOW));
-        end
+        judged[p] = 1;
       end
-      $display("flits in/out in %0d cycles:%s", PERMUTATION_WINDOW, line);
+      judge_window(PERMUTATION_WINDOW, out_start, in_start, judged);
       drain(2000);
     end
     quiet_traffic();
   endtask
+
+  // Send every input at full rate to its straight output. The local port sends to local_target
+  // instead, and the input that faces that output sends to the local port.
+  function automatic void start_permutation(int local_target, int open_packets, int vc_pick,
+                                            output int target [NUM_PORT]);
+    target = STRAIGHT;
+    if (local_target != 0) begin
+      target[0] = local_target;
+      target[STRAIGHT[local_target]] = 0;
+    end
+    for (int p = 0; p < NUM_PORT; p++) begin
+      board.gen_rate[p] = 100;
+      board.gen_target[p] = target[p];
+      board.max_active[p] = open_packets;
+      board.vc_pick[p] = vc_pick;
+    end
+    board.gen_group[0] = local_target == 5 ? PIN_EXPRESS : PIN_MESH;
+  endfunction
+
+  function automatic void mark_window(output int out_start [NUM_PORT], output int in_start [NUM_PORT]);
+    for (int p = 0; p < NUM_PORT; p++) begin
+      out_start[p] = board.flits_out[p];
+      in_start[p] = board.flits_in[p];
+    end
+  endfunction
+
+  // Print the flits in and out of every port over a window, and fail every judged output
+  // that missed a cycle
+  function automatic void judge_window(int window, int out_start [NUM_PORT], int in_start [NUM_PORT],
+                                       bit judged [NUM_PORT]);
+    int moved;
+    string line;
+    line = "";
+    for (int p = 0; p < NUM_PORT; p++) begin
+      moved = board.flits_out[p] - out_start[p];
+      line = {line, $sformatf(" %s %0d/%0d", port_name[p], board.flits_in[p] - in_start[p], moved)};
+      if (judged[p] && moved < window) begin
+        board.fail($sformatf("output %s moved %0d flits in %0d cycles, with no output in conflict",
+                             port_name[p], moved, window));
+      end
+    end
+    $display("flits in/out in %0d cycles:%s", window, line);
+  endfunction
+
+  // Give every port a stream of its own, which changes with +seed and with the salt
+  function automatic void seed_streams(int salt);
+    for (int p = 0; p < NUM_PORT; p++) begin
+      board.stream_state[p] = 32'h9e37_79b9 * 32'(seed) + 32'(NUM_PORT * salt + p);
+      if (board.stream_state[p] == 0) begin
+        board.stream_state[p] = 1;
+      end
+    end
+  endfunction
+
+  // Partners that act as a Tunja-RTR with four open packets, where the flits of one packet can
+  // arrive back to back. Every link output that a link input feeds must move a flit in every
+  // cycle of the window. The phases start from reset and draw lengths and flit order from
+  // the ports' own streams, so their traffic is the same in every build.
+  localparam int RATE_PHASES = 4;
+  localparam int RATE_OPEN_PACKETS = 4;
+  localparam int RATE_WARMUP = 400;
+  localparam int RATE_WINDOW = 2000;
+
+  task automatic link_rate_permutations();
+    int local_target [RATE_PHASES] = '{0, 2, 5, 0};
+    int shortest [RATE_PHASES] = '{1, 1, 8, 1};
+    int longest [RATE_PHASES] = '{8, 8, 8, 1};
+    int flit_pick [RATE_PHASES] = '{FLIT_PICK_STAY, FLIT_PICK_SHUFFLE, FLIT_PICK_STAY, FLIT_PICK_SHUFFLE};
+    int target [NUM_PORT];
+    int out_start [NUM_PORT];
+    int in_start [NUM_PORT];
+    bit judged [NUM_PORT];
+    string lengths;
+    string order;
+    for (int phase = 0; phase < RATE_PHASES; phase++) begin
+      start_permutation(local_target[phase], RATE_OPEN_PACKETS, VC_PICK_IDLE_FIRST, target);
+      for (int p = 0; p < NUM_PORT; p++) begin
+        board.gen_min_len[p] = shortest[phase];
+        board.gen_max_len[p] = longest[phase];
+        board.flit_pick[p] = flit_pick[phase];
+        judged[p] = p != 0 && target[0] != p;
+      end
+      seed_streams(phase + 1);
+      if (longest[phase] == 1) begin
+        lengths = "single flits";
+      end else if (shortest[phase] == longest[phase]) begin
+        lengths = $sformatf("packets of %0d flits", longest[phase]);
+      end else begin
+        lengths = $sformatf("packets of %0d to %0d flits", shortest[phase], longest[phase]);
+      end
+      if (flit_pick[phase] == FLIT_PICK_STAY) begin
+        order = "a partner stays on a packet while it has a credit";
+      end else begin
+        order = "a partner picks its packets in shuffled turns";
+      end
+      board.note($sformatf("link rate: local to %s, %s, %s", port_name[target[0]], lengths, order));
+      wait_cycles(RATE_WARMUP);
+      mark_window(out_start, in_start);
+      wait_cycles(RATE_WINDOW);
+      judge_window(RATE_WINDOW, out_start, in_start, judged);
+      drain(2000);
+    end
+    quiet_traffic();
+  endtask
+
+  // The local port sends to mesh_e with mesh the only class enabled, the other inputs as in
+  // the first link rate phase. mesh_e must move a flit in every cycle of the window, because
+  // local_in offers one in every cycle.
+  localparam int LOCAL_RATE_WARMUP = 4000;
+  localparam int LOCAL_RATE_WINDOW = 20000;
+
+  task automatic local_rate_permutation();
+    int target [NUM_PORT];
+    int out_start [NUM_PORT];
+    int in_start [NUM_PORT];
+    int held_start;
+    int stall_start;
+    bit judged [NUM_PORT];
+    reg_write(REG_CLASS_ENABLE, 32'h1);
+    start_permutation(2, RATE_OPEN_PACKETS, VC_PICK_IDLE_FIRST, target);
+    for (int p = 0; p < NUM_PORT; p++) begin
+      board.flit_pick[p] = FLIT_PICK_STAY;
+      judged[p] = p == 2;
+    end
+    board.gen_group[0] = -1;
+    seed_streams(0);
+    board.note("local rate: local to mesh_e with mesh alone enabled, packets of 1 to 8 flits");
+    wait_cycles(LOCAL_RATE_WARMUP);
+    mark_window(out_start, in_start);
+    held_start = board.flits_in[0] - board.local_delivered;
+    stall_start = board.local_stalls;
+    wait_cycles(LOCAL_RATE_WINDOW);
+    judge_window(LOCAL_RATE_WINDOW, out_start, in_start, judged);
+    $display("local_in held off in %0d of %0d cycles, local flits inside the router: %0d at the start of the window, %0d at its end",
+             board.local_stalls - stall_start, LOCAL_RATE_WINDOW, held_start, board.flits_in[0] - board.local_delivered);
+    drain(3000);
+    quiet_traffic();
+    reg_write(REG_CLASS_ENABLE, 32'hf);
+  endtask
+
 
   // Let rst_n fall at points spread over a clk cycle while local_in offers a flit in every
   // cycle. The local partner judges local_in_ready in every cycle, so this run only shows

@@ -23,6 +23,7 @@ module tunja_tb_link
   Packet active [$];
   int active_vc [$];
   Packet pending;
+  Packet last_sent;
   int round_robin;
 
   // receiver from the router
@@ -55,6 +56,7 @@ module tunja_tb_link
     active.delete();
     active_vc.delete();
     pending = null;
+    last_sent = null;
     round_robin = 0;
   endfunction
 
@@ -132,6 +134,16 @@ module tunja_tb_link
     end
     count = active.size();
     pick = -1;
+    if (board.flit_pick[port] == FLIT_PICK_STAY) begin
+      for (int k = 0; k < count; k++) begin
+        if (active[k] == last_sent && credit[active_vc[k]] > 0) begin
+          pick = k;
+        end
+      end
+    end
+    if (board.flit_pick[port] == FLIT_PICK_SHUFFLE && count > 0) begin
+      round_robin = board.stream_draw(port, 0, count - 1);
+    end
     for (int k = 0; k < count; k++) begin
       if (pick < 0 && credit[active_vc[(round_robin + k) % count]] > 0) begin
         pick = (round_robin + k) % count;
@@ -142,6 +154,7 @@ module tunja_tb_link
     end
     round_robin = pick + 1;
     p = active[pick];
+    last_sent = p;
     vc = active_vc[pick];
     f = p.flits[p.sent];
     f[132:130] = 3'(vc);

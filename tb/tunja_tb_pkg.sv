@@ -62,6 +62,11 @@ package tunja_tb_pkg;
   localparam int VC_PICK_IDLE_FIRST = 1;
   localparam int VC_PICK_RANDOM = 2;
 
+  // how a link partner picks the open packet that sends the next flit
+  localparam int FLIT_PICK_TURNS = 0;
+  localparam int FLIT_PICK_STAY = 1;
+  localparam int FLIT_PICK_SHUFFLE = 2;
+
   // packet kinds
   localparam int KIND_DATA = 0;
   localparam int KIND_PROBE = 1;
@@ -403,6 +408,8 @@ package tunja_tb_pkg;
     int probe_percent [NUM_PORT];
     int max_active [NUM_PORT];
     int vc_pick [NUM_PORT];
+    int flit_pick [NUM_PORT];
+    int stream_state [NUM_PORT];
     int reuse_min;
     int reuse_max;
     int credit_extra_percent;
@@ -509,6 +516,8 @@ package tunja_tb_pkg;
         probe_percent[p] = 0;
         max_active[p] = 2;
         vc_pick[p] = VC_PICK_USUAL;
+        flit_pick[p] = FLIT_PICK_TURNS;
+        stream_state[p] = 0;
         hold_credits[p] = 0;
         free_escape[p] = 0;
       end
@@ -823,8 +832,23 @@ package tunja_tb_pkg;
       dest_y = clamp_coord(dest_y);
     endfunction
 
+    // Draw from a port's own xorshift stream, which no other process advances, so that the
+    // traffic of a port does not depend on the order in which the simulator runs processes
+    function automatic int stream_draw(int port, int low, int high);
+      logic [31:0] state;
+      state = stream_state[port];
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      stream_state[port] = state;
+      return low + int'(state % 32'(high - low + 1));
+    endfunction
+
     function automatic int packet_length(int src);
       int length;
+      if (stream_state[src] != 0) begin
+        return stream_draw(src, gen_min_len[src], gen_max_len[src]);
+      end
       length = random_range(gen_min_len[src], gen_max_len[src]);
       if (gen_max_len[src] == 8 && gen_min_len[src] == 1 && chance(25)) begin
         length = chance(50) ? 6 : 8;
