@@ -3093,6 +3093,7 @@ module tunja_rtr_tb;
     $display("read-back during a reply stream: %0d of %0d replies lost over %0d reads", lost,
              STREAM_LEADS * NUM_GROUP, STREAM_LEADS);
     drain(300);
+    late_replies();
   endtask
 
   task automatic readback_during_stream(int lead, inout int lost);
@@ -3105,7 +3106,6 @@ module tunja_rtr_tb;
     int first_eject;
     int psel_cycle;
     int read_cycles;
-    int field;
     int applied;
     logic [11:0] address;
     logic [31:0] data;
@@ -3145,13 +3145,7 @@ module tunja_rtr_tb;
     applied = 0;
     for (int g = 0; g < NUM_GROUP; g++) begin
       reg_read(REG_ESTIMATE + 12'(8 * g + 4 * (path_class / 2)), data);
-      field = int'(data[16 * (path_class % 2) +: 12]);
-      if (field < board.est_low[g][path_class] || field > board.est_high[g][path_class]) begin
-        board.fail($sformatf("read-back %0d: ESTIMATE of group %0d class %0d reads %0d after its reply, model gives %0d to %0d, so the reply was lost",
-                             lead, g, path_class, field, board.est_low[g][path_class], board.est_high[g][path_class]));
-        board.est_low[g][path_class] = field;
-        board.est_high[g][path_class] = field;
-        board.update_weights(g);
+      if (reply_lost($sformatf("read-back %0d", lead), g, path_class, data)) begin
         lost++;
       end else begin
         applied++;
@@ -3159,6 +3153,163 @@ module tunja_rtr_tb;
     end
     $display("read-back %0d of %h began %0d cycles before the stream on %s, took %0d pclk cycles, %0d of %0d replies applied",
              lead, address, first_eject - psel_cycle, port_name[port], read_cycles, applied, NUM_GROUP);
+  endtask
+
+  // Compare a class's field of an ESTIMATE word with the model. A field outside the model's
+  // range means that a reply was lost, and the model then takes the field, so that the next
+  // check stands on its own.
+  function automatic bit reply_lost(string what, int group, int path_class, logic [31:0] word);
+    int field;
+    field = int'(word[16 * (path_class % 2) +: 12]);
+    if (field >= board.est_low[group][path_class] && field <= board.est_high[group][path_class]) begin
+      return 0;
+    end
+    board.fail($sformatf("%s: ESTIMATE of group %0d class %0d reads %0d after its replies, model gives %0d to %0d, so a reply was lost",
+                         what, group, path_class, field, board.est_low[group][path_class],
+                         board.est_high[group][path_class]));
+    board.est_low[group][path_class] = field;
+    board.est_high[group][path_class] = field;
+    board.update_weights(group);
+    return 1;
+  endfunction
+
+  // A reply that moves LATE_GROUP from express to mesh arrives behind a stream of replies for
+  // other groups, with or without a read-back of the estimate macro that meets the stream. A
+  // head put on local_in k cycles after the reply has its weights registered k + 2 cycles after
+  // it, so heads from PROBE_UPDATE_LIMIT - 2 cycles on must draw mesh.
+  localparam int LATE_GROUP = 50;
+  localparam int LATE_FIRST_OTHER = 44;
+  localparam int LATE_OTHER_GROUPS = 4;
+  localparam int LATE_OTHERS = 40;
+  localparam int LATE_LEADS = 9;
+  localparam int LATE_OFFSETS = 3;
+  localparam int LATE_FIRST_OFFSET = PROBE_UPDATE_LIMIT - 2;
+
+  task automatic late_replies();
+    int old_draws [LATE_OFFSETS];
+    int old_alone [LATE_OFFSETS];
+    int lost;
+    int trial;
+    int drawn;
+    reg_write(REG_CLASS_ENABLE, 32'h3);
+    board.reply_slack = 2;
+    lost = 0;
+    trial = 0;
+    board.note($sformatf("replies for group %0d behind %0d others, with and without a read-back", LATE_GROUP,
+                         LATE_OTHERS));
+    for (int k = 0; k < LATE_OFFSETS; k++) begin
+      old_draws[k] = 0;
+      old_alone[k] = 0;
+      for (int lead = -1; lead < LATE_LEADS; lead++) begin
+        late_reply_trial(LATE_FIRST_OFFSET + k, lead, trial, drawn, lost);
+        if (drawn != 0 && lead < 0) begin
+          old_alone[k]++;
+        end else if (drawn != 0) begin
+          old_draws[k]++;
+        end
+        trial++;
+      end
+    end
+    for (int k = 0; k < LATE_OFFSETS; k++) begin
+      $display("heads %0d cycles after the reply that drew express from the old weights: %0d of 1 without a read-back, %0d of %0d with one",
+               LATE_FIRST_OFFSET + k, old_alone[k], old_draws[k], LATE_LEADS);
+    end
+    $display("replies lost behind a read-back: %0d of %0d", lost, trial * (LATE_OTHERS + 1));
+    board.reply_slack = 1;
+    reg_write(REG_CLASS_ENABLE, 32'hf);
+    drain(300);
+  endtask
+
+  // One trial. A lead of -1 sends the replies without a read, and a lead of 0 or more starts
+  // them on rx that many cycles after the read's setup phase begins.
+  task automatic late_reply_trial(int offset, int lead, int trial, output int drawn, inout int lost);
+    Packet reply;
+    Packet head;
+    int port;
+    int trip;
+    int planned_setup;
+    int setup_cycle;
+    int first_rx;
+    int group_rx;
+    string what;
+    string line;
+    logic [11:0] address;
+    logic [31:0] data;
+
+    // leave express alone in the group (mesh 200, express 60)
+    set_estimates(LATE_GROUP, '{200, 60, board.est_low[LATE_GROUP][2], board.est_low[LATE_GROUP][3]});
+    if (allowed_now(LATE_GROUP) != 4'b0010) begin
+      board.fail($sformatf("group %0d allows classes %b before its trial, express alone expected", LATE_GROUP,
+                           allowed_now(LATE_GROUP)));
+    end
+
+    // queue the replies and the head, timed from the read's setup phase, which starts 11 clk
+    // cycles after this pclk edge
+    @(posedge pclk);
+    planned_setup = board.cycle + 11;
+    first_rx = planned_setup + (lead < 0 ? 0 : lead);
+    group_rx = first_rx + LATE_OTHERS;
+    port = 1 + trial % 8;
+    trip = trial % 2 == 0 ? 300 : 3000;
+    for (int k = 0; k < LATE_OTHERS; k++) begin
+      reply = board.make_reply_here(port, k / LATE_OTHER_GROUPS % 2, LATE_FIRST_OTHER + k % LATE_OTHER_GROUPS,
+                                    board.timestamp(board.eject_cycle(first_rx + k)) - trip);
+      reply.force_vc = 1 + k % (NUM_VC - 1);
+      board.queue_packet(port, reply, first_rx + k);
+    end
+    reply = board.make_reply_here(port, 1, LATE_GROUP, board.timestamp(board.eject_cycle(group_rx)) - 5000);
+    reply.force_vc = 1 + LATE_OTHERS % (NUM_VC - 1);
+    board.queue_packet(port, reply, group_rx);
+    head = board.make_packet(0, board.make_head(board.coord_x + board.span, board.coord_y, LATE_GROUP, 0, 0, 1), 1);
+    board.queue_packet(0, head, group_rx + offset);
+
+    // read the estimate macro while the replies arrive
+    what = "without a read-back";
+    if (lead >= 0) begin
+      what = $sformatf("with a read-back %0d cycles ahead", lead);
+      address = REG_ESTIMATE + 12'(8 * ((7 * trial + 3) % NUM_GROUP) + 4 * (trial % 2));
+      fork
+        reg_read(address, data);
+        begin
+          @(posedge apb_psel);
+          setup_cycle = board.cycle;
+        end
+      join
+      if (setup_cycle != planned_setup) begin
+        board.fail($sformatf("late reply trial %0d: read's setup phase in cycle %0d, planned %0d", trial,
+                             setup_cycle, planned_setup));
+      end
+    end
+    wait_done(head, 100);
+    if (reply.head_sent_cycle != group_rx || head.head_sent_cycle != group_rx + offset) begin
+      board.fail($sformatf("late reply trial %0d: reply sent at %0d and head at %0d, planned %0d and %0d", trial,
+                           reply.head_sent_cycle, head.head_sent_cycle, group_rx, group_rx + offset));
+    end
+    if (allowed_now(LATE_GROUP) != 4'b0001) begin
+      board.fail($sformatf("group %0d allows classes %b after its reply, mesh alone expected", LATE_GROUP,
+                           allowed_now(LATE_GROUP)));
+    end
+    drawn = head.drawn_class;
+    line = $sformatf("late reply trial %0d: head %0d cycles after the reply, %s, drew class %0d", trial, offset,
+                     what, drawn);
+    if (lead >= 0) begin
+      line = {line, $sformatf(", read took %0d pclk cycles", u_apb.last_cycles)};
+    end
+    $display("%s", line);
+    if (drawn != 0) begin
+      board.fail($sformatf("head of group %0d put on local_in %0d cycles after its reply, %s, drew class %0d from the old weights",
+                           LATE_GROUP, offset, what, drawn));
+    end
+
+    // check that every reply of the stream was applied
+    wait_cycles(20);
+    for (int g = LATE_FIRST_OTHER; g < LATE_FIRST_OTHER + LATE_OTHER_GROUPS; g++) begin
+      reg_read(REG_ESTIMATE + 12'(8 * g), data);
+      lost += reply_lost($sformatf("late reply trial %0d", trial), g, 0, data);
+      lost += reply_lost($sformatf("late reply trial %0d", trial), g, 1, data);
+    end
+    reg_read(REG_ESTIMATE + 12'(8 * LATE_GROUP), data);
+    lost += reply_lost($sformatf("late reply trial %0d", trial), LATE_GROUP, 1, data);
   endtask
 
   // Resets in mid-traffic and in each cycle of an APB transfer
