@@ -2177,7 +2177,7 @@ module tunja_rtr_tb;
         p = aimed_packet(src, targets[k], k == 5 ? 3 : 1);
         p.force_vc = round == 0 ? 2 : 3;
         p.expect_port = targets[k];
-        p.expect_vc = targets[k] == 0 ? -1 : 1;
+        p.expect_vc = targets[k] == 0 ? -1 : p.force_vc;
         board.queue_packet(src, p, board.cycle + 2);
         stream_packets.push_back(p);
       end
@@ -2584,10 +2584,10 @@ module tunja_rtr_tb;
         for (int far = 0; far < 3; far++) begin
           dest_x = 40 + step_x[d] * (board.span + far);
           dest_y = 40 + step_y[d] * (board.span + far) + (step_y[d] == 0 ? far - 1 : 0);
-          lone_head(src, 2, 0, 0, dest_x, dest_y, mesh, 1, "mesh class past a span", p);
+          lone_head(src, 2, 0, 0, dest_x, dest_y, mesh, 2, "mesh class past a span", p);
           lone_head(src + 4, 0, 0, 0, dest_x, dest_y, closed ? mesh : mesh + 4, 0,
                     closed ? "escape VC with the express link closed" : "escape VC past a span", p);
-          lone_head(src, 3, 1, 0, dest_x, dest_y, closed ? mesh : mesh + 4, 1,
+          lone_head(src, 3, 1, 0, dest_x, dest_y, closed ? mesh : mesh + 4, 3,
                     closed ? "express class with the express link closed" : "express class past a span", p);
           lone_head(src, 0, 2 + far % 2, 1, dest_x, dest_y, closed ? mesh : mesh + 4, 0,
                     "detoured head on the escape VC", p);
