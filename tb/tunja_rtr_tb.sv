@@ -691,6 +691,8 @@ module tunja_rtr_tb;
       board.probe_percent[p] = 0;
       board.max_active[p] = 2;
       board.vc_pick[p] = VC_PICK_USUAL;
+      board.flit_pick[p] = FLIT_PICK_TURNS;
+      board.stream_state[p] = 0;
       board.hold_credits[p] = 0;
       board.free_escape[p] = 0;
     end
@@ -2175,7 +2177,7 @@ module tunja_rtr_tb;
         p = aimed_packet(src, targets[k], k == 5 ? 3 : 1);
         p.force_vc = round == 0 ? 2 : 3;
         p.expect_port = targets[k];
-        p.expect_vc = targets[k] == 0 ? -1 : 1;
+        p.expect_vc = targets[k] == 0 ? -1 : p.force_vc;
         board.queue_packet(src, p, board.cycle + 2);
         stream_packets.push_back(p);
       end
@@ -2582,10 +2584,10 @@ module tunja_rtr_tb;
         for (int far = 0; far < 3; far++) begin
           dest_x = 40 + step_x[d] * (board.span + far);
           dest_y = 40 + step_y[d] * (board.span + far) + (step_y[d] == 0 ? far - 1 : 0);
-          lone_head(src, 2, 0, 0, dest_x, dest_y, mesh, 1, "mesh class past a span", p);
+          lone_head(src, 2, 0, 0, dest_x, dest_y, mesh, 2, "mesh class past a span", p);
           lone_head(src + 4, 0, 0, 0, dest_x, dest_y, closed ? mesh : mesh + 4, 0,
                     closed ? "escape VC with the express link closed" : "escape VC past a span", p);
-          lone_head(src, 3, 1, 0, dest_x, dest_y, closed ? mesh : mesh + 4, 1,
+          lone_head(src, 3, 1, 0, dest_x, dest_y, closed ? mesh : mesh + 4, 3,
                     closed ? "express class with the express link closed" : "express class past a span", p);
           lone_head(src, 0, 2 + far % 2, 1, dest_x, dest_y, closed ? mesh : mesh + 4, 0,
                     "detoured head on the escape VC", p);
@@ -2722,6 +2724,15 @@ module tunja_rtr_tb;
     pin_all();
     heads_behind_tails();
     straight_permutations();
+
+    // reset both domains, so that the rate phases start from the same state in every build
+    board.note("both resets before the rate phases");
+    pulse_reset(1, 1, 40.0);
+    wait_init();
+    setup_router(64, 64, 4, 8'h00, 0);
+    pin_all();
+    link_rate_permutations();
+    local_rate_permutation();
   endtask
 
   // Send a head on the VC of the tail before it, in the next cycle, into an otherwise empty
@@ -2768,46 +2779,163 @@ module tunja_rtr_tb;
     int open_packets [4] = '{2, 2, NUM_VC, NUM_VC};
     int out_start [NUM_PORT];
     int in_start [NUM_PORT];
-    int moved;
-    string line;
+    bit judged [NUM_PORT];
     for (int phase = 0; phase < 4; phase++) begin
-      target = STRAIGHT;
-      if (local_target[phase] != 0) begin
-        target[0] = local_target[phase];
-        target[STRAIGHT[local_target[phase]]] = 0;
-      end
-      for (int p = 0; p < NUM_PORT; p++) begin
-        board.gen_rate[p] = 100;
-        board.gen_target[p] = target[p];
-        board.max_active[p] = open_packets[phase];
-        board.vc_pick[p] = pick[phase];
-      end
-      board.gen_group[0] = local_target[phase] == 5 ? PIN_EXPRESS : PIN_MESH;
+      start_permutation(local_target[phase], open_packets[phase], pick[phase], target);
       board.note($sformatf("permutation with local to %s, %s VC choice upstream, up to %0d open packets a link",
                            port_name[target[0]], pick[phase] == VC_PICK_RANDOM ? "random" : "lowest idle",
                            open_packets[phase]));
       wait_cycles(PERMUTATION_WARMUP);
-      for (int p = 0; p < NUM_PORT; p++) begin
-        out_start[p] = board.flits_out[p];
-        in_start[p] = board.flits_in[p];
-      end
+      mark_window(out_start, in_start);
       wait_cycles(PERMUTATION_WINDOW);
-
-      // compare every output with the window
-      line = "";
       for (int p = 0; p < NUM_PORT; p++) begin
-        moved = board.flits_out[p] - out_start[p];
-        line = {line, $sformatf(" %s %0d/%0d", port_name[p], board.flits_in[p] - in_start[p], moved)};
-        if (moved < PERMUTATION_WINDOW) begin
-          board.fail($sformatf("output %s moved %0d flits in %0d cycles, with no output in conflict",
-                               port_name[p], moved, PERMUTATION_WINDOW));
-        end
+        judged[p] = 1;
       end
-      $display("flits in/out in %0d cycles:%s", PERMUTATION_WINDOW, line);
+      judge_window(PERMUTATION_WINDOW, out_start, in_start, judged);
       drain(2000);
     end
     quiet_traffic();
   endtask
+
+  // Send every input at full rate to its straight output. The local port sends to local_target
+  // instead, and the input that faces that output sends to the local port.
+  function automatic void start_permutation(int local_target, int open_packets, int vc_pick,
+                                            output int target [NUM_PORT]);
+    target = STRAIGHT;
+    if (local_target != 0) begin
+      target[0] = local_target;
+      target[STRAIGHT[local_target]] = 0;
+    end
+    for (int p = 0; p < NUM_PORT; p++) begin
+      board.gen_rate[p] = 100;
+      board.gen_target[p] = target[p];
+      board.max_active[p] = open_packets;
+      board.vc_pick[p] = vc_pick;
+    end
+    board.gen_group[0] = local_target == 5 ? PIN_EXPRESS : PIN_MESH;
+  endfunction
+
+  function automatic void mark_window(output int out_start [NUM_PORT], output int in_start [NUM_PORT]);
+    for (int p = 0; p < NUM_PORT; p++) begin
+      out_start[p] = board.flits_out[p];
+      in_start[p] = board.flits_in[p];
+    end
+  endfunction
+
+  // Print the flits in and out of every port over a window, and fail every judged output
+  // that missed a cycle
+  function automatic void judge_window(int window, int out_start [NUM_PORT], int in_start [NUM_PORT],
+                                       bit judged [NUM_PORT]);
+    int moved;
+    string line;
+    line = "";
+    for (int p = 0; p < NUM_PORT; p++) begin
+      moved = board.flits_out[p] - out_start[p];
+      line = {line, $sformatf(" %s %0d/%0d", port_name[p], board.flits_in[p] - in_start[p], moved)};
+      if (judged[p] && moved < window) begin
+        board.fail($sformatf("output %s moved %0d flits in %0d cycles, with no output in conflict",
+                             port_name[p], moved, window));
+      end
+    end
+    $display("flits in/out in %0d cycles:%s", window, line);
+  endfunction
+
+  // Give every port a stream of its own, which changes with +seed and with the salt
+  function automatic void seed_streams(int salt);
+    for (int p = 0; p < NUM_PORT; p++) begin
+      board.stream_state[p] = 32'h9e37_79b9 * 32'(seed) + 32'(NUM_PORT * salt + p);
+      if (board.stream_state[p] == 0) begin
+        board.stream_state[p] = 1;
+      end
+    end
+  endfunction
+
+  // Partners that act as a Tunja-RTR with four open packets, where the flits of one packet can
+  // arrive back to back. Every link output that a link input feeds must move a flit in every
+  // cycle of the window. The phases start from reset and draw lengths and flit order from
+  // the ports' own streams, so their traffic is the same in every build.
+  localparam int RATE_PHASES = 4;
+  localparam int RATE_OPEN_PACKETS = 4;
+  localparam int RATE_WARMUP = 400;
+  localparam int RATE_WINDOW = 2000;
+
+  task automatic link_rate_permutations();
+    int local_target [RATE_PHASES] = '{0, 2, 5, 0};
+    int shortest [RATE_PHASES] = '{1, 1, 8, 1};
+    int longest [RATE_PHASES] = '{8, 8, 8, 1};
+    int flit_pick [RATE_PHASES] = '{FLIT_PICK_STAY, FLIT_PICK_SHUFFLE, FLIT_PICK_STAY, FLIT_PICK_SHUFFLE};
+    int target [NUM_PORT];
+    int out_start [NUM_PORT];
+    int in_start [NUM_PORT];
+    bit judged [NUM_PORT];
+    string lengths;
+    string order;
+    for (int phase = 0; phase < RATE_PHASES; phase++) begin
+      start_permutation(local_target[phase], RATE_OPEN_PACKETS, VC_PICK_IDLE_FIRST, target);
+      for (int p = 0; p < NUM_PORT; p++) begin
+        board.gen_min_len[p] = shortest[phase];
+        board.gen_max_len[p] = longest[phase];
+        board.flit_pick[p] = flit_pick[phase];
+        judged[p] = p != 0 && target[0] != p;
+      end
+      seed_streams(phase + 1);
+      if (longest[phase] == 1) begin
+        lengths = "single flits";
+      end else if (shortest[phase] == longest[phase]) begin
+        lengths = $sformatf("packets of %0d flits", longest[phase]);
+      end else begin
+        lengths = $sformatf("packets of %0d to %0d flits", shortest[phase], longest[phase]);
+      end
+      if (flit_pick[phase] == FLIT_PICK_STAY) begin
+        order = "a partner stays on a packet while it has a credit";
+      end else begin
+        order = "a partner picks its packets in shuffled turns";
+      end
+      board.note($sformatf("link rate: local to %s, %s, %s", port_name[target[0]], lengths, order));
+      wait_cycles(RATE_WARMUP);
+      mark_window(out_start, in_start);
+      wait_cycles(RATE_WINDOW);
+      judge_window(RATE_WINDOW, out_start, in_start, judged);
+      drain(2000);
+    end
+    quiet_traffic();
+  endtask
+
+  // The local port sends to mesh_e with mesh the only class enabled, the other inputs as in
+  // the first link rate phase. mesh_e must move a flit in every cycle of the window, because
+  // local_in offers one in every cycle.
+  localparam int LOCAL_RATE_WARMUP = 4000;
+  localparam int LOCAL_RATE_WINDOW = 20000;
+
+  task automatic local_rate_permutation();
+    int target [NUM_PORT];
+    int out_start [NUM_PORT];
+    int in_start [NUM_PORT];
+    int held_start;
+    int stall_start;
+    bit judged [NUM_PORT];
+    reg_write(REG_CLASS_ENABLE, 32'h1);
+    start_permutation(2, RATE_OPEN_PACKETS, VC_PICK_IDLE_FIRST, target);
+    for (int p = 0; p < NUM_PORT; p++) begin
+      board.flit_pick[p] = FLIT_PICK_STAY;
+      judged[p] = p == 2;
+    end
+    board.gen_group[0] = -1;
+    seed_streams(0);
+    board.note("local rate: local to mesh_e with mesh alone enabled, packets of 1 to 8 flits");
+    wait_cycles(LOCAL_RATE_WARMUP);
+    mark_window(out_start, in_start);
+    held_start = board.flits_in[0] - board.local_delivered;
+    stall_start = board.local_stalls;
+    wait_cycles(LOCAL_RATE_WINDOW);
+    judge_window(LOCAL_RATE_WINDOW, out_start, in_start, judged);
+    $display("local_in held off in %0d of %0d cycles, local flits inside the router: %0d at the start of the window, %0d at its end",
+             board.local_stalls - stall_start, LOCAL_RATE_WINDOW, held_start, board.flits_in[0] - board.local_delivered);
+    drain(3000);
+    quiet_traffic();
+    reg_write(REG_CLASS_ENABLE, 32'hf);
+  endtask
+
 
   // Let rst_n fall at points spread over a clk cycle while local_in offers a flit in every
   // cycle. The local partner judges local_in_ready in every cycle, so this run only shows
@@ -2965,6 +3093,7 @@ module tunja_rtr_tb;
     $display("read-back during a reply stream: %0d of %0d replies lost over %0d reads", lost,
              STREAM_LEADS * NUM_GROUP, STREAM_LEADS);
     drain(300);
+    late_replies();
   endtask
 
   task automatic readback_during_stream(int lead, inout int lost);
@@ -2977,7 +3106,6 @@ module tunja_rtr_tb;
     int first_eject;
     int psel_cycle;
     int read_cycles;
-    int field;
     int applied;
     logic [11:0] address;
     logic [31:0] data;
@@ -3017,13 +3145,7 @@ module tunja_rtr_tb;
     applied = 0;
     for (int g = 0; g < NUM_GROUP; g++) begin
       reg_read(REG_ESTIMATE + 12'(8 * g + 4 * (path_class / 2)), data);
-      field = int'(data[16 * (path_class % 2) +: 12]);
-      if (field < board.est_low[g][path_class] || field > board.est_high[g][path_class]) begin
-        board.fail($sformatf("read-back %0d: ESTIMATE of group %0d class %0d reads %0d after its reply, model gives %0d to %0d, so the reply was lost",
-                             lead, g, path_class, field, board.est_low[g][path_class], board.est_high[g][path_class]));
-        board.est_low[g][path_class] = field;
-        board.est_high[g][path_class] = field;
-        board.update_weights(g);
+      if (reply_lost($sformatf("read-back %0d", lead), g, path_class, data)) begin
         lost++;
       end else begin
         applied++;
@@ -3031,6 +3153,163 @@ module tunja_rtr_tb;
     end
     $display("read-back %0d of %h began %0d cycles before the stream on %s, took %0d pclk cycles, %0d of %0d replies applied",
              lead, address, first_eject - psel_cycle, port_name[port], read_cycles, applied, NUM_GROUP);
+  endtask
+
+  // Compare a class's field of an ESTIMATE word with the model. A field outside the model's
+  // range means that a reply was lost, and the model then takes the field, so that the next
+  // check stands on its own.
+  function automatic bit reply_lost(string what, int group, int path_class, logic [31:0] word);
+    int field;
+    field = int'(word[16 * (path_class % 2) +: 12]);
+    if (field >= board.est_low[group][path_class] && field <= board.est_high[group][path_class]) begin
+      return 0;
+    end
+    board.fail($sformatf("%s: ESTIMATE of group %0d class %0d reads %0d after its replies, model gives %0d to %0d, so a reply was lost",
+                         what, group, path_class, field, board.est_low[group][path_class],
+                         board.est_high[group][path_class]));
+    board.est_low[group][path_class] = field;
+    board.est_high[group][path_class] = field;
+    board.update_weights(group);
+    return 1;
+  endfunction
+
+  // A reply that moves LATE_GROUP from express to mesh arrives behind a stream of replies for
+  // other groups, with or without a read-back of the estimate macro that meets the stream. A
+  // head put on local_in k cycles after the reply has its weights registered k + 2 cycles after
+  // it, so heads from PROBE_UPDATE_LIMIT - 2 cycles on must draw mesh.
+  localparam int LATE_GROUP = 50;
+  localparam int LATE_FIRST_OTHER = 44;
+  localparam int LATE_OTHER_GROUPS = 4;
+  localparam int LATE_OTHERS = 40;
+  localparam int LATE_LEADS = 9;
+  localparam int LATE_OFFSETS = 3;
+  localparam int LATE_FIRST_OFFSET = PROBE_UPDATE_LIMIT - 2;
+
+  task automatic late_replies();
+    int old_draws [LATE_OFFSETS];
+    int old_alone [LATE_OFFSETS];
+    int lost;
+    int trial;
+    int drawn;
+    reg_write(REG_CLASS_ENABLE, 32'h3);
+    board.reply_slack = 2;
+    lost = 0;
+    trial = 0;
+    board.note($sformatf("replies for group %0d behind %0d others, with and without a read-back", LATE_GROUP,
+                         LATE_OTHERS));
+    for (int k = 0; k < LATE_OFFSETS; k++) begin
+      old_draws[k] = 0;
+      old_alone[k] = 0;
+      for (int lead = -1; lead < LATE_LEADS; lead++) begin
+        late_reply_trial(LATE_FIRST_OFFSET + k, lead, trial, drawn, lost);
+        if (drawn != 0 && lead < 0) begin
+          old_alone[k]++;
+        end else if (drawn != 0) begin
+          old_draws[k]++;
+        end
+        trial++;
+      end
+    end
+    for (int k = 0; k < LATE_OFFSETS; k++) begin
+      $display("heads %0d cycles after the reply that drew express from the old weights: %0d of 1 without a read-back, %0d of %0d with one",
+               LATE_FIRST_OFFSET + k, old_alone[k], old_draws[k], LATE_LEADS);
+    end
+    $display("replies lost behind a read-back: %0d of %0d", lost, trial * (LATE_OTHERS + 1));
+    board.reply_slack = 1;
+    reg_write(REG_CLASS_ENABLE, 32'hf);
+    drain(300);
+  endtask
+
+  // One trial. A lead of -1 sends the replies without a read, and a lead of 0 or more starts
+  // them on rx that many cycles after the read's setup phase begins.
+  task automatic late_reply_trial(int offset, int lead, int trial, output int drawn, inout int lost);
+    Packet reply;
+    Packet head;
+    int port;
+    int trip;
+    int planned_setup;
+    int setup_cycle;
+    int first_rx;
+    int group_rx;
+    string what;
+    string line;
+    logic [11:0] address;
+    logic [31:0] data;
+
+    // leave express alone in the group (mesh 200, express 60)
+    set_estimates(LATE_GROUP, '{200, 60, board.est_low[LATE_GROUP][2], board.est_low[LATE_GROUP][3]});
+    if (allowed_now(LATE_GROUP) != 4'b0010) begin
+      board.fail($sformatf("group %0d allows classes %b before its trial, express alone expected", LATE_GROUP,
+                           allowed_now(LATE_GROUP)));
+    end
+
+    // queue the replies and the head, timed from the read's setup phase, which starts 11 clk
+    // cycles after this pclk edge
+    @(posedge pclk);
+    planned_setup = board.cycle + 11;
+    first_rx = planned_setup + (lead < 0 ? 0 : lead);
+    group_rx = first_rx + LATE_OTHERS;
+    port = 1 + trial % 8;
+    trip = trial % 2 == 0 ? 300 : 3000;
+    for (int k = 0; k < LATE_OTHERS; k++) begin
+      reply = board.make_reply_here(port, k / LATE_OTHER_GROUPS % 2, LATE_FIRST_OTHER + k % LATE_OTHER_GROUPS,
+                                    board.timestamp(board.eject_cycle(first_rx + k)) - trip);
+      reply.force_vc = 1 + k % (NUM_VC - 1);
+      board.queue_packet(port, reply, first_rx + k);
+    end
+    reply = board.make_reply_here(port, 1, LATE_GROUP, board.timestamp(board.eject_cycle(group_rx)) - 5000);
+    reply.force_vc = 1 + LATE_OTHERS % (NUM_VC - 1);
+    board.queue_packet(port, reply, group_rx);
+    head = board.make_packet(0, board.make_head(board.coord_x + board.span, board.coord_y, LATE_GROUP, 0, 0, 1), 1);
+    board.queue_packet(0, head, group_rx + offset);
+
+    // read the estimate macro while the replies arrive
+    what = "without a read-back";
+    if (lead >= 0) begin
+      what = $sformatf("with a read-back %0d cycles ahead", lead);
+      address = REG_ESTIMATE + 12'(8 * ((7 * trial + 3) % NUM_GROUP) + 4 * (trial % 2));
+      fork
+        reg_read(address, data);
+        begin
+          @(posedge apb_psel);
+          setup_cycle = board.cycle;
+        end
+      join
+      if (setup_cycle != planned_setup) begin
+        board.fail($sformatf("late reply trial %0d: read's setup phase in cycle %0d, planned %0d", trial,
+                             setup_cycle, planned_setup));
+      end
+    end
+    wait_done(head, 100);
+    if (reply.head_sent_cycle != group_rx || head.head_sent_cycle != group_rx + offset) begin
+      board.fail($sformatf("late reply trial %0d: reply sent at %0d and head at %0d, planned %0d and %0d", trial,
+                           reply.head_sent_cycle, head.head_sent_cycle, group_rx, group_rx + offset));
+    end
+    if (allowed_now(LATE_GROUP) != 4'b0001) begin
+      board.fail($sformatf("group %0d allows classes %b after its reply, mesh alone expected", LATE_GROUP,
+                           allowed_now(LATE_GROUP)));
+    end
+    drawn = head.drawn_class;
+    line = $sformatf("late reply trial %0d: head %0d cycles after the reply, %s, drew class %0d", trial, offset,
+                     what, drawn);
+    if (lead >= 0) begin
+      line = {line, $sformatf(", read took %0d pclk cycles", u_apb.last_cycles)};
+    end
+    $display("%s", line);
+    if (drawn != 0) begin
+      board.fail($sformatf("head of group %0d put on local_in %0d cycles after its reply, %s, drew class %0d from the old weights",
+                           LATE_GROUP, offset, what, drawn));
+    end
+
+    // check that every reply of the stream was applied
+    wait_cycles(20);
+    for (int g = LATE_FIRST_OTHER; g < LATE_FIRST_OTHER + LATE_OTHER_GROUPS; g++) begin
+      reg_read(REG_ESTIMATE + 12'(8 * g), data);
+      lost += reply_lost($sformatf("late reply trial %0d", trial), g, 0, data);
+      lost += reply_lost($sformatf("late reply trial %0d", trial), g, 1, data);
+    end
+    reg_read(REG_ESTIMATE + 12'(8 * LATE_GROUP), data);
+    lost += reply_lost($sformatf("late reply trial %0d", trial), LATE_GROUP, 1, data);
   endtask
 
   // Resets in mid-traffic and in each cycle of an APB transfer
