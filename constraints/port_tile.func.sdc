@@ -44,10 +44,14 @@ set_input_delay {*}$outside -max 820 [get_ports {xbar_flit* xbar_valid}]
 set_input_delay {*}$outside -min 60 [get_ports {xbar_flit* xbar_valid}]
 
 # allocator
-# The request and credit registers drive their pins directly. Clocked late in the tile's
-# tree, they get 150 ps and leave the rest of the cycle to the allocator.
+# The request registers drive their pins directly. Clocked late in the tile's tree, they
+# get 150 ps and leave the rest of the cycle to the allocator.
 set_output_delay {*}$outside -max 850 [get_ports {req_* credit_pulse*}]
-set_output_delay {*}$outside -min 0 [get_ports {req_* credit_pulse*}]
+set_output_delay {*}$outside -min 0 [get_ports req_*]
+# The credit registers are clocked at the head of the ungated branch, about 160 ps ahead
+# of the mean arrival at SS and 100 ps at FF, so a pulse may leave its pin up to 200 ps
+# before the mean arrival. Hold on the rest of the path is the top's to meet.
+set_output_delay {*}$outside -min 200 [get_ports credit_pulse*]
 # Grants come from registers at the band centre, up to about 200 um away:
 # 60 ps clock to output and about 140 ps of buffered wire, rounded up to 300 ps.
 set_input_delay {*}$outside -max 300 [get_ports grant_*]

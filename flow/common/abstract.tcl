@@ -47,6 +47,27 @@ if { $::env(FLOW_PARASITICS) eq "spef" } {
 }
 set_clock_latency -source 0 [all_clocks]
 
+# mean clock arrival at the registers
+# A few registers are clocked ahead of the tree, so the mean of the tree's two extremes
+# no longer stands for the registers that the top's trunk balances against.
+if { $::env(FLOW_PARASITICS) eq "spef" } {
+  sta::worst_slack_cmd max
+  set arrival_sum 0.0
+  set arrival_count 0
+  foreach pin [all_registers -clock_pins] {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if { $path ne "NULL" } {
+      set arrival_sum [expr {$arrival_sum + [$path arrival]}]
+      incr arrival_count
+    }
+  }
+  if { $arrival_count == 0 } {
+    error "flow: no clock arrival at any register of the $corner view"
+  }
+  set mean_latency [expr {$arrival_sum / $arrival_count * 1e12}]
+  puts [format "flow: mean clock arrival %.1f ps over %d registers" $mean_latency $arrival_count]
+}
+
 # write the timing view
 set design [[ord::get_db_block] getName]
 puts "flow: writing $design view at the $corner corner"
@@ -75,6 +96,7 @@ if { $::env(FLOW_PARASITICS) eq "spef" } {
   foreach {whole prefix kind value middle suffix} $paths {
     puts $latency_out "$kind $value"
   }
+  puts $latency_out [format "mean %.5f" $mean_latency]
   close $latency_out
 }
 regsub -all $path_pattern $text {\10.00000\40.00000\5} text

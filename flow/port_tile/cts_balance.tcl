@@ -111,6 +111,27 @@ for { set stage 1 } { $stage <= 8 } { incr stage } {
   estimate_parasitics -placement
 }
 
+# clock the credit pulse registers from the head of the ungated branch
+# The tile's credit pulses start the top's worst paths, which cross the band to the
+# allocator and pass both of its arbiters (tunja_rtr_route_16). Their registers skip the
+# branch's delay buffers and tree, so they launch over 100 ps earlier. Their loads are the
+# output pins and the scan chain, and the hold repair after this step mends the chain.
+set early_net [[$::clock_head findITerm Y] getNet]
+set early 0
+foreach inst [$block getInsts] {
+  if { [string match {credit_pulse*_reg} [$inst getName]] } {
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $early_net
+    incr early
+  }
+}
+if { $early == 0 } {
+  error "flow: no credit pulse register found to clock early"
+}
+puts "flow: $early credit pulse registers clocked from [$early_net getName]"
+estimate_parasitics -placement
+
 # repair the nets that the split gates lengthened
 # Every copy of a fine gate takes its SE from the scan_en net of the gate it was split
 # from, so those nets now reach across the tile, and no later step of the flow repairs

@@ -201,10 +201,10 @@ foreach line [split [string trim [read $latency_file]] "\n"] {
   dict set latencies $kind [expr {$value * 1e-12}]
 }
 close $latency_file
-if { ![dict exists $latencies min] || ![dict exists $latencies max] } {
-  error "flow: the tile's latency file lacks its min or max figure"
+if { ![dict exists $latencies mean] } {
+  error "flow: the tile's latency file lacks its mean figure"
 }
-set tile_latency [expr {([dict get $latencies min] + [dict get $latencies max]) / 2}]
+set tile_latency [dict get $latencies mean]
 
 # mean late arrival at a list of pins
 # A flop behind a gate whose enable is constant has no arrival, and it is left out.
