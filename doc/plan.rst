@@ -470,7 +470,7 @@ so the next routers route it by the table for detoured heads.
 
 The metadata of an entry holds the output ports that route compute gives for
 each class and for the escape output, computed when the flit enters the queue,
-and the group.
+the group, and the weights and class enables that a head read as it was taken.
 
 ===== ================================================
 bits  field
@@ -482,27 +482,22 @@ bits  field
 19:16 class output for detour B
 21:20 detour hop flags for detour A and B
 27:22 group
-47:28 zero
+43:28 weights, class *c* in bits 4\ *c*\ +31 to 4\ *c*\ +28
+47:44 class enables, class *c* in bit 44 + *c*
 ===== ================================================
 
-The path class of each new packet is drawn while its head is in its lane's
-prefetch, from the weights of its group (see the load balancer), and written
-into the head's sideband. The weights are registered before the draw, so the
-draw and the port select have a whole cycle. A head that bypasses the queue has
-its weight read addressed from ``local_in_flit`` at the edge that loads the
-local input register. Any other head is read while it waits in the prefetch,
-the oldest head without a class first. A head at ``local_in`` is read from the pins only when its lane's
-half is empty, no read of the half is in flight, the local input register does
-not go to the half, the prefetch will hold at most two flits, no older head of the
-lane waits for weights, and the local input register holds no head of the lane
-that waits for weights. Otherwise it is read from the prefetch. When both
-lanes want the read port, it serves the head that has fewer flits ahead of it
-in its lane's prefetch after the pops of that edge, and the lanes take turns on
-a tie. A head at ``local_in`` counts the flits that its lane's prefetch will
-hold after that edge. A head that enters third in a full prefetch has no cycle
-to spare before it reaches the front, and plain turns cost the port a flit
-whenever two heads wait at once. A lane reports its front head to the
-allocator only after its class is drawn.
+Every head reads the weights of its group (see the load balancer) as it is
+taken. The read is addressed from ``local_in_flit`` in that cycle, and no other
+logic uses the weight read port. The weights and class enables then travel with
+the head, in the metadata when it goes to the half. Each lane has its own draw,
+and a head draws its class in its first cycle in the prefetch, with the LFSR
+value of that cycle, whether it came from the pins or from the half. The class
+is written into the head's sideband, and the lane reports a head to the
+allocator only after its class is drawn. A head that enters third in a full
+prefetch is drawn in time to leave right behind the flit before it, also while
+its lane sends a flit in every cycle. Note that a head keeps the weights and the
+``CLASS_ENABLE`` that it read as it was taken, however long it then waits in the
+queue.
 
 ``local_in_ready`` is low while the core reset is asserted, during the
 initialization that follows it, and when the lane that the next flit joins has
@@ -627,15 +622,16 @@ estimates of classes 0 to 3        enabled      weights        shares
 any                                none         any            mesh 100%
 ================================== ============ ============== ================================
 
-A class that is disabled keeps its weight in the macro and is masked at the
-draw, so a change of ``CLASS_ENABLE`` acts on the next draw of every group.
+A class that is disabled keeps its weight in the macro and is masked as the
+weights are read, so a change of ``CLASS_ENABLE`` acts on every head taken after
+it.
 Until a group's next update its weights stay relative to the best of the classes
 enabled at its last update. With the weights 5, 15, 0, 0 of the second row,
 disabling class 1 leaves mesh with every draw, and disabling classes 0 and 1
 leaves no weight at all, so detour A takes every draw.
 
 **Draw.** The weights are masked with ``CLASS_ENABLE`` as it stands in the cycle
-in which they leave the weight macro (the cycle before the draw), which gives
+in which they leave the weight macro, which gives
 *m*\ :sub:`c` = *w*\ :sub:`c` for an enabled class and 0 for a disabled one. Let
 *S* be their sum (0 to 60) and *P*\ :sub:`c` = *m*\ :sub:`0` + ... + *m*\ :sub:`c`. A
 16-bit Galois LFSR with taps 0xB400 and seed 0xACE1 advances every cycle. A head
@@ -647,8 +643,9 @@ ceil(16,384 *P*\ :sub:`c` / *S*) - ceil(16,384 *P*\ :sub:`c-1` / *S*) of the
 16,384 values of *r*, which is *m*\ :sub:`c` / *S* to within 1/16,384. When *S* is
 0, the class is the lowest-numbered enabled class, and mesh when no class is
 enabled. A head draws in the cycle after its weights are registered, with the
-LFSR value of that cycle. The product *r* x *S* is formed in the cycle of the
-weight read, so the draw's own cycle holds only the compares.
+LFSR value of that cycle. The product *r* x *S* is formed in the cycle before,
+as the weights leave the weight macro or the injection queue, so the draw's own
+cycle holds only the compares.
 
 **Memories.** Estimates and weights live in two ``fakeregfile_64x64`` macros, a
 word per group, four 16-bit fields a word (class *c* in bits 16\ *c*\ +15 to

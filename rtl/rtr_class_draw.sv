@@ -2,13 +2,13 @@
 module rtr_class_draw
   import rtr_pkg::*;
 (
-  input  logic                          clk,
-  input  logic                          rst_n,
-  input  logic                          weight_load,
-  input  logic                          weight_lane_b,
-  input  logic [NUM_CLASS*WEIGHT_W-1:0] weight_read_data,
-  output logic [1:0]                    drawn_class,
-  output logic [NUM_CLASS-1:0]          drawn_select
+  input  logic                   clk,
+  input  logic                   weight_load,
+  input  logic [4*NUM_CLASS-1:0] weights,
+  input  logic [NUM_CLASS-1:0]   enables,
+  input  logic [13:0]            draw_next,
+  output logic [1:0]             drawn_class,
+  output logic [NUM_CLASS-1:0]   drawn_select
 );
 
   localparam int DRAW_WEIGHT_W = 4;
@@ -18,13 +18,9 @@ module rtr_class_draw
   localparam int PRODUCT_W = DRAW_W + SUM_W + 1;
   localparam int DIGITS = SUM_W / 2;
 
-  logic [15:0]              lfsr;
-  logic [15:0]              lfsr_next;
-  logic [DRAW_W-1:0]        draw_next;
   logic [TRIPLE_W-1:0]      triple_next;
   logic [DRAW_WEIGHT_W-1:0] weight_next [NUM_CLASS];
   logic [SUM_W-1:0]         prefix_next [NUM_CLASS];
-  logic [NUM_CLASS-1:0]     enable_next;
   logic [NUM_CLASS-1:0]     fallback_next;
   logic [PRODUCT_W-1:0]     row [DIGITS];
   logic [PRODUCT_W-1:0]     sum_next;
@@ -40,31 +36,18 @@ module rtr_class_draw
   logic                     low_carry;
   logic [NUM_CLASS-1:0]     below;
 
-  // step the Galois LFSR every cycle
-  assign lfsr_next = {1'b0, lfsr[15:1]} ^ (lfsr[0] ? LFSR_TAPS : 16'h0000);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      lfsr <= LFSR_SEED;
-    else
-      lfsr <= lfsr_next;
-  end
-
-  // take the draw value of the next cycle, in which the head draws
-  assign draw_next = weight_lane_b ? lfsr_next[15:2] : lfsr_next[13:0];
   assign triple_next = TRIPLE_W'(draw_next) + {1'b0, draw_next, 1'b0};
 
   // form the running sums of the masked weights
   for (genvar c = 0; c < NUM_CLASS; c++) begin : g_weight
-    assign weight_next[c] = weight_read_data[c*WEIGHT_W +: DRAW_WEIGHT_W];
-    assign enable_next[c] = weight_read_data[c*WEIGHT_W + WEIGHT_W - 1];
+    assign weight_next[c] = weights[c*DRAW_WEIGHT_W +: DRAW_WEIGHT_W];
   end
 
   // fall back to the lowest enabled class, or to mesh with none enabled
-  assign fallback_next[0] = enable_next[0] || enable_next == '0;
-  assign fallback_next[1] = enable_next[1] && !enable_next[0];
-  assign fallback_next[2] = enable_next[2] && enable_next[1:0] == '0;
-  assign fallback_next[3] = enable_next[3] && enable_next[2:0] == '0;
+  assign fallback_next[0] = enables[0] || enables == '0;
+  assign fallback_next[1] = enables[1] && !enables[0];
+  assign fallback_next[2] = enables[2] && enables[1:0] == '0;
+  assign fallback_next[3] = enables[3] && enables[2:0] == '0;
 
   assign prefix_next[0] = SUM_W'(weight_next[0]);
   assign prefix_next[1] = SUM_W'(weight_next[0]) + SUM_W'(weight_next[1]);
@@ -74,8 +57,8 @@ module rtr_class_draw
 
   // scale the draw value by the weight sum
   // Each base-4 digit of the sum picks 0, 1, 2 or 3 times the draw value, and one full-adder
-  // row reduces the three rows to a sum and a carry word. This runs in the cycle of the weight
-  // read, which has time to spare after the macro, so the draw's own cycle keeps only the compare.
+  // row reduces the three rows to a sum and a carry word. This runs in the cycle in which the
+  // weights leave a macro, which has time to spare, so the draw's own cycle keeps only the compare.
   for (genvar j = 0; j < DIGITS; j++) begin : g_row
     always_comb begin
       case (prefix_next[NUM_CLASS-1][2*j +: 2])

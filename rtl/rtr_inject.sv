@@ -73,6 +73,8 @@ module rtr_inject
   logic [PORT_W-1:0]   detour_b_port;
   logic                detour_b_hop;
   logic                input_detoured;
+  logic [4*NUM_CLASS-1:0] input_weights;
+  logic [NUM_CLASS-1:0] input_enables;
   logic [META_W-1:0]   input_meta;
   logic [ENTRY_W-1:0]  input_entry;
 
@@ -86,13 +88,6 @@ module rtr_inject
   logic [1:0]          lane_read_request;
   logic [1:0]          lane_read_grant;
   logic [5:0]          lane_read_addr [2];
-  logic [1:0]          lane_prefetch_request;
-  logic [GROUP_W-1:0]  lane_weight_group [2];
-  logic [1:0]          lane_weight_distance [2];
-  logic [1:0]          lane_held_next [2];
-  logic [1:0]          lane_weight_grant;
-  logic [1:0]          lane_bypass_open;
-  logic [1:0]          lane_pin_grant;
   logic [1:0]          lane_pop;
   logic [FLIT_W-1:0]   lane_front_flit [2];
   logic [1:0]          lane_front_detour_hop;
@@ -111,23 +106,10 @@ module rtr_inject
   logic                ready_held;
   logic [FLIT_W-1:0]   switch_next;
 
-  // weight read and draw
-  logic                prefetch_lane;
-  logic [GROUP_W-1:0]  prefetch_group;
-  logic                pin_open;
-  logic                pin_wins;
-  logic                pin_head;
-  logic                pin_read;
-  logic                weight_last_lane;
-  logic                weight_lane;
-  logic                prefetch_closer_a;
-  logic                prefetch_closer_b;
-  logic [1:0]          pin_distance;
-  logic [1:0]          other_distance;
-  logic                weight_pending;
-  logic                weight_pending_lane;
-  logic [1:0]          drawn_class;
-  logic [NUM_CLASS-1:0] drawn_select;
+  // draw generator
+  logic [15:0]         lfsr;
+  logic [15:0]         lfsr_next;
+  logic [13:0]         lane_draw_next [2];
 
   // take a local flit
   // A flit continues the open packet, and a new packet goes to the lane that holds fewer
@@ -224,10 +206,17 @@ module rtr_inject
     .detoured_b_port()
   );
 
+  // keep the weights of a head, read as it was taken
+  for (genvar c = 0; c < NUM_CLASS; c++) begin : g_weights
+    assign input_weights[4*c +: 4] = weight_read_data[c*WEIGHT_W +: 4];
+    assign input_enables[c] = weight_read_data[c*WEIGHT_W + WEIGHT_W - 1];
+  end
+
   // pack the metadata
   // A head that arrives already detoured is routed as class mesh, so every class output is its escape output.
   assign input_detoured = input_flit[SB_DETOUR_BIT];
-  assign input_meta = {20'h00000,
+  assign input_meta = {input_enables,
+                       input_weights,
                        input_flit[HD_GROUP_LSB +: GROUP_W],
                        detour_b_hop && !input_detoured,
                        detour_a_hop && !input_detoured,
@@ -301,70 +290,23 @@ module rtr_inject
     .write_data(input_entry[191:128])
   );
 
-  // arbitrate the weight read port among the prefetches
-  // Serve the head with fewer flits ahead of it and take turns only on a tie. A head that enters third in a full
-  // prefetch has no cycle to spare before it reaches the front, so a lost turn left the port idle for a cycle.
-  assign prefetch_closer_a = lane_weight_distance[LANE_A] < lane_weight_distance[LANE_B];
-  assign prefetch_closer_b = lane_weight_distance[LANE_B] < lane_weight_distance[LANE_A];
+  // read the weights of every head at the pins
+  // Take the address straight from local_in_flit, because the pins arrive late in the cycle.
+  assign weight_read_en = local_in_valid && local_in_flit[SB_TYPE_LSB];
+  assign weight_read_group = local_in_flit[HD_GROUP_LSB +: GROUP_W];
 
-  always_comb begin
-    if (lane_prefetch_request == 2'b11 && prefetch_closer_a)
-      prefetch_lane = LANE_A;
-    else if (lane_prefetch_request == 2'b11 && prefetch_closer_b)
-      prefetch_lane = LANE_B;
-    else if (lane_prefetch_request == 2'b11)
-      prefetch_lane = !weight_last_lane;
-    else
-      prefetch_lane = lane_prefetch_request[LANE_B];
-  end
-
-  assign prefetch_group = lane_prefetch_request == 2'b00 ? '0 : lane_weight_group[prefetch_lane];
-
-  // let a head at the pins take the read
-  // Its lane must be open to a bypass and have no older head waiting. Against the other prefetch it counts the
-  // flits that its own prefetch will hold, and wins when that is fewer or on its turn. Everything but
-  // local_in_valid and the type bit is settled early, so those two only steer the last mux in front of the macro.
-  assign pin_distance = lane_held_next[next_lane];
-  assign other_distance = lane_weight_distance[!next_lane];
-  // The ungated ready register keeps the reset net off the macro address. A read in reset is harmless.
-  assign pin_open = ready_held && lane_bypass_open[next_lane] && !lane_prefetch_request[next_lane];
-  assign pin_wins = pin_open && (!lane_prefetch_request[!next_lane] || pin_distance < other_distance
-                                 || (pin_distance == other_distance && weight_last_lane != next_lane));
-  assign pin_head = local_in_valid && local_in_flit[SB_TYPE_LSB];
-  assign pin_read = pin_head && pin_wins;
-
-  assign weight_read_en = pin_read || |lane_prefetch_request;
-  assign weight_read_group = pin_read ? local_in_flit[HD_GROUP_LSB +: GROUP_W] : prefetch_group;
-  assign weight_lane = pin_read ? next_lane : prefetch_lane;
-
-  assign lane_weight_grant[LANE_A] = lane_prefetch_request[LANE_A] && !pin_read && prefetch_lane == LANE_A;
-  assign lane_weight_grant[LANE_B] = lane_prefetch_request[LANE_B] && !pin_read && prefetch_lane == LANE_B;
-  assign lane_pin_grant[LANE_A] = pin_read && next_lane == LANE_A;
-  assign lane_pin_grant[LANE_B] = pin_read && next_lane == LANE_B;
+  // step the Galois LFSR every cycle
+  assign lfsr_next = {1'b0, lfsr[15:1]} ^ (lfsr[0] ? LFSR_TAPS : 16'h0000);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      weight_last_lane <= LANE_B;
-      weight_pending <= 1'b0;
-      weight_pending_lane <= LANE_A;
-    end else begin
-      if (weight_read_en)
-        weight_last_lane <= weight_lane;
-      weight_pending <= weight_read_en;
-      weight_pending_lane <= weight_lane;
-    end
+    if (!rst_n)
+      lfsr <= LFSR_SEED;
+    else
+      lfsr <= lfsr_next;
   end
 
-  // register the weights and draw the class
-  rtr_class_draw u_draw (
-    .clk(clk),
-    .rst_n(rst_n),
-    .weight_load(weight_pending),
-    .weight_lane_b(weight_pending_lane),
-    .weight_read_data(weight_read_data),
-    .drawn_class(drawn_class),
-    .drawn_select(drawn_select)
-  );
+  assign lane_draw_next[LANE_A] = lfsr_next[13:0];
+  assign lane_draw_next[LANE_B] = lfsr_next[15:2];
 
   // lanes A and B
   assign lane_pop[LANE_A] = grant_valid && grant_vc == 3'd0;
@@ -385,15 +327,7 @@ module rtr_inject
       .read_grant(lane_read_grant[l]),
       .read_addr(lane_read_addr[l]),
       .read_data(queue_read_data),
-      .weight_request(lane_prefetch_request[l]),
-      .weight_group(lane_weight_group[l]),
-      .weight_distance(lane_weight_distance[l]),
-      .weight_grant(lane_weight_grant[l]),
-      .bypass_open(lane_bypass_open[l]),
-      .held_next(lane_held_next[l]),
-      .pin_grant(lane_pin_grant[l]),
-      .drawn_class(drawn_class),
-      .drawn_select(drawn_select),
+      .draw_next(lane_draw_next[l]),
       .req_valid(lane_req_valid[l]),
       .req_head(lane_req_head[l]),
       .req_tail(lane_req_tail[l]),

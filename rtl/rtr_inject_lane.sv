@@ -20,16 +20,8 @@ module rtr_inject_lane
   output logic [5:0]          read_addr,
   input  logic [FLIT_W+META_W-1:0] read_data,
 
-  // weight read and class draw
-  output logic                weight_request,
-  output logic [GROUP_W-1:0]  weight_group,
-  output logic [1:0]          weight_distance,
-  input  logic                weight_grant,
-  output logic                bypass_open,
-  output logic [1:0]          held_next,
-  input  logic                pin_grant,
-  input  logic [1:0]          drawn_class,
-  input  logic [NUM_CLASS-1:0] drawn_select,
+  // class draw
+  input  logic [13:0]         draw_next,
 
   // request register and pop
   output logic                req_valid,
@@ -59,6 +51,10 @@ module rtr_inject_lane
   localparam int RT_DETOUR_B = 16;
   localparam int RT_HOP_A = 20;
   localparam int RT_HOP_B = 21;
+
+  // weights and class enables read as the head entered, above the group in the metadata
+  localparam int RT_WEIGHTS = 28;
+  localparam int WEIGHTS_W = 5 * NUM_CLASS;
 
   typedef logic [1:0] index_t;
 
@@ -90,18 +86,14 @@ module rtr_inject_lane
   logic [ROUTE_W-1:0] fill_route;
   logic               fill_head;
 
-  // draw bookkeeping
-  logic               full_next;
-  logic               input_head_waiting;
-  logic               weight_pending;
-  index_t             weight_entry;
-  logic               pin_pending;
+  // class draw
+  logic [WEIGHTS_W-1:0] draw_weights;
+  logic               draw_load;
   logic               draw_pending;
   index_t             draw_entry;
+  logic [1:0]         drawn_class;
+  logic [NUM_CLASS-1:0] drawn_select;
   logic [PORT_W-1:0]  drawn_port;
-  logic               candidate_found;
-  index_t             candidate_entry;
-  logic [1:0]         candidate_offset;
 
   // request register inputs
   logic              req_valid_next;
@@ -231,56 +223,30 @@ module rtr_inject_lane
     end
   end
 
-  // find the oldest head still waiting for weights
-  always_comb begin
-    index_t position;
-    candidate_found = 1'b0;
-    candidate_entry = head_ptr;
-    candidate_offset = '0;
-    position = head_ptr;
-    for (int i = 0; i < PREFETCH_DEPTH; i++) begin
-      if (!candidate_found && 2'(i) < held && is_head(entry_flit[position]) && !entry_drawn[position]
-          && !(weight_pending && weight_entry == position) && !(draw_pending && draw_entry == position)) begin
-        candidate_found = 1'b1;
-        candidate_entry = position;
-        candidate_offset = 2'(i);
-      end
-      position = step(position);
-    end
-  end
+  // draw the class of a head in its first cycle in the prefetch
+  // The weights travel with the head from the pins, and the draw waits for no read. Select their source by
+  // read_inflight alone, which keeps the pop off the load enable and the weight multiplexer.
+  assign draw_weights = read_inflight ? read_data[FLIT_W + RT_WEIGHTS +: WEIGHTS_W]
+                                      : input_entry[FLIT_W + RT_WEIGHTS +: WEIGHTS_W];
+  assign draw_load = read_inflight || (input_valid && is_head(input_entry[FLIT_W-1:0]));
 
-  // request a weight read for the oldest waiting head
-  assign weight_request = candidate_found;
-  assign weight_group = entry_flit[candidate_entry][HD_GROUP_LSB +: GROUP_W];
+  rtr_class_draw u_draw (
+    .clk(clk),
+    .weight_load(draw_load),
+    .weights(draw_weights[4 * NUM_CLASS - 1:0]),
+    .enables(draw_weights[WEIGHTS_W - 1:4 * NUM_CLASS]),
+    .draw_next(draw_next),
+    .drawn_class(drawn_class),
+    .drawn_select(drawn_select)
+  );
 
-  // count the flits ahead of that head after this edge
-  // The popped front is always drawn, so a waiting head is never the flit that leaves.
-  assign weight_distance = candidate_offset - 2'(pop);
-
-  // allow a read from the pins for a flit that will bypass
-  // A flit taken now bypasses at the next edge when this holds, whatever that edge pops. A read of the half in
-  // flight also closes it, because that flit may be an older head, and heads of one lane draw in order. So does
-  // a head in the input register that had no read from the pins, since it reads from the prefetch next.
-  assign full_next = ({1'b0, held_after_pop} + {2'b00, fill}) == 3'd3;
-  assign held_next = held_after_pop + 2'(fill);
-  assign input_head_waiting = input_valid && is_head(input_entry[FLIT_W-1:0]) && !pin_pending;
-  assign bypass_open = half_empty && !read_inflight && !write_en && !full_next && !input_head_waiting;
-
-  // follow each read to its draw
-  // Weights read from the pins belong to the head in the input register, which fills the tail entry now.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      weight_pending <= 1'b0;
-      weight_entry <= '0;
-      pin_pending <= 1'b0;
       draw_pending <= 1'b0;
       draw_entry <= '0;
     end else begin
-      weight_pending <= weight_grant;
-      weight_entry <= candidate_entry;
-      pin_pending <= pin_grant;
-      draw_pending <= weight_pending || pin_pending;
-      draw_entry <= weight_pending ? weight_entry : tail_ptr;
+      draw_pending <= fill && fill_head;
+      draw_entry <= tail_ptr;
     end
   end
 
@@ -373,7 +339,7 @@ module rtr_inject_lane
 
   // present the front flit with its class
   // A one-hot copy of the head pointer selects the 144-bit front flit, so the binary pointer stays off that load
-  // and keeps its time for the weight read and request logic.
+  // and keeps its time for the request logic.
   always_comb begin
     logic [1:0]         front_class;
     logic [ROUTE_W-1:0] front_route;
@@ -419,7 +385,7 @@ module rtr_inject_lane
   front_select_follows: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     front_select == PREFETCH_DEPTH'(1) << head_ptr);
 
-  pin_read_bypasses: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
-    !pin_pending || (bypass && is_head(input_entry[FLIT_W-1:0]) && !weight_pending));
+  head_drawn_on_entry: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    !draw_pending || !entry_drawn[draw_entry]);
 
 endmodule
