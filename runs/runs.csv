@@ -88,3 +88,5 @@ port_tile_route_15,port_tile,"final (make from an empty build folder at d3171da:
 tunja_rtr_route_16,tunja_rtr,"route (make from an empty build folder at ece46f0: the allocator's grant copy and output-VC choice; figures of the ECO's extraction before its repair)",-158.8,-51067,-17.2,0,0,-
 tunja_rtr_route_16,tunja_rtr,"ECO round 1 (repair -46.7 ps on its estimate; route in a new session after a pin-access stop; figures on the flow extraction after its route; stopped in round 2, not converging)",-174.7,-39237,-2.0,-,0,-
 port_tile_route_15,port_tile,"sign-off at 2ae4d85 (signoff run signoff/port_tile.toml -j 4: SIGNOFF PASS port_tile, 28 checks)",17.3,0,3.7,0,0,3304
+port_tile_route_16,port_tile,"final (make from the floorplan at 678b0f3: credit pulse registers clocked at the head of the ungated branch; not through sign-off)",4.2,0,16.6,0,0,3312
+tunja_rtr_route_check_12,tunja_rtr,"global route (make from synthesis at 678b0f3: read-back and output-VC repairs, early credit pulses; timed on the global routes)",-65.0,-8051,-,0,-,-
