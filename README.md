@@ -11,7 +11,9 @@ and the APB registers.
 
 ![Routed top before its ECO](runs/tunja_rtr_route_16.png)
 
-The tile is signed off on the current RTL (`SIGNOFF PASS port_tile`); the top is not. The RTL changed
+Neither level is signed off on the current commit. The tile passed sign-off on 2ae4d85
+(`SIGNOFF PASS port_tile`, `port_tile_route_15`), before its credit registers
+were clocked early (678b0f3), and the top has not passed. The RTL changed
 after the freeze at 3b1c7f9, each change with its reason (allocator cycle,
 escape VC over express links, detours, load balancer and APB read-back
 findings, tile input gates, scan outputs in functional mode, the idle-VC rule
@@ -28,36 +30,46 @@ after `tunja_rtr_eco_7`, and the allocator's timing after
   at the edge at which the top enters reset.
 - The probe generator keeps one waiting probe a class, so a class whose
   output has no credit no longer stops the others.
-- A register read-back that claims the estimate macro holds that cycle's reply
-  for a cycle instead of dropping it.
+- A register read-back that claims the estimate macro moves that cycle's reply
+  to a hold register, from which it reads the macro a cycle later and skips a
+  pipeline stage, so every reply writes the macros at its stated edge and
+  none is dropped (cb90b81).
 - A head's output VC comes from its class output's pick without the class
   check's select, and the input stages read the grants from their own copy of
   the output arbiters' registers (ece46f0).
+- A link head on VC 1 to 5 takes the output VC of its own number when that VC
+  is free with a credit, so a packet keeps the credit loop of the VC it
+  arrived on and every link output fed by a link input keeps one flit per
+  cycle in a conflict-free permutation (d6b43c6).
+- Every local head reads its weights in the cycle in which `local_in` takes
+  it, addressed from the pins, and is drawn on entry to its lane's prefetch,
+  so a queued head keeps the weights and `CLASS_ENABLE` of that cycle
+  (2321fa0).
 
 The register files are timed at 1.5 times their typical arcs at SS, delay
 and setup check both, so every slack on a path that starts or ends at a
 register file is an estimate.
 
-The latest build is `tunja_rtr_route_16` (`runs/tunja_rtr_route_16.rst`):
-both levels from an empty build folder, the tile at d3171da and the top at
-ece46f0.
+The latest build is `tunja_rtr_route_check_12`
+(`runs/tunja_rtr_route_check_12.rst`): the tile from its floorplan and the
+top from synthesis to its global routes, both at 678b0f3, which holds the
+read-back and output-VC repairs but not the injection lanes' (4e25ae6).
 
-- The tile (`port_tile_route_15`) passes sign-off on 2ae4d85 (`SIGNOFF PASS
-  port_tile`, 28 checks). A first run had failed only the gate-level runs, on
-  a new assertion of the top's RTL that was too strict (mended in 2ae4d85). Its
-  switch outputs now drive their pins without a port buffer (d3171da), which
-  mended the 8.95 ps output miss of `port_tile_route_14`, and its die is back
-  to 100.224 x 61.020 um (6,115.7 um2), so the top's is 458.946 x 229.500 um
-  (105,328 um2).
-- The top's placement read -5.5 ps (was -59.7 ps), but its routed database
-  reads -158.8 ps on 942 endpoints before the ECO (TNS -51.07 ns), worse
-  than `tunja_rtr_route_15` in total. The worst paths run from the credit
-  pulses of the farthest tiles through both arbiters into the grant
-  registers, and the injection lanes' pop select was built as a weak,
-  high-fanout net. The ECO's first round repaired to -46.7 ps on its own
-  estimate and read -174.7 ps (TNS -39.24 ns) on its new routes, so it does
-  not converge on this database and the build was stopped there: the top has
-  no finishing stage or sign-off on the current RTL.
+- The tile (`port_tile_route_16`) clocks its six credit pulse registers at the
+  head of its ungated branch, so its `credit_pulse` arc fell from 244.3 to
+  134.5 ps at SS. It finishes at +4.2 ps setup and +16.6 ps hold with 0
+  routing violations, and has not been through sign-off since.
+- The top's global routes read -65.0 ps (TNS -8.05 ns) with no overflow,
+  against -91.2 ps (-24.63 ns) on `tunja_rtr_route_16`. The credit pulses and
+  the injection lanes no longer lead. The allocator's worst path runs from its
+  grant registers through the output VCs' state update and both arbiters, with
+  61 ps of skew in the band's tree against it, and a die input into a tile
+  (`express_s_rx_flit[119]`) misses by as much. Detailed routing, the ECO and
+  sign-off have not run on the repaired RTL.
+- The last routed top, `tunja_rtr_route_16` at ece46f0
+  (`runs/tunja_rtr_route_16.rst`), read -158.8 ps before its ECO and -174.7
+  ps after one round that did not converge. The tile and top dies are
+  100.224 x 61.020 um and 458.946 x 229.500 um (105,328 um2).
 - Known weakness: with `local_in` sending to one output at a flit per cycle,
   the local port as an input still loses 1 to 5 cycles in 20,000 in some
   seeds, because one injection lane alone can't hold a flit ready for every
@@ -88,16 +100,16 @@ it.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| tile, setup at SS after routing (`signoff`) | 0 | met, +17.3 ps, output setup met (`switch_flit[44]` missed by 8.95 ps on `port_tile_route_14` with its port buffer) | `port_tile_route_15`, d3171da |
+| tile, setup at SS after routing (`signoff`) | 0 | met, +17.3 ps, output setup met (`switch_flit[44]` missed by 8.95 ps on `port_tile_route_14` with its port buffer); with the early credit registers +4.2 ps in the flow's finishing stage, not through sign-off (`port_tile_route_16`, 678b0f3) | `port_tile_route_15`, d3171da |
 | tile, hold at SS, TT and FF, both modes (`signoff`) | 0 | met, +3.7 ps | `port_tile_route_15`, d3171da |
 | tile, every sign-off check | SIGNOFF PASS | PASS, 28 checks (gate-level runs, DRC, LVS, equivalence, rtl, IR, power, mutants, coverage among them) | `port_tile_route_15`, sign-off at 2ae4d85 |
-| top, setup at SS after routing (`signoff`) | 0 | on the current RTL: -158.8 ps on 942 endpoints before the ECO and -174.7 ps after its first round (flow extraction, `tunja_rtr_route_16`, ece46f0, not signed off); before the repairs: -13.5 ps (31 of 17,474 endpoints, TNS -0.095 ns; the allocator into `grant_out_vc[3]`), output setup -7.2 ps (1 of 1,391 outputs, `u_eject.show[10]` into `local_out_flit[109]`), after the ECO's two rounds in the chain | `tunja_rtr_eco_7`, 5bdea79 |
+| top, setup at SS after routing (`signoff`) | 0 | on the current RTL the top is built only to its global routes: -65.0 ps, TNS -8.05 ns (`tunja_rtr_route_check_12`, 678b0f3); at ece46f0 -158.8 ps routed before the ECO and -174.7 ps after its first round (`tunja_rtr_route_16`, not signed off); before the repairs: -13.5 ps (31 of 17,474 endpoints, TNS -0.095 ns; the allocator into `grant_out_vc[3]`), output setup -7.2 ps (1 of 1,391 outputs, `u_eject.show[10]` into `local_out_flit[109]`), after the ECO's two rounds in the chain | `tunja_rtr_eco_7`, 5bdea79 |
 | top, hold at SS, TT and FF (`signoff`) | 0 | met in both modes at every corner, +6.9 ps | `tunja_rtr_eco_7`, 5bdea79 |
 | top, slew and capacitance (`signoff`) | within Liberty limits | met at SS, TT and FF (70, 38 and 37 slew pins over on `tunja_rtr_route_11` after its ECO) | `tunja_rtr_eco_7`, 5bdea79 |
 | top, DRC, LVS by tracing, routing, grid, equivalence, `rtl`, gate-level runs (`signoff`) | clean | clean | `tunja_rtr_eco_7`, 5bdea79 |
 | top, clock slew and port skew (`signoff`) | 60 ps at TT, 50 ps | port skew met; clock slew missed on one pin, `grant_vc[22]_reg/CLK` at 74.4 ps at TT, 91.1 um from its leaf buffer | `tunja_rtr_eco_7`, 5bdea79 |
 | top, IR drop at the bumps (`signoff`) | 1.9% | 1.14% VDD, 1.21% VSS | `tunja_rtr_eco_7`, 5bdea79 |
-| top, global routing | no overflow | 0, without `-allow_congestion` (M4 to M6 derated by 5%), 1,655,803 um; detailed route 0 violations | `tunja_rtr_route_16`, ece46f0 |
+| top, global routing | no overflow | 0, without `-allow_congestion` (M4 to M6 derated by 5%), 1,654,870 um (`tunja_rtr_route_check_12`, 678b0f3); detailed route 0 violations on `tunja_rtr_route_16` | `tunja_rtr_route_check_12`, 678b0f3 |
 | flat timing across the hierarchy | 0 | setup -42.9 ps at SS (231 endpoints, TNS -2.07 ns; `scan_in[5]` into a tile's scan input, then the allocator into the tiles' request registers at -30.7 ps), hold met at SS and FF (+2.9 ps at FF) | `make flat-timing` on `tunja_rtr_eco_7`, 5bdea79 |
 | port throughput, conflict-free permutation | at least 1.0 flit per cycle | 1.000, 2,000 of 2,000 at every output in four settings after 4,000 cycles of warm-up, seed 1; the local port as an input loses 1 to 5 cycles in 20,000 in 4 of 6 other seeds (a known weakness, above) | bench `test=permutation,tail_then_head`, 7bc961c |
 | head latency, pin to pin | at most 6 cycles | 6 | bench `test=zero_load`, e1477f3 |
