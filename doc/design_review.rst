@@ -150,7 +150,7 @@ column says what the specification now does, or why nothing was changed yet.
    * - DR-20
      - Drawing the class only at the lane front makes single-flit local packets at one per cycle reach 0.5 flit per cycle.
      - high
-     - Heads are drawn anywhere in the prefetch, oldest first, with registered weights.
+     - Every head reads its weights as ``local_in`` takes it and is drawn on entry to its lane's prefetch.
      - ``permutation``
    * - DR-21
      - One ejection channel held from head to tail by a packet whose later flits wait for upstream credits caps the local output near 0.8 flit per cycle for long packets.

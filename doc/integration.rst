@@ -443,6 +443,6 @@ configured, so the cluster must hold ``local_in_valid`` low until step 6.
 Write ``COORD``, ``EXPRESS_SPAN`` and ``LINK_DISABLE`` again only while the
 router is idle, because a head that is already routed keeps its outputs
 (*Tunja-RTR interface*, section Where requests meet). A change of
-``CLASS_ENABLE`` acts on the next draw of every group, and with no class enabled
+``CLASS_ENABLE`` acts on every local head taken after the write, and with no class enabled
 every local packet takes the mesh class. ``FLITS_OUT`` counts the flits that
 left each output and ``PROBE_DROPS`` the probes dropped at a full turnaround.
