@@ -34,6 +34,10 @@ module rtr_alloc_output
   logic [NUM_OUT-1:0] open;
   logic [NUM_OUT-1:0] idle;
   logic               any_idle;
+  logic [NUM_OUT-1:0] stocked;
+  logic [NUM_OUT-1:0] oldest;
+  logic               any_stocked;
+  logic [NUM_OUT-1:0] preferred;
   logic [NUM_OUT-1:0] pick;
   logic               picked;
 
@@ -72,20 +76,78 @@ module rtr_alloc_output
   assign escape_free = EJECT ? 1'b0 : open[0];
 
   // pick the class VC for a head
-  // Take the lowest idle VC, one that is free with all its credits back, and the lowest open
-  // VC only when none is idle. A link head whose own VC number is open here takes that VC
-  // instead (rtr_alloc_input). The idle flags come from registers only, which keeps the late
-  // credit pulse off the select.
+  // Take the lowest idle VC, one that is free with all its credits back. When none is idle,
+  // take the free VC with a credit whose last grant is oldest, because the VC that the last
+  // packet has just drained may have its credits on the way back while an older one already
+  // holds them. A link head whose own VC number is open here takes that VC instead
+  // (rtr_alloc_input). Both preferences read registers only, which keeps the late credit
+  // pulse off their select. Only when no VC holds a registered credit does the pulse decide,
+  // and then the lowest open VC is taken.
   for (genvar w = 0; w < NUM_OUT; w++) begin : g_idle
     assign idle[w] = free[w] && count_now[w][DEPTH-1];
+    assign stocked[w] = free[w] && has_credit[w];
   end
 
   assign any_idle = |idle[NUM_OUT-1:FIRST_CLASS];
+  assign any_stocked = |stocked[NUM_OUT-1:FIRST_CLASS];
+
+  // order the class VCs by their last grant
+  // earlier[a][b] is set when VC a was last taken before VC b. The order is held for a < b
+  // only and gets the grants of the last edge on top, as the credit counts do. Port 0 takes
+  // the lowest free channel instead, because its entries come back from local_out and not
+  // through a link's credit loop.
+  if (EJECT) begin : g_channel
+    assign oldest = stocked;
+  end else begin : g_order
+    logic [NUM_OUT-1:0] earlier_held [NUM_OUT];
+    logic [NUM_OUT-1:0] earlier [NUM_OUT];
+
+    always_comb begin
+      for (int a = 0; a < NUM_OUT; a++)
+        earlier[a] = '0;
+      for (int a = FIRST_CLASS; a < NUM_OUT; a++) begin
+        for (int b = FIRST_CLASS; b < NUM_OUT; b++) begin
+          if (a == b)
+            earlier[a][b] = 1'b0;
+          else if (taken[b])
+            earlier[a][b] = 1'b1;
+          else if (taken[a])
+            earlier[a][b] = 1'b0;
+          else if (a < b)
+            earlier[a][b] = earlier_held[a][b];
+          else
+            earlier[a][b] = !earlier_held[b][a];
+        end
+      end
+    end
+
+    always_comb begin
+      for (int w = 0; w < NUM_OUT; w++) begin
+        oldest[w] = w >= FIRST_CLASS && stocked[w];
+        for (int u = FIRST_CLASS; u < NUM_OUT; u++) begin
+          if (stocked[u] && earlier[u][w])
+            oldest[w] = 1'b0;
+        end
+      end
+    end
+
+    // register the order
+    // It loads at every edge, as the credit counts do. Reset makes the lower VC of each pair
+    // the older, so the first picks fall as they did before.
+    always_ff @(posedge clk) begin
+      for (int a = FIRST_CLASS; a < NUM_OUT; a++) begin
+        for (int b = a + 1; b < NUM_OUT; b++)
+          earlier_held[a][b] <= !rst_n || earlier[a][b];
+      end
+    end
+  end
+
+  assign preferred = any_idle ? idle : oldest;
 
   always_comb begin
     lowest_vc = '0;
     for (int w = NUM_OUT - 1; w >= FIRST_CLASS; w--) begin
-      if (any_idle ? idle[w] : open[w])
+      if (any_stocked ? preferred[w] : open[w])
         lowest_vc = VC_W'(w);
     end
   end
@@ -99,7 +161,7 @@ module rtr_alloc_output
     pick = '0;
     lowest_vc_onehot = '0;
     for (int w = FIRST_CLASS; w < NUM_OUT; w++) begin
-      pick[w] = (any_idle ? idle[w] : open[w]) && !picked;
+      pick[w] = (any_stocked ? preferred[w] : open[w]) && !picked;
       picked = picked || pick[w];
       lowest_vc_onehot[w] = pick[w];
     end
