@@ -332,17 +332,24 @@ packet to the next.
 At its class output a granted head on link VC 1 to 5 takes the output VC of
 its own number when that VC is free and has a credit. Otherwise, and for every
 head from port 0 or to port 0, it takes the lowest idle VC, one that is free
-and has all its credits back (all 8 entries, for an ejection channel), and when
-no VC there is idle, the lowest free VC with a credit. At its escape output it
-takes VC 0. A link input holds almost no backlog at one flit per cycle, so a
-packet keeps pace only on an output VC whose credit loop is at least as far
-along as that of its input VC. In a conflict-free stream the output VC of the
-same number repeats the upstream router's credit loop of that VC a few cycles
-later, and a packet that starts on an idle VC can send ``VC_DEPTH`` flits
-before it waits. The own-number test sees the credit pulses of the cycle, as
-eligibility does, but it drives only the grant's VC fields and the route
-record, never the arbiters. The idle test reads the registered counts without
-those pulses. The output VC is owned until the packet's tail is granted.
+and has all its credits back (all 8 entries, for an ejection channel). When no
+VC there is idle, it takes the free VC with a credit that was granted a flit
+longest ago (at port 0, the lower free channel), and only when no free VC
+holds a registered credit, the lowest one that gets a credit pulse in the
+cycle. At its escape output it takes VC 0.
+A link input holds almost no backlog at one flit per cycle, so a packet keeps
+pace only on an output VC whose credit loop is at least as far along as that
+of its input VC. In a conflict-free stream the output VC of the same number
+repeats the upstream router's credit loop of that VC a few cycles later, and a
+packet that starts on an idle VC can send ``VC_DEPTH`` flits before it waits.
+Among VCs that are not idle, the one granted longest ago is the furthest along
+its credit loop. A local packet therefore avoids the VC that the packet before
+it has just drained. The own-number test sees the credit pulses of the cycle,
+as eligibility does, but it drives only the grant's VC fields and the route
+record, never the arbiters. The idle and grant-order tests read registers
+only, the credit counts without those pulses and the order of last grants
+that each link output keeps. The output VC is owned until the packet's tail is
+granted.
 The grant to a tile names the input VC and the allocated output VC. The
 crossbar select and the destination valid are the grants delayed by one cycle.
 
