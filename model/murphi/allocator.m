@@ -251,8 +251,8 @@ begin
   end;
 
   -- heads keep their own VC number when that VC is free with a credit, else
-  -- take the lowest idle adaptive VC, else the lowest free one with a credit,
-  -- else the escape VC
+  -- take the lowest idle adaptive VC, else a free one with a credit, else the
+  -- escape VC (with one adaptive VC the grant order has nothing to choose)
   if v != 0 then
     if !owner[v].owned & CreditSeen(v) > 0 then
       offer.out_vc := v;
