@@ -45,6 +45,10 @@ after `tunja_rtr_eco_7`, and the allocator's timing after
   it, addressed from the pins, and is drawn on entry to its lane's prefetch,
   so a queued head keeps the weights and `CLASS_ENABLE` of that cycle
   (2321fa0).
+- A head that finds no idle VC at its class output takes the free VC with a
+  registered credit whose last grant is oldest, not the lowest open one, so a
+  long local packet no longer starts on a VC that the packet before it has
+  just drained (d46c784).
 
 The register files are timed at 1.5 times their typical arcs at SS, delay
 and setup check both, so every slack on a path that starts or ends at a
@@ -53,7 +57,8 @@ register file is an estimate.
 The latest build is `tunja_rtr_route_check_12`
 (`runs/tunja_rtr_route_check_12.rst`): the tile from its floorplan and the
 top from synthesis to its global routes, both at 678b0f3, which holds the
-read-back and output-VC repairs but not the injection lanes' (4e25ae6).
+read-back and own-number VC repairs but not the lanes' repair (4e25ae6) or
+the oldest-grant VC pick (946bfc4).
 
 - The tile (`port_tile_route_16`) clocks its six credit pulse registers at the
   head of its ungated branch, so its `credit_pulse` arc fell from 244.3 to
@@ -70,14 +75,11 @@ read-back and output-VC repairs but not the injection lanes' (4e25ae6).
   (`runs/tunja_rtr_route_16.rst`), read -158.8 ps before its ECO and -174.7
   ps after one round that did not converge. The tile and top dies are
   100.224 x 61.020 um and 458.946 x 229.500 um (105,328 um2).
-- Known miss: the local port as an input does not yet keep its output busy.
-  With `local_in` sending to mesh east, mesh east moves 19,998 of 20,000 flits
-  in the local-rate phase of the bench's `tail_then_head` run (seed 1), and
-  26 of 40 seeds lose 30 cycles in all (25 seeds and 66 cycles before the
-  lanes' repair). A 6 to 8 flit local head that finds no idle output VC takes
-  the lowest open one, often one that the packet before it has just drained,
-  and stalls on credits while the other lane is empty. The own-number rule
-  covers link heads only.
+- Known miss: in the bench's `tail_then_head` run, seeds 8 and 37 of 1 to 40
+  each lose one cycle at `local_out` (1,999 of 2,000) in the permutation from
+  express south, and seed 8 did so before the repairs too. The local-rate
+  phase (local port into mesh east) passes on all 40 seeds since d46c784; it
+  lost 30 cycles in 26 seeds with the lanes' repair alone.
 
 The last complete build of the top, before the repairs, is `tunja_rtr_eco_7`
 (`runs/tunja_rtr_eco_7.rst`, `make signoff` at 5bdea79, register files at 1.1
@@ -110,10 +112,10 @@ it.
 | top, IR drop at the bumps (`signoff`) | 1.9% | 1.14% VDD, 1.21% VSS | `tunja_rtr_eco_7`, 5bdea79 |
 | top, global routing | no overflow | 0, without `-allow_congestion` (M4 to M6 derated by 5%), 1,654,870 um (`tunja_rtr_route_check_12`, 678b0f3); detailed route 0 violations on `tunja_rtr_route_16` | `tunja_rtr_route_check_12`, 678b0f3 |
 | flat timing across the hierarchy | 0 | setup -42.9 ps at SS (231 endpoints, TNS -2.07 ns; `scan_in[5]` into a tile's scan input, then the allocator into the tiles' request registers at -30.7 ps), hold met at SS and FF (+2.9 ps at FF) | `make flat-timing` on `tunja_rtr_eco_7`, 5bdea79 |
-| port throughput, conflict-free permutation | at least 1.0 flit per cycle | link outputs 2,000 of 2,000 in the four link-rate phases and in the four settings after 4,000 cycles of warm-up; the local port as an input misses, mesh east 19,998 of 20,000 (above) | bench `test=permutation,tail_then_head`, seed 1, `signoff --only` on 4e25ae6 |
+| port throughput, conflict-free permutation | at least 1.0 flit per cycle | 1.000: link outputs 2,000 of 2,000 in the four link-rate phases and in the four settings after 4,000 cycles of warm-up, and mesh east 20,000 of 20,000 fed by the local port; seeds 8 and 37 of 1 to 40 lose one cycle at `local_out` (above) | bench `test=permutation,tail_then_head`, seed 1, `signoff --only design,bench,mutants,coverage` on 946bfc4 (bench 16 of 16, full load 0.550) |
 | head latency, pin to pin | at most 6 cycles | 6 | bench `test=zero_load`, e1477f3 |
 | probe to weights | at most 12 cycles | 12 | bench `test=probe`, e1477f3 |
-| coverage of the RTL | 90% of lines and branches | router 95.4% of 1,328 lines and 95.5% of 551 branches at 860c773; not judged on 4e25ae6, whose `tail_then_head` run fails; tile passes | `signoff --only lock,design,bench,mutants,coverage` at 860c773 and 4e25ae6 |
+| coverage of the RTL | 90% of lines and branches | router passes on 946bfc4 (that run printed no percentages), 95.4% of 1,328 lines and 95.5% of 551 branches at 860c773; tile passes | `signoff --only design,bench,mutants,coverage` on 946bfc4, and at 860c773 |
 | mutants | every drawn mutant caught or set aside | router 30 of 30 at 860c773 (control 20 of 20; the control survivor of the draw before, an inverted `route_port_onehot` bit in the mesh west input's owned-VC credit check, is caught by `single_vc`'s ejection-credit rounds); not judged on 4e25ae6, whose `tail_then_head` run fails; tile passes both bars |  `signoff --only lock,design,bench,mutants,coverage` at 860c773; tile in its sign-off at 860c773 |
 | top, die area | at most 107,300 um2 | 105,328 um2 (458.946 x 229.500 um) | `tunja_rtr_route_16`, ece46f0 |
 | tile size | about 22,000 cells | 15,718 routed (`VC_DEPTH` 6) | `port_tile_route_2` |
@@ -131,12 +133,11 @@ it.
 | control outputs after reset, four-state | none unknown | none unknown in 598 cycles | `make xcheck` on 99dc881 |
 
 Open items stand in `signoff/pending`, each with its best figure and cause.
-Closed on the current RTL: global routing of the top, the tile's detailed
-routing and both dies. Open: the top's timing (-65.0 ps on its global routes,
-not routed or signed off), the tile's sign-off after 678b0f3, the local port's
-rate as an input (the bench's `tail_then_head` run fails, so mutants and
-coverage are not judged on this RTL), and from `tunja_rtr_eco_7`, on the RTL before the
-repairs: one clock pin over the TT slew limit, the clk hold skew across the
+Closed on the current RTL: the bench (16 of 16) and coverage, global routing
+of the top, the tile's detailed routing and both dies. Open: the top's timing
+(-65.0 ps on its global routes, not routed or signed off), the tile's sign-off
+after 678b0f3, one-cycle losses at `local_out` in two of 40 bench seeds, and
+from `tunja_rtr_eco_7`, on the RTL before the repairs: one clock pin over the TT slew limit, the clk hold skew across the
 hierarchy (155.3 ps), flat setup (-42.9 ps), the IR drop at 1.25 times full
 load (an estimate) and the partial-load power ratio, which rests on a full
 load of 0.549 flits a port a cycle.
