@@ -116,7 +116,7 @@ it.
 | head latency, pin to pin | at most 6 cycles | 6 | bench `test=zero_load`, e1477f3 |
 | probe to weights | at most 12 cycles | 12 | bench `test=probe`, e1477f3 |
 | coverage of the RTL | 90% of lines and branches | router passes on 946bfc4 (that run printed no percentages), 95.4% of 1,328 lines and 95.5% of 551 branches at 860c773; tile passes | `signoff --only design,bench,mutants,coverage` on 946bfc4, and at 860c773 |
-| mutants | every drawn mutant caught or set aside | router 30 of 30 at 860c773 (control 20 of 20; the control survivor of the draw before, an inverted `route_port_onehot` bit in the mesh west input's owned-VC credit check, is caught by `single_vc`'s ejection-credit rounds); not judged on 4e25ae6, whose `tail_then_head` run fails; tile passes both bars |  `signoff --only lock,design,bench,mutants,coverage` at 860c773; tile in its sign-off at 860c773 |
+| mutants | every drawn mutant caught or set aside | router passes both bars on 946bfc4 (that run printed no counts); 30 of 30 at 860c773 (control 20 of 20; the control survivor of the draw before, an inverted `route_port_onehot` bit in the mesh west input's owned-VC credit check, is caught by `single_vc`'s ejection-credit rounds); tile passes both bars | `signoff --only design,bench,mutants,coverage` on 946bfc4, and at 860c773; tile in its sign-off at 860c773 |
 | top, die area | at most 107,300 um2 | 105,328 um2 (458.946 x 229.500 um) | `tunja_rtr_route_16`, ece46f0 |
 | tile size | about 22,000 cells | 15,718 routed (`VC_DEPTH` 6) | `port_tile_route_2` |
 | top's own size | about 17,000 cells | 71,557 after the ECO | `tunja_rtr_eco_7`, 5bdea79 |
@@ -133,7 +133,7 @@ it.
 | control outputs after reset, four-state | none unknown | none unknown in 598 cycles | `make xcheck` on 99dc881 |
 
 Open items stand in `signoff/pending`, each with its best figure and cause.
-Closed on the current RTL: the bench (16 of 16) and coverage, global routing
+Closed on the current RTL: the bench (16 of 16), mutants and coverage, global routing
 of the top, the tile's detailed routing and both dies. Open: the top's timing
 (-65.0 ps on its global routes, not routed or signed off), the tile's sign-off
 after 678b0f3, one-cycle losses at `local_out` in two of 40 bench seeds, and
