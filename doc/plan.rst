@@ -1004,6 +1004,7 @@ margin                                             40 ps
 grant pins of a tile, from the band centre         arrive by 300 ps
 root gate enable pins of a tile                    arrive by 150 ps
 request and credit registers to tile pin           150 ps
+credit pulse at a tile pin, earliest               200 ps before the mean arrival
 configuration pins of a tile                       arrive by 400 ps
 reset pin of a tile                                arrives by 600 ps
 ================================================== ============

@@ -60,10 +60,13 @@ name = "req_*"
 modes = ["func"]
 output_ns = [0.0, 0.850]
 
+# The credit registers are clocked at the head of the ungated branch, ahead of the mean
+# arrival, so a pulse may leave its pin up to 200 ps before it; the top's flat hold check
+# covers the path beyond the pin.
 [[timing.port]]
 name = "credit_pulse*"
 modes = ["func"]
-output_ns = [0.0, 0.850]
+output_ns = [0.200, 0.850]
 
 [[timing.port]]
 name = "grant_*"
