@@ -39,6 +39,9 @@ set_input_delay {*}$outside -max 3000 $functional_inputs
 set_input_delay {*}$outside -min 0 $functional_inputs
 set_output_delay {*}$outside -max 3000 $functional_outputs
 set_output_delay {*}$outside -min 0 $functional_outputs
+# The credit registers are clocked at the head of the ungated branch, as in the functional
+# mode, so their pins keep its hold budget of 200 ps.
+set_output_delay {*}$outside -min 200 [get_ports credit_pulse*]
 # The crossbar's shortest path is the same as in the functional mode.
 set_input_delay {*}$outside -max 3000 [get_ports {xbar_flit* xbar_valid}]
 set_input_delay {*}$outside -min 60 [get_ports {xbar_flit* xbar_valid}]

@@ -68,6 +68,12 @@ name = "credit_pulse*"
 modes = ["func"]
 output_ns = [0.200, 0.850]
 
+# The six credit registers take the clock at the head of the ungated branch, about 140 ps
+# ahead of the mean arrival at SS, so that the pulse reaches the top's allocator early.
+[[timing.offset]]
+name = ["credit_pulse*_reg"]
+reason = "credit pulse registers clocked at the head of the ungated branch, ahead of the mean arrival, so that the pulse leaves the tile early; their pins' hold budget is 200 ps and the top's flat hold check covers the path beyond the pin"
+
 [[timing.port]]
 name = "grant_*"
 modes = ["func"]
@@ -98,6 +104,11 @@ output_ns = [0.0, 0.700]
 name = "xbar_*"
 modes = ["shift"]
 input_ns = [0.060, 3.0]
+
+[[timing.port]]
+name = "credit_pulse*"
+modes = ["shift"]
+output_ns = [0.200, 3.0]
 
 [[timing.port]]
 name = "*"
