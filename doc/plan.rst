@@ -834,7 +834,11 @@ capacitance of ``ICGx1`` and about four times its drive. The tree builder
 buffers only the net below the root gate and the ungated branch, with BUFx12
 and BUFx16f sized for M5 wires. Buffers in series at the head of the ungated
 branch then delay it to 25 ps ahead of the datapath's mean arrival as estimated
-from the placement, which is about the datapath's mean on routed wires.
+from the placement, which is about the datapath's mean on routed wires. The
+six credit pulse registers take the clock from the head buffer of the ungated
+branch, ahead of those delay buffers, so that a pulse reaches the top's
+allocator about 140 ps earlier at SS (``port_tile_route_16``). Sign-off lists them as registers clocked
+apart from the mean, and their pins' hold budget is 200 ps (Timing budgets).
 
 Scan
 ----
