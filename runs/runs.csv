@@ -90,3 +90,6 @@ tunja_rtr_route_16,tunja_rtr,"ECO round 1 (repair -46.7 ps on its estimate; rout
 port_tile_route_15,port_tile,"sign-off at 2ae4d85 (signoff run signoff/port_tile.toml -j 4: SIGNOFF PASS port_tile, 28 checks)",17.3,0,3.7,0,0,3304
 port_tile_route_16,port_tile,"final (make from the floorplan at 678b0f3: credit pulse registers clocked at the head of the ungated branch; not through sign-off)",4.2,0,16.6,0,0,3312
 tunja_rtr_route_check_12,tunja_rtr,"global route (make from synthesis at 678b0f3: read-back and output-VC repairs, early credit pulses; timed on the global routes)",-65.0,-8051,-,0,-,-
+tunja_rtr_route_17,tunja_rtr,"global route (make from synthesis at 946bfc4: every RTL repair; timed on the global routes)",-72.5,-29623,-,0,-,-
+tunja_rtr_route_17,tunja_rtr,"route (detailed route at 946bfc4; figures of the ECO's extraction before its repair)",-122.3,-48613,-18.5,0,0,-
+port_tile_route_16,port_tile,"sign-off at d658585 (SIGNOFF PASS, --record; credit registers listed as clocked apart)",6.6,0,2.8,0,0,3312

@@ -1,21 +1,21 @@
 name,figure,value
-port_tile,bench_cycles,4289
-port_tile,bench_full_load_flits_per_cycle,0.561
+port_tile,bench_cycles,4337
+port_tile,bench_full_load_flits_per_cycle,0.55
 port_tile,bench_head_latency_cycles,6
 port_tile,bench_port_flits_per_cycle,1
 port_tile,bench_probe_update_cycles,12
-port_tile,cell_area_um2,3304.4
+port_tile,cell_area_um2,3312.39
 port_tile,core_area_um2,5772.05
 port_tile,die_area_um2,6115.67
 port_tile,excepted_endpoints,0
 port_tile,exceptions,4
-port_tile,hold_slack_ns,0.003733
+port_tile,hold_slack_ns,0.002839
 port_tile,period_ns,1
-port_tile,power_mw,3.2715
-port_tile,setup_slack_ns,0.01731
+port_tile,power_mw,3.36001
+port_tile,setup_slack_ns,0.006558
 port_tile,synth_cells,13019
 port_tile,timed_endpoints,25852
-port_tile,wire_length_um,142953
+port_tile,wire_length_um,143176
 tunja_rtr,bench_cycles,4290
 tunja_rtr,bench_full_load_flits_per_cycle,0.549
 tunja_rtr,bench_head_latency_cycles,6

@@ -9,11 +9,12 @@ at 1.0 GHz as eight hard port tiles (`port_tile`) and a top (`tunja_rtr`) with
 the crossbar, the allocator, the injection and ejection port, the load balancer
 and the APB registers.
 
-![Routed top before its ECO](runs/tunja_rtr_route_16.png)
+![Routed top before its ECO](runs/tunja_rtr_route_17.png)
 
-Neither level is signed off on the current commit. The tile passed sign-off on 2ae4d85
-(`SIGNOFF PASS port_tile`, `port_tile_route_15`), before its credit registers
-were clocked early (678b0f3), and the top has not passed. The RTL changed
+The tile passes sign-off on d658585 (`SIGNOFF PASS port_tile`,
+`port_tile_route_16`, with its credit registers clocked early). The top is
+routed on the repaired RTL (`tunja_rtr_route_17`, 946bfc4) and misses setup
+by 122.3 ps before its ECO; it has not passed sign-off. The RTL changed
 after the freeze at 3b1c7f9, each change with its reason (allocator cycle,
 escape VC over express links, detours, load balancer and APB read-back
 findings, tile input gates, scan outputs in functional mode, the idle-VC rule
@@ -54,27 +55,31 @@ The register files are timed at 1.5 times their typical arcs at SS, delay
 and setup check both, so every slack on a path that starts or ends at a
 register file is an estimate.
 
-The latest build is `tunja_rtr_route_check_12`
-(`runs/tunja_rtr_route_check_12.rst`): the tile from its floorplan and the
-top from synthesis to its global routes, both at 678b0f3, which holds the
-read-back and own-number VC repairs but not the lanes' repair (4e25ae6) or
-the oldest-grant VC pick (946bfc4).
+The latest build is `tunja_rtr_route_17` (`runs/tunja_rtr_route_17.rst`):
+the top from synthesis at 946bfc4, which holds every RTL repair, through
+detailed routing and into its ECO, on the tile of `port_tile_route_16`
+(678b0f3).
 
-- The tile (`port_tile_route_16`) clocks its six credit pulse registers at the
-  head of its ungated branch, so its `credit_pulse` arc fell from 244.3 to
-  134.5 ps at SS. It finishes at +4.2 ps setup and +16.6 ps hold with 0
-  routing violations, and has not been through sign-off since.
-- The top's global routes read -65.0 ps (TNS -8.05 ns) with no overflow,
-  against -91.2 ps (-24.63 ns) on `tunja_rtr_route_16`. The credit pulses and
-  the injection lanes no longer lead. The allocator's worst path runs from its
-  grant registers through the output VCs' state update and both arbiters, with
-  61 ps of skew in the band's tree against it, and a die input into a tile
-  (`express_s_rx_flit[119]`) misses by as much. Detailed routing, the ECO and
-  sign-off have not run on the repaired RTL.
-- The last routed top, `tunja_rtr_route_16` at ece46f0
-  (`runs/tunja_rtr_route_16.rst`), read -158.8 ps before its ECO and -174.7
-  ps after one round that did not converge. The tile and top dies are
-  100.224 x 61.020 um and 458.946 x 229.500 um (105,328 um2).
+- The tile clocks its six credit pulse registers at the head of its ungated
+  branch, so its `credit_pulse` arc fell from 244.3 to 134.5 ps at SS. Sign-off
+  lists them as clocked apart from the mean, with a pin hold budget of 200 ps,
+  and passes: setup +6.6 ps, hold +2.8 ps.
+- The top's global routes read -72.5 ps (TNS -29.62 ns) with no overflow, and
+  its detailed routes, with 0 violations, -122.3 ps (TNS -48.61 ns, 1,153
+  endpoints), hold -18.5 ps at FF and 45 slew misses, on the ECO's
+  extraction. The allocator leads: from its grant registers through the
+  output VCs' state update, the VC pick and both arbiters, 1,004.5 ps of data
+  path at SS, with 26.8 ps of skew and 24 ps of derate in the band's tree
+  against it. The injection lanes' entry registers follow (594 endpoints,
+  -72.6 ps).
+- The ECO's first round repaired the detailed routes to -37.4 ps (TNS
+  -0.099 ns) and hold to +8.0 ps on its own estimate of the changed nets
+  (526 cells added, 859 resized, 2,194 Vt swaps), which has fallen short of
+  the routes before. Its route of the changes stopped at a pin without access
+  and started again in a new session; no routed figure of the ECO, no
+  finishing stage and no sign-off of the top exist for this RTL.
+- The tile and top dies are 100.224 x 61.020 um and 458.946 x 229.500 um
+  (105,328 um2).
 - Known miss: in the bench's `tail_then_head` run, seeds 8 and 37 of 1 to 40
   each lose one cycle at `local_out` (1,999 of 2,000) in the permutation from
   express south, and seed 8 did so before the repairs too. The local-rate
@@ -101,20 +106,20 @@ it.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| tile, setup at SS after routing (`signoff`) | 0 | met, +17.3 ps, output setup met (`switch_flit[44]` missed by 8.95 ps on `port_tile_route_14` with its port buffer); with the early credit registers +4.2 ps in the flow's finishing stage, not through sign-off (`port_tile_route_16`, 678b0f3) | `port_tile_route_15`, d3171da |
-| tile, hold at SS, TT and FF, both modes (`signoff`) | 0 | met, +3.7 ps | `port_tile_route_15`, d3171da |
-| tile, every sign-off check | SIGNOFF PASS | PASS, 28 checks (gate-level runs, DRC, LVS, equivalence, rtl, IR, power, mutants, coverage among them) | `port_tile_route_15`, sign-off at 2ae4d85 |
-| top, setup at SS after routing (`signoff`) | 0 | on the current RTL the top is built only to its global routes: -65.0 ps, TNS -8.05 ns (`tunja_rtr_route_check_12`, 678b0f3); at ece46f0 -158.8 ps routed before the ECO and -174.7 ps after its first round (`tunja_rtr_route_16`, not signed off); before the repairs: -13.5 ps (31 of 17,474 endpoints, TNS -0.095 ns; the allocator into `grant_out_vc[3]`), output setup -7.2 ps (1 of 1,391 outputs, `u_eject.show[10]` into `local_out_flit[109]`), after the ECO's two rounds in the chain | `tunja_rtr_eco_7`, 5bdea79 |
+| tile, setup at SS after routing (`signoff`) | 0 | met, +6.6 ps, output setup met | `port_tile_route_16`, sign-off at d658585 |
+| tile, hold at SS, TT and FF, both modes (`signoff`) | 0 | met, +2.8 ps; the credit pins hold a 200 ps budget, since their six registers are listed as clocked apart | `port_tile_route_16`, sign-off at d658585 |
+| tile, every sign-off check | SIGNOFF PASS | PASS, 28 checks (gate-level runs, DRC, LVS, equivalence, rtl, IR, power, mutants, coverage among them) | `port_tile_route_16`, sign-off at d658585 |
+| top, setup at SS after routing (`signoff`) | 0 | on the repaired RTL, not through sign-off: -122.3 ps (TNS -48.61 ns, 1,153 endpoints) on the detailed routes before the ECO, on the ECO's extraction; -37.4 ps (TNS -0.099 ns) on the estimate of the ECO's first round, not yet routed. Before the repairs: -13.5 ps (31 of 17,474 endpoints, TNS -0.095 ns; the allocator into `grant_out_vc[3]`), output setup -7.2 ps (1 of 1,391 outputs, `u_eject.show[10]` into `local_out_flit[109]`), after the ECO's two rounds (`tunja_rtr_eco_7`, 5bdea79) | `tunja_rtr_route_17`, 946bfc4 |
 | top, hold at SS, TT and FF (`signoff`) | 0 | met in both modes at every corner, +6.9 ps | `tunja_rtr_eco_7`, 5bdea79 |
 | top, slew and capacitance (`signoff`) | within Liberty limits | met at SS, TT and FF (70, 38 and 37 slew pins over on `tunja_rtr_route_11` after its ECO) | `tunja_rtr_eco_7`, 5bdea79 |
 | top, DRC, LVS by tracing, routing, grid, equivalence, `rtl`, gate-level runs (`signoff`) | clean | clean | `tunja_rtr_eco_7`, 5bdea79 |
 | top, clock slew and port skew (`signoff`) | 60 ps at TT, 50 ps | port skew met; clock slew missed on one pin, `grant_vc[22]_reg/CLK` at 74.4 ps at TT, 91.1 um from its leaf buffer | `tunja_rtr_eco_7`, 5bdea79 |
 | top, IR drop at the bumps (`signoff`) | 1.9% | 1.14% VDD, 1.21% VSS | `tunja_rtr_eco_7`, 5bdea79 |
-| top, global routing | no overflow | 0, without `-allow_congestion` (M4 to M6 derated by 5%), 1,654,870 um (`tunja_rtr_route_check_12`, 678b0f3); detailed route 0 violations on `tunja_rtr_route_16` | `tunja_rtr_route_check_12`, 678b0f3 |
+| top, global routing | no overflow | 0, without `-allow_congestion` (M4 to M6 derated by 5%), 1,680,471 um; detailed route 0 violations, 1,522,942 um | `tunja_rtr_route_17`, 946bfc4 |
 | flat timing across the hierarchy | 0 | setup -42.9 ps at SS (231 endpoints, TNS -2.07 ns; `scan_in[5]` into a tile's scan input, then the allocator into the tiles' request registers at -30.7 ps), hold met at SS and FF (+2.9 ps at FF) | `make flat-timing` on `tunja_rtr_eco_7`, 5bdea79 |
 | port throughput, conflict-free permutation | at least 1.0 flit per cycle | 1.000: link outputs 2,000 of 2,000 in the four link-rate phases and in the four settings after 4,000 cycles of warm-up, and mesh east 20,000 of 20,000 fed by the local port; seeds 8 and 37 of 1 to 40 lose one cycle at `local_out` (above) | bench `test=permutation,tail_then_head`, seed 1, `signoff --only design,bench,mutants,coverage` on 946bfc4 (bench 16 of 16, full load 0.550) |
-| head latency, pin to pin | at most 6 cycles | 6 | bench `test=zero_load`, e1477f3 |
-| probe to weights | at most 12 cycles | 12 | bench `test=probe`, e1477f3 |
+| head latency, pin to pin | at most 6 cycles | 6 | bench `test=zero_load` in the tile's sign-off at d658585 (its bench is the router's) |
+| probe to weights | at most 12 cycles | 12 | bench `test=probe` in the tile's sign-off at d658585 |
 | coverage of the RTL | 90% of lines and branches | router passes on 946bfc4 (that run printed no percentages), 95.4% of 1,328 lines and 95.5% of 551 branches at 860c773; tile passes | `signoff --only design,bench,mutants,coverage` on 946bfc4, and at 860c773 |
 | mutants | every drawn mutant caught or set aside | router passes both bars on 946bfc4 (that run printed no counts); 30 of 30 at 860c773 (control 20 of 20; the control survivor of the draw before, an inverted `route_port_onehot` bit in the mesh west input's owned-VC credit check, is caught by `single_vc`'s ejection-credit rounds); tile passes both bars | `signoff --only design,bench,mutants,coverage` on 946bfc4, and at 860c773; tile in its sign-off at 860c773 |
 | top, die area | at most 107,300 um2 | 105,328 um2 (458.946 x 229.500 um) | `tunja_rtr_route_16`, ece46f0 |
@@ -130,17 +135,20 @@ it.
 | idle and 25% power against full load | at most 15% and 40% | 14.19%, met, and 62.45%, missed (routed levels, extracted wires; full load 79.26 mW) | `make power` on `tunja_rtr_eco_7`, 5bdea79 |
 | queue macros enabled in idle | under 1% of cycles | 0 of 21,740 cycles | `make queue-idle` on `tunja_rtr_eco_7`, 5bdea79 |
 | scan chains | 4 a tile, 4 `clk` and 1 `pclk` in the top | all 37 traced and shifted in the routed netlists (79,477 bits compared in the top), both levels pass | `make scan-sim-tile` and `make scan-sim-top` on `tunja_rtr_eco_7`, 5bdea79 |
-| control outputs after reset, four-state | none unknown | none unknown in 598 cycles | `make xcheck` on 99dc881 |
+| control outputs after reset, four-state | none unknown | none unknown in 598 cycles | `make xcheck` on 4645fe8 (RTL of 946bfc4) |
 
 Open items stand in `signoff/pending`, each with its best figure and cause.
-Closed on the current RTL: the bench (16 of 16), mutants and coverage, global routing
-of the top, the tile's detailed routing and both dies. Open: the top's timing
-(-65.0 ps on its global routes, not routed or signed off), the tile's sign-off
-after 678b0f3, one-cycle losses at `local_out` in two of 40 bench seeds, and
-from `tunja_rtr_eco_7`, on the RTL before the repairs: one clock pin over the TT slew limit, the clk hold skew across the
-hierarchy (155.3 ps), flat setup (-42.9 ps), the IR drop at 1.25 times full
-load (an estimate) and the partial-load power ratio, which rests on a full
-load of 0.549 flits a port a cycle.
+Closed on the current RTL: the bench (16 of 16), mutants and coverage, the
+protocol and allocator models (`make model` on 4645fe8: link 113,247 states,
+allocator 211,579, escape 139,264, reference model 111 of 111), the four-state
+reset check, the tile's sign-off, the top's global and detailed routing and
+both dies. Open: the top's timing (-122.3 ps on its detailed routes before
+the ECO, not signed off), one-cycle losses at `local_out` in two of 40 bench
+seeds, and from `tunja_rtr_eco_7`, on the RTL before the repairs: one clock
+pin over the TT slew limit, the clk hold skew across the hierarchy (155.3
+ps), flat setup (-42.9 ps), the IR drop at 1.25 times full load (an
+estimate) and the partial-load power ratio, which rests on a full load of
+0.549 flits a port a cycle (0.550 in the tile's sign-off at d658585).
 
 ## RTL freeze
 
