@@ -77,9 +77,10 @@ pulses on ``tunja_rtr_route_16``. The injection lanes' entries, 201 endpoints
 at -70.8 ps there, are no longer among the misses. The allocator's worst path
 now starts at the grant registers, ``u_alloc.grant_out_onehot[5][5]`` into
 ``u_alloc.stage_grant[6][1]`` (-64.4 ps), through the state update of the
-output VCs, a 21-load buffer and both arbiters. Its launch register is clocked
-at 500.5 ps and its capture register at 439.7 ps, so 61 ps of the miss is skew
-inside the band's tree. The worst path of all is a die input,
+output VCs, a 21-load buffer and both arbiters. The capture register's early
+arrival (439.7 ps, with the 5% derate) stands 60.8 ps ahead of the launch
+register's late arrival (500.5 ps), before the reconvergence credit, which
+was not read on this path; skew and derate are not split. The worst path of all is a die input,
 ``express_s_rx_flit[119]``, whose pin drives 42.4 fF of wire to its input
 buffer at the band (257 ps of slew). The trunk's new balance clocks the tile
 pins 48 ps earlier than before, which such inputs and the configuration
